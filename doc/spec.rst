@@ -1,0 +1,591 @@
+==========================================
+Lindenwood-RPB Transmit Replay Buffer
+==========================================
+
+1. Design
+=========
+
+Lindenwood-RPB is the transmit replay buffer of one 200G port of an RDMA
+NIC. Packets from the transport engine pass straight to the MAC while a copy
+is written into a 64 KB staging store. Cumulative ACKs from the receive
+slice retire stored packets and free their pages. A go-back-N NAK or a
+timeout replays a queue pair (QP) from its oldest unacknowledged packet.
+When the store runs out of pages, the oldest packet loses its payload, and a
+later replay of it becomes a refetch request to the host DMA engine. The
+800G NIC carries four of these slices, one per port.
+
+The block is one flat level, ``rpb``, on ASAP7 at 1.41 GHz. It holds 28
+SRAM macros at the planned size of eight bank pairs. The ports, the
+configuration registers and every ordering rule that can be seen from
+outside are given in the interface specification (doc/interface.rst). This
+document gives the organization behind them.
+
+1.1 Main figures
+----------------
+
+The table lists the figures that the rest of this document derives or
+relies on.
+
+=============================== =============== ===========================
+Figure                          Value           Note
+=============================== =============== ===========================
+core_clk                        1.41 GHz        709.2 ps
+mac_clk                         781.25 MHz      1,280 ps, 200 Gb/s / 256 b
+dma_clk                         1.0 GHz         1,000 ps
+Beat                            32 bytes        256 data bits, 32 keep bits
+Store throughput                1 write and     361 Gb/s each way
+                                1 read a cycle
+Page                            256 bytes       8 beats
+Pages                           256             32 per bank pair
+Packet length                   1 to 4,096 B    1 to 128 beats, 1 to 16 pages
+Descriptors                     1,024           global age ring
+QPs                             256
+``BANK_PAIRS``                  8 (4 to 8)      sizing parameter
+=============================== =============== ===========================
+
+2. Data Flow
+============
+
+2.1 Normal operation
+--------------------
+
+A data packet arrives on the ingress stream with a sideband record (QP,
+24-bit PSN, length, host address). Ingress takes a descriptor from the tail
+of the age ring and a page from the allocator, and writes each beat into the
+staging store. On the last beat it writes the descriptor record, links the
+descriptor behind the QP's previous one and marks the QP as having unsent
+packets unless the packet was passed through.
+
+A packet passes straight through to the egress FIFO when three things hold
+at its first beat: the QP has nothing unsent, the QP is not waiting for a
+refetch rewind, and the egress arbiter grants the FIFO write port to
+ingress. A passed packet is still stored, because it may have to be sent
+again. A QP counts as having unsent packets until the last beat of its last
+unsent packet has been written into the egress FIFO. Otherwise the packet is
+only stored, and the QP is queued for transmission from the store.
+
+The replay engine serves every transmission from the store, first
+transmissions and retransmissions alike, so the packets of one QP always
+leave in PSN order. It walks the QP's descriptor chain, reads each packet's
+beats from the store at one beat a cycle and hands them to the egress
+arbiter.
+
+Cumulative ACKs retire every descriptor of their QP up to the ACK's PSN. A
+retired descriptor is queued for reclaim, which frees its pages. The ring
+head moves past a descriptor once it is retired and its pages are free.
+
+2.2 Units
+---------
+
+Each unit below is one module in its own file.
+
+==================== =================== ==================================
+Unit                 Module              Function
+==================== =================== ==================================
+Ingress              ``rpb_ingress``     Stream capture, configuration
+                                         decode, pass-through decision,
+                                         beat striping, tail and unsent
+                                         flag of each QP, rewind filter
+Page allocator       ``rpb_page_alloc``  256-bit free bitmap, one pick and
+                                         one free a cycle
+Staging store        ``rpb_store``       Bank pairs, write-hold queues,
+                                         forwarding, read port
+Descriptor table     ``rpb_desc_table``  Records, age ring, chain links,
+                                         live and page flags
+QP table             ``rpb_qp_table``    QP records, read and write
+                                         arbitration
+Page links           ``rpb_page_link``   Link and owner of each page, the
+                                         reclaim and eviction walks
+ACK/NAK unit         ``rpb_ack_nak``     ACK window, retire walk, NAK and
+                                         timeout triggers, flush
+Replay engine        ``rpb_replay``      Transmit queue, replay lookup,
+                                         beat streaming, refetch requests
+Egress arbiter       ``rpb_egress_arb``  Packet-granular choice of the
+                                         FIFO write port
+Egress FIFO          ``rpb_egress_fifo`` core_clk to mac_clk, five
+                                         two-port macros
+Refetch FIFO         ``rpb_refetch_fifo`` core_clk to dma_clk, flop storage
+                                         kept until delivery
+Configuration        ``rpb_config``      Registers, counters, management
+                                         responses
+Wrappers             ``rpb_sram_*``,     Macro, clock-gate, clock-mux and
+                     ``rpb_clock_gate``, synchronizer cells
+                     ``rpb_clock_mux``,
+                     ``rpb_sync``,
+                     ``rpb_reset_sync``
+==================== =================== ==================================
+
+3. Memories
+===========
+
+3.1 Organization
+----------------
+
+The macros are the kit's fake SRAMs. The table gives each store at
+``BANK_PAIRS = 8``.
+
+================= ====================== ===== ===============================
+Store             Macro                  Count Organization
+================= ====================== ===== ===============================
+Staging store     ``fakeram_256x128``    16    8 pairs of 2 banks, 256 bits
+                                               of a beat per pair row
+Descriptor table  ``fakeram_256x128``    4     record ``d`` in macro
+                                               ``d mod 4``, row ``d / 4``
+QP table          ``fakeregfile_128x64`` 2     record ``q`` in macro
+                                               ``q mod 2``, row ``q / 2``
+Page links        ``fakeram7_256x32``    1     one entry per page
+Egress FIFO       ``fakeregfile_64x64``  5     64 entries of 320 bits
+================= ====================== ===== ===============================
+
+Read data leave 218 ps after the clock in the typical view, and every input
+needs 50 ps of setup and 50 ps of hold. The single-port macros have no write
+mask, so their records are always written whole. The two-port register
+files have a 64-bit write mask. The QP table uses it for field updates and
+the egress FIFO ties it high. Every macro has a behavioural model of the
+project's own in models/, because the register-file models shipped with the
+kit have the wrong ports.
+
+3.2 Staging store
+-----------------
+
+A page is 256 bytes, or 8 beats, and page ``p`` holds rows
+``p * 8 / BANK_PAIRS`` to ``(p + 1) * 8 / BANK_PAIRS - 1`` of every pair.
+Each packet starts in the pair after the previous packet's last beat, and
+its start pair ``s`` is kept in its descriptor. Beat ``b`` of a packet lies
+in page ``b / 8`` of the packet, in pair ``(s + b) mod BANK_PAIRS`` and in
+row ``page * 8 / BANK_PAIRS + (b mod 8) / BANK_PAIRS``. The write stream
+therefore visits the pairs in turn whatever the packet lengths, and a
+replay's read stream does the same.
+
+Each pair is single-ported. A read and a write can meet on one pair in the
+same cycle, when a replay and the ingress stream are in step. The read
+always wins, and the write moves into the write-hold queue of the pair. A
+held write is drained in the next cycle in which the pair has no read and
+no new write. Each queue holds two entries, which is enough because two
+streams that visit the pairs in turn can collide on a pair at most once
+before they move apart. A read of a row that is held is answered from the
+queue (forwarding), newest entry first. When a queue is full a new write
+to that pair is held in the ingress pipeline, and the ingress stream stalls.
+
+3.3 Descriptor table
+--------------------
+
+Each of the 1,024 descriptors has a 128-bit record, written once, at the
+last beat of its packet.
+
+=========== ====== ==========================================================
+Bits        Field  Meaning
+=========== ====== ==========================================================
+[23:0]      PSN    Packet sequence number
+[87:24]     HADDR  Host address of the payload
+[100:88]    LEN    Length in bytes, 1 to 4,096
+[103:101]   START  Start pair ``s``
+[111:104]   PAGE   First page
+[119:112]   QP     Queue pair
+[127:120]          Zero
+=========== ====== ==========================================================
+
+Flop state is kept beside the records for every descriptor: ``live`` (set at
+allocation, cleared at retirement), ``pages`` (the descriptor still holds
+pages), and ``next`` with its valid bit (the QP's following descriptor). A
+descriptor with ``live`` set and ``pages`` clear has been evicted.
+
+The ring is allocated at its tail at the first beat of each data packet.
+The head advances past a descriptor when both its ``live`` and ``pages``
+flags are clear, so no index is reused while a walk may still free pages in
+its name. When the tail would reach the head, the ring is full and ingress
+is held.
+
+Each bank takes one access a cycle. Replay reads have priority, then held
+record writes, then the reclaim walk's reads. A record write that loses is
+held in a two-entry queue for its bank and answered by forwarding, as in the
+staging store.
+
+3.4 QP table
+------------
+
+Each QP has one 64-bit record. Each field has one writer, which writes it
+with the write mask and never needs to read it first.
+
+=========== =========== ======== ==============================================
+Bits        Field       Writer   Meaning
+=========== =========== ======== ==============================================
+[9:0]       HEAD        ACK/NAK  Oldest live descriptor
+[10]        HEAD_VALID  ACK/NAK  The QP has live descriptors
+[34:11]     UNA         ACK/NAK  Oldest unacknowledged PSN, or the rewind PSN
+[37:35]     RETRY       ACK/NAK  Timeouts without progress
+[39:38]     STATE       ACK/NAK  0 normal, 1 rewind
+[49:40]     CURSOR      Replay   Next descriptor to send, when CURSOR_VALID
+[50]        CURSOR_VALID Replay  CURSOR names a descriptor not yet sent
+[61:51]     NEXT_LOW    Replay   Low 11 bits of the newest sent PSN plus one
+[63:62]                          Zero
+=========== =========== ======== ==============================================
+
+A QP never has more than 1,024 packets outstanding, so the newest sent PSN
+is ``UNA + ((NEXT_LOW - UNA) mod 2048) - 1`` in 24-bit arithmetic. The
+replay engine writes ``NEXT_LOW`` and the cursor when it stops serving a QP,
+and ingress has it written for a passed packet through the same write
+queue. While the replay engine serves a QP, its own copy of ``NEXT_LOW`` is
+the current one, and the ACK/NAK unit takes it from the engine.
+
+Each macro has one read and one write port. The ACK/NAK unit's reads have
+priority over the replay engine's, except that the timeout scan takes the
+read port of a bank at least once in every 16 cycles. Writes are queued per
+bank in a four-entry queue, ACK/NAK writes ahead of replay writes.
+
+3.5 Page links
+--------------
+
+The link macro holds one 32-bit entry per page: the next page of the same
+packet in bits [7:0], the owner descriptor in bits [17:8] and a valid bit in
+bit 18. Ingress writes the entry of a page when the packet's next page is
+allocated. The last page of a packet has no entry written, so a walk frees
+the first page named by the record and each following page reached through
+an entry whose owner field names the walking descriptor. A walk stops at an
+entry that names another owner, and counts the event.
+
+The macro has one port. Replay reads have priority, then ingress writes,
+then the reclaim walk. A replay reads the entry of each page as it starts
+the page, eight cycles before it needs the next page.
+
+3.6 Egress FIFO
+---------------
+
+The egress FIFO holds 64 entries of 320 bits in five two-port register
+files, written on core_clk and read on mac_clk. An entry holds the 256 data
+bits, 32 keep bits, the last and management flags, an abort flag and 29
+spare bits. Its pointers cross the clock domains in Gray code through
+two-flop synchronizers. The read side prefetches into an output register,
+so ``eg_tvalid`` comes from a flop.
+
+4. Units in Detail
+==================
+
+4.1 Ingress
+-----------
+
+Ingress keeps, for each of the 256 QPs, the tail descriptor with its valid
+bit and the unsent flag, all in flops. It also keeps a rewind table of eight
+entries, each a QP with its rewind PSN.
+
+At the first beat of a data packet, ingress checks the rewind table. A QP in
+the table accepts only the packet whose PSN is the rewind PSN. That packet
+ends the rewind and is handled as below. Any other packet of that QP is
+discarded whole and counted.
+
+A packet is accepted when a descriptor and a first page are available. Its
+beats are written to the store one a cycle, and a new page is taken at every
+eighth beat. At the last beat, ingress writes the record and links the
+descriptor. If the QP's tail is valid, ``next`` of the tail is set to the
+new descriptor. Otherwise the ACK/NAK unit is told to make the descriptor
+the QP's head. If the packet was not passed through, the unsent flag is set
+and the replay engine is told the QP and the descriptor, unless the flag
+was already set.
+
+The unsent flag is cleared when the replay engine reports that the last
+beat of descriptor ``d`` of the QP is in the egress FIFO and ``d`` is still
+the QP's tail. The tail valid bit is cleared when the ACK/NAK unit retires
+the QP's tail. A retirement of a tail and a link behind it cannot happen in
+the same cycle. The retire walk waits one cycle when ingress is linking a
+descriptor of the same QP.
+
+``in_tready`` is low during core reset, while the ring is full, while no
+page is ready, while the unsent backlog exceeds the configured page limit,
+while a passed packet waits for room in the egress FIFO, and while a
+configuration response is still waiting.
+
+4.2 Page allocator
+------------------
+
+The free bitmap has one bit per page. Every cycle the allocator picks the
+lowest free page above the last one picked, clears its bit and pushes it
+into a two-entry ready queue, so ingress always finds a page waiting. Pages
+freed by the walks set their bits one a cycle. When the bitmap and the
+ready queue are both empty, the allocator asks the page-link unit to evict.
+
+4.3 Walks and eviction
+----------------------
+
+The page-link unit runs one walk at a time, so no page is ever freed twice.
+A reclaim walk takes a retired descriptor from the reclaim queue (eight
+entries), reads its record for the first page and length, and frees its
+pages. An eviction walk takes the oldest descriptor that is live and still
+holds pages, skipping the two pinned descriptors, frees its pages and
+clears its ``pages`` flag.
+
+Two descriptors are pinned: the one that ingress is writing and the one
+that the replay engine is streaming. A reclaim walk of a pinned descriptor
+waits until it is released, so an ACK never frees pages that a replay is
+still reading. An eviction skips a pinned descriptor. The evicted
+descriptors of a QP are therefore usually its oldest ones, but one pinned
+descriptor can stay whole behind an evicted one.
+
+4.4 ACK/NAK unit
+----------------
+
+The unit takes one ACK at a time from the ``ack_`` port. A NAK at the head
+of its QP is accepted at edge A, the QP record is read at A+1, the head
+descriptor at A+2 and the first staging beat at A+3. The beat is registered
+at A+4 and written into the egress FIFO by A+7. The descriptor read at A+2
+is issued for every NAK while the replay engine is idle, before the unit has
+decided whether the NAK is at the head, so that no decision lies on the
+QP-to-descriptor hop.
+
+PSNs are compared in 24-bit serial arithmetic. With ``una`` the oldest
+unacknowledged PSN and ``newest`` the newest sent PSN, an ACK of PSN ``p``
+is taken when ``p - (una - 1)`` modulo 2^24 is at most ``newest - una + 1``
+and retires that many descriptors. A NAK of ``p`` is taken when ``p - una``
+is at most ``newest - una``. It retires ``p - una`` descriptors and then
+replays the QP from its new head. Any other ACK or NAK, a NAK of a QP in
+rewind, and a reserved type are dropped and counted.
+
+The retire walk takes one descriptor a cycle from the head along ``next``,
+clears ``live`` and pushes the descriptor into the reclaim queue. At the end
+it writes ``HEAD``, ``UNA`` and ``RETRY`` (zero after progress).
+
+The timeout scan visits the QPs in turn. A QP with sent packets outstanding
+and no ACK progress since the previous visit counts one idle round. When the
+count reaches the configured number of rounds the QP times out. A timeout
+below the retry limit increments ``RETRY`` and replays the QP from its head.
+A timeout at the limit flushes the QP: every descriptor is retired and an
+error event goes to the management agent.
+
+4.5 Replay engine
+-----------------
+
+The engine serves one QP at a time, chosen round-robin from a bitmap of QPs
+that have work: unsent packets, a replay request or a pending refetch. It
+walks the chain from the cursor, or from the head for a replay, reading one
+record and streaming one packet's beats at a time. Later beats of a packet
+follow at one a cycle. The read address moves from pair to pair through a
+registered chain. The engine prefetches the next descriptor's record while a
+packet streams, so one-beat packets also leave at one a cycle.
+
+At each packet boundary the engine checks three things. If a NAK or timeout
+of the same QP arrived, it restarts from the head. If the next descriptor is
+no longer live, an ACK moved the head past it, and the engine continues from
+the new head. If the next descriptor is evicted, it issues a refetch.
+
+A refetch request is built from the QP's head descriptor (its PSN, host
+address and length), not from the evicted descriptor, because a pinned
+descriptor older than the evicted one may still be unacknowledged. The
+engine enters the QP with the head PSN in the ingress rewind table, waits
+until ingress is not in the middle of a packet of that QP, and then has the
+ACK/NAK unit retire every descriptor of the QP and set ``STATE`` to rewind.
+When the refetch FIFO is full, the DMA domain is in reset or the rewind
+table is full, the QP keeps its refetch pending and the engine serves other
+QPs.
+
+After 32 packets of one QP the engine moves on if another QP is waiting, so
+one busy QP cannot starve the others.
+
+4.6 Egress arbiter
+------------------
+
+The arbiter gives the FIFO write port to one source for a whole packet.
+Management responses come first, then the replay engine, then
+pass-through. A grant is held until the packet's last beat is written.
+
+4.7 Refetch FIFO
+----------------
+
+The refetch FIFO holds four 128-bit requests in flops on the core side. The
+DMA side reads them through Gray pointers. An entry is freed only when the
+synchronized DMA read pointer has passed it, which happens after its
+``rf_valid`` and ``rf_ready`` handshake. After a reset of the DMA domain
+alone, the DMA read pointer restarts from the core side's last freed entry,
+so every request that was not delivered is sent again. A request whose
+handshake meets the DMA reset can be delivered twice. A repeated rewind to
+the same PSN is harmless, because the host resends the same packets.
+
+5. Clocks, Resets and Modes
+===========================
+
+5.1 Clocks
+----------
+
+The table gives the clocks and their uncertainties.
+
+============ ============ ========= ============ =========== =================
+Clock        Frequency    Period    Setup unc.   Hold unc.   Domain
+============ ============ ========= ============ =========== =================
+core_clk     1.41 GHz     709.2 ps  21 ps        8 ps        all but the FIFO
+                                                             read sides
+mac_clk      781.25 MHz   1,280 ps  38.4 ps      8 ps        egress FIFO read
+dma_clk      1.0 GHz      1,000 ps  30 ps        8 ps        refetch FIFO read
+scan_clk     200 MHz      5,000 ps  150 ps       8 ps        every register in
+                                                             shift
+============ ============ ========= ============ =========== =================
+
+The three functional clocks are asynchronous to one another. Each reaches
+its registers through ``rpb_clock_mux``, which selects scan_clk when
+``scan_mode`` is high. All clock and reset pins sit at the southwest corner.
+
+5.2 Resets
+----------
+
+Each domain has an active-low reset (``core_rst_n``, ``mac_rst_n``,
+``dma_rst_n``) that is asserted asynchronously and released through
+``rpb_reset_sync``. Registers use synchronous reset from the synchronized
+signal, because no ASAP7 scan flop has an asynchronous reset. The reset
+synchronizers are kept off the scan chains and are held inactive in shift.
+
+Each FIFO side tells the other side whether it is in reset through a
+two-flop synchronizer. While one side is in reset, the other side sees the
+FIFO as full (writer) or empty (reader). A reset of one domain alone has the
+effects below.
+
+=========== =================================================================
+Reset       Effect
+=========== =================================================================
+core_rst_n  Clears every core register, the free bitmap (all pages free),
+            the ring and every flag. QP records are cleared by a sweep of
+            128 cycles after release, during which ``in_tready`` and
+            ``ack_ready`` stay low. Both FIFOs' core sides clear. An egress
+            frame in progress on the MAC side is ended with ``eg_tlast``
+            and ``eg_abort``, so the MAC discards it.
+mac_rst_n   Clears the egress FIFO, both sides, and the output register. The
+            core side drops the rest of the packet that it is writing,
+            then sees the FIFO as full until the MAC side is out of reset.
+            The cut packet is recovered by go-back-N.
+dma_rst_n   Clears the refetch FIFO read side. The core side keeps every
+            request that was not delivered and sends it again.
+=========== =================================================================
+
+No port accepts a transfer while the logic behind it is in reset, and no
+read side drops ``eg_tvalid`` or ``rf_valid`` before its handshake except by
+its own reset.
+
+The minimum length of each reset follows from the slowest clock of each
+crossing that it must clear. A reset must be held for at least four cycles
+of every clock that it touches, after the synchronizer's two stages see it,
+and the core reset is then followed by the 128-cycle sweep.
+
+=========== ==================================================== ============
+Reset       Derivation                                           Minimum
+=========== ==================================================== ============
+core_rst_n  4 cycles of mac_clk, the slowest clock that it        5.12 ns
+            touches: 2 for the synchronizers and 2 for the MAC
+            side to end its frame and clear
+mac_rst_n   4 cycles of mac_clk                                  5.12 ns
+dma_rst_n   4 cycles of dma_clk                                  4.00 ns
+=========== ==================================================== ============
+
+The testbench holds each reset for exactly its minimum in the
+minimum-length runs.
+
+5.3 Modes
+---------
+
+In ``func``, ``scan_mode`` and ``scan_en`` are held at 0 by case analysis and
+the three functional clocks run. In ``shift`` both are held at 1 and only
+scan_clk is defined.
+
+6. Floorplan and Power
+======================
+
+The die is a rectangle of 1.6 to 1, long side east-west, with a starting
+utilization of 63% (cells, taps and macros over the core). The macros take
+about 30,200 um2. The outline is fixed at RTL freeze from the synthesized
+cell area.
+
+The floorplan follows the data flow from west to east. The staging store
+forms one row along the north edge, pair 0 at the west end and pair 7 at the
+east end. The two banks of a pair face each other (one mirrored) across a
+shared pin channel, and neighbouring pairs stand back to back. The
+descriptor table, QP table and page-link macro form the lookup cluster on
+the south edge below the middle of the row, so every pair lies within about
+250 um of the descriptor read pins. The ACK pins lie west of the cluster and
+the refetch pins east of it. The egress FIFO macros stand at the east edge
+below pair 7 in two stacks of three and two, facing each other across one
+channel, beside the egress pins. Ingress logic lies along the west edge, the
+write-hold queues under each pair, the replay datapath along the band below
+the store, and the refetch FIFO near its pins.
+
+Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6
+straps and an M8 and M9 mesh that carries power only. Macro grids join the
+SRAMs' M4 supply pins. Static IR drop must stay within 3% on each rail, fed
+at stated bump points on M9. For IR analysis each staging macro draws
+2.0 mW and every other macro 1.0 mW. These are estimates. The staging and
+descriptor macros share one master, so the per-master figure takes the
+larger value, 2.0 mW.
+
+7. Clock Structure and Useful Skew
+==================================
+
+The core_clk tree starts at the southwest pin and runs as a planned trunk
+on M6 and M7 with a double-width rule to the centroid of its sinks, then
+branches into a balanced tree. The insertion delay must be 380 ps or less to
+every sink, SRAM clock pins included, and the flow targets 330 ps at SS to
+leave room for offsets. The mac_clk and dma_clk trees run from the same
+corner along the south edge to their own regions.
+
+SRAM clock pins are taken off the macro tree before clock tree synthesis and
+hung on the register tree afterwards. An offset is made by tapping the
+SRAM's clock upstream of its local leaves, at a node that arrives earlier by
+the offset plus one buffer delay, and driving the SRAM through its own
+buffer. No flop is delayed to make an offset. The planned groups are these:
+
+* Staging macros lead their local write-hold queue flops, so each input's
+  hold is met by skew rather than by delay cells, and the read data gain the
+  same time.
+* Lookup SRAMs (QP table, descriptor table, page links) lead their local
+  flops in the same way. The QP table leads the descriptor table, and the
+  descriptor table leads the staging macros, where an SRAM-to-SRAM hop needs
+  time.
+* The page-link walk and the free-page allocator are one-cycle loops that
+  skew cannot help, so their logic is kept short and local.
+
+The first estimate of each offset is 50 ps at SS. The schedule is computed
+from placed timing and reported with the extracted arrivals at SS and FF.
+Planned offsets must land within 15 ps of the schedule at each corner. Every
+other core flop must lie within 60 ps skew, and so must the mac_clk and
+dma_clk flops. Port registers stay within 30 ps of their clock's mean.
+
+8. Budgets
+==========
+
+8.1 SRAM hops
+-------------
+
+Read data leave 240 ps after the clock at SS (218 ps with the 10% derate on
+the typical-only view). Setup takes 55 ps and setup uncertainty 21 ps, so
+393 ps of the 709.2 ps period remain for logic and wire at zero skew. Clock
+OCV between the lookup cluster and a far pair takes 10 to 18 ps more, which
+leaves about 375 ps for the descriptor-to-staging hop of up to 250 um.
+
+8.2 Hold repair
+---------------
+
+Hold repair is held under 7% of the standard-cell area. About 2,960 SRAM
+inputs each need 55 ps of hold (2,208 staging, 552 descriptor, 160 QP table,
+42 page link), which would take several thousand delay cells without skew.
+The SRAM leads of section 7 are the main hold plan.
+
+8.3 Size
+--------
+
+SLVT cells are at most 32% of all cells. ``BANK_PAIRS`` is set within 4 to 8
+to come nearest 80,000 instances, and no setting may exceed the 110,000
+synthesized cells that a sign-off run fits on the build machine.
+
+9. Throughput
+=============
+
+The store must take one beat written and one beat read in every core cycle,
+sustained. The egress port drains only 0.55 beats per core cycle at
+781.25 MHz, so the read rate can be sustained only when the MAC is not the
+limit. The testbench therefore has a throughput run in which mac_clk runs at
+the core_clk period, ingress offers one beat every cycle, and a replay
+chases the tail of a QP whose new packets keep arriving. It counts store
+writes and reads over a window of at least 4,000 core cycles and prints both
+per 1,000 cycles. Both must reach 1,000.
+
+10. Test
+========
+
+Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), each within one
+clock domain. Chains 0 to 13 hold the core_clk flops, balanced by length;
+chain 14 holds the mac_clk flops and chain 15 the dma_clk flops, which are
+far fewer. No chain ends on a synchronizer's first stage. Clock gates are
+ICG cells whose test enable is tied to ``scan_en``.
