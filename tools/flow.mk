@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Synthesis, layout and equivalence tool commands
+# ----------------------------------------------------------------------------
+
+FLOW          := build/flow
+BANK_PAIRS    ?= 8
+THREADS       := 8
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+MACROS        := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64
+SDC_FUNC      := constraints/rpb_func.sdc
+SDC_FILES     := $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOW_SETTINGS := flow/settings.tcl flow/load.tcl
+
+# RTL from the design description, less the macro models; a stub top of
+# one's own may stand in with RTL_FILES=... on the command line.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))' 2>/dev/null)
+
+# Flops without a scan twin, the thinnest cells and the scan cells are barred
+# from synthesis.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan grid scan_swap global_place scan_stitch detail_place place
+
+# ----------------------------------------------------------------------------
+# Content hashes: a stage runs again when what it reads changes, not its date
+# ----------------------------------------------------------------------------
+
+# $(call content_hash,files,words) rewrites the target only when the sum
+# of the files and the words changes.
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(FLOW)/synth.sha: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists none"; exit 1; }
+	$(call content_hash,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(BANK_PAIRS) $(MACROS) $(SYNTH_DONT_USE))
+
+$(FLOW)/synth/rpb.v: $(FLOW)/synth.sha
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(@D) THREADS=$(THREADS) BANK_PAIRS=$(BANK_PAIRS) \
+	MACROS="$(MACROS)" DONT_USE="$(SYNTH_DONT_USE)" RTL_FILES="$(RTL_FILES)" SDC=$(SDC_FUNC) \
+	gatesyn tools/synth.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/log.txt
+
+synth: $(FLOW)/synth/rpb.v
+
+# ----------------------------------------------------------------------------
+# Layout stages, each ending in a database, a DEF and a netlist
+# ----------------------------------------------------------------------------
+
+LAYOUT = FLOW_BUILD=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) \
+         laypnr -exit
+
+# $(call stage,name,script,previous stage or empty)
+define stage
+$(FLOW)/$(1).sha: $(if $(3),$(FLOW)/$(3).sha,$(FLOW)/synth.sha) FORCE
+	$$(call content_hash,$$< flow/$(2).tcl $(FLOW_SETTINGS) $(SDC_FILES),$(BANK_PAIRS))
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).sha | $(if $(3),$(FLOW)/$(3).odb,$(FLOW)/synth/rpb.v)
+	$(if $(3),FLOW_INPUT_DB=$(FLOW)/$(3).odb,FLOW_NETLIST=$(FLOW)/synth/rpb.v) \
+	$(LAYOUT) flow/$(2).tcl > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
+
+$(2): $(FLOW)/$(1).odb
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,))
+$(eval $(call stage,2_power_grid,power_grid,1_floorplan))
+$(eval $(call stage,3_scan_swap,scan_swap,2_power_grid))
+$(eval $(call stage,4_global_place,global_place,3_scan_swap))
+$(eval $(call stage,5_scan_stitch,scan_stitch,4_global_place))
+$(eval $(call stage,6_detail_place,detail_place,5_scan_stitch))
+
+grid: power_grid
+
+# Placed timing at the slow corner, with scan flops, derates and uncertainty
+$(FLOW)/reports.sha: $(FLOW)/6_detail_place.sha FORCE
+	$(call content_hash,$< flow/timing_report.tcl $(FLOW_SETTINGS) $(SDC_FILES),)
+
+$(FLOW)/reports/summary.txt: $(FLOW)/reports.sha | $(FLOW)/6_detail_place.odb
+	@mkdir -p $(@D)
+	FLOW_INPUT_DB=$(FLOW)/6_detail_place.odb $(LAYOUT) flow/timing_report.tcl > $(FLOW)/timing_report.log 2>&1 \
+	|| { tail -20 $(FLOW)/timing_report.log; exit 1; }
+	@cat $@
+
+place: $(FLOW)/reports/summary.txt
