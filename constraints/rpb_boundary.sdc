@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# rpb_boundary.sdc  Port drivers, loads and derates for every mode
+# ----------------------------------------------------------------------------
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so their delays carry a 10% derate each way.
+foreach master {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$master]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$master]
+}

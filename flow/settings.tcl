@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Flow settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Kit and libraries
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(PLATFORM_DIR)
+set threads      $::env(THREADS)
+set build_dir    $::env(FLOW_BUILD)
+
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavours  {R L SL}
+set site_name    asap7sc7p5t
+set tap_master   TAPCELL_ASAP7_75t_R
+
+# Each macro master and the store it serves
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64}
+
+# Cells the layout steps may not add: the thinnest cells, the scan flops
+# (placed only by the swap), and flops without a scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline from the synthesized area: cells, taps and macros over the core
+set core_utilization 0.63
+set die_aspect       1.6
+set core_margin      2.16
+
+# Rows and M4 tracks meet every 2.16 um, so macros are placed on that grid
+# and keep their pins on track and their edges on row boundaries.
+set row_height   0.27
+set site_width   0.054
+set macro_grid_y 2.16
+
+# Rows are cut this far around each macro. Pieces narrower than a few cells,
+# as between pairs that stand back to back, are dropped.
+set macro_halo    0.54
+set row_min_width 1.08
+
+# Pin-side strip of each macro kept free of logic for hold buffers
+set pin_keepout 2.16
+
+# Shared pin channel between the two macros of a pair, and between the two
+# egress FIFO stacks. Each bank's 267 pins need a V4 landing and an M5 jog
+# to an M6 track beside the macro, and a few hold buffers a pin.
+set channel_width 5.4
+
+# Gap between the store row and the logic band, and between the lookup
+# macros' groups
+set group_gap 2.16
+
+# Pins by edge and layer
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width    0.018
+set rail_pitch    0.54
+set strap_m5      {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set strap_m6      {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set mesh_m8       {width 1.6   spacing 1.0   pitch 21.6 offset 7.44}
+set mesh_m9       {width 1.6   spacing 1.0   pitch 21.6 offset 5.4}
+
+# Each M8 pair lies in the 4.7 um between two M6 pairs, so that the stacked
+# vias from M5 to M8 pass no M6 strap of the other net.
+set cut_pitch_m5_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# Resistance of the mesh layers, which the kit leaves at zero
+set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_count 16
+
+# Flops of the two-flop synchronizers and the reset synchronizers stay plain
+set unscanned_patterns {u_*_reset_sync.* *_sync.stage1_q* *_sync.stage2_q*}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+set port_buffer       BUFx4_ASAP7_75t_R
+set signal_layers     M1-M7
+set clock_layers      M4-M7
+set place_density     0.60
+set place_seed        1
