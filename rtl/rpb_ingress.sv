@@ -1,0 +1,568 @@
+// ----------------------------------------------------------------------------
+// rpb_ingress.sv  Stream capture, striping, tails, unsent flags, rewinds
+// ----------------------------------------------------------------------------
+
+module rpb_ingress
+  import rpb_pkg::*;
+#(
+  parameter int BANK_PAIRS = 8
+) (
+  input  logic                  clock,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+  input  logic                  clearing,
+
+  // Ingress stream
+  input  logic                  in_tvalid,
+  output logic                  in_tready,
+  input  logic [BEAT_BITS-1:0]  in_tdata,
+  input  logic [KEEP_BITS-1:0]  in_tkeep,
+  input  logic                  in_tlast,
+  input  qp_t                   in_qp,
+  input  psn_t                  in_psn,
+  input  logic [15:0]           in_len,
+  input  logic [63:0]           in_haddr,
+  input  logic                  in_cfg,
+
+  // Configuration requests
+  output logic                  config_valid,
+  output logic [47:0]           config_request,
+  input  logic                  config_ready,
+
+  // Staging store writes
+  output logic                  store_write_valid,
+  output logic [PAIR_BITS-1:0]  store_write_pair,
+  output logic [ROW_BITS-1:0]   store_write_row,
+  output logic [BEAT_BITS-1:0]  store_write_data,
+  input  logic                  store_write_ready,
+
+  // Pass-through beats to the egress arbiter
+  output logic                  pass_request,
+  input  logic                  pass_grant,
+  output logic                  pass_valid,
+  output logic [BEAT_BITS-1:0]  pass_data,
+  output logic [KEEP_BITS-1:0]  pass_keep,
+  output logic                  pass_last,
+  input  logic                  pass_ready,
+
+  // Descriptor table
+  input  desc_t                 alloc_desc,
+  input  logic                  ring_full,
+  output logic                  alloc_take,
+  output logic                  alloc_unsent,
+  output logic                  record_write_valid,
+  output desc_t                 record_write_desc,
+  output record_t               record_write_data,
+  input  logic                  record_write_ready,
+  output logic                  link_valid,
+  output desc_t                 link_desc,
+  output desc_t                 link_next,
+  output logic                  pin_valid,
+  output desc_t                 pin_desc,
+
+  // Page allocator and page links
+  input  logic                  page_ready,
+  input  page_t                 page,
+  output logic                  page_take,
+  output logic                  link_write_valid,
+  output page_t                 link_write_page,
+  output page_t                 link_write_next,
+  output desc_t                 link_write_owner,
+  input  logic                  link_write_ready,
+
+  // ACK/NAK unit: new heads and the retire interlock
+  output logic                  head_valid,
+  output qp_t                   head_qp,
+  output desc_t                 head_desc,
+  output psn_t                  head_psn,
+  input  logic                  head_ready,
+  output logic                  linking_valid,
+  output qp_t                   linking_qp,
+  input  logic                  retire_valid,
+  input  qp_t                   retire_qp,
+  input  desc_t                 retire_desc,
+
+  // Replay engine: new unsent packets, sent reports, rewinds
+  output logic                  notify_valid,
+  output qp_t                   notify_qp,
+  output desc_t                 notify_desc,
+  input  logic                  notify_ready,
+  input  logic                  sent_valid,
+  input  qp_t                   sent_qp,
+  input  desc_t                 sent_desc,
+  output logic                  sent_cleared,
+  input  logic                  serving_valid,
+  input  qp_t                   serving_qp,
+  input  logic                  rewind_valid,
+  input  qp_t                   rewind_qp,
+  input  psn_t                  rewind_psn,
+  output logic                  rewind_accept,
+  output logic                  rewind_full,
+
+  // NEXT_LOW of passed packets and new heads
+  output logic                  pass_write_valid,
+  output qp_t                   pass_write_qp,
+  output logic [10:0]           pass_write_next_low,
+  input  logic                  pass_write_ready,
+
+  // Unsent page backlog
+  input  logic [8:0]            backlog_limit,
+  input  logic                  walk_pages_valid,
+  input  logic [4:0]            walk_pages,
+  input  logic                  sent_pages_valid,
+  input  logic [4:0]            sent_pages,
+
+  output logic                  discard_pulse
+);
+
+  // --------------------------------------------------------------------------
+  // Input skid buffer: in_tready comes straight from a flop
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [BEAT_BITS-1:0] data;
+    logic [KEEP_BITS-1:0] keep;
+    logic                 last;
+    qp_t                  qp;
+    psn_t                 psn;
+    logic [15:0]          len;
+    logic [63:0]          haddr;
+    logic                 cfg;
+  } beat_t;
+
+  beat_t  incoming;
+  beat_t  beat;
+  beat_t  skid;
+  logic   beat_valid;
+  logic   skid_valid;
+  logic   accept;
+  logic   consume;
+
+  assign incoming  = '{data: in_tdata, keep: in_tkeep, last: in_tlast, qp: in_qp, psn: in_psn,
+                       len: in_len, haddr: in_haddr, cfg: in_cfg};
+  assign in_tready = !skid_valid && !clearing && reset_n;
+  assign accept    = in_tvalid && in_tready;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (!beat_valid || consume) begin
+        beat_valid <= skid_valid || accept;
+        skid_valid <= 1'b0;
+      end else if (accept) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!beat_valid || consume) begin
+      beat <= skid_valid ? skid : incoming;
+    end
+    if (accept && beat_valid && !consume) begin
+      skid <= incoming;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-QP tails, tail valid bits and unsent flags
+  // --------------------------------------------------------------------------
+
+  logic [QPS-1:0] tail_valid;
+  logic [QPS-1:0] unsent;
+  logic [QPS*DESC_BITS-1:0] tail;
+
+  logic           in_packet;
+  qp_t            packet_qp;
+  qp_t            lookup_qp;
+  desc_t          lookup_tail;
+  logic           lookup_tail_valid;
+  logic           lookup_unsent;
+
+  assign lookup_qp         = in_packet ? packet_qp : beat.qp;
+  assign lookup_tail       = tail[lookup_qp*DESC_BITS +: DESC_BITS];
+  assign lookup_tail_valid = tail_valid[lookup_qp];
+  assign lookup_unsent     = unsent[lookup_qp];
+
+  // --------------------------------------------------------------------------
+  // Rewind table
+  // --------------------------------------------------------------------------
+
+  logic [REWINDS-1:0] rewind_entry_valid;
+  qp_t                rewind_entry_qp  [REWINDS];
+  psn_t               rewind_entry_psn [REWINDS];
+  logic [REWINDS-1:0] rewind_hit;
+  logic               rewind_blocked;
+  logic               rewind_ends;
+  logic [REWINDS-1:0] rewind_free_slot;
+  logic [REWINDS-1:0] rewind_clear;
+  logic               rewind_busy_qp;
+
+  always_comb begin
+    rewind_blocked = 1'b0;
+    rewind_ends    = 1'b0;
+    for (int r = 0; r < REWINDS; r++) begin
+      rewind_hit[r] = rewind_entry_valid[r] && rewind_entry_qp[r] == beat.qp;
+      if (rewind_hit[r]) begin
+        rewind_blocked = 1'b1;
+        if (rewind_entry_psn[r] == beat.psn) begin
+          rewind_ends = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Lowest free slot
+  always_comb begin
+    rewind_free_slot = '0;
+    for (int r = REWINDS - 1; r >= 0; r--) begin
+      if (!rewind_entry_valid[r]) begin
+        rewind_free_slot = '0;
+        rewind_free_slot[r] = 1'b1;
+      end
+    end
+  end
+
+  // A rewind is entered only at a packet boundary of its QP
+  assign rewind_busy_qp = (in_packet && packet_qp == rewind_qp)
+                       || (beat_valid && !in_packet && beat.qp == rewind_qp);
+  assign rewind_full    = &rewind_entry_valid;
+  assign rewind_accept  = rewind_valid && !rewind_full && !rewind_busy_qp;
+
+  // --------------------------------------------------------------------------
+  // Packet state
+  // --------------------------------------------------------------------------
+
+  logic                  packet_discard;
+  logic                  packet_pass;
+  desc_t                 packet_desc;
+  psn_t                  packet_psn;
+  len_t                  packet_len;
+  logic [63:0]           packet_haddr;
+  logic [PAIR_BITS-1:0]  packet_start;
+  page_t                 packet_first_page;
+  page_t                 packet_page;
+  logic [7:0]            packet_beats;
+  logic [7:0]            beat_index;
+  logic [PAIR_BITS-1:0]  write_pair;
+
+  // Length as stored: 1 to 4,096
+  len_t                  first_len;
+
+  always_comb begin
+    if (beat.len > 16'd4096) begin
+      first_len = len_t'(4096);
+    end else if (beat.len == 16'd0) begin
+      first_len = len_t'(1);
+    end else begin
+      first_len = beat.len[LEN_BITS-1:0];
+    end
+  end
+
+  // Unsent page backlog
+  logic [9:0] backlog;
+  logic       backlog_over;
+
+  assign backlog_over = backlog > {1'b0, backlog_limit};
+
+  // --------------------------------------------------------------------------
+  // Beat decisions
+  // --------------------------------------------------------------------------
+
+  logic                 first;
+  logic                 first_cfg;
+  logic                 first_discard;
+  logic                 first_store;
+  logic                 storing;
+  logic                 passing;
+  logic [7:0]           index;
+  logic                 store_beat;
+  logic                 new_page;
+  logic                 last;
+  logic                 resources;
+  logic                 last_resources;
+  logic                 beat_ok;
+  logic                 pass_eligible;
+  logic                 tail_link;
+  logic                 head_new;
+  logic                 notify_needed;
+  logic                 next_low_needed;
+  len_t                 record_len;
+  logic [7:0]           expected_beats;
+
+  assign first         = !in_packet;
+  assign first_cfg     = first && beat.cfg;
+  assign first_discard = first && !beat.cfg && rewind_blocked && !rewind_ends;
+  assign first_store   = first && !beat.cfg && !first_discard;
+  assign storing       = first ? first_store : !packet_discard;
+  assign last          = beat.last;
+  assign index         = first ? 8'd0 : beat_index;
+  assign expected_beats = first ? beats_of(first_len) : packet_beats;
+
+  // Beats past the stated length are passed but not stored
+  assign store_beat = storing && index < expected_beats;
+  assign new_page   = store_beat && index[2:0] == 3'd0;
+
+  assign pass_eligible = !lookup_unsent && !(serving_valid && serving_qp == beat.qp);
+  assign passing       = first ? pass_grant : (storing && packet_pass);
+
+  // Last-beat actions of a stored packet
+  assign tail_link       = lookup_tail_valid;
+  assign head_new        = !lookup_tail_valid;
+  assign notify_needed   = !passing && !lookup_unsent;
+  assign next_low_needed = passing || head_new;
+
+  // Checked whether or not the packet passes, to keep the grant out of it
+  assign last_resources = record_write_ready
+                       && (!head_new || head_ready)
+                       && (lookup_unsent || notify_ready)
+                       && pass_write_ready;
+
+  assign resources = (!new_page || page_ready)
+                  && (!new_page || index == 8'd0 || link_write_ready)
+                  && (!first_store || (!ring_full && !backlog_over))
+                  && (!(storing && last) || last_resources);
+
+  assign beat_ok = beat_valid && !clearing
+                && (first_cfg ? config_ready : 1'b1)
+                && (storing ? resources : 1'b1);
+
+  // Pass-through is offered only for a first beat that can go now
+  assign pass_request = beat_ok && first_store && pass_eligible && store_write_ready;
+
+  assign store_write_valid = beat_ok && store_beat && (!passing || pass_ready);
+  assign pass_valid        = beat_ok && passing && (!store_beat || store_write_ready);
+  assign consume           = beat_ok
+                          && (!store_beat || store_write_ready)
+                          && (!passing || pass_ready);
+
+  // --------------------------------------------------------------------------
+  // Store address: each packet starts in the pair after the previous beat
+  // --------------------------------------------------------------------------
+
+  page_t                current_page;
+  logic [PAIR_BITS-1:0] next_pair;
+
+  assign current_page = new_page ? page : packet_page;
+  assign next_pair    = write_pair == PAIR_BITS'(BANK_PAIRS - 1) ? '0 : write_pair + 1'b1;
+
+  assign store_write_pair = write_pair;
+  assign store_write_data = beat.data;
+
+  if (BANK_PAIRS == 8) begin : g_row8
+    assign store_write_row = current_page;
+  end else begin : g_row4
+    assign store_write_row = {current_page[6:0], index[2]};
+  end
+
+  assign pass_data = beat.data;
+  assign pass_keep = beat.keep;
+  assign pass_last = beat.last;
+
+  // --------------------------------------------------------------------------
+  // Descriptor, page and link requests
+  // --------------------------------------------------------------------------
+
+  assign alloc_take   = consume && first_store;
+  assign alloc_unsent = !passing;
+  assign page_take    = consume && new_page;
+
+  assign link_write_valid = beat_ok && new_page && index != 8'd0
+                         && (!store_beat || store_write_ready) && (!passing || pass_ready);
+  assign link_write_page  = packet_page;
+  assign link_write_next  = page;
+  assign link_write_owner = packet_desc;
+
+  desc_t record_desc;
+  psn_t  record_psn;
+  page_t record_first_page;
+
+  assign record_desc       = first ? alloc_desc : packet_desc;
+  assign record_psn        = first ? beat.psn : packet_psn;
+  assign record_first_page = first ? page : packet_first_page;
+
+  // A packet cut short keeps the length of the beats it stored
+  always_comb begin
+    len_t stated;
+    stated = first ? first_len : packet_len;
+    if (index + 8'd1 < expected_beats) begin
+      record_len = len_t'({index + 8'd1, 5'd0});
+    end else begin
+      record_len = stated;
+    end
+  end
+
+  assign record_write_valid = consume && storing && last;
+  assign record_write_desc  = record_desc;
+  assign record_write_data  = '{zero:  '0,
+                                qp:    lookup_qp,
+                                page:  record_first_page,
+                                start: first ? write_pair : packet_start,
+                                len:   record_len,
+                                haddr: first ? beat.haddr : packet_haddr,
+                                psn:   record_psn};
+
+  assign link_valid = consume && storing && last && tail_link;
+  assign link_desc  = lookup_tail;
+  assign link_next  = record_desc;
+
+  assign head_valid = consume && storing && last && head_new;
+  assign head_qp    = lookup_qp;
+  assign head_desc  = record_desc;
+  assign head_psn   = record_psn;
+
+  assign notify_valid = consume && storing && last && notify_needed;
+  assign notify_qp    = lookup_qp;
+  assign notify_desc  = record_desc;
+
+  assign pass_write_valid    = consume && storing && last && next_low_needed;
+  assign pass_write_qp       = lookup_qp;
+  assign pass_write_next_low = passing ? record_psn[10:0] + 11'd1 : record_psn[10:0];
+
+  // The retire walk waits while a last beat of the same QP is waiting
+  assign linking_valid = beat_valid && storing && last;
+  assign linking_qp    = lookup_qp;
+
+  assign pin_valid = in_packet && !packet_discard;
+  assign pin_desc  = packet_desc;
+
+  assign config_valid   = beat_valid && first_cfg && !clearing;
+  assign config_request = beat.data[47:0];
+
+  assign discard_pulse = consume && first_discard;
+
+  // --------------------------------------------------------------------------
+  // State updates
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      in_packet   <= 1'b0;
+      packet_discard <= 1'b0;
+      packet_pass <= 1'b0;
+      write_pair  <= '0;
+      beat_index  <= 8'd0;
+    end else begin
+      if (consume) begin
+        in_packet  <= !last;
+        beat_index <= index == 8'd255 ? index : index + 8'd1;
+        if (first) begin
+          packet_discard <= !first_store;
+          packet_pass <= pass_grant;
+        end
+      end
+      if (consume && store_beat) begin
+        write_pair <= next_pair;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (consume && first) begin
+      packet_qp         <= beat.qp;
+      packet_desc       <= alloc_desc;
+      packet_psn        <= beat.psn;
+      packet_len        <= first_len;
+      packet_haddr      <= beat.haddr;
+      packet_start      <= write_pair;
+      packet_first_page <= page;
+      packet_beats      <= beats_of(first_len);
+    end
+    if (consume && new_page) begin
+      packet_page <= page;
+    end
+  end
+
+  // Rewind entries
+  always_comb begin
+    rewind_clear = '0;
+    if (consume && first && !beat.cfg && rewind_ends) begin
+      rewind_clear = rewind_hit;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      rewind_entry_valid <= '0;
+    end else begin
+      rewind_entry_valid <= (rewind_entry_valid & ~rewind_clear)
+                          | (rewind_accept ? rewind_free_slot : '0);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int r = 0; r < REWINDS; r++) begin
+      if (rewind_accept && rewind_free_slot[r]) begin
+        rewind_entry_qp[r]  <= rewind_qp;
+        rewind_entry_psn[r] <= rewind_psn;
+      end
+    end
+  end
+
+  // Tails, tail valid bits and unsent flags
+  logic [QPS-1:0] tail_select;
+  logic [QPS-1:0] tail_clear_select;
+  logic [QPS-1:0] unsent_set_select;
+  logic [QPS-1:0] unsent_clear_select;
+  logic           sent_linking;
+
+  assign sent_linking = consume && storing && last && lookup_qp == sent_qp;
+  assign sent_cleared = sent_valid
+                     && (tail[sent_qp*DESC_BITS +: DESC_BITS] == sent_desc || !tail_valid[sent_qp])
+                     && !sent_linking;
+
+  always_comb begin
+    tail_select         = '0;
+    tail_clear_select   = '0;
+    unsent_set_select   = '0;
+    unsent_clear_select = '0;
+    tail_select[lookup_qp]         = consume && storing && last;
+    unsent_set_select[lookup_qp]   = consume && storing && last && !passing;
+    tail_clear_select[retire_qp]   = retire_valid && tail[retire_qp*DESC_BITS +: DESC_BITS] == retire_desc;
+    unsent_clear_select[sent_qp]   = sent_cleared;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      tail_valid <= '0;
+      unsent     <= '0;
+    end else begin
+      tail_valid <= (tail_valid & ~tail_clear_select) | tail_select;
+      unsent     <= (unsent & ~unsent_clear_select) | unsent_set_select;
+    end
+  end
+
+  for (genvar q = 0; q < QPS; q++) begin : g_tail
+    logic gated_clock;
+
+    rpb_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (tail_select[q]),
+      .test_enable (scan_en),
+      .gated_clock (gated_clock)
+    );
+
+    desc_t value;
+
+    always_ff @(posedge gated_clock) begin
+      value <= record_desc;
+    end
+
+    assign tail[q*DESC_BITS +: DESC_BITS] = value;
+  end
+
+  // Backlog of unsent pages
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      backlog <= 10'd0;
+    end else begin
+      backlog <= backlog
+               + 10'(page_take && !passing)
+               - (walk_pages_valid ? 10'(walk_pages) : 10'd0)
+               - (sent_pages_valid ? 10'(sent_pages) : 10'd0);
+    end
+  end
+
+endmodule
