@@ -15,15 +15,18 @@ PYTHON ?= python3
 .PHONY: check-floorplan test-check-floorplan early picture
 
 check-floorplan: $(FLOW)/6_detail_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/6_detail_place.def --settings flow/settings.tcl \
-	    --chains $(FLOW)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/6_detail_place.def --floorplan $(FLOW)/1_floorplan.def --chains
 
-# The check must fail on each bad layout kept in tests/cases
+# The check must fail on each bad layout kept in tests/cases, for the reason
+# that the case's first line names.
 test-check-floorplan:
 	@for case in tests/cases/floorplan_*.def; do \
-	    if $(PYTHON) scripts/check_floorplan.py --def $$case --settings flow/settings.tcl > /dev/null; then \
+	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	    if $(PYTHON) scripts/check_floorplan.py --def $$case > $(FLOW)/check_case.txt; then \
 	        echo "$$case: passed, but should fail"; exit 1; \
-	    else echo "$$case: fails as it should"; fi; \
+	    elif grep -qF "FAIL $$expect" $(FLOW)/check_case.txt; then \
+	        echo "$$case: fails on $$expect, as it should"; \
+	    else echo "$$case: fails, but not on $$expect"; exit 1; fi; \
 	done
 
 early: $(FLOW)/6_detail_place.odb

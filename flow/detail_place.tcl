@@ -9,7 +9,14 @@ estimate_parasitics -placement
 
 # Slew, load and fanout, the scan enable and test mode nets included
 repair_design -case_ports
+detailed_placement
 
+# Legalizing moves cells off the keep-outs, so the nets are repaired again
+# before setup repair under ideal clocks.
+estimate_parasitics -placement
+repair_design -case_ports
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -160,12 +160,15 @@ set fifo_bottom [expr {$stack_top - 3 * $slice_step}]
 # ----------------------------------------------------------------------------
 
 # A macro that faces a partner across a pin channel keeps the whole channel
-# free, and a lone one a strip as deep as the keep-out. The keep-outs are
-# soft: the row end caps in them stay, and logic is kept out until hold repair.
-proc keep_out {x1 y1 x2 y2} {
-    set blockage [odb::dbBlockage_create $::block [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
-        [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]]
-    $blockage setSoft
+# free of logic until hold repair, and a lone one a strip as deep as the
+# keep-out. The end caps at the ends of the channel's rows, which may sit a
+# site further in, stay outside it.
+set end_cap [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
+proc keep_out {x1 y1 x2 y2 {far_end_cap 1}} {
+    set inset [expr {$::macro_halo + 2 * $::end_cap}]
+    set x2 [expr {$far_end_cap ? $x2 - $inset : $x2}]
+    odb::dbBlockage_create $::block [expr {round(($x1 + $inset) * $::dbu)}] [expr {round($y1 * $::dbu)}] \
+        [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]
 }
 foreach entry $placed {
     lassign $entry inst orient
@@ -181,7 +184,7 @@ foreach entry $placed {
         if {$facing eq "" || [$other_box xMin] < [[$facing getBBox] xMin]} { set facing $partner }
     }
     if {$facing eq ""} {
-        keep_out $left [expr {[$box yMin] / double($dbu)}] [expr {$left + $pin_keepout}] [expr {[$box yMax] / double($dbu)}]
+        keep_out $left [expr {[$box yMin] / double($dbu)}] [expr {$left + $pin_keepout}] [expr {[$box yMax] / double($dbu)}] 0
         continue
     }
     set right  [expr {[[$facing getBBox] xMin] / double($dbu)}]
