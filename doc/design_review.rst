@@ -1,0 +1,195 @@
+=================================
+Lindenwood-RPB Design Review Table
+=================================
+
+1. Scope
+========
+
+The plan was reviewed before any design work by reading it against the
+requirements, with concrete cases worked through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, clock
+and power plans, and the design's own hazards. A second reading of the plan
+added three cases (R1 to R3). The designers added the cases marked D while
+writing the specification. Each row gives the failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. The
+covering tests are the testbench runs named in tb/README.rst, the protocol
+models of doc/protocol_models.rst and the flow runs recorded in runs/.
+
+2. Findings
+===========
+
+The table lists every finding with its status in the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The oldest descriptor is being replayed when the store fills. An
+       eviction frees its pages, a new packet reuses one of them, and the
+       replay sends the new packet's bytes. An ACK walk and an eviction walk
+       on one descriptor free a reused page twice.
+     - Serious
+     - The streamed and the written descriptor are pinned. Eviction skips a
+       pinned descriptor. One walker frees pages, one walk at a time, and a
+       page is freed only through an entry that names its descriptor.
+     - Message model (ownership); bench run with an ACK and an eviction of
+       the oldest descriptor during its replay
+   * - 2
+     - Part of a QP's packets are evicted and later ones are already queued
+       in the transport engine. A refetch that waits for the old packets
+       either blocks every QP or lets a later PSN overtake an earlier one.
+     - Serious
+     - The refetch is an open-ended rewind. Every descriptor of the QP is
+       retired, and later packets are discarded until the rewind PSN
+       arrives.
+     - Message model (PSN order, deadlock); bench run with packets queued
+       behind a refetch
+   * - 3
+     - One-beat packets all start in bank pair 0, which then needs a read
+       and a write every cycle while the other pairs idle.
+     - Serious
+     - Each packet starts in the pair after the previous packet's last beat,
+       and the start pair is kept in the descriptor.
+     - Throughput run, one-beat and mixed phases; placed timing of the
+       descriptor-to-staging hop to pairs 0 and 7
+   * - 4
+     - The refetch FIFO is full, or the DMA domain is in reset, and the
+       replay engine waits on it while every other QP stalls.
+     - Serious
+     - The QP keeps its request pending and the engine serves other QPs.
+     - Bench runs with ``rf_ready`` low and with ``dma_rst_n`` mid-traffic
+   * - 5
+     - A lost ACK and a silent peer leave the oldest ring slot live for
+       good, and eviction frees pages but no descriptors.
+     - Serious
+     - Each QP has a retry limit, after which it is flushed with an event
+       to the management agent.
+     - Bench run with a lost ACK filling the ring; message model (deadlock)
+   * - 6
+     - Five egress FIFO macros in one column are taller than the space below
+       the staging row.
+     - Serious
+     - Two stacks of three and two below pair 7, facing across one channel.
+     - Floorplan check script; placed run with legal macros
+   * - 7
+     - Offsets made by delaying flops push them past the 380 ps insertion
+       cap, and a buffer after the leaf makes the SRAM lag its flops and
+       raises its hold need.
+     - Serious
+     - SRAM clocks are tapped upstream of their local leaves. No flop is
+       delayed for an offset.
+     - Insertion, offset and hold-fix scripts on the routed design (not run
+       yet)
+   * - 8
+     - One-beat packets of even QPs need a QP record read and write every
+       cycle, so ACKs and the timeout scan on that bank starve.
+     - Moderate
+     - Tails and unsent flags live in ingress flops. The timeout scan takes
+       the read port at least once in 16 cycles.
+     - Throughput run with ACKs every cycle; bench check that the scan
+       reaches every QP
+   * - 9
+     - A new packet finds the write port free while the last unsent packet
+       of its QP is still in the read pipeline, and passes it.
+     - Moderate
+     - A QP has unsent packets until the last beat of its last unsent
+       packet is in the egress FIFO.
+     - Per-QP PSN order check in the scoreboard; directed pass-through run
+   * - 10
+     - A core reset drops ``eg_tvalid`` mid-frame, and a MAC reset leaves a
+       frame without its start.
+     - Moderate
+     - No read side drops valid before its handshake. A core reset ends the
+       frame with ``eg_abort``. A MAC or DMA reset makes the core side drop
+       the rest of the packet and resume at a boundary.
+     - Reset runs in mid-traffic and at minimum length
+   * - 11
+     - An ACK beyond the newest sent PSN retires unsent packets, and a plain
+       comparison fails across the 2^24 wrap.
+     - Moderate
+     - Serial arithmetic and an ACK window from ``una - 1`` to the newest
+       sent PSN.
+     - Bench run with stale, duplicate, out-of-window ACKs and the wrap
+   * - 12
+     - The lock's cell ceiling exceeds what one sign-off run fits on the
+       build machine.
+     - Moderate
+     - ``BANK_PAIRS`` is set nearest 80,000 cells and never above 110,000.
+     - Cell count at each setting in runs/
+   * - 13
+     - A 60 ps skew budget lets a port register sit 60 ps from its clock's
+       mean, while sign-off holds port registers to 30 ps.
+     - Moderate
+     - Port registers stay within 30 ps of their clock's mean, outside every
+       offset group.
+     - Constraints; ``signoff run --early`` in both modes; routed runs (not
+       run yet)
+   * - 14
+     - Functional outputs in shift and scan outputs in func have no delay.
+     - Minor
+     - Every port has a delay in both modes.
+     - ``signoff run --early`` in both modes
+   * - 15
+     - The plan misstated the macros' write masks and the derate, claimed
+       that equal SRAM leads help SRAM-to-SRAM hops, and left clock OCV out
+       of the hop budget.
+     - Minor
+     - Corrected in the specification, section 8.
+     - Placed timing of the lookup hops
+   * - R1
+     - A replay streams PSN 10 of a QP, which is pinned, so eviction takes
+       PSN 11 instead. The replay reaches 11 and sends a refetch from 11,
+       retiring 10, which is then lost for good.
+     - Serious
+     - The refetch request is built from the QP's head descriptor and
+       rewinds to ``una``.
+     - Message model; bench run with a pinned older packet behind an
+       evicted one
+   * - R2
+     - A refetch request is queued when the DMA domain alone is reset, the
+       FIFO is cleared, and the QP waits for its rewind PSN for ever.
+     - Serious
+     - The core side keeps each request until its handshake and offers it
+       again after the DMA reset.
+     - Message model; bench run with ``dma_rst_n`` and a queued refetch
+   * - R3
+     - An ACK retires a packet that a replay is still reading. Its pages
+       are freed and reused, and the rest of the replay sends another
+       packet's bytes.
+     - Serious
+     - The reclaim of a pinned descriptor waits until the replay has read
+       its last beat.
+     - Message model; bench run with an ACK during a replay and page reuse
+   * - D1
+     - The retire walk finds the tail's ``next`` empty in the cycle in which
+       ingress links a new packet behind it, and the new packet is lost.
+     - Serious
+     - The walk waits one cycle when ingress links on the same QP, and
+       ingress alone clears its tail.
+     - Pipeline model
+   * - D2
+     - Two units update one QP record with a read-modify-write, and one
+       update is lost.
+     - Serious
+     - Each record field has one writer and is written through the mask.
+     - Pipeline model
+   * - D3
+     - A ring slot is reused while a walk still frees pages in its name.
+     - Serious
+     - The ring head advances only past descriptors that are retired and
+       hold no pages.
+     - Message model (ownership)
+   * - D4
+     - A refetch is issued while ingress is in the middle of a packet of the
+       same QP, and that packet is linked after the flush walk, behind the
+       rewind.
+     - Moderate
+     - The rewind is entered only at an ingress packet boundary of the QP,
+       before the flush walk.
+     - Pipeline model
