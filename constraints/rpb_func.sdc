@@ -76,6 +76,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set_output_delay {*}$reference($clock) -min 0       [get_ports "scan_out\[$chain\]"]
 }
 
+# scan_clk is idle here and the clock muxes shut it off, so its delay, the
+# scan ports' share, only marks the port as timed.
+set_input_delay {*}$core -max 285 [get_ports scan_clk]
+set_input_delay {*}$core -min 0   [get_ports scan_clk]
+
 # ----------------------------------------------------------------------------
 # Exceptions
 # ----------------------------------------------------------------------------

@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# rpb.toml  Sign-off configuration of the rpb level
+# ----------------------------------------------------------------------------
+
+include = "signoff/rpb.limits.toml"
+design  = "design.json"
+
+# Netlist of synthesis and the latest layout. The placed DEF stands in until
+# the flow routes.
+[files]
+synth = "build/flow/synth/rpb.v"
+def   = "build/flow/6_detail_place.def"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rpb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rpb_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros: the kit's views, with the project's own models
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, added by the layout flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched into 16 chains after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets that the specification leaves to the constraints
+# ----------------------------------------------------------------------------
+
+# Clocks and resets; an idle clock takes the scan ports' share
+[[timing.port]]
+name     = "*_clk"
+input_ns = [0.0, 0.285]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "*_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+# Scan ports in func, on their chain's clock: 40% of its period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Shift: the functional ports keep their budgets in picoseconds, the scan
+# ports take 40% of the scan_clk period
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "ack_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "rf_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "eg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.575]
+output_ns = [0.0, 0.575]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
