@@ -90,3 +90,51 @@ $(FLOW)/reports/summary.txt: $(FLOW)/reports.sha | $(FLOW)/6_detail_place.odb
 	@cat $@
 
 place: $(FLOW)/reports/summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last netlist of the flow with the RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs beside its job file, so
+# it runs in the real folder with its inputs one folder below.
+EQUIV      := $(FLOW)/equiv
+LIBERTY    := $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)) \
+              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LAST_STAGE := 6_detail_place
+
+$(FLOW)/equiv.sha: $(FLOW)/$(LAST_STAGE).sha FORCE
+	$(call content_hash,$<,)
+
+# Scan is compared in functional mode, so scan_en is held at 0 and the scan
+# outputs come off both designs.
+$(EQUIV)/report.json: $(FLOW)/equiv.sha | $(FLOW)/$(LAST_STAGE).odb
+	rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
+	gatesyn ref --top rpb $(foreach lib,$(LIBERTY),--lib $(lib)) --remove-port scan_out -G BANK_PAIRS=$(BANK_PAIRS) \
+	    -o $(EQUIV)/in/reference.v $(RTL_FILES) > $(EQUIV)/reference.log 2>&1 || { tail -20 $(EQUIV)/reference.log; exit 1; }
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    text = re.sub(r',\s*scan_out\)', ')', re.sub(r'\bscan_out,\s*', '', text, count=1), count=1); \
+	    text = re.sub(r'\n\s*(output \[15:0\] scan_out|assign scan_out\[\d+\] = \w+);', '', text); \
+	    open(sys.argv[2], 'w').write(text)" $(FLOW)/$(LAST_STAGE).v $(EQUIV)/in/netlist.v
+	cp -r $(FLOW)/synth/stages $(EQUIV)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'rpb'"; \
+	  echo "verilog_design2_top: 'rpb'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(LIBERTY)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'mac_clk', 'dma_clk', 'scan_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(EQUIV)/job.yaml
+	cd $$(realpath $(EQUIV)) && eqcheck --config job.yaml
+
+comma := ,
+equiv: $(EQUIV)/report.json
+.PHONY: equiv
