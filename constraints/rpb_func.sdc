@@ -22,6 +22,9 @@ set_clock_uncertainty -hold  8    [get_clocks dma_clk]
 
 # Test control is held off, so the clock muxes pass the functional clocks.
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
+# The scan clock is stopped. The clock muxes are glitch-free gates that still
+# see it, and a live scan_clk would gate the functional clocks there.
+set_case_analysis 0 [get_ports scan_clk]
 
 source $here/rpb_boundary.sdc
 
@@ -75,11 +78,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set_output_delay {*}$reference($clock) -max $budget [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$reference($clock) -min 0       [get_ports "scan_out\[$chain\]"]
 }
-
-# scan_clk is idle here and the clock muxes shut it off, so its delay, the
-# scan ports' share, only marks the port as timed.
-set_input_delay {*}$core -max 285 [get_ports scan_clk]
-set_input_delay {*}$core -min 0   [get_ports scan_clk]
 
 # ----------------------------------------------------------------------------
 # Exceptions

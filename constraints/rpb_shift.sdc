@@ -14,6 +14,9 @@ set_clock_uncertainty -hold  8   [get_clocks scan_clk]
 
 # Shift is held on, so every clock mux passes scan_clk and every flop shifts.
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
+# The functional clocks are stopped. The clock muxes are glitch-free gates
+# that still see them, and a live one would gate scan_clk there.
+set_case_analysis 0 [get_ports {core_clk mac_clk dma_clk}]
 
 source $here/rpb_boundary.sdc
 
@@ -62,11 +65,6 @@ set_input_delay  {*}$scan -max 2000 [get_ports {scan_in[*]}]
 set_input_delay  {*}$scan -min 0    [get_ports {scan_in[*]}]
 set_output_delay {*}$scan -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0    [get_ports {scan_out[*]}]
-
-# The functional clocks are idle here and the clock muxes shut them off, so
-# their delays, the scan ports' share, only mark the ports as timed.
-set_input_delay {*}$scan -max 2000 [get_ports {core_clk mac_clk dma_clk}]
-set_input_delay {*}$scan -min 0    [get_ports {core_clk mac_clk dma_clk}]
 
 # ----------------------------------------------------------------------------
 # Exceptions

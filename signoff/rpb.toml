@@ -57,11 +57,10 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 # Port budgets that the specification leaves to the constraints
 # ----------------------------------------------------------------------------
 
-# Clocks and resets; an idle clock takes the scan ports' share
+# Clocks and resets
 [[timing.port]]
-name     = "*_clk"
-input_ns = [0.0, 0.285]
-driver   = "BUFx4_ASAP7_75t_R"
+name   = "*_clk"
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name   = "*_rst_n"
