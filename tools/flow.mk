@@ -98,7 +98,7 @@ place: $(FLOW)/reports/summary.txt
 # The checker refuses paths through links and inputs beside its job file, so
 # it runs in the real folder with its inputs one folder below.
 EQUIV      := $(FLOW)/equiv
-LIBERTY    := $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)) \
+LIBERTY    := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
               $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 LAST_STAGE := 6_detail_place
 
