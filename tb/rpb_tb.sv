@@ -1,0 +1,1001 @@
+// ----------------------------------------------------------------------------
+// rpb_tb.sv  Self-checking testbench of the replay buffer
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module rpb_tb;
+  import rpb_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+
+  logic         core_clk   = 1'b0;
+  logic         mac_clk    = 1'b0;
+  logic         dma_clk    = 1'b0;
+  logic         scan_clk   = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         mac_rst_n  = 1'b0;
+  logic         dma_rst_n  = 1'b0;
+
+  logic         in_tvalid  = 1'b0;
+  logic         in_tready;
+  logic [255:0] in_tdata   = '0;
+  logic [31:0]  in_tkeep   = '0;
+  logic         in_tlast   = 1'b0;
+  logic [7:0]   in_qp      = '0;
+  logic [23:0]  in_psn     = '0;
+  logic [15:0]  in_len     = '0;
+  logic [63:0]  in_haddr   = '0;
+  logic         in_cfg     = 1'b0;
+
+  logic         ack_valid  = 1'b0;
+  logic         ack_ready;
+  logic [63:0]  ack_data   = '0;
+
+  logic         rf_valid;
+  logic         rf_ready   = 1'b0;
+  logic [127:0] rf_data;
+
+  logic         eg_tvalid;
+  logic         eg_tready  = 1'b0;
+  logic [255:0] eg_tdata;
+  logic [31:0]  eg_tkeep;
+  logic         eg_tlast;
+  logic         eg_mgmt;
+  logic         eg_abort;
+
+  logic         scan_mode  = 1'b0;
+  logic         scan_en    = 1'b0;
+  logic [15:0]  scan_in    = '0;
+  logic [15:0]  scan_out;
+
+  rpb dut (
+    .core_clk   (core_clk),
+    .mac_clk    (mac_clk),
+    .dma_clk    (dma_clk),
+    .scan_clk   (scan_clk),
+    .core_rst_n (core_rst_n),
+    .mac_rst_n  (mac_rst_n),
+    .dma_rst_n  (dma_rst_n),
+    .in_tvalid  (in_tvalid),
+    .in_tready  (in_tready),
+    .in_tdata   (in_tdata),
+    .in_tkeep   (in_tkeep),
+    .in_tlast   (in_tlast),
+    .in_qp      (in_qp),
+    .in_psn     (in_psn),
+    .in_len     (in_len),
+    .in_haddr   (in_haddr),
+    .in_cfg     (in_cfg),
+    .ack_valid  (ack_valid),
+    .ack_ready  (ack_ready),
+    .ack_data   (ack_data),
+    .rf_valid   (rf_valid),
+    .rf_ready   (rf_ready),
+    .rf_data    (rf_data),
+    .eg_tvalid  (eg_tvalid),
+    .eg_tready  (eg_tready),
+    .eg_tdata   (eg_tdata),
+    .eg_tkeep   (eg_tkeep),
+    .eg_tlast   (eg_tlast),
+    .eg_mgmt    (eg_mgmt),
+    .eg_abort   (eg_abort),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+
+  rpb_model model;
+
+  string    test          = "workload";
+  int       seed          = 1;
+  real      core_period   = 0.7092;
+  real      mac_period    = 1.28;
+  real      dma_period    = 1.0;
+  real      mac_phase     = 0.0;
+  bit       mac_at_core   = 1'b0;
+  longint   watchdog      = 200000;
+  int       expect_fails  = 0;
+
+  // Minimum reset lengths, from the slowest clock of each crossing
+  localparam real CORE_RESET_MIN = 5.12;
+  localparam real MAC_RESET_MIN  = 5.12;
+  localparam real DMA_RESET_MIN  = 4.00;
+  localparam int  SWEEP_CYCLES   = 128;
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  // Half periods rounded to the picosecond, the high phase taking the odd one
+  function automatic real high_half(real period);
+    int ps;
+    ps = int'(period * 1000.0);
+    return real'((ps + 1) / 2) / 1000.0;
+  endfunction
+
+  function automatic real low_half(real period);
+    int ps;
+    ps = int'(period * 1000.0);
+    return real'(ps - (ps + 1) / 2) / 1000.0;
+  endfunction
+
+  task automatic run_clock(ref logic clk, input real period, input real phase);
+    real high;
+    real low;
+    high = high_half(period);
+    low  = low_half(period);
+    if (phase > 0.0)
+      #(phase);
+    forever begin
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+      #(low);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Time and cycle counts
+  // --------------------------------------------------------------------------
+
+  longint core_cycles = 0;
+  longint mac_cycles  = 0;
+  longint dma_cycles  = 0;
+
+  // Edges seen in reset; the first one is where the synchronous resets act
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+    model.cycle = core_cycles + 1;
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+  end
+
+  always @(posedge mac_clk) begin
+    mac_cycles <= mac_cycles + 1;
+    mac_reset_edges = mac_rst_n ? 0 : mac_reset_edges + 1;
+  end
+
+  always @(posedge dma_clk) begin
+    dma_cycles <= dma_cycles + 1;
+    dma_reset_edges = dma_rst_n ? 0 : dma_reset_edges + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Reset bookkeeping
+  // --------------------------------------------------------------------------
+
+  longint core_release_cycle = 0;
+  realtime core_assert_time  = 0;
+  bit     core_in_reset      = 1'b1;
+  bit     mac_in_reset       = 1'b1;
+  bit     dma_in_reset       = 1'b1;
+  bit     dma_reset_since    = 1'b0;
+  int     core_resets        = 0;
+  int     mac_resets         = 0;
+  int     dma_resets         = 0;
+  bit     rf_stale           = 1'b0;
+  realtime rf_rise_time      = 0;
+
+  // Both edges of each reset are caught as they happen, not at a clock
+  int     core_reset_edges   = 0;
+  int     mac_reset_edges    = 0;
+  int     dma_reset_edges    = 0;
+
+  // The bench drops its own valid and ready the moment a reset is asserted,
+  // so that the first edge in reset carries no transfer from its side
+  always @(negedge core_rst_n) begin
+    in_tvalid        = 1'b0;
+    ack_valid        = 1'b0;
+    core_in_reset    = 1'b1;
+    core_assert_time = $realtime;
+    core_resets++;
+    $display("core_rst_n asserted at %0t ps", $time);
+    model.core_reset();
+    rf_stale = rf_valid;
+    core_reset_traffic();
+  end
+
+  always @(posedge core_rst_n) begin
+    core_in_reset      = 1'b0;
+    core_release_cycle = core_cycles;
+    model.core_release();
+  end
+
+  always @(negedge mac_rst_n) begin
+    eg_tready    = 1'b0;
+    mac_in_reset = 1'b1;
+    mac_resets++;
+    $display("mac_rst_n asserted at %0t ps", $time);
+    model.mac_reset();
+  end
+
+  always @(posedge mac_rst_n)
+    mac_in_reset = 1'b0;
+
+  always @(negedge dma_rst_n) begin
+    rf_ready        = 1'b0;
+    dma_in_reset    = 1'b1;
+    dma_reset_since = 1'b1;
+    dma_resets++;
+    $display("dma_rst_n asserted at %0t ps", $time);
+  end
+
+  always @(posedge dma_rst_n)
+    dma_in_reset = 1'b0;
+
+  // --------------------------------------------------------------------------
+  // Ingress traffic: generator knobs and per-QP transport state
+  // --------------------------------------------------------------------------
+
+  rpb_packet   in_queue[$];
+  rpb_packet   in_current    = null;
+  int          in_beat       = 0;
+  bit          in_settled    = 1'b0;
+  int          in_gap        = 0;      // idle cycles in a thousand
+  longint      in_data_beats = 0;
+  longint      in_last_accept = 0;
+  bit          in_access_after_reset = 1'b0;
+  bit          in_first_after_reset  = 1'b0;
+  longint      in_first_after_cycle  = 0;
+
+  bit          gen_on        = 1'b0;
+  int          gen_first_qp  = 0;
+  int          gen_qps       = 1;
+  int          gen_len_min   = 32;
+  int          gen_len_max   = 32;
+  int          gen_long      = 0;      // long packets in a thousand
+  int          gen_depth     = 4;
+  int          gen_cfg       = 0;      // configuration reads in a thousand
+  bit          gen_settled   = 1'b0;
+
+  logic [23:0] gen_next[QPS];
+  bit          gen_skip[QPS];
+  int          len_mem[int unsigned];
+
+  // Host resend after a refetch request
+  bit          host_auto     = 1'b1;
+  int          host_delay    = 20;
+  bit          host_pending[QPS];
+  logic [23:0] host_from[QPS];
+  logic [23:0] host_to[QPS];
+  longint      host_due[QPS];
+  int          refetches_seen = 0;
+
+  function automatic logic [63:0] haddr_of(logic [7:0] qp, logic [23:0] psn);
+    return {16'h00A0, qp, 16'h0000, psn} << 6;
+  endfunction
+
+  function automatic int unsigned rand_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + $urandom_range(high - low);
+  endfunction
+
+  function automatic int choose_length();
+    if (gen_long > 0 && $urandom_range(999) < gen_long)
+      return rand_range(1024, 4096);
+    return rand_range(gen_len_min, gen_len_max);
+  endfunction
+
+  // Packet of the QP's next PSN, or of a given PSN when resending
+  function automatic rpb_packet build_packet(logic [7:0] qp, int length);
+    rpb_packet   p;
+    logic [23:0] psn;
+    int unsigned key;
+    psn = gen_next[qp];
+    key = {qp, psn};
+    if (len_mem.exists(key))
+      length = len_mem[key];
+    else
+      len_mem[key] = length;
+    p = model.make_packet(qp, psn, length, haddr_of(qp, psn));
+    gen_next[qp] = psn_add(psn, 1);
+    return p;
+  endfunction
+
+  function automatic rpb_packet queue_packet(logic [7:0] qp, int length);
+    rpb_packet p;
+    p = build_packet(qp, length);
+    in_queue.push_back(p);
+    return p;
+  endfunction
+
+  function automatic rpb_packet queue_config(logic [7:0] opcode, logic [7:0] address,
+                                             logic [31:0] data);
+    rpb_packet p;
+    logic [15:0] tag;
+    tag = 16'($urandom);
+    p = model.make_config(opcode, address, tag, data);
+    in_queue.push_back(p);
+    return p;
+  endfunction
+
+  function automatic void core_reset_traffic();
+    in_queue.delete();
+    in_current = null;
+    len_mem.delete();
+    for (int q = 0; q < QPS; q++) begin
+      gen_next[q]     = '0;
+      host_pending[q] = 1'b0;
+    end
+    peer_clear();
+    ack_queue_clear();
+  endfunction
+
+  // Generator and host, ahead of the ingress driver
+  always @(posedge core_clk) begin
+    if (!core_in_reset) begin
+      for (int q = 0; q < QPS; q++)
+        if (host_pending[q] && host_auto && core_cycles >= host_due[q]) begin
+          logic [23:0] resume;
+          host_pending[q] = 1'b0;
+          resume = gen_next[q];
+          gen_next[q] = host_from[q];
+          while (gen_next[q] != host_to[q])
+            void'(queue_packet(8'(q), 64));
+          gen_next[q] = resume;
+        end
+      if (gen_on && in_queue.size() < gen_depth) begin
+        if (gen_cfg > 0 && $urandom_range(999) < gen_cfg) begin
+          void'(queue_config(OP_READ, 8'($urandom_range(11)), 32'd0));
+        end else begin
+          int qp;
+          qp = gen_first_qp + $urandom_range(gen_qps - 1);
+          if (!gen_skip[qp] && !host_pending[qp])
+            void'(queue_packet(8'(qp), choose_length()));
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ingress driver and monitor
+  // --------------------------------------------------------------------------
+
+  task automatic drive_beat(rpb_packet p, int beat);
+    in_tvalid <= 1'b1;
+    in_tdata  <= model.beat_data(p, beat);
+    in_tkeep  <= model.beat_keep(p, beat);
+    in_tlast  <= p.cfg ? 1'b1 : beat == beats_of(p.length) - 1;
+    in_qp     <= p.qp;
+    in_psn    <= p.psn;
+    in_len    <= 16'(p.length);
+    in_haddr  <= p.haddr;
+    in_cfg    <= p.cfg;
+  endtask
+
+  always @(posedge core_clk) begin
+    // Nothing is taken while the core domain is in reset or clearing
+    if (core_reset_edges >= 2 && (in_tready || ack_ready))
+      model.fail("in_tready or ack_ready high while core_rst_n is asserted");
+    if (!core_in_reset && core_cycles < core_release_cycle + SWEEP_CYCLES
+        && core_release_cycle > 0 && (in_tready || ack_ready))
+      model.fail($sformatf("in_tready or ack_ready high %0d cycles after core reset release",
+                           core_cycles - core_release_cycle));
+    if (core_in_reset && (in_tvalid && in_tready || ack_valid && ack_ready))
+      model.fail("transfer on ingress or ACK while core_rst_n is asserted");
+
+    if (core_in_reset) begin
+      in_tvalid  <= 1'b0;
+      in_current = null;
+    end else begin
+      // Handshake
+      if (in_tvalid && in_tready && in_current != null) begin
+        if (in_beat == 0) begin
+          model.take_packet(in_current, in_settled);
+          if (in_first_after_reset) begin
+            in_first_after_reset = 1'b0;
+            $display("first ingress access after the core reset taken %0d cycles after release",
+                     core_cycles - core_release_cycle);
+          end
+        end
+        if (!in_current.cfg)
+          in_data_beats++;
+        in_last_accept = core_cycles;
+        in_beat++;
+        if (in_current.cfg || in_beat == beats_of(in_current.length))
+          in_current = null;
+      end
+
+      // Next beat; valid stays up until its handshake
+      if (in_current != null && in_tvalid && !in_tready) begin
+        // hold
+      end else if (in_current != null) begin
+        if (in_gap > 0 && $urandom_range(999) < in_gap)
+          in_tvalid <= 1'b0;
+        else
+          drive_beat(in_current, in_beat);
+      end else if (in_queue.size() > 0 && !(in_gap > 0 && $urandom_range(999) < in_gap)) begin
+        in_current = in_queue.pop_front();
+        in_beat = 0;
+        drive_beat(in_current, 0);
+      end else begin
+        in_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Peer: go-back-N receiver that answers egress frames with ACKs and NAKs
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    bit          nak;
+    bit          raw;
+    logic [7:0]  qp;
+    logic [23:0] psn;
+    logic [63:0] record;
+    longint      due;
+  } ack_item_t;
+
+  ack_item_t   ack_queue[$];
+  bit          ack_every_cycle = 1'b0;
+  int          ack_filler_qp   = 0;
+  int          ack_gap         = 0;     // idle cycles in a thousand
+  longint      ack_handshakes  = 0;
+  realtime     ack_last_time   = 0;
+  logic [63:0] ack_last_record = '0;
+
+  bit          peer_on         = 1'b1;
+  int          peer_delay      = 40;    // cycles from a frame to its ACK
+  int          peer_ack_every  = 1;     // frames per cumulative ACK
+  int          peer_loss       = 0;     // lost frames in a thousand
+  int          peer_nak_retry  = 3000;
+  bit          peer_known[QPS];
+  logic [23:0] peer_expect[QPS];
+  bit          peer_silent[QPS];
+  bit          peer_nak_sent[QPS];
+  longint      peer_nak_at[QPS];
+  int          peer_count[QPS];
+  int          peer_naks       = 0;
+  int          peer_losses     = 0;
+
+  function automatic void peer_clear();
+    for (int q = 0; q < QPS; q++) begin
+      peer_known[q]    = 1'b0;
+      peer_expect[q]   = '0;
+      peer_nak_sent[q] = 1'b0;
+      peer_nak_at[q]   = 0;
+      peer_count[q]    = 0;
+    end
+  endfunction
+
+  function automatic void ack_queue_clear();
+    ack_queue.delete();
+  endfunction
+
+  function automatic void push_ack(bit nak, logic [7:0] qp, logic [23:0] psn, int delay);
+    ack_item_t item;
+    item.nak    = nak;
+    item.raw    = 1'b0;
+    item.qp     = qp;
+    item.psn    = psn;
+    item.record = '0;
+    item.due    = core_cycles + delay;
+    ack_queue.push_back(item);
+  endfunction
+
+  function automatic void push_raw(logic [63:0] record);
+    ack_item_t item;
+    item.nak    = 1'b0;
+    item.raw    = 1'b1;
+    item.qp     = record[31:24];
+    item.psn    = record[23:0];
+    item.record = record;
+    item.due    = core_cycles;
+    ack_queue.push_back(item);
+  endfunction
+
+  function automatic void peer_frame(rpb_frame f);
+    int q;
+    q = f.qp;
+    if (!peer_on || !f.live || peer_silent[q])
+      return;
+    if (!peer_known[q]) begin
+      peer_known[q]  = 1'b1;
+      peer_expect[q] = model.qps[q].una;
+    end
+    if (f.psn == peer_expect[q]) begin
+      if (peer_loss > 0 && $urandom_range(999) < peer_loss) begin
+        peer_losses++;
+        return;
+      end
+      peer_expect[q]   = psn_add(peer_expect[q], 1);
+      peer_nak_sent[q] = 1'b0;
+      peer_count[q]++;
+      if (peer_count[q] >= peer_ack_every) begin
+        peer_count[q] = 0;
+        push_ack(1'b0, 8'(q), '0, peer_delay);
+      end
+    end else if (psn_after(f.psn, peer_expect[q])) begin
+      if (!peer_nak_sent[q] || core_cycles > peer_nak_at[q] + peer_nak_retry) begin
+        peer_nak_sent[q] = 1'b1;
+        peer_nak_at[q]   = core_cycles;
+        peer_naks++;
+        push_ack(1'b1, 8'(q), peer_expect[q], 2);
+      end
+    end
+  endfunction
+
+  // Record for a queued item, built when it is raised; 0 in ok means skip
+  function automatic logic [63:0] build_record(ack_item_t item, output bit ok);
+    rpb_qp_state s;
+    logic [23:0] psn;
+    logic [23:0] newest;
+    ok = 1'b1;
+    if (item.raw)
+      return item.record;
+    s = model.qps[item.qp];
+    if (s.in_rewind || !s.known) begin
+      ok = 1'b0;
+      return '0;
+    end
+    newest = s.newest_low();
+    if (item.nak) begin
+      psn = item.psn;
+      if (newest == psn_add(s.una, -1) || !psn_in(psn, s.una, newest))
+        ok = 1'b0;
+      return {30'd0, NAK_TYPE, item.qp, psn};
+    end
+    psn = psn_add(peer_expect[item.qp], -1);
+    if (!psn_in(psn, psn_add(s.una, -1), newest))
+      psn = newest;
+    if (psn == psn_add(s.una, -1) && !ack_every_cycle)
+      ok = 1'b0;
+    return {30'd0, ACK_TYPE, item.qp, psn};
+  endfunction
+
+  function automatic logic [63:0] filler_record();
+    rpb_qp_state s;
+    logic [23:0] psn;
+    s = model.qps[ack_filler_qp];
+    psn = s.una;
+    if (peer_known[ack_filler_qp] && !s.in_rewind) begin
+      psn = psn_add(peer_expect[ack_filler_qp], -1);
+      if (!psn_in(psn, psn_add(s.una, -1), s.newest_low()))
+        psn = s.newest_low();
+      return {30'd0, ACK_TYPE, 8'(ack_filler_qp), psn};
+    end
+    return {30'd0, ACK_TYPE, 8'(ack_filler_qp), psn_add(s.una, -1)};
+  endfunction
+
+  // ACK driver and monitor
+  always @(posedge core_clk) begin
+    if (core_in_reset) begin
+      ack_valid <= 1'b0;
+    end else begin
+      if (ack_valid && ack_ready) begin
+        void'(model.take_ack(ack_data));
+        ack_handshakes++;
+        ack_last_time   = $realtime;
+        ack_last_record = ack_data;
+      end
+      if (ack_valid && !ack_ready) begin
+        // hold
+      end else begin
+        bit          ok;
+        logic [63:0] record;
+        ok = 1'b0;
+        record = '0;
+        while (ack_queue.size() > 0 && ack_queue[0].due <= core_cycles && !ok) begin
+          record = build_record(ack_queue[0], ok);
+          void'(ack_queue.pop_front());
+        end
+        if (!ok && ack_every_cycle) begin
+          record = filler_record();
+          ok = 1'b1;
+        end
+        if (ok && ack_gap > 0 && $urandom_range(999) < ack_gap) begin
+          ok = 1'b0;
+        end
+        ack_valid <= ok;
+        ack_data  <= record;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Egress: MAC ready pattern, monitor and frame timing
+  // --------------------------------------------------------------------------
+
+  int          eg_stall       = 0;      // low cycles in a thousand
+  bit          eg_hold_low    = 1'b0;
+  longint      eg_data_beats  = 0;
+  longint      eg_beats       = 0;
+  realtime     eg_frame_time  = 0;      // start of the last data frame
+  logic [7:0]  eg_frame_qp    = '0;
+  logic [23:0] eg_frame_psn   = '0;
+  int          eg_frame_count = 0;
+  bit          eg_was_valid   = 1'b0;
+  logic [255:0] eg_prev_data  = '0;
+  logic [31:0] eg_prev_keep   = '0;
+  logic [2:0]  eg_prev_flags  = '0;
+  bit          eg_in_frame    = 1'b0;
+  int          flush_notices  = 0;
+
+  always @(posedge mac_clk) begin
+    if (mac_in_reset || !mac_rst_n) begin
+      if (eg_tvalid && (mac_reset_edges >= 2 || eg_tready))
+        model.fail("eg_tvalid high while mac_rst_n is asserted");
+      eg_was_valid = 1'b0;
+      eg_in_frame  = 1'b0;
+    end else begin
+      // Valid, once raised, holds with its beat until the handshake
+      if (eg_was_valid && !core_in_reset
+          && (!eg_tvalid || eg_tdata != eg_prev_data || eg_tkeep != eg_prev_keep
+              || {eg_tlast, eg_mgmt, eg_abort} != eg_prev_flags))
+        model.fail("egress beat changed or withdrawn before its handshake");
+      if (eg_tvalid && eg_tready) begin
+        int frames_before;
+        int flushes_before;
+        frames_before  = model.frames.size();
+        flushes_before = model.flushes_seen;
+        if (!eg_in_frame && !eg_mgmt) begin
+          eg_frame_time  = $realtime;
+          eg_frame_qp    = eg_tdata[31:24];
+          eg_frame_psn   = eg_tdata[23:0];
+          eg_frame_count++;
+        end
+        eg_in_frame = !eg_tlast;
+        model.egress_beat(eg_tdata, eg_tkeep, eg_tlast, eg_mgmt, eg_abort);
+        eg_beats++;
+        if (!eg_mgmt && !eg_abort)
+          eg_data_beats++;
+        while (model.frames.size() > 0)
+          peer_frame(model.frames.pop_front());
+        if (model.flushes_seen != flushes_before) begin
+          flush_notices++;
+          peer_after_flush(eg_tdata[15:8]);
+        end
+        eg_was_valid = 1'b0;
+      end else begin
+        eg_was_valid = eg_tvalid;
+      end
+      eg_prev_data  = eg_tdata;
+      eg_prev_keep  = eg_tkeep;
+      eg_prev_flags = {eg_tlast, eg_mgmt, eg_abort};
+    end
+
+    if (!mac_rst_n)
+      eg_tready <= 1'b0;
+    else if (eg_hold_low)
+      eg_tready <= 1'b0;
+    else if (eg_stall > 0)
+      eg_tready <= $urandom_range(999) >= eg_stall;
+    else
+      eg_tready <= 1'b1;
+  end
+
+  function automatic void peer_after_flush(logic [7:0] qp);
+    if (peer_known[qp])
+      peer_expect[qp] = model.qps[qp].una;
+    peer_nak_sent[qp] = 1'b0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Refetch port: DMA ready pattern and monitor
+  // --------------------------------------------------------------------------
+
+  int          rf_stall      = 0;
+  bit          rf_hold_low   = 1'b0;
+  bit          rf_was_valid  = 1'b0;
+  logic [127:0] rf_prev_data = '0;
+  int          rf_handshakes = 0;
+  realtime     rf_last_time  = 0;
+
+  always @(posedge dma_clk) begin
+    if (dma_in_reset || !dma_rst_n) begin
+      if (rf_valid && (dma_reset_edges >= 2 || rf_ready))
+        model.fail("rf_valid high while dma_rst_n is asserted");
+      rf_was_valid = 1'b0;
+    end else begin
+      if (rf_was_valid && (!rf_valid || rf_data != rf_prev_data))
+        model.fail("refetch request changed or withdrawn before its handshake");
+      if (rf_valid && !rf_was_valid)
+        rf_rise_time = $realtime;
+      if (rf_valid && rf_ready) begin
+        logic [7:0]  qp;
+        logic [23:0] psn;
+        rf_handshakes++;
+        rf_last_time = $realtime;
+        if (rf_stale) begin
+          // offered before the core reset, so it belongs to the old state
+          rf_stale = 1'b0;
+        end else if (model.refetch(rf_data, dma_reset_since, qp, psn)) begin
+          refetches_seen++;
+          host_pending[qp] = 1'b1;
+          host_from[qp]    = psn;
+          host_to[qp]      = gen_next[qp];
+          host_due[qp]     = core_cycles + host_delay;
+          peer_nak_sent[qp] = 1'b0;
+        end
+        rf_was_valid = 1'b0;
+      end else begin
+        rf_was_valid = rf_valid;
+      end
+      rf_prev_data = rf_data;
+    end
+
+    if (!dma_rst_n)
+      rf_ready <= 1'b0;
+    else if (rf_hold_low)
+      rf_ready <= 1'b0;
+    else if (rf_stall > 0)
+      rf_ready <= $urandom_range(999) >= rf_stall;
+    else
+      rf_ready <= 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Common steps of the runs
+  // --------------------------------------------------------------------------
+
+  int checks_failed = 0;
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  function automatic void require(bit condition, string what);
+    if (!condition) begin
+      checks_failed++;
+      model.fail($sformatf("expected: %s", what));
+    end
+  endfunction
+
+  function automatic void require_at_least(string what, longint seen, longint least);
+    if (seen < least) begin
+      checks_failed++;
+      model.fail($sformatf("expected at least %0d %s, saw %0d", least, what, seen));
+    end else begin
+      $display("seen: %0d %s (at least %0d)", seen, what, least);
+    end
+  endfunction
+
+  // Resets of any length, asserted together off the clock edges and
+  // released in order of length
+  task automatic pulse_resets(bit core, bit mac, bit dma, real core_ns, real mac_ns,
+                              real dma_ns);
+    real lengths[3];
+    bit  pending[3];
+    real elapsed;
+    pending = '{core, mac, dma};
+    lengths = '{core_ns, mac_ns, dma_ns};
+    if (core)
+      core_rst_n = 1'b0;
+    if (mac)
+      mac_rst_n = 1'b0;
+    if (dma)
+      dma_rst_n = 1'b0;
+    elapsed = 0.0;
+    for (int n = 0; n < 3; n++) begin
+      int next;
+      next = -1;
+      for (int i = 0; i < 3; i++)
+        if (pending[i] && (next < 0 || lengths[i] < lengths[next]))
+          next = i;
+      if (next < 0)
+        break;
+      if (lengths[next] > elapsed) begin
+        #(lengths[next] - elapsed);
+        elapsed = lengths[next];
+      end
+      pending[next] = 1'b0;
+      case (next)
+        0: core_rst_n = 1'b1;
+        1: mac_rst_n = 1'b1;
+        default: dma_rst_n = 1'b1;
+      endcase
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    @(posedge core_clk);
+    while (core_in_reset || core_cycles < core_release_cycle + SWEEP_CYCLES + 4)
+      @(posedge core_clk);
+  endtask
+
+  // Configuration access through ingress; waits for its response
+  task automatic config_access(logic [7:0] opcode, logic [7:0] address, logic [31:0] data,
+                               bit settled = 1'b0);
+    int prior;
+    longint start;
+    prior = model.responses_seen;
+    in_settled = settled;
+    void'(queue_config(opcode, address, data));
+    start = core_cycles;
+    while (model.responses_seen == prior && core_cycles < start + 20000)
+      @(posedge core_clk);
+    in_settled = 1'b0;
+    if (model.responses_seen == prior)
+      model.fail($sformatf("no response to configuration opcode %h address %h", opcode,
+                           address));
+  endtask
+
+  task automatic config_write(logic [7:0] address, logic [31:0] data);
+    config_access(OP_WRITE, address, data);
+  endtask
+
+  task automatic config_read(logic [7:0] address, bit settled = 1'b0);
+    config_access(OP_READ, address, 32'd0, settled);
+  endtask
+
+  // Waits until nothing is queued and egress has been idle a while
+  task automatic wait_quiet(int idle_cycles, int limit = 40000);
+    longint start;
+    longint last_beats;
+    int     idle;
+    start = core_cycles;
+    idle = 0;
+    last_beats = eg_beats;
+    while (core_cycles < start + limit) begin
+      @(posedge core_clk);
+      if (eg_beats != last_beats || in_queue.size() > 0 || in_current != null
+          || ack_queue.size() > 0 || eg_tvalid)
+        idle = 0;
+      else
+        idle++;
+      last_beats = eg_beats;
+      if (idle >= idle_cycles)
+        return;
+    end
+    model.fail($sformatf("egress did not go quiet within %0d cycles", limit));
+  endtask
+
+  // Stops new traffic and lets the peer acknowledge every packet
+  task automatic drain(int limit = 60000);
+    longint start;
+    gen_on = 1'b0;
+    start = core_cycles;
+    while (core_cycles < start + limit) begin
+      bit busy;
+      cycles(64);
+      busy = in_queue.size() > 0 || in_current != null || model.outstanding() > 0;
+      for (int q = 0; q < QPS; q++)
+        if (host_pending[q] || model.qps[q].in_rewind)
+          busy = 1'b1;
+      if (!busy)
+        break;
+      // Acknowledge whatever each QP has sent, in place of a peer that was
+      // silent when it came
+      for (int q = 0; q < QPS; q++) begin
+        rpb_qp_state s;
+        s = model.qps[q];
+        if (s.live.size() > 0 && !peer_silent[q] && !s.in_rewind && ack_queue.size() < 64
+            && s.newest_low() != psn_add(s.una, -1))
+          push_raw({30'd0, ACK_TYPE, 8'(q), s.newest_low()});
+      end
+    end
+    if (model.outstanding() > 0) begin
+      model.fail($sformatf("%0d packets still unacknowledged after the drain",
+                           model.outstanding()));
+      for (int q = 0; q < QPS; q++) begin
+        rpb_qp_state s;
+        s = model.qps[q];
+        if (s.live.size() > 0 || s.in_rewind)
+          $display("  QP %0d: una %h, %0d live from %h, last sent %h, newest %h, rewind %0b, peer expects %h%s",
+                   q, s.una, s.live.size(), s.live.size() > 0 ? s.live[0].psn : 24'h0,
+                   s.last_psn, s.newest_seen, s.in_rewind, peer_expect[q],
+                   peer_silent[q] ? " (silent)" : "");
+      end
+    end
+  endtask
+
+  // Reads every counter once traffic has stopped, and the two gauges
+  task automatic check_settled(int free_pages, int live_descriptors);
+    cycles(400);
+    config_read(REG_DROPPED_ACKS, 1'b1);
+    config_read(REG_DISCARDED_PACKETS, 1'b1);
+    config_read(REG_EVICTIONS, 1'b1);
+    config_read(REG_REFETCHES, 1'b1);
+    config_read(REG_FLUSHES, 1'b1);
+    config_read(REG_FREE_PAGES, 1'b1);
+    if (free_pages >= 0 && model.last_value(REG_FREE_PAGES) != 32'(free_pages))
+      model.fail($sformatf("FREE_PAGES reads %0d, expected %0d", model.last_value(REG_FREE_PAGES),
+                           free_pages));
+    config_read(REG_LIVE_DESCRIPTORS, 1'b1);
+    if (live_descriptors >= 0
+        && model.last_value(REG_LIVE_DESCRIPTORS) != 32'(live_descriptors))
+      model.fail($sformatf("LIVE_DESCRIPTORS reads %0d, expected %0d",
+                           model.last_value(REG_LIVE_DESCRIPTORS), live_descriptors));
+  endtask
+
+  // Timeouts and flushes kept out of the way of a run that does not want them
+  task automatic slow_timeouts();
+    config_write(REG_ROUND_CYCLES, 32'd65535);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd7);
+    config_write(REG_RETRY_LIMIT, 32'd7);
+  endtask
+
+  task automatic finish(string reason = "");
+    model.report();
+    $display("ports: %0d ingress data beats, %0d egress beats, %0d ACK records, %0d refetch handshakes",
+             in_data_beats, eg_beats, ack_handshakes, rf_handshakes);
+    $display("resets: %0d core, %0d mac, %0d dma; %0d peer NAKs, %0d peer losses",
+             core_resets, mac_resets, dma_resets, peer_naks, peer_losses);
+    if (reason != "")
+      model.fail(reason);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in test=%s", model.errors, test);
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  // Watchdog, from the first core edge on
+  initial begin
+    @(posedge core_clk);
+    cycles(int'(watchdog));
+    finish($sformatf("watchdog: test=%s still running after %0d core cycles", test, watchdog));
+  end
+
+  // Stops the run early once errors pile up
+  always @(posedge core_clk)
+    if (model.errors >= model.max_errors)
+      finish("too many errors");
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+
+  `include "rpb_tb_runs.svh"
+
+  initial begin
+    model = new();
+    for (int q = 0; q < QPS; q++) begin
+      gen_next[q]     = '0;
+      gen_skip[q]     = 1'b0;
+      host_pending[q] = 1'b0;
+      host_from[q]    = '0;
+      host_to[q]      = '0;
+      host_due[q]     = 0;
+      peer_silent[q]  = 1'b0;
+    end
+    peer_clear();
+
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+
+    mac_at_core = test == "throughput" || test == "ack_edges" || test == "pinned";
+    if (mac_at_core) begin
+      mac_period = core_period;
+      mac_phase  = core_period / 2.0;
+    end else begin
+      mac_phase  = 0.3;
+    end
+    $display("test=%s seed=%0d core %.4f ns, mac %.4f ns, dma %.4f ns", test, seed, core_period,
+             mac_period, dma_period);
+
+    fork
+      run_clock(core_clk, core_period, 0.0);
+      run_clock(mac_clk, mac_period, mac_phase);
+      run_clock(dma_clk, dma_period, 0.41);
+    join_none
+
+    case (test)
+      "workload":   run_workload();
+      "throughput": run_throughput();
+      "config":     run_config();
+      "ack_edges":  run_ack_edges();
+      "refetch":    run_refetch();
+      "pinned":     run_pinned();
+      "flush":      run_flush();
+      "reset_each": run_reset_each();
+      "reset_min":  run_reset_min();
+      default:      finish($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+endmodule

@@ -1,0 +1,801 @@
+// ----------------------------------------------------------------------------
+// rpb_tb_runs.svh  Runs of the replay buffer testbench
+// ----------------------------------------------------------------------------
+
+  // --------------------------------------------------------------------------
+  // Shared steps
+  // --------------------------------------------------------------------------
+
+  // Resets are held from time zero; they end off every clock edge
+  task automatic start_up();
+    #(25.0);
+    core_rst_n = 1'b1;
+    mac_rst_n  = 1'b1;
+    dma_rst_n  = 1'b1;
+    wait_core_ready();
+  endtask
+
+  // Each QP from first to first + count - 1 gets one 1 KB packet, and a
+  // silent filler QP then takes every page, so that all of them are evicted.
+  // The filler is acknowledged at the end.
+  task automatic make_evicted(int first, int count, int filler);
+    for (int q = first; q < first + count; q++) begin
+      peer_silent[q] = 1'b1;
+      void'(queue_packet(8'(q), 1024));
+    end
+    peer_silent[filler] = 1'b1;
+    wait_quiet(40);
+    for (int i = 0; i < PAGES + 8; i++)
+      void'(queue_packet(8'(filler), 32));
+    wait_quiet(60);
+    push_raw({30'd0, ACK_TYPE, 8'(filler), model.qps[filler].newest_low()});
+    wait_quiet(100);
+    peer_silent[filler] = 1'b0;
+  endtask
+
+  task automatic nak_head(int qp);
+    push_raw({30'd0, NAK_TYPE, 8'(qp), model.qps[qp].una});
+  endtask
+
+  task automatic ack_newest(int qp);
+    push_raw({30'd0, ACK_TYPE, 8'(qp), model.qps[qp].newest_low()});
+  endtask
+
+  // Replay bound at the port. The NAK is accepted at edge A and the first
+  // beat must be in the egress FIFO by A + 7. The FIFO then adds its Gray
+  // pointer register (one core cycle), the two synchronizer flops, the macro
+  // read and the output register, and the beat is taken at the next mac edge.
+  int   bound_checks  = 0;
+  real  bound_worst   = 0.0;
+
+  task automatic nak_bound(int qp);
+    realtime nak_time;
+    realtime limit;
+    longint  handshakes;
+    int      frames;
+    logic [23:0] head;
+    wait_quiet(48);
+    head = model.qps[qp].una;
+    handshakes = ack_handshakes;
+    frames = eg_frame_count;
+    nak_head(qp);
+    while (ack_handshakes == handshakes)
+      @(posedge core_clk);
+    nak_time = ack_last_time;
+    limit = nak_time + 8.0 * core_period + 5.0 * mac_period + mac_phase + 0.01;
+    while (eg_frame_count == frames && $realtime < limit + 20.0 * core_period)
+      @(posedge mac_clk);
+    if (eg_frame_count == frames) begin
+      model.fail($sformatf("no replay of QP %0d after its NAK", qp));
+    end else begin
+      real taken;
+      taken = (eg_frame_time - nak_time) / core_period;
+      bound_checks++;
+      if (taken > bound_worst)
+        bound_worst = taken;
+      $display("NAK at head of QP %0d (PSN %h): first replayed beat taken %.2f core cycles later",
+               qp, head, taken);
+      if (eg_frame_qp != 8'(qp) || eg_frame_psn != head)
+        model.fail($sformatf("first frame after the NAK of QP %0d is QP %0d PSN %h", qp,
+                             eg_frame_qp, eg_frame_psn));
+      if (eg_frame_time > limit)
+        model.fail($sformatf("replay of QP %0d took %.2f core cycles at the port, over the bound of %.2f",
+                             qp, taken, (limit - nak_time) / core_period));
+    end
+    wait_quiet(16);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test=workload
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    start_up();
+    config_write(REG_ROUND_CYCLES, 32'd512);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd2);
+    config_write(REG_RETRY_LIMIT, 32'd7);
+    model.evictions_possible = 1'b1;
+
+    gen_first_qp = 0;
+    gen_qps      = 16;
+    gen_len_min  = 40;
+    gen_len_max  = 1500;
+    gen_long     = 60;
+    gen_depth    = 4;
+    gen_cfg      = 3;
+    in_gap       = 420;
+    eg_stall     = 60;
+    rf_stall     = 200;
+    peer_delay   = 60;
+    peer_loss    = 15;
+    gen_on       = 1'b1;
+
+    // Bursts of withheld ACKs fill the store and force evictions
+    for (int phase = 0; phase < 6; phase++) begin
+      peer_delay = 60;
+      cycles(1800);
+      peer_delay = 900;
+      cycles(1400);
+    end
+    peer_delay = 60;
+    cycles(1000);
+    drain();
+    check_settled(PAGES, 0);
+
+    require_at_least("packets taken", model.packets_accepted, 300);
+    require_at_least("NAKs taken", model.naks_taken, 4);
+    require_at_least("restarts", model.restarts, 4);
+    require_at_least("timeout replays", model.timeouts_seen, 1);
+    require_at_least("refetch rewinds", model.rewinds_seen, 1);
+    require_at_least("evictions read back", model.last_value(REG_EVICTIONS), 1);
+    require_at_least("configuration responses", model.responses_seen, 10);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test=throughput
+  // --------------------------------------------------------------------------
+
+  longint phase_writes[2];
+  longint phase_reads[2];
+
+  task automatic throughput_phase(int index, int len_min, int len_max, int long_share);
+    localparam int QP = 7;
+    localparam int WINDOW = 4096;
+    longint writes;
+    longint reads;
+
+    gen_first_qp = QP;
+    gen_qps      = 1;
+    gen_len_min  = len_min;
+    gen_len_max  = len_max;
+    gen_long     = long_share;
+    gen_depth    = 8;
+    in_gap       = 0;
+    peer_on      = 1'b1;
+    peer_delay   = 4;
+    ack_every_cycle = 1'b1;
+    ack_filler_qp   = QP;
+    gen_on       = 1'b1;
+    cycles(300);
+
+    // Withheld ACKs leave a backlog that the replay then chases
+    peer_on = 1'b0;
+    cycles(120);
+    nak_head(QP);
+    peer_on = 1'b1;
+    cycles(600);
+
+    writes = in_data_beats;
+    reads  = eg_data_beats;
+    cycles(WINDOW);
+    writes = in_data_beats - writes;
+    reads  = eg_data_beats - reads;
+    phase_writes[index] = writes * 1000 / WINDOW;
+    phase_reads[index]  = reads * 1000 / WINDOW;
+    $display("throughput phase %0d (%0d to %0d bytes): %0d writes and %0d reads in %0d cycles, %0d and %0d per 1000 cycles",
+             index, len_min, len_max, writes, reads, WINDOW, phase_writes[index],
+             phase_reads[index]);
+    gen_on = 1'b0;
+    ack_every_cycle = 1'b0;
+    drain();
+  endtask
+
+  task automatic run_throughput();
+    int restarts_before;
+    start_up();
+    slow_timeouts();
+    config_write(REG_BACKLOG_LIMIT, 32'd511);
+    restarts_before = model.restarts;
+    throughput_phase(0, 32, 32, 0);
+    throughput_phase(1, 32, 2048, 100);
+    $display("FIGURE store_writes_per_kcycle %0d",
+             phase_writes[0] < phase_writes[1] ? phase_writes[0] : phase_writes[1]);
+    $display("FIGURE store_reads_per_kcycle %0d",
+             phase_reads[0] < phase_reads[1] ? phase_reads[0] : phase_reads[1]);
+    check_settled(PAGES, 0);
+    require_at_least("replays chasing the tail", model.restarts - restarts_before, 2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test=config
+  // --------------------------------------------------------------------------
+
+  task automatic run_config();
+    logic [7:0] read_only[8];
+    start_up();
+
+    // Reset values
+    for (int a = 0; a <= 11; a++)
+      config_read(8'(a), 1'b1);
+    require(model.last_value(REG_FREE_PAGES) == PAGES, "FREE_PAGES is 256 after reset");
+    require(model.last_value(REG_LIVE_DESCRIPTORS) == 0, "LIVE_DESCRIPTORS is 0 after reset");
+
+    // Writes, with the fields cut to their widths and held to their ranges
+    config_write(REG_BACKLOG_LIMIT, 32'h0000_03FF);
+    config_write(REG_BACKLOG_LIMIT, 32'd100);
+    config_write(REG_ROUND_CYCLES, 32'd100);
+    config_write(REG_ROUND_CYCLES, 32'h0001_2345);
+    config_write(REG_ROUND_CYCLES, 32'h0001_0010);
+    config_write(REG_ROUND_CYCLES, 32'd65535);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd0);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd9);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd7);
+    config_write(REG_RETRY_LIMIT, 32'hFFFF_FFFF);
+    config_write(REG_RETRY_LIMIT, 32'd0);
+    config_write(REG_RETRY_LIMIT, 32'd7);
+    for (int a = 1; a <= 4; a++)
+      config_read(8'(a));
+
+    // Read-only registers keep their value and answer status 3
+    read_only = '{REG_ID, REG_DROPPED_ACKS, REG_DISCARDED_PACKETS, REG_EVICTIONS,
+                  REG_REFETCHES, REG_FLUSHES, REG_FREE_PAGES, REG_LIVE_DESCRIPTORS};
+    foreach (read_only[i])
+      config_access(OP_WRITE, read_only[i], 32'hDEAD_BEEF, 1'b1);
+    config_read(REG_ID);
+
+    // Unknown addresses and opcodes
+    config_access(OP_READ, 8'h0C, 32'd0);
+    config_access(OP_WRITE, 8'hFF, 32'd5);
+    config_access(8'h00, REG_ID, 32'd0);
+    config_access(8'h03, REG_BACKLOG_LIMIT, 32'd7);
+    config_access(8'h7F, REG_RETRY_LIMIT, 32'd1);
+    config_read(REG_BACKLOG_LIMIT);
+    config_read(REG_RETRY_LIMIT);
+
+    // Back-to-back requests answer in order, also with the MAC stalled
+    eg_hold_low = 1'b1;
+    for (int i = 0; i < 12; i++)
+      void'(queue_config(i % 3 == 0 ? OP_WRITE : OP_READ, 8'(1 + i % 4), 32'(200 + i)));
+    cycles(300);
+    eg_hold_low = 1'b0;
+    wait_quiet(64);
+    require(model.requests.size() == 0, "every back-to-back request answered");
+
+    // Requests among data packets, and counters after known events
+    peer_silent[3] = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      void'(queue_packet(8'd3, 32 * (i + 1) + 1));
+      void'(queue_config(OP_READ, REG_LIVE_DESCRIPTORS, 32'd0));
+    end
+    void'(queue_packet(8'd3, 3000));
+    void'(queue_packet(8'd3, 257));
+    wait_quiet(100);
+    // 6 one-page packets, 12 pages and 2 pages
+    check_settled(PAGES - 20, 8);
+
+    for (int i = 0; i < 5; i++)
+      push_raw({30'd0, 2'd2 + 2'(i % 2), 8'd3, 24'(i)});
+    push_raw({30'd0, ACK_TYPE, 8'd3, 24'h00_1000});
+    ack_newest(3);
+    peer_silent[3] = 1'b0;
+    wait_quiet(100);
+    check_settled(PAGES, 0);
+    require(model.last_value(REG_DROPPED_ACKS) == 6, "DROPPED_ACKS counts the six dropped records");
+
+    // Mixed traffic with reads of every register in between
+    gen_first_qp = 0;
+    gen_qps      = 8;
+    gen_len_min  = 8;
+    gen_len_max  = 600;
+    gen_cfg      = 60;
+    in_gap       = 300;
+    eg_stall     = 200;
+    gen_on       = 1'b1;
+    cycles(3000);
+    drain();
+    check_settled(PAGES, 0);
+    require_at_least("configuration responses", model.responses_seen, 80);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test=ack_edges
+  // --------------------------------------------------------------------------
+
+  task automatic run_ack_edges();
+    int dropped;
+    start_up();
+    slow_timeouts();
+    peer_on = 1'b0;
+
+    // QP 1 from PSN 0: ten packets, then every kind of record
+    for (int i = 0; i < 10; i++)
+      void'(queue_packet(8'd1, 64 + 32 * i));
+    wait_quiet(64);
+    dropped = model.acks_dropped;
+    push_raw({30'd0, ACK_TYPE, 8'd1, 24'd4});        // taken, una 5
+    push_raw({30'd0, ACK_TYPE, 8'd1, 24'd2});        // stale
+    push_raw({30'd0, ACK_TYPE, 8'd1, 24'd4});        // duplicate of una - 1
+    push_raw({30'd0, ACK_TYPE, 8'd1, 24'd20});       // beyond the newest sent
+    push_raw({30'd0, ACK_TYPE, 8'd1, 24'hFF_FFF0});  // far behind
+    push_raw({30'd0, NAK_TYPE, 8'd1, 24'd3});        // before una
+    push_raw({30'd0, NAK_TYPE, 8'd1, 24'd12});       // beyond the newest sent
+    push_raw({30'd0, 2'd2, 8'd1, 24'd6});            // reserved
+    push_raw({30'd0, 2'd3, 8'd1, 24'd5});            // reserved
+    push_raw({30'h2AAA_AAAA, ACK_TYPE, 8'd1, 24'd5}); // ignored bits set, taken
+    wait_quiet(32);
+    require(model.acks_dropped - dropped == 7, "seven of the ten records dropped");
+    nak_bound(1);                                    // una 6
+    push_raw({30'd0, NAK_TYPE, 8'd1, 24'd8});        // NAK past una retires 6 and 7
+    wait_quiet(64);
+    push_raw({30'd0, ACK_TYPE, 8'd1, 24'd9});
+    wait_quiet(32);
+    require(model.qps[1].live.size() == 0, "QP 1 fully acknowledged");
+
+    // QP 2 across the 2^24 wrap
+    gen_next[2] = 24'hFF_FFF8;
+    for (int i = 0; i < 16; i++)
+      void'(queue_packet(8'd2, 100));
+    wait_quiet(64);
+    push_raw({30'd0, ACK_TYPE, 8'd2, 24'hFF_FFFD});  // taken
+    push_raw({30'd0, ACK_TYPE, 8'd2, 24'hFF_FFF0});  // stale
+    push_raw({30'd0, ACK_TYPE, 8'd2, 24'h00_0100});  // out of window
+    push_raw({30'd0, NAK_TYPE, 8'd2, 24'hFF_FFFC});  // before una
+    push_raw({30'd0, ACK_TYPE, 8'd2, 24'h00_0001});  // taken across the wrap
+    wait_quiet(32);
+    nak_bound(2);
+    push_raw({30'd0, NAK_TYPE, 8'd2, 24'h00_0004});  // go-back-N across nothing
+    wait_quiet(64);
+    push_raw({30'd0, ACK_TYPE, 8'd2, 24'h00_0007});
+    push_raw({30'd0, ACK_TYPE, 8'd2, 24'h00_0007});  // duplicate
+    wait_quiet(32);
+    require(model.qps[2].live.size() == 0, "QP 2 fully acknowledged across the wrap");
+
+    // One-beat packets on eight QPs start in eight different bank pairs
+    for (int q = 10; q < 18; q++)
+      void'(queue_packet(8'(q), 32));
+    void'(queue_packet(8'd18, 96));
+    wait_quiet(64);
+    for (int q = 10; q < 18; q++)
+      nak_bound(q);
+    // Longer packets, each head in a different pair again
+    for (int q = 20; q < 28; q++)
+      void'(queue_packet(8'(q), 32 * (q - 19) + 5));
+    wait_quiet(64);
+    for (int q = 20; q < 28; q++)
+      nak_bound(q);
+    for (int q = 10; q < 28; q++)
+      if (model.qps[q].live.size() > 0)
+        ack_newest(q);
+    wait_quiet(64);
+
+    // ACKs of QPs with nothing outstanding, at una - 1
+    for (int q = 30; q < 34; q++)
+      push_raw({30'd0, ACK_TYPE, 8'(q), 24'hFF_FFFF});
+    wait_quiet(32);
+
+    check_settled(PAGES, 0);
+    require(model.last_value(REG_DROPPED_ACKS) == model.acks_dropped,
+            "DROPPED_ACKS equals the records dropped");
+    require_at_least("NAK bound checks", bound_checks, 18);
+    $display("worst replay at the port: %.2f core cycles", bound_worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test=refetch
+  // --------------------------------------------------------------------------
+
+  task automatic run_refetch();
+    int rewinds;
+    int frames;
+    int target;
+    start_up();
+    slow_timeouts();
+    config_write(REG_BACKLOG_LIMIT, 32'd511);
+    model.evictions_possible = 1'b1;
+    host_delay = 30;
+
+    // Later packets queued behind the refetch are discarded until the rewind PSN
+    make_evicted(40, 1, 100);
+    target = 40;
+    host_auto = 1'b0;
+    rewinds = model.rewinds_seen;
+    nak_head(target);
+    while (model.rewinds_seen == rewinds)
+      @(posedge core_clk);
+    for (int i = 0; i < 3; i++)
+      void'(queue_packet(8'(target), 200));
+    wait_quiet(40);
+    host_auto = 1'b1;
+    wait_quiet(100);
+    require(model.discards_sure >= 3, "three packets discarded behind the refetch");
+    require(model.qps[target].in_rewind == 0, "rewind of QP 40 ended");
+    ack_newest(target);
+    peer_silent[target] = 1'b0;
+    wait_quiet(40);
+
+    // Nine QPs need a refetch while the DMA engine takes none; other QPs go on
+    make_evicted(41, 9, 101);
+    rf_hold_low = 1'b1;
+    host_delay  = 600;
+    for (int q = 41; q < 50; q++)
+      nak_head(q);
+    gen_first_qp = 60;
+    gen_qps      = 4;
+    gen_len_min  = 32;
+    gen_len_max  = 700;
+    in_gap       = 300;
+    gen_on       = 1'b1;
+    frames = model.data_frames;
+    cycles(1500);
+    require_at_least("frames of other QPs while rf_ready is low", model.data_frames - frames, 40);
+
+    // DMA reset with requests queued
+    pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, 20.0);
+    cycles(200);
+    rf_hold_low = 1'b0;
+    rf_stall = 300;
+    cycles(3000);
+    require(model.max_rewinds_active == REWIND_SLOTS, "eight QPs in rewind at once");
+    require_at_least("refetch rewinds", model.rewinds_seen, 10);
+    for (int q = 41; q < 50; q++)
+      peer_silent[q] = 1'b0;
+    rf_stall = 0;
+    drain();
+    check_settled(PAGES, 0);
+    require_at_least("evictions read back", model.last_value(REG_EVICTIONS), 10);
+    require_at_least("refetches read back", model.last_value(REG_REFETCHES), 10);
+    require_at_least("discards read back", model.last_value(REG_DISCARDED_PACKETS), 3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test=pinned
+  // --------------------------------------------------------------------------
+
+  task automatic run_pinned();
+    int rewinds;
+    longint requested_after;
+    logic [23:0] head;
+    rpb_packet long_packet;
+    start_up();
+    slow_timeouts();
+    config_write(REG_BACKLOG_LIMIT, 32'd511);
+    model.evictions_possible = 1'b1;
+
+    // An ACK and evictions while the oldest descriptor is replayed
+    peer_silent[50] = 1'b1;
+    peer_silent[51] = 1'b1;
+    peer_silent[52] = 1'b1;
+    long_packet = queue_packet(8'd50, 4096);
+    void'(queue_packet(8'd50, 64));
+    wait_quiet(32);
+    for (int i = 0; i < PAGES - 24; i++)
+      void'(queue_packet(8'd51, 32));
+    wait_quiet(64);
+    eg_hold_low = 1'b1;
+    nak_head(50);
+    cycles(200);
+    ack_newest(50);
+    push_raw({30'd0, ACK_TYPE, 8'd50, long_packet.psn});
+    for (int i = 0; i < 48; i++)
+      void'(queue_packet(8'd52, 32));
+    cycles(400);
+    eg_hold_low = 1'b0;
+    wait_quiet(100);
+    require(long_packet.sends == 2, "the 4 KB packet replayed whole once");
+    ack_newest(51);
+    ack_newest(52);
+    wait_quiet(100);
+    for (int q = 50; q <= 52; q++)
+      peer_silent[q] = 1'b0;
+    drain();
+    check_settled(PAGES, 0);
+
+    // A refetch reached behind a packet pinned by its replay carries una
+    peer_silent[53] = 1'b1;
+    peer_silent[54] = 1'b1;
+    peer_silent[55] = 1'b1;
+    long_packet = queue_packet(8'd53, 4096);
+    void'(queue_packet(8'd53, 32));
+    void'(queue_packet(8'd53, 32));
+    wait_quiet(32);
+    for (int i = 0; i < PAGES - 24; i++)
+      void'(queue_packet(8'd54, 32));
+    wait_quiet(64);
+    eg_hold_low = 1'b1;
+    head = model.qps[53].una;
+    rewinds = model.rewinds_seen;
+    requested_after = core_cycles;
+    nak_head(53);
+    cycles(200);
+    for (int i = 0; i < 40; i++)
+      void'(queue_packet(8'd55, 32));
+    cycles(300);
+    eg_hold_low = 1'b0;
+    wait_quiet(200);
+    require(model.qps[53].have_request && model.qps[53].last_request_at > requested_after,
+            "refetch of QP 53 behind its pinned packet");
+    require(model.qps[53].last_request[31:8] == head,
+            "refetch of QP 53 carries the PSN of its pinned, unacknowledged head");
+    ack_newest(54);
+    ack_newest(55);
+    wait_quiet(100);
+    for (int q = 53; q <= 55; q++)
+      peer_silent[q] = 1'b0;
+    drain();
+
+    // Pass-through right after the last stored beat of a QP keeps PSN order
+    for (int delay = 0; delay < 24; delay++) begin
+      void'(queue_packet(8'd61, 256));
+      wait_quiet(24);
+      peer_silent[61] = 1'b1;
+      nak_head(61);
+      cycles(3);
+      void'(queue_packet(8'd60, 32));
+      cycles(delay);
+      void'(queue_packet(8'd60, 32));
+      wait_quiet(24);
+      ack_newest(61);
+      peer_silent[61] = 1'b0;
+      wait_quiet(24);
+    end
+    drain();
+    check_settled(PAGES, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test=flush
+  // --------------------------------------------------------------------------
+
+  bit     reached[QPS];
+
+  task automatic run_flush();
+    longint stall_start;
+    longint longest_stall;
+    int     flushes;
+    int     restarts;
+    start_up();
+
+    // A lost ACK and a silent peer: the ring fills behind QP 70 until its
+    // retry limit flushes it
+    config_write(REG_ROUND_CYCLES, 32'd3072);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd1);
+    config_write(REG_RETRY_LIMIT, 32'd1);
+    peer_silent[70] = 1'b1;
+    void'(queue_packet(8'd70, 200));
+    cycles(20);
+    gen_first_qp = 71;
+    gen_qps      = 8;
+    gen_len_min  = 32;
+    gen_len_max  = 32;
+    in_gap       = 0;
+    gen_depth    = 8;
+    peer_delay   = 8;
+    gen_on       = 1'b1;
+    flushes = model.flushes_seen;
+    restarts = model.restarts;
+    stall_start = 0;
+    longest_stall = 0;
+    while (model.flushes_seen == flushes && core_cycles < 20000) begin
+      @(posedge core_clk);
+      if (!(in_tvalid && !in_tready))
+        stall_start = core_cycles;
+      else if (core_cycles - stall_start > longest_stall)
+        longest_stall = core_cycles - stall_start;
+    end
+    require(model.flushes_seen == flushes + 1, "QP 70 flushed");
+    require_at_least("cycles of ingress held by a full ring", longest_stall, 300);
+    require(model.restarts - restarts == 1, "one timeout replay of QP 70 prior its flush");
+    cycles(300);
+    gen_on = 1'b0;
+    peer_silent[70] = 1'b0;
+    for (int i = 0; i < 4; i++)
+      void'(queue_packet(8'd70, 64));
+    drain();
+    check_settled(PAGES, 0);
+    require(model.last_value(REG_FLUSHES) == 1, "FLUSHES reads 1");
+
+    // The timeout scan reaches every QP while ACKs arrive every cycle
+    config_write(REG_ROUND_CYCLES, 32'd256);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd1);
+    config_write(REG_RETRY_LIMIT, 32'd7);
+    model.evictions_possible = 1'b1;
+    for (int q = 0; q < QPS; q++) begin
+      peer_silent[q] = 1'b1;
+      reached[q] = 1'b0;
+    end
+    gen_depth = 4;
+    for (int q = 0; q < QPS; q++)
+      void'(queue_packet(8'(q), 32));
+    ack_every_cycle = 1'b1;
+    ack_filler_qp = 0;
+    begin
+      longint start;
+      int     count;
+      start = core_cycles;
+      count = 0;
+      // A second frame of a QP's only packet is its timeout replay; a QP
+      // whose packet was evicted is reached when its refetch comes
+      while (count < QPS && core_cycles < start + 4000) begin
+        @(posedge core_clk);
+        ack_filler_qp = (ack_filler_qp + 1) % QPS;
+        count = 0;
+        for (int q = 0; q < QPS; q++) begin
+          if (model.qps[q].have_request
+              || model.qps[q].live.size() > 0 && model.qps[q].live[0].sends >= 2)
+            reached[q] = 1'b1;
+          count += int'(reached[q]);
+        end
+      end
+      require_at_least("QPs reached by the timeout scan", count, QPS);
+      $display("timeout scan reached %0d QPs in %0d cycles", count, core_cycles - start);
+    end
+    ack_every_cycle = 1'b0;
+    for (int q = 0; q < QPS; q++)
+      peer_silent[q] = 1'b0;
+    drain();
+    check_settled(PAGES, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test=reset_each
+  // --------------------------------------------------------------------------
+
+  task automatic traffic_on(int first, int count);
+    gen_first_qp = first;
+    gen_qps      = count;
+    gen_len_min  = 40;
+    gen_len_max  = 900;
+    gen_long     = 20;
+    gen_depth    = 4;
+    in_gap       = 400;
+    eg_stall     = 50;
+    peer_delay   = 40;
+    gen_on       = 1'b1;
+  endtask
+
+  // First-cycle accesses: a packet and an ACK wait for the release
+  task automatic access_after_core_reset();
+    void'(queue_packet(8'd3, 64));
+    push_raw({30'd0, ACK_TYPE, 8'd9, 24'hFF_FFFF});
+    in_first_after_reset = 1'b1;
+  endtask
+
+  task automatic run_reset_each();
+    int aborts;
+    int frames;
+    start_up();
+    config_write(REG_ROUND_CYCLES, 32'd512);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd1);
+    traffic_on(0, 16);
+    cycles(1500);
+
+    // MAC side alone, mid-frame
+    while (!eg_in_frame)
+      @(posedge mac_clk);
+    #(0.2);
+    pulse_resets(1'b0, 1'b1, 1'b0, 0.0, 20.0, 0.0);
+    eg_tready = 1'b1;
+    frames = model.data_frames;
+    cycles(1500);
+    require_at_least("frames after the MAC reset", model.data_frames - frames, 20);
+
+    // DMA side alone while a request is offered
+    gen_on = 1'b0;
+    drain();
+    slow_timeouts();
+    model.evictions_possible = 1'b1;
+    make_evicted(40, 4, 100);
+    rf_stall = 500;
+    traffic_on(0, 16);
+    for (int q = 40; q < 44; q++)
+      nak_head(q);
+    while (!rf_valid)
+      @(posedge dma_clk);
+    #(0.2);
+    pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, 20.0);
+    rf_ready = 1'b1;
+    cycles(1500);
+    rf_stall = 0;
+    for (int q = 40; q < 44; q++)
+      peer_silent[q] = 1'b0;
+    cycles(1000);
+    require_at_least("refetch rewinds", model.rewinds_seen, 4);
+
+    // Core side alone, mid-frame, with accesses waiting for the release
+    config_write(REG_ROUND_CYCLES, 32'd512);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd1);
+    eg_stall = 0;
+    gen_long = 300;
+    cycles(400);
+    while (!(eg_in_frame && eg_tvalid))
+      @(posedge mac_clk);
+    aborts = model.aborts_seen;
+    #(0.2);
+    gen_on = 1'b0;
+    core_rst_n = 1'b0;
+    #(1.0);
+    access_after_core_reset();
+    #(19.0);
+    core_rst_n = 1'b1;
+    cycles(SWEEP_CYCLES + 40);
+    require(model.aborts_seen == aborts + 1, "the cut frame ended by one abort beat");
+    require(!in_first_after_reset, "the waiting packet taken after the sweep");
+    config_read(REG_ROUND_CYCLES, 1'b1);
+    config_read(REG_FREE_PAGES, 1'b1);
+    model.evictions_possible = 1'b0;
+    traffic_on(0, 16);
+    cycles(2000);
+    drain();
+    check_settled(PAGES, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test=reset_min
+  // --------------------------------------------------------------------------
+
+  // Resets of minimum length at each core cycle of an egress transfer
+  task automatic egress_sweep(bit core, bit mac, bit dma, int offset);
+    longint handshakes;
+    rpb_packet p;
+    wait_quiet(32, 80000);
+    p = queue_packet(8'(4 + offset % 4), 96);
+    handshakes = in_last_accept;
+    while (in_last_accept == handshakes || in_current != null)
+      @(posedge core_clk);
+    repeat (offset)
+      @(posedge core_clk);
+    #(0.13);
+    if (core)
+      gen_on = 1'b0;
+    pulse_resets(core, mac, dma, CORE_RESET_MIN, MAC_RESET_MIN, DMA_RESET_MIN);
+    if (mac)
+      eg_tready = 1'b1;
+    if (core) begin
+      wait_core_ready();
+      config_write(REG_ROUND_CYCLES, 32'd256);
+      config_write(REG_TIMEOUT_ROUNDS, 32'd1);
+    end
+    // Lost frames come back by go-back-N or by a timeout
+    void'(queue_packet(8'(4 + offset % 4), 64));
+    cycles(40);
+  endtask
+
+  task automatic run_reset_min();
+    // From a random state, every reset at its minimum, together
+    #(0.05);
+    pulse_resets(1'b1, 1'b1, 1'b1, CORE_RESET_MIN, MAC_RESET_MIN, DMA_RESET_MIN);
+    wait_core_ready();
+    config_write(REG_ROUND_CYCLES, 32'd256);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd1);
+    for (int q = 4; q < 8; q++)
+      void'(queue_packet(8'(q), 100));
+    wait_quiet(64);
+
+    for (int k = 0; k < 10; k++)
+      egress_sweep(1'b0, 1'b1, 1'b0, k);
+    for (int k = 0; k < 10; k++)
+      egress_sweep(1'b1, 1'b0, 1'b0, k);
+    for (int k = 0; k < 10; k++)
+      egress_sweep(1'b1, 1'b1, 1'b1, k);
+    drain();
+
+    // DMA reset at each dma cycle after a refetch handshake
+    slow_timeouts();
+    model.evictions_possible = 1'b1;
+    make_evicted(40, 8, 100);
+    rf_hold_low = 1'b1;
+    host_delay = 100;
+    for (int q = 40; q < 48; q++)
+      nak_head(q);
+    cycles(300);
+    for (int k = 0; k < 8; k++) begin
+      int handshakes;
+      handshakes = rf_handshakes;
+      rf_hold_low = 1'b0;
+      while (rf_handshakes == handshakes)
+        @(posedge dma_clk);
+      rf_hold_low = 1'b1;
+      repeat (k)
+        @(posedge dma_clk);
+      #(0.17);
+      pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, DMA_RESET_MIN);
+      cycles(30);
+    end
+    rf_hold_low = 1'b0;
+    for (int q = 40; q < 48; q++)
+      peer_silent[q] = 1'b0;
+    cycles(1000);
+    require_at_least("refetch rewinds", model.rewinds_seen, 8);
+    drain();
+    check_settled(PAGES, 0);
+  endtask
