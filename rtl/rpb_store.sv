@@ -27,11 +27,14 @@ module rpb_store #(
 );
 
   logic [1:0]   held [8];
-  logic [255:0] pair_read [8];
+  logic [255:0] pair_macro [8];
+  logic [255:0] pair_forward [8];
+  logic [7:0]   take_macro;
 
   logic         lookup_valid;
   logic [2:0]   lookup_pair;
   logic [7:0]   lookup_row;
+  logic [255:0] read_next;
 
   // --------------------------------------------------------------------------
   // Bank pairs
@@ -48,24 +51,27 @@ module rpb_store #(
     logic [7:0]   address;
     logic [255:0] macro_data;
 
-    logic [1:0]   count;
-    logic [7:0]   head_row;
-    logic [255:0] head_data;
-    logic [7:0]   tail_row;
-    logic [255:0] tail_data;
+    // Write-hold queue of two slots, head naming the older one
+    logic [7:0]   slot_row [2];
+    logic [255:0] slot_data [2];
+    logic [1:0]   slot_valid;
+    logic         head;
+    logic         tail;
     logic         push;
     logic         pop;
 
-    logic         forward_head;
-    logic         forward_tail;
+    logic         picked;
+    logic         forward_newer;
+    logic         forward_older;
+    logic [1:0]   take_slot;
 
     // Macro port
     assign read_select = read_valid && (read_pair == 3'(pair));
-    assign write_take  = write_valid && (write_pair == 3'(pair)) && (count != 2'd2);
-    assign queue_busy  = (count != 2'd0);
+    assign queue_busy  = (slot_valid != 2'b00);
+    assign write_take  = write_valid && (write_pair == 3'(pair)) && (slot_valid != 2'b11);
     assign port_write  = queue_busy || write_take;
-    assign port_row    = queue_busy ? head_row  : write_row;
-    assign port_data   = queue_busy ? head_data : write_data;
+    assign port_row    = queue_busy ? slot_row[head]  : write_row;
+    assign port_data   = queue_busy ? slot_data[head] : write_data;
 
     // The read inputs arrive late from the descriptor macro, so they pass
     // only the pair decode and this mux on the way to the macro pins.
@@ -90,56 +96,58 @@ module rpb_store #(
       .read_data    (macro_data[255:128])
     );
 
-    // Write-hold queue, head is the oldest entry. A cycle without a read
-    // writes the head, and a new write then joins behind it, so the held
-    // writes reach the macro in arrival order.
+    // A cycle without a read writes the head slot, and a new write then
+    // joins behind it, so the held writes reach the macro in arrival order.
+    // Every taken write is copied into the tail slot, so the late read
+    // decision only sets the slot's valid bit and moves no data.
+    assign tail = queue_busy ? !head : head;
     assign pop  = queue_busy && !read_select;
     assign push = write_take && (read_select || queue_busy);
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
-        count <= 2'd0;
-      end else if (push && !pop) begin
-        count <= count + 2'd1;
-      end else if (pop && !push) begin
-        count <= count - 2'd1;
+        slot_valid <= 2'b00;
+        head       <= 1'b0;
+      end else begin
+        if (pop) begin
+          slot_valid[head] <= 1'b0;
+          head             <= !head;
+        end
+        if (push) begin
+          slot_valid[tail] <= 1'b1;
+        end
       end
     end
 
     always_ff @(posedge clock) begin
-      if (pop && count == 2'd2) begin
-        head_row  <= tail_row;
-        head_data <= tail_data;
-      end else if (push && (count == 2'd0 || pop)) begin
-        head_row  <= write_row;
-        head_data <= write_data;
-      end
-      if (push && !pop && count == 2'd1) begin
-        tail_row  <= write_row;
-        tail_data <= write_data;
+      if (write_take) begin
+        slot_row[tail]  <= write_row;
+        slot_data[tail] <= write_data;
       end
     end
 
-    // Forwarding, newest entry first
-    assign forward_tail = (count == 2'd2) && (tail_row == lookup_row);
-    assign forward_head = queue_busy && (head_row == lookup_row);
+    // Forwarding, newest slot first. The selects come from flops, so only
+    // an AND and the OR across the pairs follow the macro's read data.
+    assign picked        = (lookup_pair == 3'(pair));
+    assign forward_newer = slot_valid[!head] && (slot_row[!head] == lookup_row);
+    assign forward_older = slot_valid[head] && (slot_row[head] == lookup_row);
 
-    always_comb begin
-      if (forward_tail) begin
-        pair_read[pair] = tail_data;
-      end else if (forward_head) begin
-        pair_read[pair] = head_data;
-      end else begin
-        pair_read[pair] = macro_data;
-      end
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      assign take_slot[slot] = picked && ((head == 1'(slot)) ? (forward_older && !forward_newer) : forward_newer);
     end
 
-    assign held[pair] = count;
+    assign take_macro[pair]   = picked && !forward_newer && !forward_older;
+    assign pair_macro[pair]   = macro_data;
+    assign pair_forward[pair] = ({256{take_slot[0]}} & slot_data[0]) | ({256{take_slot[1]}} & slot_data[1]);
+
+    assign held[pair] = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
   end
 
   for (genvar pair = BANK_PAIRS; pair < 8; pair++) begin : g_absent
-    assign held[pair]      = 2'd2;
-    assign pair_read[pair] = '0;
+    assign held[pair]         = 2'd2;
+    assign take_macro[pair]   = 1'b0;
+    assign pair_macro[pair]   = '0;
+    assign pair_forward[pair] = '0;
   end
 
   // --------------------------------------------------------------------------
@@ -171,13 +179,18 @@ module rpb_store #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (read_valid) begin
-      lookup_pair <= read_pair;
-      lookup_row  <= read_row;
+  always_comb begin
+    read_next = '0;
+    for (int pair = 0; pair < 8; pair++) begin
+      read_next = read_next | pair_forward[pair] | ({256{take_macro[pair]}} & pair_macro[pair]);
     end
+  end
+
+  always_ff @(posedge clock) begin
+    lookup_pair <= read_pair;
+    lookup_row  <= read_row;
     if (lookup_valid) begin
-      read_data <= pair_read[lookup_pair];
+      read_data <= read_next;
     end
   end
 
