@@ -84,7 +84,7 @@ set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 set scan_chain_count 16
 
 # Flops of the two-flop synchronizers and the reset synchronizers stay plain
-set unscanned_patterns {u_*_reset_sync.* *_sync.stage1_q* *_sync.stage2_q*}
+set unscanned_patterns {u_*_reset_sync.* *_sync.stage1* *_sync.stage2*}
 
 # ----------------------------------------------------------------------------
 # Placement and routing
@@ -95,3 +95,23 @@ set signal_layers     M1-M7
 set clock_layers      M4-M7
 set place_density     0.60
 set place_seed        1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, the lowest layer of the tree
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx24_ASAP7_75t_SL
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_max_skew     30
+
+# SRAM taps: first estimate of each lead at SS, the delay of the tap buffer,
+# and how far a flop counts as local to an SRAM
+set sram_clock_lead    50
+set tap_buffer         BUFx4_ASAP7_75t_SL
+set tap_buffer_delay   20
+set sram_local_reach   30
+
+set hold_margin        10
