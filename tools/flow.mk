@@ -138,3 +138,9 @@ $(EQUIV)/report.json: $(FLOW)/equiv.sha | $(FLOW)/$(LAST_STAGE).odb
 comma := ,
 equiv: $(EQUIV)/report.json
 .PHONY: equiv
+
+# ----------------------------------------------------------------------------
+# Clock tree, prepared for the next step and not part of place
+# ----------------------------------------------------------------------------
+
+$(eval $(call stage,7_clock_tree,clock_tree,6_detail_place))
