@@ -11,9 +11,13 @@ SDC_FUNC      := constraints/rpb_func.sdc
 SDC_FILES     := $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl
 
-# RTL from the design description, less the macro models; a stub top of
-# one's own may stand in with RTL_FILES=... on the command line.
+# RTL in the order of the design description, less the macro models, whose
+# views synthesis takes from Liberty; without the description, the package
+# and then every other RTL file.
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/rpb_pkg.sv $(filter-out rtl/rpb_pkg.sv,$(wildcard rtl/*.sv))
+endif
 
 # Flops without a scan twin, the thinnest cells and the scan cells are barred
 # from synthesis.
@@ -39,7 +43,6 @@ endef
 # ----------------------------------------------------------------------------
 
 $(FLOW)/synth.sha: FORCE
-	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists none"; exit 1; }
 	$(call content_hash,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(BANK_PAIRS) $(MACROS) $(SYNTH_DONT_USE))
 
 $(FLOW)/synth/rpb.v: $(FLOW)/synth.sha

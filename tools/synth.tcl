@@ -37,6 +37,10 @@ set_design_rules -same_polarity
 read_rtl -top rpb -parameter BANK_PAIRS=$::env(BANK_PAIRS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# Instantiated clock gates stay, also those that are always enabled
+set gates [get_cells -quiet *.u_icg]
+if {[llength $gates]} { set_dont_touch $gates }
+
 synthesize -stages $out/stages
 report_results
 report_results     > $out/results.txt
