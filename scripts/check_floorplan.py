@@ -347,6 +347,12 @@ def check_layers(result, design, settings):
     result.check({"M8", "M9"} <= design["special_layers"], "M8 and M9 carry the power mesh")
 
 
+def check_flavours(result, design):
+    cells = [c["master"] for c in design["components"].values() if c["master"].endswith(("_L", "_R", "_SL"))]
+    share = sum(master.endswith("_SL") for master in cells) / max(len(cells), 1)
+    result.check(cells and share <= 0.32, "SLVT at most 32% of cells", f"{100 * share:.1f}% of {len(cells)}")
+
+
 def trace_domain(design, cells, driver_of, instance, cache):
     """Functional clock ports that reach the clock pin of an instance."""
     found = set()
@@ -483,6 +489,7 @@ def main():
     check_pins(result, design, cells, settings)
     check_layers(result, design, settings)
     if arguments.chains:
+        check_flavours(result, design)
         check_chains(result, design, cells, settings, chain_clocks)
     print(f"{len(result.lines)} targets missed" if result.lines else "all targets met")
     return 1 if result.lines else 0
