@@ -160,8 +160,9 @@ replay's read stream does the same.
 Each pair is single-ported. A read and a write can meet on one pair in the
 same cycle, when a replay and the ingress stream are in step. The read
 always wins, and the write moves into the write-hold queue of the pair. A
-held write is drained in the next cycle in which the pair has no read and
-no new write. Each queue holds two entries, which is enough because two
+held write is drained in the next cycle in which the pair has no read. A
+write that arrives while an entry is held joins the queue behind it, so the
+writes of a pair reach the macro in arrival order. Each queue holds two entries, which is enough because two
 streams that visit the pairs in turn can collide on a pair at most once
 before they move apart. A read of a row that is held is answered from the
 queue (forwarding), newest entry first. When a queue is full a new write
@@ -395,7 +396,9 @@ synchronized DMA read pointer has passed it, which happens after its
 ``rf_valid`` and ``rf_ready`` handshake. After a reset of the DMA domain
 alone, the DMA read pointer restarts from the core side's last freed entry,
 so every request that was not delivered is sent again. A request whose
-handshake meets the DMA reset can be delivered twice. A repeated rewind to
+handshake comes less than about three core cycles and two DMA cycles before
+the DMA reset can be delivered twice, because the core side has not yet
+seen its read pointer move. A repeated rewind to
 the same PSN is harmless, because the host resends the same packets.
 
 5. Clocks, Resets and Modes
