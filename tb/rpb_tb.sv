@@ -146,9 +146,12 @@ module rpb_tb;
   // Time and cycle counts
   // --------------------------------------------------------------------------
 
-  longint core_cycles = 0;
-  longint mac_cycles  = 0;
-  longint dma_cycles  = 0;
+  longint core_cycles      = 0;
+  longint mac_cycles       = 0;
+  longint dma_cycles       = 0;
+  int     core_reset_edges = 0;
+  int     mac_reset_edges  = 0;
+  int     dma_reset_edges  = 0;
 
   // Edges seen in reset; the first one is where the synchronous resets act
   always @(posedge core_clk) begin
@@ -184,10 +187,6 @@ module rpb_tb;
   realtime rf_rise_time      = 0;
 
   // Both edges of each reset are caught as they happen, not at a clock
-  int     core_reset_edges   = 0;
-  int     mac_reset_edges    = 0;
-  int     dma_reset_edges    = 0;
-
   // The bench drops its own valid and ready the moment a reset is asserted,
   // so that the first edge in reset carries no transfer from its side
   always @(negedge core_rst_n) begin

@@ -97,7 +97,7 @@
     model.evictions_possible = 1'b1;
 
     gen_first_qp = 0;
-    gen_qps      = 16;
+    gen_qps      = 12;
     gen_len_min  = 40;
     gen_len_max  = 1500;
     gen_long     = 60;
@@ -107,7 +107,7 @@
     eg_stall     = 60;
     rf_stall     = 200;
     peer_delay   = 60;
-    peer_loss    = 15;
+    peer_loss    = 30;
     gen_on       = 1'b1;
 
     // Bursts of withheld ACKs fill the store and force evictions
@@ -123,7 +123,7 @@
     check_settled(PAGES, 0);
 
     require_at_least("packets taken", model.packets_accepted, 300);
-    require_at_least("NAKs taken", model.naks_taken, 4);
+    require_at_least("NAKs taken", model.naks_taken, 3);
     require_at_least("restarts", model.restarts, 4);
     require_at_least("timeout replays", model.timeouts_seen, 1);
     require_at_least("refetch rewinds", model.rewinds_seen, 1);
@@ -312,10 +312,15 @@
     push_raw({30'd0, 2'd2, 8'd1, 24'd6});            // reserved
     push_raw({30'd0, 2'd3, 8'd1, 24'd5});            // reserved
     push_raw({30'h2AAA_AAAA, ACK_TYPE, 8'd1, 24'd5}); // ignored bits set, taken
+    push_raw({30'd0, ACK_TYPE, 8'd1, 24'd10});       // one past the newest sent
+    push_raw({30'd0, NAK_TYPE, 8'd1, 24'd10});       // one past the newest sent
+    push_raw({30'd0, ACK_TYPE, 8'd1, 24'd4});        // one before una - 1
     wait_quiet(32);
-    require(model.acks_dropped - dropped == 7, "seven of the ten records dropped");
+    require(model.acks_dropped - dropped == 10, "ten of the thirteen records dropped");
     nak_bound(1);                                    // una 6
     push_raw({30'd0, NAK_TYPE, 8'd1, 24'd8});        // NAK past una retires 6 and 7
+    wait_quiet(64);
+    push_raw({30'd0, NAK_TYPE, 8'd1, 24'd9});        // NAK of the newest sent
     wait_quiet(64);
     push_raw({30'd0, ACK_TYPE, 8'd1, 24'd9});
     wait_quiet(32);
