@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# sim.mk  Verilator build and runs of the testbench
+# ----------------------------------------------------------------------------
+
+SIM_DIR     := build/tb/verilator
+SIM_BIN     := $(SIM_DIR)/obj/rpb_tb
+SIM_PERIOD  := 0.7092
+SIM_JOBS    := 3
+SIM_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_BENCH   := model/rpb_model_pkg.sv tb/rpb_tb.sv
+SIM_INCLUDE := tb/rpb_tb_runs.svh
+
+# Design files in the order that design.json gives, macro models included;
+# without it, the package first and then every other RTL file and model.
+SIM_DESIGN := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(SIM_DESIGN)),)
+SIM_DESIGN := rtl/rpb_pkg.sv $(filter-out rtl/rpb_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard models/*.sv)
+endif
+
+# Runs, named by their plusargs as the sign-off bench check names them
+SIM_TESTS := workload throughput config ack_edges refetch pinned flush reset_each reset_min
+SIM_ARGS_reset_min := +verilator+rand+reset+2 +verilator+seed+7
+TEST ?= $(SIM_TESTS)
+
+SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+             -Wno-ZERODLY -Wno-SYMRSVDWORD --top-module rpb_tb -Itb -j $(SIM_JOBS)
+
+.PHONY: sim sim-build
+
+$(SIM_BIN): $(SIM_DESIGN) $(SIM_BENCH) $(SIM_INCLUDE)
+	@mkdir -p $(SIM_DIR)
+	verilator $(SIM_FLAGS) -Mdir $(SIM_DIR)/obj -o rpb_tb \
+	    $(SIM_CELLS) $(SIM_DESIGN) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
+	    || { grep -E '%Error' $(SIM_DIR)/build.log | head -20; exit 1; }
+
+sim-build: $(SIM_BIN)
+
+# Each run's last line must be BENCH PASS; all runs go, then any failure
+# fails the target.
+sim: $(SIM_BIN)
+	@failed=0; start=$$(date +%s.%N); \
+	for test in $(TEST); do \
+	    args="+test=$$test"; \
+	    case $$test in reset_min) args="$$args $(SIM_ARGS_reset_min)";; esac; \
+	    t0=$$(date +%s.%N); \
+	    $(SIM_BIN) $$args +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/$$test.log 2>&1; \
+	    t1=$$(date +%s.%N); \
+	    last=$$(grep -v '^- ' $(SIM_DIR)/$$test.log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$test.log; then \
+	        verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-12s %-5s %6.2f s  %s\n' $$test $$verdict $$(awk "BEGIN{print $$t1 - $$t0}") \
+	        "$$(grep -h '^FIGURE' $(SIM_DIR)/$$test.log | tr '\n' ' ')"; \
+	done; \
+	printf 'all runs %.2f s\n' $$(awk "BEGIN{print $$(date +%s.%N) - $$start}"); \
+	test $$failed -eq 0
