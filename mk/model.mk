@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# model.mk  Murphi protocol models of the replay rules
+# ----------------------------------------------------------------------------
+
+# Needs the Debian package rumur (apt-get install -y rumur). The target
+# installs nothing itself.
+
+MODEL_SRC     := model/murphi
+MODEL_BUILD   := build/model
+MODEL_THREADS := 4
+MODEL_LIMIT   := 300
+
+# Each run is a model file with its sizes. The one-QP run of the message
+# model takes two packets on one QP and leaves the DMA resets to the
+# two-QP run, to stay within the time limit.
+MODEL_RUNS := messages_two_qp messages_one_qp pipeline
+
+messages_two_qp_SRC := rpb_messages.m
+messages_two_qp_SED :=
+messages_one_qp_SRC := rpb_messages.m
+messages_one_qp_SED := -e 's/^  PACKETS *: 1;/  PACKETS      : 2;/' \
+                       -e 's/^  OTHER_PACKETS *: 1;/  OTHER_PACKETS : 0;/' \
+                       -e 's/^  DMA_RESETS *: true;/  DMA_RESETS   : false;/'
+pipeline_SRC        := rpb_pipeline.m
+pipeline_SED        :=
+
+# Rules that the models changed. With one of them as first written, the
+# named run must fail.
+MODEL_VARIANTS := \
+    messages_two_qp:RULE_EVICT_MARKS_FIRST \
+    messages_two_qp:RULE_REWIND_CLEARS \
+    messages_two_qp:RULE_PASS_WAITS_REPLAY \
+    messages_two_qp:RULE_REFETCH_SEQUENCE \
+    messages_two_qp:RULE_REFETCH_FROM_HEAD \
+    messages_two_qp:RULE_REWIND_STATE_FIRST \
+    messages_two_qp:RULE_END_BY_TAIL_CHECK \
+    messages_two_qp:RULE_RETIRE_SKIPS_EVICTED \
+    messages_two_qp:RULE_YIELD_REPLAYS \
+    pipeline:RULE_QP_FORWARDING \
+    pipeline:RULE_TAIL_AFTER_LINK \
+    pipeline:RULE_LINK_INTERLOCK \
+    pipeline:RULE_PUSH_AFTER_FLUSH \
+    pipeline:RULE_HEAD_AT_RETIRE \
+    pipeline:RULE_REFETCH_WAITS_WALK
+
+.PHONY: model model-variants
+
+# ----------------------------------------------------------------------------
+# Model runs
+# ----------------------------------------------------------------------------
+
+model: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(run).pass)
+	@for run in $(MODEL_RUNS); do tail -n 1 $(MODEL_BUILD)/$$run.pass; done
+
+$(MODEL_BUILD)/%.pass: $(MODEL_SRC)/rpb_messages.m $(MODEL_SRC)/rpb_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(or $($*_SED),-e '') $(MODEL_SRC)/$($*_SRC) > $(MODEL_BUILD)/$*.m
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck \
+	    --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m
+	cc -O2 -mcx16 -pthread -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c
+	@start=$$(date +%s); \
+	if ! timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1; then \
+	    echo "$*: failed or ran past $(MODEL_LIMIT) s, see $(MODEL_BUILD)/$*.log"; \
+	    grep -A2 -m1 'error trace for\|violated' $(MODEL_BUILD)/$*.log; \
+	    exit 1; \
+	fi; \
+	grep -q 'No error found' $(MODEL_BUILD)/$*.log || { echo "$*: no verdict"; exit 1; }; \
+	states=$$(sed -n 's/^\s*\([0-9]*\) states, .*/\1/p' $(MODEL_BUILD)/$*.log); \
+	echo "$*: $$states states, $$(( $$(date +%s) - start )) s, no error" > $@
+
+# ----------------------------------------------------------------------------
+# Each changed rule, as first written, must give a counterexample
+# ----------------------------------------------------------------------------
+
+model-variants:
+	@mkdir -p $(MODEL_BUILD)/variants
+	@for pair in $(MODEL_VARIANTS); do \
+	    run=$${pair%%:*}; rule=$${pair#*:}; \
+	    base=$(MODEL_BUILD)/variants/$$run-$$rule; \
+	    case $$run in \
+	        messages_two_qp) src=$(MODEL_SRC)/rpb_messages.m ;; \
+	        pipeline) src=$(MODEL_SRC)/rpb_pipeline.m ;; \
+	    esac; \
+	    sed "s/^\(  $$rule *: *\)true;/\1false;/" $$src > $$base.m; \
+	    grep -q "^  $$rule *: *false;" $$base.m || { echo "$$rule: not found"; exit 1; }; \
+	    rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $$base.c $$base.m > /dev/null || exit 1; \
+	    cc -O2 -mcx16 -pthread -o $$base $$base.c || exit 1; \
+	    if timeout $(MODEL_LIMIT) $$base > $$base.log 2>&1; then \
+	        echo "$$rule: passed, but should fail"; exit 1; \
+	    fi; \
+	    reason=$$(grep -m1 -E 'Assertion failed|" failed|violated|undefined value|out of range' $$base.log | sed 's/^\s*//'); \
+	    [ -n "$$reason" ] || { echo "$$rule: no counterexample (time-out?)"; exit 1; }; \
+	    echo "$$rule: $$reason"; \
+	done
