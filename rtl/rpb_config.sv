@@ -26,7 +26,7 @@ module rpb_config
 
   // Registers
   output logic [8:0]    backlog_limit,
-  output logic [15:0]   round_cycles,
+  output logic [7:0]    round_steps,
   output logic [2:0]    timeout_rounds,
   output logic [2:0]    retry_limit,
 
@@ -38,6 +38,11 @@ module rpb_config
   input  logic [8:0]    free_pages,
   input  logic [10:0]   live_descriptors
 );
+
+  logic [15:0] round_cycles;
+
+  // QPs are visited one every ROUND_CYCLES / 256 cycles
+  assign round_steps = round_cycles[15:8];
 
   // --------------------------------------------------------------------------
   // Counters

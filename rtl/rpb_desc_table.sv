@@ -71,10 +71,8 @@ module rpb_desc_table
   // Pinned descriptors and walks in progress
   input  logic          pin_ingress_valid,
   input  desc_t         pin_ingress_desc,
-  input  logic          pin_replay_valid,
-  input  desc_t         pin_replay_desc,
-  input  logic          pin_prefetch_valid,
-  input  desc_t         pin_prefetch_desc,
+  input  logic [2:0]    pin_replay_valid,
+  input  desc_t         pin_replay_desc [3],
   input  logic [4:0]    walk_busy_valid,
   input  desc_t         walk_busy_desc [5],
 
@@ -95,7 +93,15 @@ module rpb_desc_table
   assign occupancy  = tail - head;
   assign ring_full  = occupancy[10];
   assign alloc_desc = tail[9:0];
-  assign live_count = occupancy;
+
+  // Descriptors allocated and not yet retired
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      live_count <= '0;
+    end else begin
+      live_count <= live_count + 11'(alloc_take) - 11'(retire_valid);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Per-descriptor flags
@@ -228,9 +234,19 @@ module rpb_desc_table
   assign search_offset  = search - head;
   assign search_in_ring = search != tail;
   assign search_lost    = search_offset > occupancy;
-  assign search_pinned  = (pin_ingress_valid  && pin_ingress_desc  == search[9:0])
-                       || (pin_replay_valid   && pin_replay_desc   == search[9:0])
-                       || (pin_prefetch_valid && pin_prefetch_desc == search[9:0]);
+  // Pinned by ingress or by the replay engine
+  function automatic logic pinned(input desc_t desc);
+    logic result;
+    result = pin_ingress_valid && pin_ingress_desc == desc;
+    for (int p = 0; p < 3; p++) begin
+      if (pin_replay_valid[p] && pin_replay_desc[p] == desc) begin
+        result = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  assign search_pinned = pinned(search[9:0]);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -256,10 +272,7 @@ module rpb_desc_table
 
   // The offer is a cycle old, so the pins are checked again as it is taken.
   assign evict_desc  = offer_desc;
-  assign evict_valid = offer_valid
-                    && !(pin_ingress_valid  && pin_ingress_desc  == offer_desc)
-                    && !(pin_replay_valid   && pin_replay_desc   == offer_desc)
-                    && !(pin_prefetch_valid && pin_prefetch_desc == offer_desc);
+  assign evict_valid = offer_valid && !pinned(offer_desc);
 
   // --------------------------------------------------------------------------
   // Record banks

@@ -91,13 +91,12 @@ module rpb_ingress
   input  qp_t                   sent_qp,
   input  desc_t                 sent_desc,
   output logic                  sent_cleared,
-  input  logic                  serving_valid,
-  input  qp_t                   serving_qp,
+  output qp_t                   pending_qp,
+  input  logic                  pending,
   input  logic                  rewind_valid,
   input  qp_t                   rewind_qp,
   input  psn_t                  rewind_psn,
   output logic                  rewind_accept,
-  output logic                  rewind_full,
 
   // NEXT_LOW of passed packets and new heads
   output logic                  pass_write_valid,
@@ -228,8 +227,7 @@ module rpb_ingress
   // A rewind is entered only at a packet boundary of its QP
   assign rewind_busy_qp = (in_packet && packet_qp == rewind_qp)
                        || (beat_valid && !in_packet && beat.qp == rewind_qp);
-  assign rewind_full    = &rewind_entry_valid;
-  assign rewind_accept  = rewind_valid && !rewind_full && !rewind_busy_qp;
+  assign rewind_accept  = rewind_valid && !(&rewind_entry_valid) && !rewind_busy_qp;
 
   // --------------------------------------------------------------------------
   // Packet state
@@ -305,7 +303,9 @@ module rpb_ingress
   assign store_beat = storing && index < expected_beats;
   assign new_page   = store_beat && index[2:0] == 3'd0;
 
-  assign pass_eligible = !lookup_unsent && !(serving_valid && serving_qp == beat.qp);
+  // A QP that the replay engine has work for or is serving does not pass
+  assign pending_qp    = beat.qp;
+  assign pass_eligible = !lookup_unsent && !pending;
   assign passing       = first ? pass_grant : (storing && packet_pass);
 
   // Last-beat actions of a stored packet
@@ -522,6 +522,13 @@ module rpb_ingress
     unsent_set_select[lookup_qp]   = consume && storing && last && !passing;
     tail_clear_select[retire_qp]   = retire_valid && tail[retire_qp*DESC_BITS +: DESC_BITS] == retire_desc;
     unsent_clear_select[sent_qp]   = sent_cleared;
+    // Retiring the tail leaves nothing unsent
+    if (tail_clear_select[retire_qp]) begin
+      unsent_clear_select[retire_qp] = 1'b1;
+    end
+    if (rewind_accept) begin
+      unsent_clear_select[rewind_qp] = 1'b1;
+    end
   end
 
   always_ff @(posedge clock) begin

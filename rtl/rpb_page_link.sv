@@ -26,10 +26,8 @@ module rpb_page_link
   output logic        reclaim_ready,
 
   // Pinned by the replay engine
-  input  logic        pin_replay_valid,
-  input  desc_t       pin_replay_desc,
-  input  logic        pin_prefetch_valid,
-  input  desc_t       pin_prefetch_desc,
+  input  logic [2:0]  pin_replay_valid,
+  input  desc_t       pin_replay_desc [3],
 
   // Descriptor table
   output logic        walk_read_valid,
@@ -102,8 +100,14 @@ module rpb_page_link
   end
 
   // A retired descriptor that the replay engine still holds waits
-  assign reclaim_pinned = (pin_replay_valid   && pin_replay_desc   == reclaim_head)
-                       || (pin_prefetch_valid && pin_prefetch_desc == reclaim_head);
+  always_comb begin
+    reclaim_pinned = 1'b0;
+    for (int p = 0; p < 3; p++) begin
+      if (pin_replay_valid[p] && pin_replay_desc[p] == reclaim_head) begin
+        reclaim_pinned = 1'b1;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Walk stages: A queues jobs for their record reads, R takes the read data,

@@ -1,0 +1,989 @@
+// ----------------------------------------------------------------------------
+// rpb_replay.sv  Transmit queue, replay lookup, beat streaming, refetches
+// ----------------------------------------------------------------------------
+
+module rpb_replay
+  import rpb_pkg::*;
+#(
+  parameter int BANK_PAIRS = 8
+) (
+  input  logic                  clock,
+  input  logic                  reset_n,
+
+  // ACK/NAK unit
+  input  logic                  probe_valid,
+  input  qp_t                   probe_qp,
+  // QP records are read whole, and each reader takes its own fields.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  qp_record_t            probe_record,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  request_valid,
+  input  qp_t                   request_qp,
+  input  desc_t                 request_head,
+  input  logic                  request_head_valid,
+  input  logic                  request_fast,
+  output logic                  flush_request_valid,
+  output qp_t                   flush_request_qp,
+  input  logic                  flush_request_ready,
+  output qp_t                   quiet_qp,
+  input  logic                  quiet,
+  input  logic                  ack_write_valid,
+  input  qp_t                   ack_write_qp,
+  output logic                  engine_idle,
+  output logic                  serving_valid,
+  output qp_t                   serving_qp,
+  output logic [10:0]           serving_next_low,
+
+  // Ingress
+  input  logic                  notify_valid,
+  input  qp_t                   notify_qp,
+  input  desc_t                 notify_desc,
+  output logic                  notify_ready,
+  input  qp_t                   pending_qp,
+  output logic                  pending,
+  output logic                  sent_valid,
+  output qp_t                   sent_qp,
+  output desc_t                 sent_desc,
+  input  logic                  sent_cleared,
+  output logic                  rewind_valid,
+  output qp_t                   rewind_qp,
+  output psn_t                  rewind_psn,
+  input  logic                  rewind_accept,
+  output logic                  sent_pages_valid,
+  output logic [4:0]            sent_pages,
+
+  // QP table
+  output logic                  qp_read_valid,
+  output qp_t                   qp_read_qp,
+  input  logic                  qp_read_grant,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  qp_record_t            qp_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                  qp_write_valid,
+  output qp_t                   qp_write_qp,
+  output qp_record_t            qp_write_data,
+  output logic [1:0]            qp_write_fields,
+  input  logic                  qp_write_ready,
+
+  // Descriptor table
+  output logic                  desc_read_valid,
+  output desc_t                 desc_read_desc,
+  // The top byte of a record is always zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  record_t               desc_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output desc_t                 flag_desc,
+  input  logic                  flag_live,
+  input  logic                  flag_pages,
+  input  logic                  flag_unsent,
+  input  desc_t                 flag_next,
+  input  logic                  flag_next_valid,
+  output logic                  unsent_clear_valid,
+  output desc_t                 unsent_clear_desc,
+  output logic [2:0]            pin_valid,
+  output desc_t                 pin_desc [3],
+  input  logic                  retire_valid,
+  input  desc_t                 retire_desc,
+  input  logic                  evict_take,
+  input  desc_t                 evict_desc,
+
+  // Page links
+  output logic                  link_read_valid,
+  output page_t                 link_read_page,
+  input  page_t                 link_read_next,
+
+  // Staging store
+  output logic                  store_read_valid,
+  output logic [PAIR_BITS-1:0]  store_read_pair,
+  output logic [ROW_BITS-1:0]   store_read_row,
+  input  logic [BEAT_BITS-1:0]  store_read_data,
+  input  logic                  store_read_data_valid,
+
+  // Egress arbiter
+  output logic                  out_valid,
+  output logic [BEAT_BITS-1:0]  out_data,
+  output logic [KEEP_BITS-1:0]  out_keep,
+  output logic                  out_last,
+  input  logic                  out_ready,
+
+  // Refetch FIFO
+  output logic                  refetch_valid,
+  output refetch_t              refetch_request,
+  input  logic                  refetch_ready,
+  input  logic                  dma_in_reset,
+  output logic                  refetch_issued
+);
+
+  localparam int PACKET_QUOTA = 32;
+  localparam int OUT_DEPTH    = 4;
+
+  typedef enum logic [2:0] {
+    CTL_IDLE    = 3'd0,
+    CTL_READ    = 3'd1,
+    CTL_DECIDE  = 3'd2,
+    CTL_STREAM  = 3'd3,
+    CTL_STOP    = 3'd4,
+    CTL_HEAD    = 3'd5,
+    CTL_COMMIT  = 3'd6
+  } ctl_t;
+
+  ctl_t ctl;
+
+  // Shared between the stages below
+  logic  credit;
+  desc_t f_start_desc;
+  logic  f_start_valid;
+
+  // --------------------------------------------------------------------------
+  // Per-QP work: unsent packets, replay requests, pending refetches
+  // --------------------------------------------------------------------------
+
+  logic [QPS-1:0] work;
+  logic [QPS-1:0] replay;
+  logic [QPS-1:0] refetch;
+  logic [QPS-1:0] wanted;
+  logic [QPS-1:0] work_set;
+  logic [QPS-1:0] work_clear;
+  logic [QPS-1:0] replay_set;
+  logic [QPS-1:0] replay_clear;
+  logic [QPS-1:0] refetch_set;
+  logic [QPS-1:0] refetch_clear;
+
+  qp_t  serving_qp_q;
+  logic serving;
+
+  assign wanted  = work | replay | refetch;
+  assign pending = wanted[pending_qp] || (serving && serving_qp_q == pending_qp);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      work    <= '0;
+      replay  <= '0;
+      refetch <= '0;
+    end else begin
+      work    <= (work & ~work_clear) | work_set;
+      replay  <= (replay & ~replay_clear) | replay_set;
+      refetch <= (refetch & ~refetch_clear) | refetch_set;
+    end
+  end
+
+  // Round-robin pick above the last QP served
+  logic [QPS-1:0] above;
+  logic [QPS-1:0] masked;
+  logic [QPS-1:0] masked_prefix;
+  logic [QPS-1:0] whole_prefix;
+  logic [QPS-1:0] chosen_bits;
+  logic [QPS-1:0] chosen_prefix;
+  logic [QPS-1:0] pick_onehot;
+  logic           pick_found;
+  qp_t            pick_qp;
+  logic           others_wanted;
+
+  function automatic logic [QPS-1:0] prefix_or(input logic [QPS-1:0] bits);
+    logic [QPS-1:0] result;
+    result = bits;
+    for (int shift = 1; shift < QPS; shift = shift * 2) begin
+      result = result | (result << shift);
+    end
+    return result;
+  endfunction
+
+  assign masked        = wanted & above;
+  assign masked_prefix = prefix_or(masked);
+  assign whole_prefix  = prefix_or(wanted);
+  assign chosen_bits   = masked_prefix[QPS-1] ? masked : wanted;
+  assign chosen_prefix = masked_prefix[QPS-1] ? masked_prefix : whole_prefix;
+  assign pick_onehot   = chosen_bits & ~(chosen_prefix << 1);
+  assign pick_found    = whole_prefix[QPS-1];
+
+  always_comb begin
+    pick_qp = '0;
+    for (int q = 0; q < QPS; q++) begin
+      if (pick_onehot[q]) begin
+        pick_qp = pick_qp | qp_t'(q);
+      end
+    end
+  end
+
+  // Another QP waits while this one is served
+  always_comb begin
+    logic [QPS-1:0] self;
+    self = '0;
+    self[serving_qp_q] = 1'b1;
+    others_wanted = |(wanted & ~self);
+  end
+
+  // --------------------------------------------------------------------------
+  // Serving context
+  // --------------------------------------------------------------------------
+
+  logic        reload;
+  logic [10:0] next_low;
+  desc_t       cursor;
+  logic        cursor_valid;
+  logic [5:0]  packets;
+  logic        restart;
+  desc_t       restart_head;
+  logic        restart_head_valid;
+  logic        dirty;
+
+  assign engine_idle      = ctl == CTL_IDLE;
+  assign serving_valid    = serving;
+  assign serving_qp       = serving_qp_q;
+  assign serving_next_low = next_low;
+
+  // Probe of a NAK at the head: the ACK/NAK unit reads the head record now
+  // and may hand the QP over in the next cycle.
+  qp_t        probe_qp_q;
+  desc_t      probe_head;
+  logic [10:0] probe_next_low;
+  desc_t      probe_cursor;
+  logic       probe_cursor_valid;
+  logic       probed;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      probed <= 1'b0;
+    end else begin
+      probed <= probe_valid && ctl == CTL_IDLE;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (probe_valid) begin
+      probe_qp_q         <= probe_qp;
+      probe_head         <= probe_record.head;
+      probe_next_low     <= probe_record.next_low;
+      probe_cursor       <= probe_record.cursor;
+      probe_cursor_valid <= probe_record.cursor_valid;
+    end
+  end
+
+  logic fast_start;
+
+  assign fast_start = ctl == CTL_IDLE && probed && request_valid && request_fast
+                   && request_qp == probe_qp_q && credit;
+
+  // --------------------------------------------------------------------------
+  // Fetch (F), prefetched record (P) and stream (S) stages
+  // --------------------------------------------------------------------------
+
+  // F holds the next descriptor to read, or polls the chain end
+  logic  f_valid;
+  desc_t f_desc;
+  logic  f_tail;
+  desc_t f_last;
+
+  // P holds a record read for F, as it arrives and while S is busy
+  logic  p_valid;
+  logic  p_arriving;
+  desc_t p_desc;
+  logic  p_live;
+  logic  p_pages;
+  logic  p_unsent;
+  record_t p_saved;
+  record_t p_record;
+
+  // S streams one packet
+  logic                 s_valid;
+  desc_t                s_desc;
+  logic [7:0]           s_beats;
+  logic [6:0]           s_beat;
+  logic [PAIR_BITS-1:0] s_pair;
+  page_t                s_page;
+  page_t                s_next_page;
+  logic [4:0]           s_tail_bytes;
+  logic                 s_link_arrive;
+
+  // The first cycle after a start checks what the start could not
+  logic                 verify;
+  logic                 verify_bad;
+  logic                 verify_evicted;
+  logic                 verify_unsent;
+  logic [4:0]           verify_pages;
+  logic [10:0]          verify_psn;
+  desc_t                last_desc;
+  logic                 last_valid;
+
+  // Output buffer and the read pipeline that feeds it
+  logic [2:0]           out_count;
+  logic                 pipe_a_valid;
+  logic                 pipe_b_valid;
+
+  assign credit = 3'(out_count) + 3'(pipe_a_valid) + 3'(pipe_b_valid) < 3'(OUT_DEPTH);
+
+  assign p_record = p_arriving ? desc_read_data : p_saved;
+
+  // --------------------------------------------------------------------------
+  // Packet boundary: what S does when it is free
+  // --------------------------------------------------------------------------
+
+  logic  streaming;
+  logic  s_free;
+  logic  start;
+  logic  start_fast;
+  // Records are read whole, and each use takes its own fields.
+  /* verilator lint_off UNUSEDSIGNAL */
+  record_t start_record;
+  /* verilator lint_on UNUSEDSIGNAL */
+  desc_t start_desc;
+  logic  stop;
+  logic  stop_reload;
+  logic  stop_refetch;
+  logic  stop_yield;
+  logic  yield_replay;
+  logic  chain_done;
+  logic  restart_now;
+  logic  p_bad;
+
+  assign streaming = ctl == CTL_STREAM;
+  assign s_free    = !s_valid;
+  assign p_bad     = !p_live || !p_pages;
+
+  always_comb begin
+    start        = 1'b0;
+    stop         = 1'b0;
+    stop_reload  = 1'b0;
+    stop_refetch = 1'b0;
+    stop_yield   = 1'b0;
+    yield_replay = 1'b0;
+    chain_done   = 1'b0;
+    restart_now  = 1'b0;
+    if (streaming && s_free && !(verify_bad && verify)) begin
+      if (restart) begin
+        restart_now = 1'b1;
+      end else if (p_valid && p_bad) begin
+        if (p_live) begin
+          stop_refetch = 1'b1;
+        end else begin
+          stop_reload = 1'b1;
+        end
+        stop = 1'b1;
+      end else if (p_valid) begin
+        if (packets >= 6'(PACKET_QUOTA) && others_wanted) begin
+          stop_yield   = 1'b1;
+          yield_replay = !p_unsent;
+          stop         = 1'b1;
+        end else begin
+          start = credit;
+        end
+      end else if (f_tail && !f_valid && last_valid && sent_valid && sent_qp == serving_qp_q
+                   && sent_desc == last_desc && sent_cleared) begin
+        chain_done = 1'b1;
+        stop       = 1'b1;
+      end
+    end
+  end
+
+  assign start_fast   = fast_start;
+  assign start_record = start_fast ? desc_read_data : p_record;
+  assign start_desc   = start_fast ? probe_head : p_desc;
+
+  // --------------------------------------------------------------------------
+  // Descriptor reads and flag reads
+  // --------------------------------------------------------------------------
+
+  logic f_issue;
+  logic f_poll;
+  logic p_taken;
+
+  // F reads when P is free in the next cycle
+  assign p_taken = start && !start_fast;
+  assign f_issue = streaming && f_valid && !restart && (!p_valid || p_taken);
+  assign f_poll  = streaming && !f_valid && f_tail;
+
+  always_comb begin
+    desc_read_valid = 1'b0;
+    desc_read_desc  = f_desc;
+    if (ctl == CTL_IDLE) begin
+      desc_read_valid = probe_valid;
+      desc_read_desc  = probe_record.head;
+    end else if (ctl == CTL_HEAD) begin
+      desc_read_valid = 1'b1;
+      desc_read_desc  = f_desc;
+    end else begin
+      desc_read_valid = f_issue;
+    end
+  end
+
+  assign flag_desc = fast_start ? probe_head : (f_valid ? f_desc : f_last);
+
+  // --------------------------------------------------------------------------
+  // Staging reads
+  // --------------------------------------------------------------------------
+
+  logic                 s_issue;
+  logic [6:0]           beat;
+  logic [PAIR_BITS-1:0] pair;
+  page_t                page;
+  logic                 beat_last;
+  logic [PAIR_BITS-1:0] pair_after;
+
+  assign s_issue   = (start || start_fast) || (s_valid && credit && !(verify && verify_bad));
+  assign beat      = (start || start_fast) ? 7'd0 : s_beat;
+  assign pair      = (start || start_fast) ? start_record.start : s_pair;
+  assign page      = (start || start_fast) ? start_record.page
+                   : (s_beat[2:0] == 3'd0 ? s_next_page : s_page);
+  assign beat_last = (start || start_fast) ? beats_of(start_record.len) == 8'd1
+                   : {1'b0, s_beat} + 8'd1 == s_beats;
+  assign pair_after = pair == PAIR_BITS'(BANK_PAIRS - 1) ? '0 : pair + 1'b1;
+
+  assign store_read_valid = s_issue;
+  assign store_read_pair  = pair;
+
+  if (BANK_PAIRS == 8) begin : g_row8
+    assign store_read_row = page;
+  end else begin : g_row4
+    assign store_read_row = {page[6:0], beat[2]};
+  end
+
+  // Next page of a longer packet, read at the second beat of each page
+  assign link_read_valid = s_valid && s_issue && s_beat[2:0] == 3'd1 && {1'b0, s_beat} + 8'd7 < s_beats;
+  assign link_read_page  = s_page;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      s_valid       <= 1'b0;
+      s_link_arrive <= 1'b0;
+    end else begin
+      s_link_arrive <= link_read_valid;
+      if (restart_now || (verify && verify_bad)) begin
+        s_valid <= 1'b0;
+      end else if (s_issue) begin
+        s_valid <= !beat_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (start || start_fast) begin
+      s_desc       <= start_desc;
+      s_beats      <= beats_of(start_record.len);
+      s_tail_bytes <= start_record.len[4:0];
+    end
+    if (s_issue) begin
+      s_beat <= beat + 7'd1;
+      s_pair <= pair_after;
+      s_page <= page;
+    end
+    if (s_link_arrive) begin
+      s_next_page <= link_read_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Start checks and their effects, one cycle after the start
+  // --------------------------------------------------------------------------
+
+  // A fast start checks the head's flags in its own cycle; every start checks
+  // that the record belongs to the QP.
+  logic start_bad;
+  logic start_evicted;
+  logic start_unsent;
+
+  assign start_evicted = start_fast && flag_live && !flag_pages;
+  assign start_bad     = start_record.qp != (start_fast ? probe_qp_q : serving_qp_q)
+                      || (start_fast && (!flag_live || !flag_pages));
+  assign start_unsent  = start_fast ? flag_unsent : p_unsent;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      verify <= 1'b0;
+    end else begin
+      verify <= start || start_fast;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (start || start_fast) begin
+      verify_bad     <= start_bad;
+      verify_evicted <= start_evicted;
+      verify_unsent  <= start_unsent;
+      verify_pages   <= pages_of(start_record.len);
+      verify_psn     <= start_record.psn[10:0];
+    end
+  end
+
+  logic committed;
+
+  assign committed          = verify && !verify_bad;
+  assign sent_pages_valid   = committed && verify_unsent;
+  assign sent_pages         = verify_pages;
+  assign unsent_clear_valid = committed && verify_unsent;
+  assign unsent_clear_desc  = s_desc;
+
+  // --------------------------------------------------------------------------
+  // F and P updates
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      f_valid    <= 1'b0;
+      f_tail     <= 1'b0;
+      p_valid    <= 1'b0;
+      p_arriving <= 1'b0;
+    end else begin
+      p_arriving <= f_issue;
+      if (ctl == CTL_DECIDE) begin
+        f_valid <= f_start_valid && !(refetch[serving_qp_q] && !reload);
+        f_tail  <= 1'b0;
+        p_valid <= 1'b0;
+      end else if (ctl != CTL_STREAM && !fast_start) begin
+        f_valid <= 1'b0;
+        f_tail  <= 1'b0;
+        p_valid <= 1'b0;
+      end else if (restart_now || (verify && verify_bad)) begin
+        f_valid <= restart_now && restart_head_valid;
+        f_tail  <= 1'b0;
+        p_valid <= 1'b0;
+      end else begin
+        if (fast_start) begin
+          f_valid <= flag_next_valid;
+          f_tail  <= !flag_next_valid;
+        end else if (f_issue || f_poll) begin
+          f_valid <= flag_next_valid;
+          f_tail  <= !flag_next_valid;
+        end
+        if (f_issue) begin
+          p_valid <= 1'b1;
+        end else if (p_taken) begin
+          p_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (restart_now) begin
+      f_desc <= restart_head;
+    end else if (fast_start || f_issue || f_poll) begin
+      f_desc <= flag_next;
+    end else if (ctl == CTL_DECIDE) begin
+      f_desc <= f_start_desc;
+    end else if (ctl == CTL_IDLE && probe_valid) begin
+      f_desc <= probe_record.head;
+    end
+    if (fast_start) begin
+      f_last <= probe_head;
+    end else if (f_issue) begin
+      f_last <= f_desc;
+    end
+    if (f_issue) begin
+      p_desc   <= f_desc;
+      p_live   <= flag_live;
+      p_pages  <= flag_pages;
+      p_unsent <= flag_unsent;
+    end else begin
+      // P is not pinned while S is busy, so it follows retirements and evictions
+      if (retire_valid && retire_desc == p_desc) begin
+        p_live <= 1'b0;
+      end
+      if (evict_take && evict_desc == p_desc) begin
+        p_pages <= 1'b0;
+      end
+    end
+    if (p_arriving) begin
+      p_saved <= desc_read_data;
+    end
+    if (committed) begin
+      last_desc <= s_desc;
+    end
+  end
+
+  // Pins: the packet in S, and the records in P and F once S is free to take
+  // them. While S streams, the next packets stay open to eviction, as only
+  // the streamed packet is pinned.
+  assign pin_valid[0] = s_valid || verify;
+  assign pin_desc[0]  = s_desc;
+  assign pin_valid[1] = p_valid && !s_valid;
+  assign pin_desc[1]  = p_desc;
+  assign pin_valid[2] = (f_valid && (!p_valid || !s_valid)) || (ctl == CTL_IDLE && probed) || ctl == CTL_HEAD;
+  assign pin_desc[2]  = f_desc;
+
+  // --------------------------------------------------------------------------
+  // Read pipeline and output buffer
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic                 drop;
+    logic                 last;
+    logic [KEEP_BITS-1:0] keep;
+    qp_t                  qp;
+    desc_t                desc;
+  } side_t;
+
+  side_t side_new;
+  side_t pipe_a;
+  side_t pipe_b;
+
+  always_comb begin
+    side_new.drop = 1'b0;
+    side_new.last = beat_last;
+    side_new.keep = beat_last ? last_keep((start || start_fast) ? start_record.len[4:0] : s_tail_bytes)
+                              : '1;
+    side_new.qp   = start_fast ? probe_qp_q : serving_qp_q;
+    side_new.desc = start_desc;
+    if (!(start || start_fast)) begin
+      side_new.desc = s_desc;
+    end
+  end
+
+  // A start that fails its check drops the beat already read
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pipe_a_valid <= 1'b0;
+      pipe_b_valid <= 1'b0;
+    end else begin
+      pipe_a_valid <= s_issue;
+      pipe_b_valid <= pipe_a_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    pipe_a <= side_new;
+    pipe_b <= pipe_a;
+    if (verify && verify_bad) begin
+      pipe_b.drop <= 1'b1;
+    end
+  end
+
+  side_t                out_side [OUT_DEPTH];
+  logic [BEAT_BITS-1:0] out_beat [OUT_DEPTH];
+  logic [1:0]           out_read;
+  logic [1:0]           out_write;
+  logic                 out_push;
+  logic                 out_pop;
+
+  assign out_push  = store_read_data_valid && pipe_b_valid && !pipe_b.drop;
+  assign out_pop   = out_valid && out_ready;
+  assign out_valid = out_count != 3'd0;
+  assign out_data  = out_beat[out_read];
+  assign out_keep  = out_side[out_read].keep;
+  assign out_last  = out_side[out_read].last;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      out_count <= 3'd0;
+      out_read  <= 2'd0;
+      out_write <= 2'd0;
+    end else begin
+      out_count <= out_count + 3'(out_push) - 3'(out_pop);
+      if (out_push) begin
+        out_write <= out_write + 2'd1;
+      end
+      if (out_pop) begin
+        out_read <= out_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (out_push) begin
+      out_beat[out_write] <= store_read_data;
+      out_side[out_write] <= pipe_b;
+    end
+  end
+
+  // The last beat in the egress FIFO ends the QP's unsent state if its
+  // descriptor is still the tail
+  assign sent_valid = out_pop && out_last;
+  assign sent_qp    = out_side[out_read].qp;
+  assign sent_desc  = out_side[out_read].desc;
+
+  // --------------------------------------------------------------------------
+  // Control
+  // --------------------------------------------------------------------------
+
+  psn_t       record_una;
+  logic       notify_held;
+  qp_t        notify_qp_q;
+  desc_t      notify_desc_q;
+  logic       notify_write;
+  logic       writeback;
+  logic       commit_try;
+  logic       commit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  record_t    head_record;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Start of service from the record
+  always_comb begin
+    f_start_valid = 1'b0;
+    f_start_desc  = qp_read_data.head;
+    if (refetch[serving_qp_q] && !reload) begin
+      f_start_valid = 1'b0;
+    end else if (replay[serving_qp_q] || reload) begin
+      f_start_valid = qp_read_data.head_valid;
+    end else if (qp_read_data.cursor_valid) begin
+      f_start_valid = 1'b1;
+      f_start_desc  = qp_read_data.cursor;
+    end
+  end
+
+  // Notifications of new unsent packets write CURSOR unless the QP is served
+  // A notification for the QP being served updates the engine's own copy,
+  // except while that copy is being loaded.
+  logic notify_local;
+
+  assign notify_ready = !notify_held;
+  assign notify_local = notify_held && serving && serving_qp_q == notify_qp_q
+                     && ctl != CTL_READ && ctl != CTL_DECIDE;
+  assign notify_write = notify_held && !(serving && serving_qp_q == notify_qp_q);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      notify_held <= 1'b0;
+    end else if (notify_valid && notify_ready) begin
+      notify_held <= 1'b1;
+    end else if (notify_local || (notify_write && qp_write_ready)) begin
+      notify_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (notify_valid && notify_ready) begin
+      notify_qp_q   <= notify_qp;
+      notify_desc_q <= notify_desc;
+    end
+  end
+
+  // QP table writes: notifications first, then the engine's own
+  assign writeback  = ctl == CTL_STOP && !notify_held;
+
+  always_comb begin
+    qp_write_valid  = 1'b0;
+    qp_write_qp     = serving_qp_q;
+    qp_write_data   = '0;
+    qp_write_fields = 2'b11;
+    if (notify_write) begin
+      qp_write_valid             = 1'b1;
+      qp_write_qp                = notify_qp_q;
+      qp_write_data.cursor       = notify_desc_q;
+      qp_write_data.cursor_valid = 1'b1;
+      qp_write_fields            = 2'b01;
+    end else if (writeback) begin
+      qp_write_valid             = 1'b1;
+      qp_write_data.cursor       = cursor;
+      qp_write_data.cursor_valid = cursor_valid;
+      qp_write_data.next_low     = next_low;
+    end
+  end
+
+  // QP record reads
+  assign qp_read_valid = ctl == CTL_READ;
+  assign qp_read_qp    = serving_qp_q;
+
+  // Refetch: head record, then the rewind, the request and the flush at once
+  assign quiet_qp   = serving_qp_q;
+  assign commit_try = ctl == CTL_COMMIT && !dirty && quiet && refetch_ready && !dma_in_reset
+                   && flush_request_ready && head_record.qp == serving_qp_q
+                   && head_record.psn == record_una;
+  assign rewind_valid = commit_try;
+  assign rewind_qp    = serving_qp_q;
+  assign rewind_psn   = head_record.psn;
+  assign commit       = commit_try && rewind_accept;
+
+  assign refetch_valid           = commit;
+  assign refetch_request.qp      = serving_qp_q;
+  assign refetch_request.psn     = head_record.psn;
+  assign refetch_request.length  = 16'(head_record.len);
+  assign refetch_request.haddr   = head_record.haddr;
+  assign refetch_issued          = commit;
+  assign flush_request_valid     = commit;
+  assign flush_request_qp        = serving_qp_q;
+
+  // The head record arrives in the commit cycle
+  assign head_record = desc_read_data;
+
+  // Work bits
+  always_comb begin
+    work_set      = '0;
+    work_clear    = '0;
+    replay_set    = '0;
+    replay_clear  = '0;
+    refetch_set   = '0;
+    refetch_clear = '0;
+
+    // Requests for a QP that is not being streamed wait in the bitmap
+    if (request_valid && !fast_start
+        && !(streaming && serving_qp_q == request_qp)) begin
+      replay_set[request_qp] = 1'b1;
+    end
+    if (notify_write && qp_write_ready) begin
+      work_set[notify_qp_q] = 1'b1;
+    end
+
+    if (ctl == CTL_DECIDE) begin
+      if (refetch[serving_qp_q] && !reload) begin
+        if (!qp_read_data.head_valid) begin
+          refetch_clear[serving_qp_q] = 1'b1;
+        end
+      end else begin
+        replay_clear[serving_qp_q] = 1'b1;
+      end
+    end
+    if (fast_start) begin
+      replay_clear[probe_qp_q] = 1'b1;
+    end
+    if (commit) begin
+      refetch_clear[serving_qp_q] = 1'b1;
+      replay_clear[serving_qp_q]  = 1'b1;
+      work_clear[serving_qp_q]    = 1'b1;
+    end
+    if (stop_refetch || (verify && verify_bad && verify_evicted)) begin
+      refetch_set[serving_qp_q] = 1'b1;
+    end
+    if (stop_yield && yield_replay) begin
+      replay_set[serving_qp_q] = 1'b1;
+    end
+    // A stop keeps the QP wanted while a cursor remains
+    if (writeback && qp_write_ready) begin
+      if (cursor_valid) begin
+        work_set[serving_qp_q] = 1'b1;
+      end else begin
+        work_clear[serving_qp_q] = 1'b1;
+      end
+    end
+  end
+
+  // Main control
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      ctl      <= CTL_IDLE;
+      serving  <= 1'b0;
+      reload   <= 1'b0;
+      restart  <= 1'b0;
+      dirty    <= 1'b0;
+      packets  <= 6'd0;
+      above    <= '1;
+      last_valid <= 1'b0;
+    end else begin
+      if (ack_write_valid && ack_write_qp == serving_qp_q) begin
+        dirty <= 1'b1;
+      end
+
+      // Replay requests for the QP being streamed restart it at a boundary
+      if (request_valid && !fast_start && streaming && serving_qp_q == request_qp) begin
+        restart <= 1'b1;
+      end
+      if (restart_now) begin
+        restart <= 1'b0;
+      end
+
+      if (committed) begin
+        last_valid <= 1'b1;
+        packets    <= packets == 6'(PACKET_QUOTA) ? packets : packets + 6'd1;
+      end
+
+      case (ctl)
+        CTL_IDLE: begin
+          reload     <= 1'b0;
+          last_valid <= 1'b0;
+          packets    <= 6'd0;
+          if (fast_start) begin
+            ctl     <= CTL_STREAM;
+            serving <= 1'b1;
+            restart <= 1'b0;
+          end else if (!probe_valid && !probed && !notify_held && pick_found) begin
+            ctl     <= CTL_READ;
+            serving <= 1'b1;
+            restart <= 1'b0;
+            above   <= chosen_prefix << 1;
+          end
+        end
+        CTL_READ: begin
+          if (qp_read_grant) begin
+            ctl   <= CTL_DECIDE;
+            dirty <= 1'b0;
+          end
+        end
+        CTL_DECIDE: begin
+          reload <= 1'b0;
+          if (refetch[serving_qp_q] && !reload) begin
+            ctl <= qp_read_data.head_valid ? CTL_HEAD : CTL_STOP;
+          end else if (f_start_valid) begin
+            ctl <= CTL_STREAM;
+          end else begin
+            ctl <= CTL_STOP;
+          end
+        end
+        CTL_STREAM: begin
+          if (stop_reload || (verify && verify_bad && !verify_evicted)) begin
+            ctl    <= CTL_READ;
+            reload <= 1'b1;
+          end else if (stop || (verify && verify_bad)) begin
+            ctl <= CTL_STOP;
+          end else if (restart_now && !restart_head_valid) begin
+            ctl <= CTL_STOP;
+          end
+        end
+        CTL_HEAD: begin
+          ctl <= CTL_COMMIT;
+        end
+        CTL_COMMIT: begin
+          ctl <= CTL_STOP;
+        end
+        CTL_STOP: begin
+          if (writeback && qp_write_ready) begin
+            ctl     <= CTL_IDLE;
+            serving <= 1'b0;
+          end
+        end
+        default: begin
+          ctl <= CTL_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (ctl == CTL_IDLE) begin
+      if (fast_start) begin
+        serving_qp_q <= probe_qp_q;
+      end else begin
+        serving_qp_q <= pick_qp;
+      end
+    end
+    if (request_valid && !fast_start && streaming && serving_qp_q == request_qp) begin
+      restart_head       <= request_head;
+      restart_head_valid <= request_head_valid;
+    end
+    if (ctl == CTL_DECIDE) begin
+      record_una <= qp_read_data.una;
+    end
+  end
+
+  // Serving copies of CURSOR and NEXT_LOW
+  always_ff @(posedge clock) begin
+    if (fast_start) begin
+      next_low     <= probe_next_low;
+      cursor       <= probe_cursor;
+      cursor_valid <= probe_cursor_valid;
+    end else if (ctl == CTL_DECIDE) begin
+      next_low     <= qp_read_data.next_low;
+      cursor       <= qp_read_data.cursor;
+      cursor_valid <= qp_read_data.cursor_valid && !reload && f_start_valid;
+    end else begin
+      if (committed && verify_unsent) begin
+        next_low <= verify_psn + 11'd1;
+      end
+      if (committed && cursor_valid && cursor == s_desc) begin
+        cursor_valid <= 1'b0;
+      end
+      if (stop_yield && !yield_replay) begin
+        cursor       <= p_desc;
+        cursor_valid <= 1'b1;
+      end
+      if (notify_local && !cursor_valid) begin
+        cursor       <= notify_desc_q;
+        cursor_valid <= 1'b1;
+      end
+      // A stale cursor is dropped when the service restarts from the head
+      if (commit || (chain_done && !notify_held) || stop_reload
+          || (verify && verify_bad && !verify_evicted) || (restart_now && !restart_head_valid)) begin
+        cursor_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
