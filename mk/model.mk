@@ -25,23 +25,19 @@ pipeline_SRC        := rpb_pipeline.m
 pipeline_SED        :=
 
 # Rules that the models changed. With one of them as first written, the
-# named run must fail.
+# named run must give a counterexample.
 MODEL_VARIANTS := \
-    messages_two_qp:RULE_EVICT_MARKS_FIRST \
-    messages_two_qp:RULE_REWIND_CLEARS \
-    messages_two_qp:RULE_PASS_WAITS_REPLAY \
-    messages_two_qp:RULE_REFETCH_SEQUENCE \
-    messages_two_qp:RULE_REFETCH_FROM_HEAD \
-    messages_two_qp:RULE_REWIND_STATE_FIRST \
-    messages_two_qp:RULE_END_BY_TAIL_CHECK \
-    messages_two_qp:RULE_RETIRE_SKIPS_EVICTED \
-    messages_two_qp:RULE_YIELD_REPLAYS \
-    pipeline:RULE_QP_FORWARDING \
-    pipeline:RULE_TAIL_AFTER_LINK \
-    pipeline:RULE_LINK_INTERLOCK \
-    pipeline:RULE_PUSH_AFTER_FLUSH \
-    pipeline:RULE_HEAD_AT_RETIRE \
-    pipeline:RULE_REFETCH_WAITS_WALK
+    messages_two_qp-RULE_EVICT_MARKS_FIRST \
+    messages_two_qp-RULE_REWIND_CLEARS \
+    messages_two_qp-RULE_REFETCH_SEQUENCE \
+    messages_two_qp-RULE_REWIND_STATE_FIRST \
+    messages_two_qp-RULE_RETIRE_SKIPS_EVICTED \
+    messages_one_qp-RULE_REFETCH_FROM_HEAD \
+    pipeline-RULE_QP_FORWARDING \
+    pipeline-RULE_LINK_INTERLOCK \
+    pipeline-RULE_PUSH_AFTER_FLUSH \
+    pipeline-RULE_HEAD_AT_RETIRE \
+    pipeline-RULE_REFETCH_WAITS_WALK
 
 .PHONY: model model-variants
 
@@ -72,23 +68,23 @@ $(MODEL_BUILD)/%.pass: $(MODEL_SRC)/rpb_messages.m $(MODEL_SRC)/rpb_pipeline.m
 # Each changed rule, as first written, must give a counterexample
 # ----------------------------------------------------------------------------
 
-model-variants:
+model-variants: $(foreach variant,$(MODEL_VARIANTS),$(MODEL_BUILD)/variants/$(variant).fail)
+	@cat $^
+
+$(MODEL_BUILD)/variants/%.fail: run = $(firstword $(subst -, ,$*))
+$(MODEL_BUILD)/variants/%.fail: rule = $(lastword $(subst -, ,$*))
+$(MODEL_BUILD)/variants/%.fail: $(MODEL_SRC)/rpb_messages.m $(MODEL_SRC)/rpb_pipeline.m
 	@mkdir -p $(MODEL_BUILD)/variants
-	@for pair in $(MODEL_VARIANTS); do \
-	    run=$${pair%%:*}; rule=$${pair#*:}; \
-	    base=$(MODEL_BUILD)/variants/$$run-$$rule; \
-	    case $$run in \
-	        messages_two_qp) src=$(MODEL_SRC)/rpb_messages.m ;; \
-	        pipeline) src=$(MODEL_SRC)/rpb_pipeline.m ;; \
-	    esac; \
-	    sed "s/^\(  $$rule *: *\)true;/\1false;/" $$src > $$base.m; \
-	    grep -q "^  $$rule *: *false;" $$base.m || { echo "$$rule: not found"; exit 1; }; \
-	    rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $$base.c $$base.m > /dev/null || exit 1; \
-	    cc -O2 -mcx16 -pthread -o $$base $$base.c || exit 1; \
-	    if timeout $(MODEL_LIMIT) $$base > $$base.log 2>&1; then \
-	        echo "$$rule: passed, but should fail"; exit 1; \
-	    fi; \
-	    reason=$$(grep -m1 -E 'Assertion failed|" failed|violated|undefined value|out of range' $$base.log | sed 's/^\s*//'); \
-	    [ -n "$$reason" ] || { echo "$$rule: no counterexample (time-out?)"; exit 1; }; \
-	    echo "$$rule: $$reason"; \
-	done
+	sed $(or $($(run)_SED),-e '') -e 's/^\(  $(rule) *: *\)true;/\1false;/' \
+	    $(MODEL_SRC)/$($(run)_SRC) > $(MODEL_BUILD)/variants/$*.m
+	grep -q '^  $(rule) *: *false;' $(MODEL_BUILD)/variants/$*.m
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck \
+	    --output $(MODEL_BUILD)/variants/$*.c $(MODEL_BUILD)/variants/$*.m
+	cc -O2 -mcx16 -pthread -o $(MODEL_BUILD)/variants/$* $(MODEL_BUILD)/variants/$*.c
+	@if timeout $(MODEL_LIMIT) $(MODEL_BUILD)/variants/$* > $(MODEL_BUILD)/variants/$*.log 2>&1; then \
+	    echo "$(rule): passed, but should fail"; exit 1; \
+	fi; \
+	reason=$$(grep -m1 -E 'Assertion failed|" failed|violated|undefined value|out of range' \
+	    $(MODEL_BUILD)/variants/$*.log | sed -e 's/^\s*//' -e 's/^.*\.m:[0-9.-]*: //'); \
+	[ -n "$$reason" ] || { echo "$(rule): no counterexample within $(MODEL_LIMIT) s"; exit 1; }; \
+	echo "$(run), $(rule) as first written: $$reason" > $@

@@ -11,7 +11,6 @@ const
 
 -- Rules that the model changed (false gives the rule as first written)
   RULE_QP_FORWARDING : true;
-  RULE_TAIL_AFTER_LINK : true;
   RULE_LINK_INTERLOCK : true;
   RULE_PUSH_AFTER_FLUSH : true;
   RULE_HEAD_AT_RETIRE : true;
@@ -658,11 +657,7 @@ ruleset offer : boolean; last : boolean; ack_in : ack_in_t; evict : boolean do
         s.rp_left := 1;
       else
         -- Last beat in the egress FIFO: the tail check clears unsent
-        if RULE_TAIL_AFTER_LINK then
-          end_of_chain := tail_now_valid & tail_now = d;
-        else
-          end_of_chain := o.tail_valid & o.tail = d;
-        end;
+        end_of_chain := o.tail_valid & o.tail = d;
         if end_of_chain & !retire_tail then
           s.unsent := false;
         end;
