@@ -592,3 +592,49 @@ clock domain. Chains 0 to 13 hold the core_clk flops, balanced by length;
 chain 14 holds the mac_clk flops and chain 15 the dma_clk flops, which are
 far fewer. No chain ends on a synchronizer's first stage. Clock gates are
 ICG cells whose test enable is tied to ``scan_en``.
+
+11. Rules Settled by the Protocol Models
+========================================
+
+The protocol models of doc/protocol_models.rst found faults in the first
+wording of the replay rules. The rules below replace that wording where
+they differ, and each is checked in the models.
+
+* A descriptor under an eviction walk counts as evicted from the walk's
+  start, and its ``pages`` flag is cleared at the walk's end.
+* The retire walk does not queue for reclaim a descriptor that is evicted
+  or under an eviction walk.
+* When the ACK/NAK unit retires the QP's tail, the tail valid bit and the
+  unsent flag are cleared.
+* ``STATE`` is set to rewind together with the rewind table entry, and
+  from then on the QP's ACKs and NAKs are dropped. At a rewind, ``UNA`` and
+  ``NEXT_LOW`` go to the rewind PSN, and the cursor and the QP's work bits
+  are cleared. The packet that ends a rewind clears ``STATE`` with its head
+  write.
+* A packet passes through only when its QP also has no work in the replay
+  engine and is not being served.
+* ``CURSOR`` names only unsent descriptors. A replay left unfinished after
+  32 packets stays requested and restarts from the head.
+* The engine ends a QP's chain only when the tail check clears the unsent
+  flag. Otherwise the QP keeps its work bit.
+* A walk that retires nothing writes nothing. A walk that retires the tail
+  writes ``HEAD_VALID`` clear in that cycle and ends with ``UNA`` and
+  ``RETRY`` only. The head request of ingress enters the write queue in the
+  cycle of the link.
+* A read of a QP record returns the fields of writes still queued for it.
+* ``NEXT_LOW`` only moves forward, and only to a PSN less than 1,024 beyond
+  ``UNA``.
+* The engine does not register a refetch while the ACK/NAK unit is walking
+  the QP, and pushes the refetch request into the FIFO only after the flush
+  walk's last write. A pending refetch waits while other QPs are served,
+  and a replay request clears it.
+* Each refetch request carries a request number in ``rf_data[127:112]``. A
+  request offered again after a DMA reset keeps its number, so the host can
+  drop a request whose number it has already taken. This rule is not built
+  yet: the RTL still sends these bits as zero.
+
+The models hold only one to two QPs, three to four descriptors and four
+pages. They leave out the flush at the retry limit and the timeout scan,
+the core reset, configuration and management frames, the staging banks and
+the page allocator, and they keep one entry each in the rewind table and the
+refetch FIFO.
