@@ -38,8 +38,7 @@ The table lists every finding with its status in the design as it stands.
      - The streamed and the written descriptor are pinned. Eviction skips a
        pinned descriptor. One walker frees pages, one walk at a time, and a
        page is freed only through an entry that names its descriptor.
-     - Message model (ownership); bench run with an ACK and an eviction of
-       the oldest descriptor during its replay
+     - Message model (ownership); bench run ``test=pinned``
    * - 2
      - Part of a QP's packets are evicted and later ones are already queued
        in the transport engine. A refetch that waits for the old packets
@@ -48,29 +47,27 @@ The table lists every finding with its status in the design as it stands.
      - The refetch is an open-ended rewind. Every descriptor of the QP is
        retired, and later packets are discarded until the rewind PSN
        arrives.
-     - Message model (PSN order, deadlock); bench run with packets queued
-       behind a refetch
+     - Message model (PSN order, deadlock); bench run ``test=refetch``
    * - 3
      - One-beat packets all start in bank pair 0, which then needs a read
        and a write every cycle while the other pairs idle.
      - Serious
      - Each packet starts in the pair after the previous packet's last beat,
        and the start pair is kept in the descriptor.
-     - Throughput run, one-beat and mixed phases; placed timing of the
-       descriptor-to-staging hop to pairs 0 and 7
+     - Bench run ``test=throughput`` (one-beat and mixed phases, both 1,000); ``test=ack_edges`` (start pairs); placed timing of the hop to pairs 0 and 7 not reported yet
    * - 4
      - The refetch FIFO is full, or the DMA domain is in reset, and the
        replay engine waits on it while every other QP stalls.
      - Serious
      - The QP keeps its request pending and the engine serves other QPs.
-     - Bench runs with ``rf_ready`` low and with ``dma_rst_n`` mid-traffic
+     - Bench run ``test=refetch``
    * - 5
      - A lost ACK and a silent peer leave the oldest ring slot live for
        good, and eviction frees pages but no descriptors.
      - Serious
      - Each QP has a retry limit, after which it is flushed with an event
        to the management agent.
-     - Bench run with a lost ACK filling the ring; message model (deadlock)
+     - Bench run ``test=flush`` (fails as it stands, listed in tb/pending); message model (deadlock)
    * - 6
      - Five egress FIFO macros in one column are taller than the space below
        the staging row.
@@ -92,15 +89,14 @@ The table lists every finding with its status in the design as it stands.
      - Moderate
      - Tails and unsent flags live in ingress flops. The timeout scan takes
        the read port at least once in 16 cycles.
-     - Throughput run with ACKs every cycle; bench check that the scan
-       reaches every QP
+     - Bench runs ``test=throughput`` and ``test=flush``
    * - 9
      - A new packet finds the write port free while the last unsent packet
        of its QP is still in the read pipeline, and passes it.
      - Moderate
      - A QP has unsent packets until the last beat of its last unsent
        packet is in the egress FIFO.
-     - Per-QP PSN order check in the scoreboard; directed pass-through run
+     - Scoreboard order check in every run; bench run ``test=pinned``
    * - 10
      - A core reset drops ``eg_tvalid`` mid-frame, and a MAC reset leaves a
        frame without its start.
@@ -108,14 +104,14 @@ The table lists every finding with its status in the design as it stands.
      - No read side drops valid before its handshake. A core reset ends the
        frame with ``eg_abort``. A MAC or DMA reset makes the core side drop
        the rest of the packet and resume at a boundary.
-     - Reset runs in mid-traffic and at minimum length
+     - Bench runs ``test=reset_each`` and ``test=reset_min`` (the latter fails as it stands)
    * - 11
      - An ACK beyond the newest sent PSN retires unsent packets, and a plain
        comparison fails across the 2^24 wrap.
      - Moderate
      - Serial arithmetic and an ACK window from ``una - 1`` to the newest
        sent PSN.
-     - Bench run with stale, duplicate, out-of-window ACKs and the wrap
+     - Bench run ``test=ack_edges``
    * - 12
      - The lock's cell ceiling exceeds what one sign-off run fits on the
        build machine.
@@ -149,15 +145,14 @@ The table lists every finding with its status in the design as it stands.
      - Serious
      - The refetch request is built from the QP's head descriptor and
        rewinds to ``una``.
-     - Message model; bench run with a pinned older packet behind an
-       evicted one
+     - Message model; bench run ``test=pinned``
    * - R2
      - A refetch request is queued when the DMA domain alone is reset, the
        FIFO is cleared, and the QP waits for its rewind PSN for ever.
      - Serious
      - The core side keeps each request until its handshake and offers it
        again after the DMA reset.
-     - Message model; bench run with ``dma_rst_n`` and a queued refetch
+     - Message model; bench run ``test=refetch``
    * - R3
      - An ACK retires a packet that a replay is still reading. Its pages
        are freed and reused, and the rest of the replay sends another
@@ -165,7 +160,7 @@ The table lists every finding with its status in the design as it stands.
      - Serious
      - The reclaim of a pinned descriptor waits until the replay has read
        its last beat.
-     - Message model; bench run with an ACK during a replay and page reuse
+     - Message model; bench run ``test=pinned``
    * - D1
      - The retire walk finds the tail's ``next`` empty in the cycle in which
        ingress links a new packet behind it, and the new packet is lost.
