@@ -30,8 +30,10 @@ test-check-floorplan:
 	done
 
 early: $(FLOW)/6_detail_place.odb
-	signoff run signoff/rpb.toml --early $(FLOW)/6_detail_place.def
+	signoff run signoff/rpb.toml --early $(FLOW)/6_detail_place.def --out $(FLOW)/early
 
+# A full picture, and a small copy of it for the run records
 picture: $(FLOW)/6_detail_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -python -exit scripts/layout_picture.py \
-	    $(FLOW)/6_detail_place.def $(FLOW)/placed.png
+	    $(FLOW)/6_detail_place.def $(FLOW)/placed_full.png > $(FLOW)/picture.log 2>&1
+	convert $(FLOW)/placed_full.png -resize 50% -colors 32 $(FLOW)/placed.png
