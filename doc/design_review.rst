@@ -67,7 +67,7 @@ The table lists every finding with its status in the design as it stands.
      - Serious
      - Each QP has a retry limit, after which it is flushed with an event
        to the management agent.
-     - Bench run ``test=flush`` (fails as it stands, listed in tb/pending); message model (deadlock)
+     - Bench run ``test=flush`` (fails as it stands, listed in signoff/pending); message model (deadlock)
    * - 6
      - Five egress FIFO macros in one column are taller than the space below
        the staging row.
