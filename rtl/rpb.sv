@@ -261,6 +261,7 @@ module rpb
   qp_t                   qp_ack_read_qp;
   qp_record_t            qp_ack_read_data;
   logic                  qp_scan_read_valid;
+  logic                  qp_scan_read_urgent;
   qp_t                   qp_scan_read_qp;
   logic                  qp_scan_read_grant;
   // QP records are read whole, and each reader takes its own fields.
@@ -299,7 +300,6 @@ module rpb
   logic                  sent_valid;
   qp_t                   sent_qp;
   desc_t                 sent_desc;
-  logic                  sent_cleared;
   qp_t                   pending_qp;
   logic                  pending;
   qp_t                   quiet_qp;
@@ -399,7 +399,6 @@ module rpb
     .sent_valid          (sent_valid),
     .sent_qp             (sent_qp),
     .sent_desc           (sent_desc),
-    .sent_cleared        (sent_cleared),
     .pending_qp          (pending_qp),
     .pending             (pending),
     .rewind_valid        (rewind_valid),
@@ -514,6 +513,7 @@ module rpb
     .ack_read_qp         (qp_ack_read_qp),
     .ack_read_data       (qp_ack_read_data),
     .scan_read_valid     (qp_scan_read_valid),
+    .scan_read_urgent    (qp_scan_read_urgent),
     .scan_read_qp        (qp_scan_read_qp),
     .scan_read_grant     (qp_scan_read_grant),
     .scan_read_data      (qp_scan_read_data),
@@ -594,6 +594,7 @@ module rpb
     .qp_read_qp          (qp_ack_read_qp),
     .qp_read_data        (qp_ack_read_data),
     .scan_read_valid     (qp_scan_read_valid),
+    .scan_read_urgent    (qp_scan_read_urgent),
     .scan_read_qp        (qp_scan_read_qp),
     .scan_read_grant     (qp_scan_read_grant),
     .scan_read_next_low  (qp_scan_read_data.next_low),
@@ -673,7 +674,6 @@ module rpb
     .sent_valid          (sent_valid),
     .sent_qp             (sent_qp),
     .sent_desc           (sent_desc),
-    .sent_cleared        (sent_cleared),
     .rewind_valid        (rewind_valid),
     .rewind_qp           (rewind_qp),
     .rewind_psn          (rewind_psn),

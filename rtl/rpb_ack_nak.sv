@@ -29,6 +29,7 @@ module rpb_ack_nak
   output qp_t         qp_read_qp,
   input  qp_record_t  qp_read_data,
   output logic        scan_read_valid,
+  output logic        scan_read_urgent,
   output qp_t         scan_read_qp,
   input  logic        scan_read_grant,
   input  logic [10:0] scan_read_next_low,
@@ -693,6 +694,7 @@ module rpb_ack_nak
   assign scan_read_qp    = scan_position;
   assign scan_bank       = scan_position[0];
   assign scan_urgent     = scan_wait == 4'd15;
+  assign scan_read_urgent = scan_urgent;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

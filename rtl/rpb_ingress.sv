@@ -90,7 +90,6 @@ module rpb_ingress
   input  logic                  sent_valid,
   input  qp_t                   sent_qp,
   input  desc_t                 sent_desc,
-  output logic                  sent_cleared,
   output qp_t                   pending_qp,
   input  logic                  pending,
   input  logic                  rewind_valid,
@@ -311,13 +310,14 @@ module rpb_ingress
   // Last-beat actions of a stored packet
   assign tail_link       = lookup_tail_valid;
   assign head_new        = !lookup_tail_valid;
-  assign notify_needed   = !passing && !lookup_unsent;
+  assign notify_needed   = !passing;
   assign next_low_needed = passing || head_new;
 
-  // Checked whether or not the packet passes, to keep the grant out of it
+  // Checked whether or not the packet passes, to keep the grant out of it.
+  // Every stored packet is announced to the replay engine.
   assign last_resources = record_write_ready
                        && (!head_new || head_ready)
-                       && (lookup_unsent || notify_ready)
+                       && notify_ready
                        && pass_write_ready;
 
   assign resources = (!new_page || page_ready)
@@ -421,8 +421,10 @@ module rpb_ingress
   assign pass_write_qp       = lookup_qp;
   assign pass_write_next_low = passing ? record_psn[10:0] + 11'd1 : record_psn[10:0];
 
-  // The retire walk waits while a last beat of the same QP is waiting
-  assign linking_valid = beat_valid && storing && last;
+  // The retire walk waits in the cycle that a last beat of the same QP links.
+  // A last beat that waits for a descriptor or a page must not hold it, or
+  // a full ring would never drain.
+  assign linking_valid = consume && storing && last;
   assign linking_qp    = lookup_qp;
 
   assign pin_valid = in_packet && !packet_discard;
@@ -507,6 +509,7 @@ module rpb_ingress
   logic [QPS-1:0] unsent_set_select;
   logic [QPS-1:0] unsent_clear_select;
   logic           sent_linking;
+  logic           sent_cleared;
 
   assign sent_linking = consume && storing && last && lookup_qp == sent_qp;
   assign sent_cleared = sent_valid

@@ -16,6 +16,7 @@ module rpb_qp_table
 
   // Timeout scan reads, served when the ACK read leaves the bank free
   input  logic        scan_read_valid,
+  input  logic        scan_read_urgent,
   input  qp_t         scan_read_qp,
   output logic        scan_read_grant,
   output qp_record_t  scan_read_data,
@@ -110,9 +111,15 @@ module rpb_qp_table
     logic [63:0] merge_mask;
     qp_t         read_qp [3];
 
-    assign ack_here    = ack_read_valid    && ack_read_qp[0]    == 1'(b);
-    assign scan_here   = scan_read_valid   && scan_read_qp[0]   == 1'(b) && !ack_here;
-    assign replay_here = replay_read_valid && replay_read_qp[0] == 1'(b) && !ack_here && !scan_here;
+    // ACK reads first, then the timeout scan when it has waited too long,
+    // then the replay engine, then the scan
+    logic replay_wants;
+
+    assign replay_wants = replay_read_valid && replay_read_qp[0] == 1'(b);
+    assign ack_here     = ack_read_valid    && ack_read_qp[0]    == 1'(b);
+    assign scan_here    = scan_read_valid   && scan_read_qp[0]   == 1'(b) && !ack_here
+                       && (scan_read_urgent || !replay_wants);
+    assign replay_here  = replay_wants && !ack_here && !scan_here;
 
     assign scan_grant_bank[b]   = scan_here;
     assign replay_grant_bank[b] = replay_here;
@@ -133,8 +140,10 @@ module rpb_qp_table
     assign queue_drain = !clearing && queue_count != 3'd0 && (!ack_write_here || queue_merge);
     assign count_after_drain = queue_count - 3'(queue_drain);
 
-    assign queue_room_one[b] = count_after_drain < 3'(QUEUE_DEPTH);
-    assign queue_room_two[b] = count_after_drain < 3'(QUEUE_DEPTH - 1);
+    // Room is judged before this cycle's drain, to keep the ACK/NAK write
+    // out of the ingress handshake
+    assign queue_room_one[b] = queue_count < 3'(QUEUE_DEPTH);
+    assign queue_room_two[b] = queue_count < 3'(QUEUE_DEPTH - 1);
 
     assign pass_data  = 64'(pass_write_next_low) << 51;
     assign merge_mask = field_mask(queue_fields[0]);

@@ -44,7 +44,6 @@ module rpb_replay
   output logic                  sent_valid,
   output qp_t                   sent_qp,
   output desc_t                 sent_desc,
-  input  logic                  sent_cleared,
   output logic                  rewind_valid,
   output qp_t                   rewind_qp,
   output psn_t                  rewind_psn,
@@ -302,8 +301,6 @@ module rpb_replay
   logic                 verify_unsent;
   logic [4:0]           verify_pages;
   logic [10:0]          verify_psn;
-  desc_t                last_desc;
-  logic                 last_valid;
 
   // Output buffer and the read pipeline that feeds it
   logic [2:0]           out_count;
@@ -367,8 +364,8 @@ module rpb_replay
         end else begin
           start = credit;
         end
-      end else if (f_tail && !f_valid && last_valid && sent_valid && sent_qp == serving_qp_q
-                   && sent_desc == last_desc && sent_cleared) begin
+      end else if (f_tail && !f_valid && !flag_next_valid) begin
+        // Nothing linked behind the last packet, even in this cycle's poll
         chain_done = 1'b1;
         stop       = 1'b1;
       end
@@ -585,9 +582,6 @@ module rpb_replay
     if (p_arriving) begin
       p_saved <= desc_read_data;
     end
-    if (committed) begin
-      last_desc <= s_desc;
-    end
   end
 
   // Pins: the packet in S, and the records in P and F once S is free to take
@@ -725,15 +719,24 @@ module rpb_replay
   // except while that copy is being loaded.
   logic notify_local;
 
-  assign notify_ready = !notify_held;
-  assign notify_local = notify_held && serving && serving_qp_q == notify_qp_q
-                     && ctl != CTL_READ && ctl != CTL_DECIDE;
+  // Most notifications settle at once: the QP is being served, or it
+  // already waits in the bitmap. The others are held for a CURSOR write.
+  logic notify_now_local;
+  logic notify_now_done;
+
+  assign notify_ready     = !notify_held;
+  assign notify_now_local = notify_valid && serving && serving_qp_q == notify_qp
+                         && ctl != CTL_READ && ctl != CTL_DECIDE;
+  assign notify_now_done  = notify_now_local
+                         || (notify_valid && wanted[notify_qp] && !(serving && serving_qp_q == notify_qp));
+  assign notify_local = (notify_held && serving && serving_qp_q == notify_qp_q
+                         && ctl != CTL_READ && ctl != CTL_DECIDE);
   assign notify_write = notify_held && !(serving && serving_qp_q == notify_qp_q);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       notify_held <= 1'b0;
-    end else if (notify_valid && notify_ready) begin
+    end else if (notify_valid && notify_ready && !notify_now_done) begin
       notify_held <= 1'b1;
     end else if (notify_local || (notify_write && qp_write_ready)) begin
       notify_held <= 1'b0;
@@ -748,7 +751,7 @@ module rpb_replay
   end
 
   // QP table writes: notifications first, then the engine's own
-  assign writeback  = ctl == CTL_STOP && !notify_held;
+  assign writeback  = ctl == CTL_STOP && !notify_held && !notify_now_local;
 
   always_comb begin
     qp_write_valid  = 1'b0;
@@ -856,7 +859,6 @@ module rpb_replay
       dirty    <= 1'b0;
       packets  <= 6'd0;
       above    <= '1;
-      last_valid <= 1'b0;
     end else begin
       if (ack_write_valid && ack_write_qp == serving_qp_q) begin
         dirty <= 1'b1;
@@ -871,15 +873,13 @@ module rpb_replay
       end
 
       if (committed) begin
-        last_valid <= 1'b1;
         packets    <= packets == 6'(PACKET_QUOTA) ? packets : packets + 6'd1;
       end
 
       case (ctl)
         CTL_IDLE: begin
           reload     <= 1'b0;
-          last_valid <= 1'b0;
-          packets    <= 6'd0;
+              packets    <= 6'd0;
           if (fast_start) begin
             ctl     <= CTL_STREAM;
             serving <= 1'b1;
@@ -960,7 +960,10 @@ module rpb_replay
       cursor       <= probe_cursor;
       cursor_valid <= probe_cursor_valid;
     end else if (ctl == CTL_DECIDE) begin
-      next_low     <= qp_read_data.next_low;
+      // A reload continues the service, and the record's NEXT_LOW is stale
+      if (!reload) begin
+        next_low <= qp_read_data.next_low;
+      end
       cursor       <= qp_read_data.cursor;
       cursor_valid <= qp_read_data.cursor_valid && !reload && f_start_valid;
     end else begin
@@ -978,8 +981,12 @@ module rpb_replay
         cursor       <= notify_desc_q;
         cursor_valid <= 1'b1;
       end
+      if (notify_now_local && !cursor_valid) begin
+        cursor       <= notify_desc;
+        cursor_valid <= 1'b1;
+      end
       // A stale cursor is dropped when the service restarts from the head
-      if (commit || (chain_done && !notify_held) || stop_reload
+      if (commit || (chain_done && !notify_held && !notify_now_local) || stop_reload
           || (verify && verify_bad && !verify_evicted) || (restart_now && !restart_head_valid)) begin
         cursor_valid <= 1'b0;
       end
