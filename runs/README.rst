@@ -15,16 +15,16 @@ The table lists the runs in order.
 === ================== ========== ============ ========== ======== ===== ============ ======= ==========================
 Run Stage reached      WNS (ps)   TNS (ns)     Hold (ps)  Overflow DRC   Area (um2)   Cells   Record
 === ================== ========== ============ ========== ======== ===== ============ ======= ==========================
-1   detailed placement -769.7     -4,811       ideal      0        none  23,968       150,105 ``01_first_placement.rst``
+1   detailed placement -878.6     -7,981       ideal      0        none  23,819       148,892 ``01_first_placement.rst``
 === ================== ========== ============ ========== ======== ===== ============ ======= ==========================
 
-Area and cells are the placed standard cells, taps and macros left out. The
-synthesized count of run 1 is 124,601 cells at ``BANK_PAIRS = 8`` and
-118,614 at 4.
+Area and cells are the placed standard cells, taps and macros left out. Run
+1 took the RTL of commit 82379b3. Its synthesized count is 124,221 cells at
+``BANK_PAIRS = 8`` and 114,577 at 4.
 
 2. Layout
 ---------
 
-``first_placement.png`` shows run 1: the staging row along the north edge,
+``placed.png`` shows run 1: the staging row along the north edge,
 the lookup cluster on the south edge, the egress FIFO stacks at the east
 edge, and the pin channels kept free of logic.
