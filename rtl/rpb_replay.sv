@@ -130,6 +130,7 @@ module rpb_replay
 
   // Shared between the stages below
   logic  credit;
+  logic  notify_now_local;
   desc_t f_start_desc;
   logic  f_start_valid;
 
@@ -364,8 +365,9 @@ module rpb_replay
         end else begin
           start = credit;
         end
-      end else if (f_tail && !f_valid && !flag_next_valid) begin
-        // Nothing linked behind the last packet, even in this cycle's poll
+      end else if (f_tail && !f_valid && !flag_next_valid && !notify_now_local) begin
+        // Nothing linked behind the last packet, in this cycle's poll or by
+        // ingress in this very cycle
         chain_done = 1'b1;
         stop       = 1'b1;
       end
@@ -721,7 +723,6 @@ module rpb_replay
 
   // Most notifications settle at once: the QP is being served, or it
   // already waits in the bitmap. The others are held for a CURSOR write.
-  logic notify_now_local;
   logic notify_now_done;
 
   assign notify_ready     = !notify_held;
@@ -977,11 +978,11 @@ module rpb_replay
         cursor       <= p_desc;
         cursor_valid <= 1'b1;
       end
-      if (notify_local && !cursor_valid) begin
+      if (notify_local && (!cursor_valid || (committed && cursor == s_desc))) begin
         cursor       <= notify_desc_q;
         cursor_valid <= 1'b1;
       end
-      if (notify_now_local && !cursor_valid) begin
+      if (notify_now_local && (!cursor_valid || (committed && cursor == s_desc))) begin
         cursor       <= notify_desc;
         cursor_valid <= 1'b1;
       end
