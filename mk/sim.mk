@@ -10,12 +10,13 @@ SIM_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 SIM_BENCH   := model/rpb_model_pkg.sv tb/rpb_tb.sv
 SIM_INCLUDE := tb/rpb_tb_runs.svh
 
-# Design files in the order that design.json gives, macro models included;
-# without it, the package first and then every other RTL file and model.
+# Design files in the order that design.json gives, or without it the
+# package first and then every other RTL file, and the macro models
 SIM_DESIGN := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(SIM_DESIGN)),)
-SIM_DESIGN := rtl/rpb_pkg.sv $(filter-out rtl/rpb_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard models/*.sv)
+SIM_DESIGN := rtl/rpb_pkg.sv $(filter-out rtl/rpb_pkg.sv,$(wildcard rtl/*.sv))
 endif
+SIM_DESIGN += $(filter-out $(SIM_DESIGN),$(wildcard models/*.sv))
 
 # Runs, named by their plusargs as the sign-off bench check names them
 SIM_TESTS := workload throughput config ack_edges refetch pinned flush reset_each reset_min

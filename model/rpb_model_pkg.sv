@@ -432,6 +432,7 @@ package rpb_model_pkg;
     longint       ack_busy_until;
 
     // Knobs set by the run
+    int           pages;
     bit           evictions_possible;
     int           retire_margin;
     int           commit_margin;
@@ -477,6 +478,7 @@ package rpb_model_pkg;
       egress_beats = 0;
       for (int i = 0; i < 256; i++)
         egress_beat_cycle[i] = 0;
+      pages              = PAGES;
       evictions_possible = 0;
       retire_margin      = 64;
       commit_margin      = 48;
@@ -507,7 +509,7 @@ package rpb_model_pkg;
 
     function void fail(string message);
       errors++;
-      $display("BENCH ERROR at %0t ps, core cycle %0d: %s", $time, cycle, message);
+      $display("BENCH ERROR at %0.3f ns, core cycle %0d: %s", $realtime, cycle, message);
     endfunction
 
     // State that a core reset clears
@@ -710,7 +712,7 @@ package rpb_model_pkg;
           fail($sformatf("%s fell from %0d to %0d", c.name, c.last_read, value));
         c.last_read = longint'(value);
       end else if (r.gauge) begin
-        if (address == REG_FREE_PAGES && value > PAGES)
+        if (address == REG_FREE_PAGES && value > pages)
           fail($sformatf("FREE_PAGES reads %0d", value));
         if (address == REG_LIVE_DESCRIPTORS && value > DESCRIPTORS)
           fail($sformatf("LIVE_DESCRIPTORS reads %0d", value));
@@ -921,8 +923,9 @@ package rpb_model_pkg;
       // Order within the QP
       restart = 0;
       if (!(s.have_last && p.psn == psn_add(s.last_psn, 1))) begin
-        if (s.have_last && s.gap_allowed && psn_after(p.psn, s.last_psn)
-            && psn_in(p.psn, s.last_psn, s.newest_high())) begin
+        if (s.gap_allowed && (s.have_last ? psn_after(p.psn, s.last_psn)
+                                          : psn_in(p.psn, s.una, s.newest_high()))
+            && psn_in(p.psn, s.una, s.newest_high())) begin
           // frames lost with a MAC reset
         end else begin
           // Without history that far back only the upper end is checked

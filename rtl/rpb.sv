@@ -199,7 +199,6 @@ module rpb
   desc_t                 flag_desc;
   logic                  flag_live;
   logic                  flag_pages;
-  logic                  flag_unsent;
   desc_t                 flag_next;
   logic                  flag_next_valid;
   logic                  replay_unsent_clear;
@@ -223,7 +222,9 @@ module rpb
   page_t                 walk_read_page;
   len_t                  walk_read_len;
   desc_t                 walk_flag_desc;
-  logic                  walk_pages;
+  logic                  retire_pages;
+  logic                  retire_last;
+  logic                  sent_next_valid;
   logic                  walk_unsent;
   logic                  pages_clear_valid;
   desc_t                 pages_clear_desc;
@@ -324,6 +325,7 @@ module rpb
   logic                  flush_request_valid;
   qp_t                   flush_request_qp;
   logic                  flush_request_ready;
+  logic                  flush_done;
 
   // --------------------------------------------------------------------------
   // Units
@@ -391,14 +393,14 @@ module rpb
     .linking_qp          (linking_qp),
     .retire_valid        (retire_valid),
     .retire_qp           (retire_qp),
-    .retire_desc         (retire_desc),
+    .retire_last         (retire_last),
     .notify_valid        (notify_valid),
     .notify_qp           (notify_qp),
     .notify_desc         (notify_desc),
     .notify_ready        (notify_ready),
     .sent_valid          (sent_valid),
     .sent_qp             (sent_qp),
-    .sent_desc           (sent_desc),
+    .sent_last           (!sent_next_valid),
     .pending_qp          (pending_qp),
     .pending             (pending),
     .rewind_valid        (rewind_valid),
@@ -483,15 +485,16 @@ module rpb
     .replay_flag_desc    (flag_desc),
     .replay_live         (flag_live),
     .replay_pages        (flag_pages),
-    .replay_unsent       (flag_unsent),
     .replay_next         (flag_next),
     .replay_next_valid   (flag_next_valid),
     .retire_next_desc    (retire_next_desc),
     .retire_next         (retire_next),
     .retire_next_valid   (retire_next_valid),
     .walk_flag_desc      (walk_flag_desc),
-    .walk_pages          (walk_pages),
+    .retire_pages        (retire_pages),
     .walk_unsent         (walk_unsent),
+    .sent_desc           (sent_desc),
+    .sent_next_valid     (sent_next_valid),
     .evict_request       (evict_request),
     .evict_valid         (evict_valid),
     .evict_desc          (evict_desc),
@@ -546,7 +549,7 @@ module rpb
     .link_write_next    (link_write_next),
     .link_write_owner   (link_write_owner),
     .link_write_ready   (link_write_ready),
-    .reclaim_valid      (retire_valid),
+    .reclaim_valid      (retire_valid && retire_pages),
     .reclaim_desc       (retire_desc),
     .reclaim_ready      (reclaim_ready),
     .pin_replay_valid   (pin_replay_valid),
@@ -557,7 +560,6 @@ module rpb
     .walk_read_page     (walk_read_page),
     .walk_read_len      (walk_read_len),
     .walk_flag_desc     (walk_flag_desc),
-    .walk_pages         (walk_pages),
     .walk_unsent        (walk_unsent),
     .pages_clear_valid  (pages_clear_valid),
     .pages_clear_desc   (pages_clear_desc),
@@ -612,6 +614,7 @@ module rpb
     .retire_valid        (retire_valid),
     .retire_desc         (retire_desc),
     .retire_qp           (retire_qp),
+    .retire_last         (retire_last),
     .retire_next_desc    (retire_next_desc),
     .retire_next         (retire_next),
     .retire_next_valid   (retire_next_valid),
@@ -637,6 +640,7 @@ module rpb
     .flush_request_valid (flush_request_valid),
     .flush_request_qp    (flush_request_qp),
     .flush_request_ready (flush_request_ready),
+    .flush_done          (flush_done),
     .quiet_qp            (quiet_qp),
     .quiet               (quiet)
   );
@@ -657,6 +661,7 @@ module rpb
     .flush_request_valid (flush_request_valid),
     .flush_request_qp    (flush_request_qp),
     .flush_request_ready (flush_request_ready),
+    .flush_done          (flush_done),
     .quiet_qp            (quiet_qp),
     .quiet               (quiet),
     .ack_write_valid     (qp_ack_write_valid),
@@ -695,7 +700,6 @@ module rpb
     .flag_desc           (flag_desc),
     .flag_live           (flag_live),
     .flag_pages          (flag_pages),
-    .flag_unsent         (flag_unsent),
     .flag_next           (flag_next),
     .flag_next_valid     (flag_next_valid),
     .unsent_clear_valid  (replay_unsent_clear),

@@ -51,6 +51,7 @@ module rpb_ack_nak
   output logic        retire_valid,
   output desc_t       retire_desc,
   output qp_t         retire_qp,
+  output logic        retire_last,
   output desc_t       retire_next_desc,
   input  desc_t       retire_next,
   input  logic        retire_next_valid,
@@ -80,6 +81,7 @@ module rpb_ack_nak
   input  logic        flush_request_valid,
   input  qp_t         flush_request_qp,
   output logic        flush_request_ready,
+  output logic        flush_done,
   input  qp_t         quiet_qp,
   output logic        quiet
 );
@@ -538,6 +540,7 @@ module rpb_ack_nak
   assign retire_valid     = retire_now;
   assign retire_desc      = walk_desc;
   assign retire_qp        = current.qp;
+  assign retire_last      = !retire_next_valid;
   assign retire_next_desc = walk_desc;
 
   // Final record write, the request to the engine and the flush event
@@ -557,6 +560,7 @@ module rpb_ack_nak
   assign final_write     = job_pop && current.write;
   assign final_qp        = current.qp;
   assign walker_request  = job_pop && current.replay;
+  assign flush_done      = job_pop && current.walk_all && current.state == QP_STATE_REWIND;
 
   assign qp_write_valid = final_write;
   assign qp_write_qp    = final_qp;

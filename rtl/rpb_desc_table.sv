@@ -52,15 +52,16 @@ module rpb_desc_table
   input  desc_t         replay_flag_desc,
   output logic          replay_live,
   output logic          replay_pages,
-  output logic          replay_unsent,
   output desc_t         replay_next,
   output logic          replay_next_valid,
   input  desc_t         retire_next_desc,
   output desc_t         retire_next,
   output logic          retire_next_valid,
+  output logic          retire_pages,
   input  desc_t         walk_flag_desc,
-  output logic          walk_pages,
   output logic          walk_unsent,
+  input  desc_t         sent_desc,
+  output logic          sent_next_valid,
 
   // Eviction candidate
   input  logic          evict_request,
@@ -137,17 +138,19 @@ module rpb_desc_table
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      live       <= '0;
-      pages      <= '0;
-      unsent     <= '0;
-      next_valid <= '0;
+      live  <= '0;
+      pages <= '0;
     end else begin
-      live       <= (live & ~retire_select) | alloc_select;
-      pages      <= (pages & ~pages_select) | alloc_select;
-      unsent     <= (unsent & ~replay_unsent_select & ~walk_unsent_select)
-                  | (alloc_select & {DESCS{alloc_unsent}});
-      next_valid <= (next_valid & ~alloc_select) | link_select;
+      live  <= (live & ~retire_select) | alloc_select;
+      pages <= (pages & ~pages_select) | alloc_select;
     end
+  end
+
+  // Written at every allocation before they are read, so they take no reset
+  always_ff @(posedge clock) begin
+    unsent     <= (unsent & ~replay_unsent_select & ~walk_unsent_select & ~alloc_select)
+                | (alloc_select & {DESCS{alloc_unsent}});
+    next_valid <= (next_valid & ~alloc_select) | link_select;
   end
 
   // Next pointers, one clock gate per descriptor instead of an enable mux
@@ -173,13 +176,13 @@ module rpb_desc_table
   // Flag and chain reads
   assign replay_live       = live[replay_flag_desc];
   assign replay_pages      = pages[replay_flag_desc];
-  assign replay_unsent     = unsent[replay_flag_desc];
   assign replay_next       = next[replay_flag_desc*DESC_BITS +: DESC_BITS];
   assign replay_next_valid = next_valid[replay_flag_desc];
   assign retire_next       = next[retire_next_desc*DESC_BITS +: DESC_BITS];
   assign retire_next_valid = next_valid[retire_next_desc];
-  assign walk_pages        = pages[walk_flag_desc];
+  assign retire_pages      = pages[retire_next_desc];
   assign walk_unsent       = unsent[walk_flag_desc];
+  assign sent_next_valid   = next_valid[sent_desc];
 
   // --------------------------------------------------------------------------
   // Head advance over retired descriptors that hold no pages

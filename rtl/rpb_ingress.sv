@@ -80,7 +80,7 @@ module rpb_ingress
   output qp_t                   linking_qp,
   input  logic                  retire_valid,
   input  qp_t                   retire_qp,
-  input  desc_t                 retire_desc,
+  input  logic                  retire_last,
 
   // Replay engine: new unsent packets, sent reports, rewinds
   output logic                  notify_valid,
@@ -89,7 +89,7 @@ module rpb_ingress
   input  logic                  notify_ready,
   input  logic                  sent_valid,
   input  qp_t                   sent_qp,
-  input  desc_t                 sent_desc,
+  input  logic                  sent_last,
   output qp_t                   pending_qp,
   input  logic                  pending,
   input  logic                  rewind_valid,
@@ -512,9 +512,8 @@ module rpb_ingress
   logic           sent_cleared;
 
   assign sent_linking = consume && storing && last && lookup_qp == sent_qp;
-  assign sent_cleared = sent_valid
-                     && (tail[sent_qp*DESC_BITS +: DESC_BITS] == sent_desc || !tail_valid[sent_qp])
-                     && !sent_linking;
+  // The sent packet is still the tail when nothing is linked behind it
+  assign sent_cleared = sent_valid && sent_last && !sent_linking;
 
   always_comb begin
     tail_select         = '0;
@@ -523,7 +522,7 @@ module rpb_ingress
     unsent_clear_select = '0;
     tail_select[lookup_qp]         = consume && storing && last;
     unsent_set_select[lookup_qp]   = consume && storing && last && !passing;
-    tail_clear_select[retire_qp]   = retire_valid && tail[retire_qp*DESC_BITS +: DESC_BITS] == retire_desc;
+    tail_clear_select[retire_qp]   = retire_valid && retire_last;
     unsent_clear_select[sent_qp]   = sent_cleared;
     // Retiring the tail leaves nothing unsent
     if (tail_clear_select[retire_qp]) begin

@@ -36,7 +36,6 @@ module rpb_page_link
   input  page_t       walk_read_page,
   input  len_t        walk_read_len,
   output desc_t       walk_flag_desc,
-  input  logic        walk_pages,
   input  logic        walk_unsent,
   output logic        pages_clear_valid,
   output desc_t       pages_clear_desc,
@@ -159,8 +158,8 @@ module rpb_page_link
 
   // Pages are cleared as the walk is taken, so the replay engine sees the
   // descriptor as evicted at once. The ring head is kept off it until the
-  // walk ends. A retired descriptor that was evicted has nothing to free.
-  assign a_push             = (take_reclaim && walk_pages) || take_evict;
+  // walk ends. The retire walk queues only descriptors that hold pages.
+  assign a_push             = take_reclaim || take_evict;
   assign pages_clear_valid  = a_push;
   assign pages_clear_desc   = walk_flag_desc;
   assign unsent_clear_valid = a_push;

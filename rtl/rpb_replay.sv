@@ -25,6 +25,7 @@ module rpb_replay
   output logic                  flush_request_valid,
   output qp_t                   flush_request_qp,
   input  logic                  flush_request_ready,
+  input  logic                  flush_done,
   output qp_t                   quiet_qp,
   input  logic                  quiet,
   input  logic                  ack_write_valid,
@@ -74,7 +75,6 @@ module rpb_replay
   output desc_t                 flag_desc,
   input  logic                  flag_live,
   input  logic                  flag_pages,
-  input  logic                  flag_unsent,
   input  desc_t                 flag_next,
   input  logic                  flag_next_valid,
   output logic                  unsent_clear_valid,
@@ -128,9 +128,15 @@ module rpb_replay
 
   ctl_t ctl;
 
+  // A packet is sent for the first time when its PSN is not behind NEXT_LOW
+  function automatic logic first_send(input logic [10:0] psn, input logic [10:0] next);
+    return 11'(psn - next) < 11'd1024;
+  endfunction
+
   // Shared between the stages below
   logic  credit;
   logic  notify_now_local;
+  logic  request_held;
   desc_t f_start_desc;
   logic  f_start_valid;
 
@@ -280,7 +286,6 @@ module rpb_replay
   desc_t p_desc;
   logic  p_live;
   logic  p_pages;
-  logic  p_unsent;
   record_t p_saved;
   record_t p_record;
 
@@ -360,7 +365,7 @@ module rpb_replay
       end else if (p_valid) begin
         if (packets >= 6'(PACKET_QUOTA) && others_wanted) begin
           stop_yield   = 1'b1;
-          yield_replay = !p_unsent;
+          yield_replay = !first_send(p_record.psn[10:0], next_low);
           stop         = 1'b1;
         end else begin
           start = credit;
@@ -480,10 +485,11 @@ module rpb_replay
   logic start_evicted;
   logic start_unsent;
 
+
   assign start_evicted = start_fast && flag_live && !flag_pages;
   assign start_bad     = start_record.qp != (start_fast ? probe_qp_q : serving_qp_q)
                       || (start_fast && (!flag_live || !flag_pages));
-  assign start_unsent  = start_fast ? flag_unsent : p_unsent;
+  assign start_unsent  = first_send(start_record.psn[10:0], start_fast ? probe_next_low : next_low);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -571,7 +577,6 @@ module rpb_replay
       p_desc   <= f_desc;
       p_live   <= flag_live;
       p_pages  <= flag_pages;
-      p_unsent <= flag_unsent;
     end else begin
       // P is not pinned while S is busy, so it follows retirements and evictions
       if (retire_valid && retire_desc == p_desc) begin
@@ -682,9 +687,18 @@ module rpb_replay
 
   // The last beat in the egress FIFO ends the QP's unsent state if its
   // descriptor is still the tail
-  assign sent_valid = out_pop && out_last;
-  assign sent_qp    = out_side[out_read].qp;
-  assign sent_desc  = out_side[out_read].desc;
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= out_pop && out_last;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    sent_qp   <= out_side[out_read].qp;
+    sent_desc <= out_side[out_read].desc;
+  end
 
   // --------------------------------------------------------------------------
   // Control
@@ -779,7 +793,7 @@ module rpb_replay
 
   // Refetch: head record, then the rewind, the request and the flush at once
   assign quiet_qp   = serving_qp_q;
-  assign commit_try = ctl == CTL_COMMIT && !dirty && quiet && refetch_ready && !dma_in_reset
+  assign commit_try = ctl == CTL_COMMIT && !request_held && !dirty && quiet && refetch_ready && !dma_in_reset
                    && flush_request_ready && head_record.qp == serving_qp_q
                    && head_record.psn == record_una;
   assign rewind_valid = commit_try;
@@ -787,12 +801,39 @@ module rpb_replay
   assign rewind_psn   = head_record.psn;
   assign commit       = commit_try && rewind_accept;
 
-  assign refetch_valid           = commit;
-  assign refetch_request.qp      = serving_qp_q;
-  assign refetch_request.psn     = head_record.psn;
-  assign refetch_request.length  = 16'(head_record.len);
-  assign refetch_request.haddr   = head_record.haddr;
-  assign refetch_issued          = commit;
+  // The request waits beside the engine until the flush walk's last write,
+  // so a resent packet never meets the old descriptors of its QP. The
+  // engine serves other QPs meanwhile.
+  logic     flushed;
+  refetch_t request_saved;
+
+  always_ff @(posedge clock) begin
+    if (commit) begin
+      request_saved <= '{haddr: head_record.haddr, length: 16'(head_record.len),
+                         psn: head_record.psn, qp: serving_qp_q};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      request_held <= 1'b0;
+      flushed      <= 1'b0;
+    end else if (commit) begin
+      request_held <= 1'b1;
+      flushed      <= 1'b0;
+    end else begin
+      if (flush_done) begin
+        flushed <= 1'b1;
+      end
+      if (refetch_valid && refetch_ready) begin
+        request_held <= 1'b0;
+      end
+    end
+  end
+
+  assign refetch_valid           = request_held && flushed;
+  assign refetch_request         = request_saved;
+  assign refetch_issued          = refetch_valid && refetch_ready;
   assign flush_request_valid     = commit;
   assign flush_request_qp        = serving_qp_q;
 
@@ -809,9 +850,12 @@ module rpb_replay
     refetch_clear = '0;
 
     // Requests for a QP that is not being streamed wait in the bitmap
+    // A replay request clears a pending refetch, as the replay meets the
+    // eviction again
     if (request_valid && !fast_start
         && !(streaming && serving_qp_q == request_qp)) begin
-      replay_set[request_qp] = 1'b1;
+      replay_set[request_qp]    = 1'b1;
+      refetch_clear[request_qp] = 1'b1;
     end
     if (notify_write && qp_write_ready) begin
       work_set[notify_qp_q] = 1'b1;
@@ -985,6 +1029,10 @@ module rpb_replay
       if (notify_now_local && (!cursor_valid || (committed && cursor == s_desc))) begin
         cursor       <= notify_desc;
         cursor_valid <= 1'b1;
+      end
+      // At a rewind nothing is outstanding
+      if (commit) begin
+        next_low <= head_record.psn[10:0];
       end
       // A stale cursor is dropped when the service restarts from the head
       if (commit || (chain_done && !notify_held && !notify_now_local) || stop_reload

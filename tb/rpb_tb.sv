@@ -102,6 +102,7 @@ module rpb_tb;
   real      mac_phase     = 0.0;
   bit       mac_at_core   = 1'b0;
   longint   watchdog      = 200000;
+  bit       trace         = 1'b0;
   int       expect_fails  = 0;
 
   // Minimum reset lengths, from the slowest clock of each crossing
@@ -153,6 +154,11 @@ module rpb_tb;
   int     mac_reset_edges  = 0;
   int     dma_reset_edges  = 0;
 
+  // Outputs are judged once a reset has acted on their domain
+  bit     core_judged      = 1'b0;
+  bit     mac_judged       = 1'b0;
+  bit     dma_judged       = 1'b0;
+
   // Edges seen in reset; the first one is where the synchronous resets act
   always @(posedge core_clk) begin
     core_cycles <= core_cycles + 1;
@@ -195,13 +201,15 @@ module rpb_tb;
     core_in_reset    = 1'b1;
     core_assert_time = $realtime;
     core_resets++;
-    $display("core_rst_n asserted at %0t ps", $time);
+    $display("core_rst_n asserted at %0.3f ns", $realtime);
     model.core_reset();
     rf_stale = rf_valid;
     core_reset_traffic();
   end
 
   always @(posedge core_rst_n) begin
+    if (core_reset_edges >= 2)
+      core_judged = 1'b1;
     core_in_reset      = 1'b0;
     core_release_cycle = core_cycles;
     model.core_release();
@@ -211,23 +219,29 @@ module rpb_tb;
     eg_tready    = 1'b0;
     mac_in_reset = 1'b1;
     mac_resets++;
-    $display("mac_rst_n asserted at %0t ps", $time);
+    $display("mac_rst_n asserted at %0.3f ns", $realtime);
     model.mac_reset();
   end
 
-  always @(posedge mac_rst_n)
+  always @(posedge mac_rst_n) begin
+    if (mac_reset_edges >= 2)
+      mac_judged = 1'b1;
     mac_in_reset = 1'b0;
+  end
 
   always @(negedge dma_rst_n) begin
     rf_ready        = 1'b0;
     dma_in_reset    = 1'b1;
     dma_reset_since = 1'b1;
     dma_resets++;
-    $display("dma_rst_n asserted at %0t ps", $time);
+    $display("dma_rst_n asserted at %0.3f ns", $realtime);
   end
 
-  always @(posedge dma_rst_n)
+  always @(posedge dma_rst_n) begin
+    if (dma_reset_edges >= 2)
+      dma_judged = 1'b1;
     dma_in_reset = 1'b0;
+  end
 
   // --------------------------------------------------------------------------
   // Ingress traffic: generator knobs and per-QP transport state
@@ -250,6 +264,7 @@ module rpb_tb;
   int          gen_len_min   = 32;
   int          gen_len_max   = 32;
   int          gen_long      = 0;      // long packets in a thousand
+  int          gen_short     = 0;      // one-beat packets in a thousand
   int          gen_depth     = 4;
   int          gen_cfg       = 0;      // configuration reads in a thousand
   bit          gen_settled   = 1'b0;
@@ -280,6 +295,8 @@ module rpb_tb;
   function automatic int choose_length();
     if (gen_long > 0 && $urandom_range(999) < gen_long)
       return rand_range(1024, 4096);
+    if (gen_short > 0 && $urandom_range(999) < gen_short)
+      return rand_range(8, 32);
     return rand_range(gen_len_min, gen_len_max);
   endfunction
 
@@ -332,7 +349,10 @@ module rpb_tb;
   always @(posedge core_clk) begin
     if (!core_in_reset) begin
       for (int q = 0; q < QPS; q++)
-        if (host_pending[q] && host_auto && core_cycles >= host_due[q]) begin
+        // A record of the QP still waiting on the ACK port would meet the end
+        // of the rewind, where its outcome is open, so the resend waits for it
+        if (host_pending[q] && host_auto && core_cycles >= host_due[q]
+            && !(ack_valid && ack_data[31:24] == 8'(q))) begin
           logic [23:0] resume;
           host_pending[q] = 1'b0;
           resume = gen_next[q];
@@ -375,7 +395,7 @@ module rpb_tb;
     if (core_reset_edges >= 2 && (in_tready || ack_ready))
       model.fail("in_tready or ack_ready high while core_rst_n is asserted");
     if (!core_in_reset && core_cycles < core_release_cycle + SWEEP_CYCLES
-        && core_release_cycle > 0 && (in_tready || ack_ready))
+        && core_judged && (in_tready || ack_ready))
       model.fail($sformatf("in_tready or ack_ready high %0d cycles after core reset release",
                            core_cycles - core_release_cycle));
     if (core_in_reset && (in_tvalid && in_tready || ack_valid && ack_ready))
@@ -388,6 +408,10 @@ module rpb_tb;
       // Handshake
       if (in_tvalid && in_tready && in_current != null) begin
         if (in_beat == 0) begin
+          if (trace)
+            $display("trace %0.3f ingress %s QP %0d PSN %h uid %0d length %0d", $realtime,
+                     in_current.cfg ? "config" : "packet", in_current.qp, in_current.psn,
+                     in_current.uid, in_current.length);
           model.take_packet(in_current, in_settled);
           if (in_first_after_reset) begin
             in_first_after_reset = 1'b0;
@@ -428,6 +452,7 @@ module rpb_tb;
   typedef struct {
     bit          nak;
     bit          raw;
+    bit          newest;    // ACK of the newest PSN sent, taken when raised
     logic [7:0]  qp;
     logic [23:0] psn;
     logic [63:0] record;
@@ -455,6 +480,7 @@ module rpb_tb;
   int          peer_count[QPS];
   int          peer_naks       = 0;
   int          peer_losses     = 0;
+  int          peer_loss_sum   = 0;
 
   function automatic void peer_clear();
     for (int q = 0; q < QPS; q++) begin
@@ -474,6 +500,7 @@ module rpb_tb;
     ack_item_t item;
     item.nak    = nak;
     item.raw    = 1'b0;
+    item.newest = 1'b0;
     item.qp     = qp;
     item.psn    = psn;
     item.record = '0;
@@ -481,10 +508,37 @@ module rpb_tb;
     ack_queue.push_back(item);
   endfunction
 
+  // NAK at the QP's una when it is raised, so that records ahead of it on
+  // the port have moved una already
+  function automatic void push_head_nak(logic [7:0] qp);
+    ack_item_t item;
+    item.nak    = 1'b1;
+    item.raw    = 1'b0;
+    item.newest = 1'b1;
+    item.qp     = qp;
+    item.psn    = '0;
+    item.record = '0;
+    item.due    = core_cycles;
+    ack_queue.push_back(item);
+  endfunction
+
+  function automatic void push_newest(logic [7:0] qp);
+    ack_item_t item;
+    item.nak    = 1'b0;
+    item.raw    = 1'b0;
+    item.newest = 1'b1;
+    item.qp     = qp;
+    item.psn    = '0;
+    item.record = '0;
+    item.due    = core_cycles;
+    ack_queue.push_back(item);
+  endfunction
+
   function automatic void push_raw(logic [63:0] record);
     ack_item_t item;
     item.nak    = 1'b0;
     item.raw    = 1'b1;
+    item.newest = 1'b0;
     item.qp     = record[31:24];
     item.psn    = record[23:0];
     item.record = record;
@@ -502,7 +556,10 @@ module rpb_tb;
       peer_expect[q] = model.qps[q].una;
     end
     if (f.psn == peer_expect[q]) begin
-      if (peer_loss > 0 && $urandom_range(999) < peer_loss) begin
+      // Losses at exactly the set share, spread evenly
+      peer_loss_sum += peer_loss;
+      if (peer_loss_sum >= 1000) begin
+        peer_loss_sum -= 1000;
         peer_losses++;
         return;
       end
@@ -538,13 +595,13 @@ module rpb_tb;
     end
     newest = s.newest_low();
     if (item.nak) begin
-      psn = item.psn;
+      psn = item.newest ? s.una : item.psn;
       if (newest == psn_add(s.una, -1) || !psn_in(psn, s.una, newest))
         ok = 1'b0;
       return {30'd0, NAK_TYPE, item.qp, psn};
     end
     psn = psn_add(peer_expect[item.qp], -1);
-    if (!psn_in(psn, psn_add(s.una, -1), newest))
+    if (item.newest || !psn_in(psn, psn_add(s.una, -1), newest))
       psn = newest;
     if (psn == psn_add(s.una, -1) && !ack_every_cycle)
       ok = 1'b0;
@@ -571,6 +628,9 @@ module rpb_tb;
       ack_valid <= 1'b0;
     end else begin
       if (ack_valid && ack_ready) begin
+        if (trace)
+          $display("trace %0.3f ack %s QP %0d PSN %h", $realtime, ack_data[33:32] == 0 ? "ACK" :
+                   ack_data[33:32] == 1 ? "NAK" : "reserved", ack_data[31:24], ack_data[23:0]);
         void'(model.take_ack(ack_data));
         ack_handshakes++;
         ack_last_time   = $realtime;
@@ -594,6 +654,9 @@ module rpb_tb;
         if (ok && ack_gap > 0 && $urandom_range(999) < ack_gap) begin
           ok = 1'b0;
         end
+        if (trace && ok)
+          $display("trace %0.3f ack raised %h (una %h, newest %h)", $realtime, record,
+                   model.qps[record[31:24]].una, model.qps[record[31:24]].newest_low());
         ack_valid <= ok;
         ack_data  <= record;
       end
@@ -620,7 +683,10 @@ module rpb_tb;
   int          flush_notices  = 0;
 
   always @(posedge mac_clk) begin
-    if (mac_in_reset || !mac_rst_n) begin
+    if (mac_reset_edges < 2 && (!mac_judged || !core_judged)) begin
+      eg_was_valid = 1'b0;
+      eg_in_frame  = 1'b0;
+    end else if (mac_in_reset || !mac_rst_n) begin
       if (eg_tvalid && (mac_reset_edges >= 2 || eg_tready))
         model.fail("eg_tvalid high while mac_rst_n is asserted");
       eg_was_valid = 1'b0;
@@ -636,6 +702,10 @@ module rpb_tb;
         int flushes_before;
         frames_before  = model.frames.size();
         flushes_before = model.flushes_seen;
+        if (trace && !eg_in_frame)
+          $display("trace %0.3f egress %s QP %0d PSN %h uid %0d", $realtime,
+                   eg_mgmt ? "mgmt" : eg_abort ? "abort" : "frame", eg_tdata[31:24], eg_tdata[23:0],
+                   eg_tdata[63:32]);
         if (!eg_in_frame && !eg_mgmt) begin
           eg_frame_time  = $realtime;
           eg_frame_qp    = eg_tdata[31:24];
@@ -684,13 +754,22 @@ module rpb_tb;
 
   int          rf_stall      = 0;
   bit          rf_hold_low   = 1'b0;
+  bit          rf_take_one   = 1'b0;   // with rf_hold_low, ready for one request
   bit          rf_was_valid  = 1'b0;
   logic [127:0] rf_prev_data = '0;
   int          rf_handshakes = 0;
   realtime     rf_last_time  = 0;
 
+  bit rf_seen_valid = 1'b0;
+
   always @(posedge dma_clk) begin
-    if (dma_in_reset || !dma_rst_n) begin
+    if (trace && (rf_valid !== rf_seen_valid))
+      $display("trace %0.3f rf_valid %b rf_ready %b dma_rst_n %b", $realtime, rf_valid, rf_ready,
+               dma_rst_n);
+    rf_seen_valid = rf_valid;
+    if (dma_reset_edges < 2 && (!dma_judged || !core_judged)) begin
+      rf_was_valid = 1'b0;
+    end else if (dma_in_reset || !dma_rst_n) begin
       if (rf_valid && (dma_reset_edges >= 2 || rf_ready))
         model.fail("rf_valid high while dma_rst_n is asserted");
       rf_was_valid = 1'b0;
@@ -704,6 +783,9 @@ module rpb_tb;
         logic [23:0] psn;
         rf_handshakes++;
         rf_last_time = $realtime;
+        rf_take_one  = 1'b0;
+        if (trace)
+          $display("trace %0.3f refetch %h", $realtime, rf_data);
         if (rf_stale) begin
           // offered before the core reset, so it belongs to the old state
           rf_stale = 1'b0;
@@ -724,6 +806,8 @@ module rpb_tb;
 
     if (!dma_rst_n)
       rf_ready <= 1'b0;
+    else if (rf_hold_low && rf_take_one)
+      rf_ready <= 1'b1;
     else if (rf_hold_low)
       rf_ready <= 1'b0;
     else if (rf_stall > 0)
@@ -737,6 +821,7 @@ module rpb_tb;
   // --------------------------------------------------------------------------
 
   int checks_failed = 0;
+  int pages         = PAGES;
 
   task automatic cycles(int n);
     repeat (n) @(posedge core_clk);
@@ -869,7 +954,7 @@ module rpb_tb;
         s = model.qps[q];
         if (s.live.size() > 0 && !peer_silent[q] && !s.in_rewind && ack_queue.size() < 64
             && s.newest_low() != psn_add(s.una, -1))
-          push_raw({30'd0, ACK_TYPE, 8'(q), s.newest_low()});
+          push_newest(8'(q));
       end
     end
     if (model.outstanding() > 0) begin
@@ -887,8 +972,11 @@ module rpb_tb;
     end
   endtask
 
-  // Reads every counter once traffic has stopped, and the two gauges
+  // Reads every counter once traffic has stopped, and the two gauges; a
+  // gauge that is off is read again later, to tell a slow walk from a leak
   task automatic check_settled(int free_pages, int live_descriptors);
+    logic [31:0] free_seen;
+    logic [31:0] live_seen;
     cycles(400);
     config_read(REG_DROPPED_ACKS, 1'b1);
     config_read(REG_DISCARDED_PACKETS, 1'b1);
@@ -896,14 +984,18 @@ module rpb_tb;
     config_read(REG_REFETCHES, 1'b1);
     config_read(REG_FLUSHES, 1'b1);
     config_read(REG_FREE_PAGES, 1'b1);
-    if (free_pages >= 0 && model.last_value(REG_FREE_PAGES) != 32'(free_pages))
-      model.fail($sformatf("FREE_PAGES reads %0d, expected %0d", model.last_value(REG_FREE_PAGES),
-                           free_pages));
     config_read(REG_LIVE_DESCRIPTORS, 1'b1);
-    if (live_descriptors >= 0
-        && model.last_value(REG_LIVE_DESCRIPTORS) != 32'(live_descriptors))
-      model.fail($sformatf("LIVE_DESCRIPTORS reads %0d, expected %0d",
-                           model.last_value(REG_LIVE_DESCRIPTORS), live_descriptors));
+    free_seen = model.last_value(REG_FREE_PAGES);
+    live_seen = model.last_value(REG_LIVE_DESCRIPTORS);
+    if (free_seen != 32'(free_pages) || live_seen != 32'(live_descriptors)) begin
+      cycles(4000);
+      config_read(REG_FREE_PAGES, 1'b1);
+      config_read(REG_LIVE_DESCRIPTORS, 1'b1);
+      model.fail($sformatf("FREE_PAGES reads %0d and LIVE_DESCRIPTORS %0d once traffic has stopped, %0d and %0d after 4000 more cycles, expected %0d and %0d",
+                           free_seen, live_seen, model.last_value(REG_FREE_PAGES),
+                           model.last_value(REG_LIVE_DESCRIPTORS), free_pages,
+                           live_descriptors));
+    end
   endtask
 
   // Timeouts and flushes kept out of the way of a run that does not want them
@@ -917,6 +1009,7 @@ module rpb_tb;
     model.report();
     $display("ports: %0d ingress data beats, %0d egress beats, %0d ACK records, %0d refetch handshakes",
              in_data_beats, eg_beats, ack_handshakes, rf_handshakes);
+    $display("run: %0d core cycles", core_cycles);
     $display("resets: %0d core, %0d mac, %0d dma; %0d peer NAKs, %0d peer losses",
              core_resets, mac_resets, dma_resets, peer_naks, peer_losses);
     if (reason != "")
@@ -963,6 +1056,7 @@ module rpb_tb;
 
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
 

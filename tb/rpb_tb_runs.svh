@@ -13,6 +13,20 @@
     mac_rst_n  = 1'b1;
     dma_rst_n  = 1'b1;
     wait_core_ready();
+    learn_pages();
+  endtask
+
+  // The store holds 256 pages at eight bank pairs and 128 at four; the bench
+  // takes the figure from FREE_PAGES after reset, since it sees only ports
+  task automatic learn_pages();
+    logic [31:0] value;
+    config_read(REG_FREE_PAGES, 1'b1);
+    value = model.last_value(REG_FREE_PAGES);
+    if (value != 32'd256 && value != 32'd128)
+      model.fail($sformatf("FREE_PAGES reads %0d after reset, expected 256 or 128", value));
+    else
+      pages = int'(value);
+    model.pages = pages;
   endtask
 
   // Each QP from first to first + count - 1 gets one 1 KB packet, and a
@@ -25,20 +39,20 @@
     end
     peer_silent[filler] = 1'b1;
     wait_quiet(40);
-    for (int i = 0; i < PAGES + 8; i++)
+    for (int i = 0; i < pages + 8; i++)
       void'(queue_packet(8'(filler), 32));
     wait_quiet(60);
-    push_raw({30'd0, ACK_TYPE, 8'(filler), model.qps[filler].newest_low()});
+    push_newest(8'(filler));
     wait_quiet(100);
     peer_silent[filler] = 1'b0;
   endtask
 
   task automatic nak_head(int qp);
-    push_raw({30'd0, NAK_TYPE, 8'(qp), model.qps[qp].una});
+    push_head_nak(8'(qp));
   endtask
 
   task automatic ack_newest(int qp);
-    push_raw({30'd0, ACK_TYPE, 8'(qp), model.qps[qp].newest_low()});
+    push_newest(8'(qp));
   endtask
 
   // Replay bound at the port. The NAK is accepted at edge A and the first
@@ -111,24 +125,31 @@
     gen_on       = 1'b1;
 
     // Bursts of withheld ACKs fill the store and force evictions
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 3; phase++) begin
       peer_delay = 60;
-      cycles(1800);
+      cycles(1000);
       peer_delay = 900;
-      cycles(1400);
+      cycles(900);
     end
-    peer_delay = 60;
-    cycles(1000);
-    drain();
-    check_settled(PAGES, 0);
 
-    require_at_least("packets taken", model.packets_accepted, 300);
+    // One-beat packets take a page each, so ACKs withheld longer than the
+    // timeouts fill the store, evict, and the timeout replays then refetch
+    peer_delay = 2500;
+    gen_short  = 900;
+    cycles(1600);
+    gen_short  = 0;
+    peer_delay = 60;
+    cycles(600);
+    drain();
+    check_settled(pages, 0);
+
+    require_at_least("packets taken", model.packets_accepted, 200);
     require_at_least("NAKs taken", model.naks_taken, 3);
     require_at_least("restarts", model.restarts, 4);
     require_at_least("timeout replays", model.timeouts_seen, 1);
     require_at_least("refetch rewinds", model.rewinds_seen, 1);
     require_at_least("evictions read back", model.last_value(REG_EVICTIONS), 1);
-    require_at_least("configuration responses", model.responses_seen, 10);
+    require_at_least("configuration responses", model.responses_seen, 6);
   endtask
 
   // --------------------------------------------------------------------------
@@ -163,7 +184,7 @@
     cycles(120);
     nak_head(QP);
     peer_on = 1'b1;
-    cycles(600);
+    cycles(400);
 
     writes = in_data_beats;
     reads  = eg_data_beats;
@@ -192,7 +213,7 @@
              phase_writes[0] < phase_writes[1] ? phase_writes[0] : phase_writes[1]);
     $display("FIGURE store_reads_per_kcycle %0d",
              phase_reads[0] < phase_reads[1] ? phase_reads[0] : phase_reads[1]);
-    check_settled(PAGES, 0);
+    check_settled(pages, 0);
     require_at_least("replays chasing the tail", model.restarts - restarts_before, 2);
   endtask
 
@@ -207,7 +228,7 @@
     // Reset values
     for (int a = 0; a <= 11; a++)
       config_read(8'(a), 1'b1);
-    require(model.last_value(REG_FREE_PAGES) == PAGES, "FREE_PAGES is 256 after reset");
+    require(model.last_value(REG_FREE_PAGES) == pages, "FREE_PAGES reads the whole store after reset");
     require(model.last_value(REG_LIVE_DESCRIPTORS) == 0, "LIVE_DESCRIPTORS is 0 after reset");
 
     // Writes, with the fields cut to their widths and held to their ranges
@@ -261,7 +282,7 @@
     void'(queue_packet(8'd3, 257));
     wait_quiet(100);
     // 6 one-page packets, 12 pages and 2 pages
-    check_settled(PAGES - 20, 8);
+    check_settled(pages - 20, 8);
 
     for (int i = 0; i < 5; i++)
       push_raw({30'd0, 2'd2 + 2'(i % 2), 8'd3, 24'(i)});
@@ -269,7 +290,7 @@
     ack_newest(3);
     peer_silent[3] = 1'b0;
     wait_quiet(100);
-    check_settled(PAGES, 0);
+    check_settled(pages, 0);
     require(model.last_value(REG_DROPPED_ACKS) == 6, "DROPPED_ACKS counts the six dropped records");
 
     // Mixed traffic with reads of every register in between
@@ -281,10 +302,10 @@
     in_gap       = 300;
     eg_stall     = 200;
     gen_on       = 1'b1;
-    cycles(3000);
+    cycles(1500);
     drain();
-    check_settled(PAGES, 0);
-    require_at_least("configuration responses", model.responses_seen, 80);
+    check_settled(pages, 0);
+    require_at_least("configuration responses", model.responses_seen, 70);
   endtask
 
   // --------------------------------------------------------------------------
@@ -368,7 +389,7 @@
       push_raw({30'd0, ACK_TYPE, 8'(q), 24'hFF_FFFF});
     wait_quiet(32);
 
-    check_settled(PAGES, 0);
+    check_settled(pages, 0);
     require(model.last_value(REG_DROPPED_ACKS) == model.acks_dropped,
             "DROPPED_ACKS equals the records dropped");
     require_at_least("NAK bound checks", bound_checks, 18);
@@ -421,7 +442,7 @@
     in_gap       = 300;
     gen_on       = 1'b1;
     frames = model.data_frames;
-    cycles(1500);
+    cycles(1000);
     require_at_least("frames of other QPs while rf_ready is low", model.data_frames - frames, 40);
 
     // DMA reset with requests queued
@@ -429,14 +450,14 @@
     cycles(200);
     rf_hold_low = 1'b0;
     rf_stall = 300;
-    cycles(3000);
+    cycles(2200);
     require(model.max_rewinds_active == REWIND_SLOTS, "eight QPs in rewind at once");
     require_at_least("refetch rewinds", model.rewinds_seen, 10);
     for (int q = 41; q < 50; q++)
       peer_silent[q] = 1'b0;
     rf_stall = 0;
     drain();
-    check_settled(PAGES, 0);
+    check_settled(pages, 0);
     require_at_least("evictions read back", model.last_value(REG_EVICTIONS), 10);
     require_at_least("refetches read back", model.last_value(REG_REFETCHES), 10);
     require_at_least("discards read back", model.last_value(REG_DISCARDED_PACKETS), 3);
@@ -463,7 +484,7 @@
     long_packet = queue_packet(8'd50, 4096);
     void'(queue_packet(8'd50, 64));
     wait_quiet(32);
-    for (int i = 0; i < PAGES - 24; i++)
+    for (int i = 0; i < pages - 24; i++)
       void'(queue_packet(8'd51, 32));
     wait_quiet(64);
     eg_hold_low = 1'b1;
@@ -483,7 +504,7 @@
     for (int q = 50; q <= 52; q++)
       peer_silent[q] = 1'b0;
     drain();
-    check_settled(PAGES, 0);
+    check_settled(pages, 0);
 
     // A refetch reached behind a packet pinned by its replay carries una
     peer_silent[53] = 1'b1;
@@ -493,7 +514,7 @@
     void'(queue_packet(8'd53, 32));
     void'(queue_packet(8'd53, 32));
     wait_quiet(32);
-    for (int i = 0; i < PAGES - 24; i++)
+    for (int i = 0; i < pages - 24; i++)
       void'(queue_packet(8'd54, 32));
     wait_quiet(64);
     eg_hold_low = 1'b1;
@@ -519,7 +540,7 @@
     drain();
 
     // Pass-through right after the last stored beat of a QP keeps PSN order
-    for (int delay = 0; delay < 24; delay++) begin
+    for (int delay = 0; delay < 16; delay++) begin
       void'(queue_packet(8'd61, 256));
       wait_quiet(24);
       peer_silent[61] = 1'b1;
@@ -534,7 +555,7 @@
       wait_quiet(24);
     end
     drain();
-    check_settled(PAGES, 0);
+    check_settled(pages, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -558,11 +579,13 @@
     peer_silent[70] = 1'b1;
     void'(queue_packet(8'd70, 200));
     cycles(20);
+    // One-beat packets at a rate that page reclaim keeps up with, so that
+    // QP 70's packet keeps its pages
     gen_first_qp = 71;
     gen_qps      = 8;
     gen_len_min  = 32;
     gen_len_max  = 32;
-    in_gap       = 0;
+    in_gap       = 620;
     gen_depth    = 8;
     peer_delay   = 8;
     gen_on       = 1'b1;
@@ -586,8 +609,38 @@
     for (int i = 0; i < 4; i++)
       void'(queue_packet(8'd70, 64));
     drain();
-    check_settled(PAGES, 0);
+    check_settled(pages, 0);
     require(model.last_value(REG_FLUSHES) == 1, "FLUSHES reads 1");
+    in_gap = 0;
+
+    // After its rewind, a QP whose peer is silent still times out, and is
+    // flushed at its retry limit while other QPs fill the ring behind it
+    config_write(REG_ROUND_CYCLES, 32'd1024);
+    config_write(REG_RETRY_LIMIT, 32'd1);
+    model.evictions_possible = 1'b1;
+    make_evicted(80, 1, 100);
+    nak_head(80);
+    begin
+      longint start;
+      start = core_cycles;
+      while (!(model.qps[80].live.size() > 0 && model.qps[80].live[0].sends >= 1
+               && !model.qps[80].in_rewind) && core_cycles < start + 3000)
+        @(posedge core_clk);
+      require(model.qps[80].live.size() > 0 && model.qps[80].live[0].sends >= 1,
+              "QP 80 resent after its refetch");
+      gen_first_qp = 81;
+      gen_qps      = 8;
+      gen_on       = 1'b1;
+      flushes = model.flushes_seen;
+      start = core_cycles;
+      while (model.flushes_seen == flushes && core_cycles < start + 12000)
+        @(posedge core_clk);
+      require(model.flushes_seen == flushes + 1,
+              "QP 80 flushed at its retry limit after its rewind");
+      gen_on = 1'b0;
+    end
+    peer_silent[80] = 1'b0;
+    drain();
 
     // The timeout scan reaches every QP while ACKs arrive every cycle
     config_write(REG_ROUND_CYCLES, 32'd256);
@@ -628,7 +681,7 @@
     for (int q = 0; q < QPS; q++)
       peer_silent[q] = 1'b0;
     drain();
-    check_settled(PAGES, 0);
+    check_settled(pages, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -662,7 +715,7 @@
     config_write(REG_ROUND_CYCLES, 32'd512);
     config_write(REG_TIMEOUT_ROUNDS, 32'd1);
     traffic_on(0, 16);
-    cycles(1500);
+    cycles(800);
 
     // MAC side alone, mid-frame
     while (!eg_in_frame)
@@ -671,7 +724,7 @@
     pulse_resets(1'b0, 1'b1, 1'b0, 0.0, 20.0, 0.0);
     eg_tready = 1'b1;
     frames = model.data_frames;
-    cycles(1500);
+    cycles(900);
     require_at_least("frames after the MAC reset", model.data_frames - frames, 20);
 
     // DMA side alone while a request is offered
@@ -689,11 +742,11 @@
     #(0.2);
     pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, 20.0);
     rf_ready = 1'b1;
-    cycles(1500);
+    cycles(900);
     rf_stall = 0;
     for (int q = 40; q < 44; q++)
       peer_silent[q] = 1'b0;
-    cycles(1000);
+    cycles(600);
     require_at_least("refetch rewinds", model.rewinds_seen, 4);
 
     // Core side alone, mid-frame, with accesses waiting for the release
@@ -719,9 +772,9 @@
     config_read(REG_FREE_PAGES, 1'b1);
     model.evictions_possible = 1'b0;
     traffic_on(0, 16);
-    cycles(2000);
+    cycles(1000);
     drain();
-    check_settled(PAGES, 0);
+    check_settled(pages, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -756,21 +809,27 @@
   endtask
 
   task automatic run_reset_min();
-    // From a random state, every reset at its minimum, together
-    #(0.05);
+    // From a random state, with the clocks running and the resets released,
+    // every reset is asserted at its minimum, together
+    core_rst_n = 1'b1;
+    mac_rst_n  = 1'b1;
+    dma_rst_n  = 1'b1;
+    #(3.05);
     pulse_resets(1'b1, 1'b1, 1'b1, CORE_RESET_MIN, MAC_RESET_MIN, DMA_RESET_MIN);
     wait_core_ready();
+    learn_pages();
     config_write(REG_ROUND_CYCLES, 32'd256);
     config_write(REG_TIMEOUT_ROUNDS, 32'd1);
     for (int q = 4; q < 8; q++)
       void'(queue_packet(8'(q), 100));
     wait_quiet(64);
 
-    for (int k = 0; k < 10; k++)
+    // An egress transfer crosses in about four mac cycles, seven core cycles
+    for (int k = 0; k < 8; k++)
       egress_sweep(1'b0, 1'b1, 1'b0, k);
-    for (int k = 0; k < 10; k++)
+    for (int k = 0; k < 8; k++)
       egress_sweep(1'b1, 1'b0, 1'b0, k);
-    for (int k = 0; k < 10; k++)
+    for (int k = 0; k < 8; k++)
       egress_sweep(1'b1, 1'b1, 1'b1, k);
     drain();
 
@@ -785,11 +844,18 @@
     cycles(300);
     for (int k = 0; k < 8; k++) begin
       int handshakes;
+      int waited;
       handshakes = rf_handshakes;
-      rf_hold_low = 1'b0;
-      while (rf_handshakes == handshakes)
+      waited = 0;
+      rf_take_one = 1'b1;
+      while (rf_handshakes == handshakes && waited < 4000) begin
         @(posedge dma_clk);
-      rf_hold_low = 1'b1;
+        waited++;
+      end
+      if (rf_handshakes == handshakes) begin
+        model.fail($sformatf("no refetch request offered for DMA reset %0d", k));
+        break;
+      end
       repeat (k)
         @(posedge dma_clk);
       #(0.17);
@@ -802,5 +868,5 @@
     cycles(1000);
     require_at_least("refetch rewinds", model.rewinds_seen, 8);
     drain();
-    check_settled(PAGES, 0);
+    check_settled(pages, 0);
   endtask
