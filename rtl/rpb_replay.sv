@@ -30,6 +30,9 @@ module rpb_replay
   input  logic                  quiet,
   input  logic                  ack_write_valid,
   input  qp_t                   ack_write_qp,
+  input  logic                  pass_write_valid,
+  input  qp_t                   pass_write_qp,
+  input  logic [10:0]           pass_write_next_low,
   output logic                  engine_idle,
   output logic                  serving_valid,
   output qp_t                   serving_qp,
@@ -255,11 +258,22 @@ module rpb_replay
     end
   end
 
+  // A packet of the QP can pass between the record read and the start of
+  // service, or end its pass while the QP is served. Its NEXT_LOW write
+  // overrides the engine's copy, or the replay would count it as unsent.
+  logic pass_probe;
+  logic pass_probed;
+  logic pass_served;
+
+  assign pass_probe  = pass_write_valid && pass_write_qp == probe_qp;
+  assign pass_probed = pass_write_valid && pass_write_qp == probe_qp_q;
+  assign pass_served = pass_write_valid && serving && pass_write_qp == serving_qp_q;
+
   always_ff @(posedge clock) begin
     if (probe_valid) begin
       probe_qp_q         <= probe_qp;
       probe_head         <= probe_record.head;
-      probe_next_low     <= probe_record.next_low;
+      probe_next_low     <= pass_probe ? pass_write_next_low : probe_record.next_low;
       probe_cursor       <= probe_record.cursor;
       probe_cursor_valid <= probe_record.cursor_valid;
     end
@@ -783,7 +797,7 @@ module rpb_replay
       qp_write_valid             = 1'b1;
       qp_write_data.cursor       = cursor;
       qp_write_data.cursor_valid = cursor_valid;
-      qp_write_data.next_low     = next_low;
+      qp_write_data.next_low     = pass_served ? pass_write_next_low : next_low;
     end
   end
 
@@ -1001,12 +1015,14 @@ module rpb_replay
   // Serving copies of CURSOR and NEXT_LOW
   always_ff @(posedge clock) begin
     if (fast_start) begin
-      next_low     <= probe_next_low;
+      next_low     <= pass_probed ? pass_write_next_low : probe_next_low;
       cursor       <= probe_cursor;
       cursor_valid <= probe_cursor_valid;
     end else if (ctl == CTL_DECIDE) begin
       // A reload continues the service, and the record's NEXT_LOW is stale
-      if (!reload) begin
+      if (pass_served) begin
+        next_low <= pass_write_next_low;
+      end else if (!reload) begin
         next_low <= qp_read_data.next_low;
       end
       cursor       <= qp_read_data.cursor;
@@ -1014,6 +1030,9 @@ module rpb_replay
     end else begin
       if (committed && verify_unsent) begin
         next_low <= verify_psn + 11'd1;
+      end
+      if (pass_served) begin
+        next_low <= pass_write_next_low;
       end
       if (committed && cursor_valid && cursor == s_desc) begin
         cursor_valid <= 1'b0;
