@@ -274,8 +274,11 @@ module rpb_desc_table
   end
 
   // The offer is a cycle old, so the pins are checked again as it is taken.
+  // A descriptor retired in this cycle goes to the reclaim queue with its
+  // pages, so it is not also evicted.
   assign evict_desc  = offer_desc;
-  assign evict_valid = offer_valid && !pinned(offer_desc);
+  assign evict_valid = offer_valid && !pinned(offer_desc)
+                    && !(retire_valid && retire_desc == offer_desc);
 
   // --------------------------------------------------------------------------
   // Record banks
