@@ -1037,16 +1037,18 @@ module rpb_replay
       if (committed && cursor_valid && cursor == s_desc) begin
         cursor_valid <= 1'b0;
       end
-      if (stop_yield && !yield_replay) begin
-        cursor       <= p_desc;
-        cursor_valid <= 1'b1;
-      end
       if (notify_local && (!cursor_valid || (committed && cursor == s_desc))) begin
         cursor       <= notify_desc_q;
         cursor_valid <= 1'b1;
       end
       if (notify_now_local && (!cursor_valid || (committed && cursor == s_desc))) begin
         cursor       <= notify_desc;
+        cursor_valid <= 1'b1;
+      end
+      // A yield keeps the next packet as the cursor, over a packet that
+      // ingress announces in the same cycle further down the chain
+      if (stop_yield && !yield_replay) begin
+        cursor       <= p_desc;
         cursor_valid <= 1'b1;
       end
       // At a rewind nothing is outstanding
