@@ -139,6 +139,7 @@ module rpb_egress_fifo (
   logic       output_free;
   logic       abort_load;
   logic       beat_load;
+  logic       output_valid;
 
   rpb_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_core_state_sync (
     .clock    (mac_clock),
@@ -157,7 +158,10 @@ module rpb_egress_fifo (
   assign core_in_reset_mac = !core_reset_n_mac;
   assign empty = (read_gray == write_gray_mac);
 
-  // Output register and frame state
+  // Output register and frame state. The valid is masked by the reset
+  // itself, which is asserted without a clock, so that no beat is taken at
+  // the first edge in reset, before the register has cleared.
+  assign eg_tvalid        = output_valid && mac_reset_n;
   assign handshake        = eg_tvalid && eg_tready;
   assign output_free      = !eg_tvalid || eg_tready;
   assign frame_open_after = handshake ? !eg_tlast : frame_open;
@@ -193,7 +197,7 @@ module rpb_egress_fifo (
 
   always_ff @(posedge mac_clock) begin
     if (!mac_reset_n) begin
-      eg_tvalid   <= 1'b0;
+      output_valid <= 1'b0;
       eg_tlast    <= 1'b0;
       eg_mgmt     <= 1'b0;
       eg_abort    <= 1'b0;
@@ -201,17 +205,17 @@ module rpb_egress_fifo (
       cut_pending <= 1'b0;
     end else begin
       if (abort_load) begin
-        eg_tvalid <= 1'b1;
+        output_valid <= 1'b1;
         eg_tlast  <= 1'b1;
         eg_mgmt   <= 1'b0;
         eg_abort  <= 1'b1;
       end else if (beat_load) begin
-        eg_tvalid <= 1'b1;
+        output_valid <= 1'b1;
         eg_tlast  <= entry_out[288];
         eg_mgmt   <= entry_out[289];
         eg_abort  <= 1'b0;
       end else if (handshake) begin
-        eg_tvalid <= 1'b0;
+        output_valid <= 1'b0;
       end
       if (handshake) begin
         frame_open <= !eg_tlast;

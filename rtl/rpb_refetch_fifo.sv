@@ -121,6 +121,7 @@ module rpb_refetch_fifo (
   logic         output_free;
   logic         available;
   logic         load;
+  logic         offer_valid;
   logic [111:0] request_out;
 
   rpb_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_core_state_sync (
@@ -146,11 +147,15 @@ module rpb_refetch_fifo (
 
   assign core_in_reset_dma = !core_reset_n_dma;
 
+  // The valid is masked by the reset itself, which is asserted without a
+  // clock, so that no request is taken at the first edge in reset.
+  assign rf_valid      = offer_valid && dma_reset_n;
+
   // A request presented across a core reset is stale: its handshake moves
   // no pointer, because the core side has restarted from entry 0.
   assign handshake     = rf_valid && rf_ready;
   assign output_free   = !rf_valid || rf_ready;
-  assign fetch_pointer = delivered + {2'd0, rf_valid && !stale};
+  assign fetch_pointer = delivered + {2'd0, offer_valid && !stale};
 
   // The write pointer is used one flop after the synchronizer, so that a
   // pointer cleared by a core reset is never used before the reset is seen.
@@ -159,7 +164,7 @@ module rpb_refetch_fifo (
 
   always_ff @(posedge dma_clock) begin
     if (!dma_reset_n) begin
-      rf_valid           <= 1'b0;
+      offer_valid        <= 1'b0;
       stale              <= 1'b0;
       write_gray_settled <= 3'd0;
       delivered          <= 3'd0;
@@ -168,8 +173,8 @@ module rpb_refetch_fifo (
       reader_active      <= 1'b0;
     end else begin
       write_gray_settled <= write_gray_dma;
-      rf_valid           <= load || (rf_valid && !rf_ready);
-      stale              <= (stale || core_in_reset_dma) && rf_valid && !rf_ready;
+      offer_valid        <= load || (offer_valid && !rf_ready);
+      stale              <= (stale || core_in_reset_dma) && offer_valid && !rf_ready;
 
       // After its own reset the DMA side restarts from the core side's freed
       // pointer, which stays still while this side is inactive, so every
