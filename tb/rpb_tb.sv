@@ -159,6 +159,11 @@ module rpb_tb;
   bit     mac_judged       = 1'b0;
   bit     dma_judged       = 1'b0;
 
+  // A reset asserted in the run, as against one held from time zero
+  bit     core_reset_live  = 1'b0;
+  bit     mac_reset_live   = 1'b0;
+  bit     dma_reset_live   = 1'b0;
+
   // Edges seen in reset; the first one is where the synchronous resets act
   always @(posedge core_clk) begin
     core_cycles <= core_cycles + 1;
@@ -192,13 +197,15 @@ module rpb_tb;
   bit     rf_stale           = 1'b0;
   realtime rf_rise_time      = 0;
 
-  // Both edges of each reset are caught as they happen, not at a clock
-  // The bench drops its own valid and ready the moment a reset is asserted,
-  // so that the first edge in reset carries no transfer from its side
+  // Both edges of each reset are caught as they happen, not at a clock.
+  // The bench drops its own valids the moment the core reset is asserted,
+  // but the MAC and DMA sides keep their ready until the next edge, so a
+  // valid still high at the first edge in reset would be a transfer.
   always @(negedge core_rst_n) begin
     in_tvalid        = 1'b0;
     ack_valid        = 1'b0;
     core_in_reset    = 1'b1;
+    core_reset_live  = 1'b1;
     core_assert_time = $realtime;
     core_resets++;
     $display("core_rst_n asserted at %0.3f ns", $realtime);
@@ -211,13 +218,14 @@ module rpb_tb;
     if (core_reset_edges >= 2)
       core_judged = 1'b1;
     core_in_reset      = 1'b0;
+    core_reset_live    = 1'b0;
     core_release_cycle = core_cycles;
     model.core_release();
   end
 
   always @(negedge mac_rst_n) begin
-    eg_tready    = 1'b0;
-    mac_in_reset = 1'b1;
+    mac_in_reset   = 1'b1;
+    mac_reset_live = 1'b1;
     mac_resets++;
     $display("mac_rst_n asserted at %0.3f ns", $realtime);
     model.mac_reset();
@@ -226,12 +234,13 @@ module rpb_tb;
   always @(posedge mac_rst_n) begin
     if (mac_reset_edges >= 2)
       mac_judged = 1'b1;
-    mac_in_reset = 1'b0;
+    mac_in_reset   = 1'b0;
+    mac_reset_live = 1'b0;
   end
 
   always @(negedge dma_rst_n) begin
-    rf_ready        = 1'b0;
     dma_in_reset    = 1'b1;
+    dma_reset_live  = 1'b1;
     dma_reset_since = 1'b1;
     dma_resets++;
     $display("dma_rst_n asserted at %0.3f ns", $realtime);
@@ -240,7 +249,8 @@ module rpb_tb;
   always @(posedge dma_rst_n) begin
     if (dma_reset_edges >= 2)
       dma_judged = 1'b1;
-    dma_in_reset = 1'b0;
+    dma_in_reset   = 1'b0;
+    dma_reset_live = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -392,7 +402,7 @@ module rpb_tb;
 
   always @(posedge core_clk) begin
     // Nothing is taken while the core domain is in reset or clearing
-    if (core_reset_edges >= 2 && (in_tready || ack_ready))
+    if ((core_reset_live || core_reset_edges >= 2) && (in_tready || ack_ready))
       model.fail("in_tready or ack_ready high while core_rst_n is asserted");
     if (!core_in_reset && core_cycles < core_release_cycle + SWEEP_CYCLES
         && core_judged && (in_tready || ack_ready))
@@ -683,11 +693,11 @@ module rpb_tb;
   int          flush_notices  = 0;
 
   always @(posedge mac_clk) begin
-    if (mac_reset_edges < 2 && (!mac_judged || !core_judged)) begin
+    if (!mac_reset_live && mac_reset_edges < 2 && (!mac_judged || !core_judged)) begin
       eg_was_valid = 1'b0;
       eg_in_frame  = 1'b0;
     end else if (mac_in_reset || !mac_rst_n) begin
-      if (eg_tvalid && (mac_reset_edges >= 2 || eg_tready))
+      if (eg_tvalid && (mac_reset_live || mac_reset_edges >= 2 || eg_tready))
         model.fail("eg_tvalid high while mac_rst_n is asserted");
       eg_was_valid = 1'b0;
       eg_in_frame  = 1'b0;
@@ -767,10 +777,10 @@ module rpb_tb;
       $display("trace %0.3f rf_valid %b rf_ready %b dma_rst_n %b", $realtime, rf_valid, rf_ready,
                dma_rst_n);
     rf_seen_valid = rf_valid;
-    if (dma_reset_edges < 2 && (!dma_judged || !core_judged)) begin
+    if (!dma_reset_live && dma_reset_edges < 2 && (!dma_judged || !core_judged)) begin
       rf_was_valid = 1'b0;
     end else if (dma_in_reset || !dma_rst_n) begin
-      if (rf_valid && (dma_reset_edges >= 2 || rf_ready))
+      if (rf_valid && (dma_reset_live || dma_reset_edges >= 2 || rf_ready))
         model.fail("rf_valid high while dma_rst_n is asserted");
       rf_was_valid = 1'b0;
     end else begin

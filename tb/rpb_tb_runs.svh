@@ -51,6 +51,25 @@
     push_head_nak(8'(qp));
   endtask
 
+  // NAK at the head of the first QP of a range found with packets in
+  // flight, tried again until one is taken or 400 cycles have passed
+  task automatic nak_busy_head(int first, int count);
+    int taken;
+    taken = model.naks_taken;
+    for (int waited = 0; waited < 400 && model.naks_taken == taken; waited++) begin
+      if (ack_queue.size() == 0)
+        for (int q = first; q < first + count; q++) begin
+          rpb_qp_state s;
+          s = model.qps[q];
+          if (s.known && !s.in_rewind && s.newest_low() != psn_add(s.una, -1)) begin
+            nak_head(q);
+            break;
+          end
+        end
+      cycles(1);
+    end
+  endtask
+
   task automatic ack_newest(int qp);
     push_newest(8'(qp));
   endtask
@@ -125,9 +144,12 @@
     gen_on       = 1'b1;
 
     // Bursts of withheld ACKs fill the store and force evictions
+    // One NAK at the head of a busy QP in each phase, besides the peer's
+    // own, so that the count does not rest on where the losses fall
     for (int phase = 0; phase < 3; phase++) begin
       peer_delay = 60;
       cycles(1000);
+      nak_busy_head(gen_first_qp, gen_qps);
       peer_delay = 900;
       cycles(900);
     end
