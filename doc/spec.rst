@@ -457,7 +457,11 @@ dma_rst_n   Clears the refetch FIFO read side. The core side keeps every
 
 No port accepts a transfer while the logic behind it is in reset, and no
 read side drops ``eg_tvalid`` or ``rf_valid`` before its handshake except by
-its own reset.
+its own reset. ``in_tready``, ``ack_ready``, ``eg_tvalid`` and ``rf_valid``
+are masked by the output of their domain's reset synchronizer, which falls
+as the reset pin does, so no transfer happens even at the first edge in
+reset. The ports are undefined until the first reset of their domain and of
+the core domain has ended.
 
 The minimum length of each reset follows from the slowest clock of each
 crossing that it must clear. A reset must be held for at least four cycles
