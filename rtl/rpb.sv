@@ -272,6 +272,7 @@ module rpb
   logic                  qp_replay_read_valid;
   qp_t                   qp_replay_read_qp;
   logic                  qp_replay_read_grant;
+  logic                  qp_replay_read_urgent;
   qp_record_t            qp_replay_read_data;
   logic                  qp_ack_write_valid;
   qp_t                   qp_ack_write_qp;
@@ -597,6 +598,8 @@ module rpb
     .qp_read_data        (qp_ack_read_data),
     .scan_read_valid     (qp_scan_read_valid),
     .scan_read_urgent    (qp_scan_read_urgent),
+    .replay_read_urgent  (qp_replay_read_urgent),
+    .replay_read_qp      (qp_replay_read_qp),
     .scan_read_qp        (qp_scan_read_qp),
     .scan_read_grant     (qp_scan_read_grant),
     .scan_read_next_low  (qp_scan_read_data.next_low),
@@ -691,6 +694,7 @@ module rpb
     .qp_read_valid       (qp_replay_read_valid),
     .qp_read_qp          (qp_replay_read_qp),
     .qp_read_grant       (qp_replay_read_grant),
+    .qp_read_urgent      (qp_replay_read_urgent),
     .qp_read_data        (qp_replay_read_data),
     .qp_write_valid      (qp_replay_write_valid),
     .qp_write_qp         (qp_replay_write_qp),

@@ -30,6 +30,8 @@ module rpb_ack_nak
   input  qp_record_t  qp_read_data,
   output logic        scan_read_valid,
   output logic        scan_read_urgent,
+  input  logic        replay_read_urgent,
+  input  qp_t         replay_read_qp,
   output qp_t         scan_read_qp,
   input  logic        scan_read_grant,
   input  logic [10:0] scan_read_next_low,
@@ -271,9 +273,11 @@ module rpb_ack_nak
     end
   end
 
-  // The timeout scan takes the bank after 15 cycles of waiting
+  // The timeout scan takes the bank after 15 cycles of waiting, the replay
+  // engine after 3
   assign issue         = select_valid && (!stage2_valid || stage2_advance) && !clearing
-                      && !(scan_urgent && scan_bank == select_op.qp[0]);
+                      && !(scan_urgent && scan_bank == select_op.qp[0])
+                      && !(replay_read_urgent && replay_read_qp[0] == select_op.qp[0]);
   assign qp_read_valid = issue;
   assign qp_read_qp    = select_op.qp;
 

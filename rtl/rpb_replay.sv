@@ -59,6 +59,7 @@ module rpb_replay
   output logic                  qp_read_valid,
   output qp_t                   qp_read_qp,
   input  logic                  qp_read_grant,
+  output logic                  qp_read_urgent,
   /* verilator lint_off UNUSEDSIGNAL */
   input  qp_record_t            qp_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -804,6 +805,24 @@ module rpb_replay
   // QP record reads
   assign qp_read_valid = ctl == CTL_READ;
   assign qp_read_qp    = serving_qp_q;
+
+  // ACK records take the read port first, so an ACK on the same bank in
+  // every cycle would starve the engine. After 3 cycles of waiting the
+  // ACK/NAK unit leaves the bank free, which costs the ACK stream one cycle
+  // in each service of a QP.
+  logic [1:0] read_wait;
+
+  assign qp_read_urgent = read_wait == 2'd3;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      read_wait <= 2'd0;
+    end else if (ctl != CTL_READ || qp_read_grant) begin
+      read_wait <= 2'd0;
+    end else if (!qp_read_urgent) begin
+      read_wait <= read_wait + 2'd1;
+    end
+  end
 
   // Refetch: head record, then the rewind, the request and the flush at once
   assign quiet_qp   = serving_qp_q;
