@@ -18,6 +18,20 @@ SIM_DESIGN := rtl/rpb_pkg.sv $(filter-out rtl/rpb_pkg.sv,$(wildcard rtl/*.sv))
 endif
 SIM_DESIGN += $(filter-out $(SIM_DESIGN),$(wildcard models/*.sv))
 
+# Another store size: SIM_BANK_PAIRS=4 builds a copy of rpb.sv under the build
+# directory with its default changed, since the bench never sets parameters
+ifneq ($(SIM_BANK_PAIRS),)
+SIM_DIR     := build/tb/verilator_bp$(SIM_BANK_PAIRS)
+SIM_BIN     := $(SIM_DIR)/obj/rpb_tb
+SIM_TOP     := build/tb/rpb_bp$(SIM_BANK_PAIRS).sv
+SIM_DESIGN  := $(patsubst rtl/rpb.sv,$(SIM_TOP),$(SIM_DESIGN))
+
+$(SIM_TOP): rtl/rpb.sv
+	@mkdir -p $(dir $@)
+	sed 's/parameter int BANK_PAIRS = [0-9]*/parameter int BANK_PAIRS = $(SIM_BANK_PAIRS)/' $< > $@
+	@grep -q 'parameter int BANK_PAIRS = $(SIM_BANK_PAIRS)$$' $@ || { echo "no BANK_PAIRS default in $<"; rm -f $@; exit 1; }
+endif
+
 # Runs, named by their plusargs as the sign-off bench check names them
 SIM_TESTS := workload throughput config ack_edges refetch pinned flush reset_each reset_min
 SIM_ARGS_reset_min := +verilator+rand+reset+2 +verilator+seed+7
