@@ -4,7 +4,7 @@
 
 # The file list, the runs and the period come from mk/sim.mk, which is read
 # after this file, so they are used only inside recipes.
-POPPY_DIR   := build/tb/poppy
+POPPY_DIR   := build/tb/poppy$(if $(SIM_BANK_PAIRS),_bp$(SIM_BANK_PAIRS))
 POPPY_FILES := $(POPPY_DIR)/files.f
 POPPY_SEED  := 1
 
@@ -14,7 +14,7 @@ POPPY_ARGS_reset_min := --two-state=random:7 --two-state-module rpb
 
 .PHONY: sim-poppy
 
-sim-poppy:
+sim-poppy: $(if $(SIM_BANK_PAIRS),build/tb/rpb_bp$(SIM_BANK_PAIRS).sv)
 	@mkdir -p $(POPPY_DIR)
 	@printf '%s\n' -I tb -nospecify $(SIM_CELLS) $(SIM_DESIGN) $(SIM_BENCH) > $(POPPY_FILES)
 	@failed=0; \
