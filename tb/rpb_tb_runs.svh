@@ -201,9 +201,10 @@
     gen_on       = 1'b1;
     cycles(300);
 
-    // Withheld ACKs leave a backlog that the replay then chases
+    // Withheld ACKs leave a backlog that the replay then chases, held to
+    // under half the store so that nothing is evicted
     peer_on = 1'b0;
-    cycles(120);
+    cycles(120 * pages / 256);
     nak_head(QP);
     peer_on = 1'b1;
     cycles(400);
