@@ -211,6 +211,7 @@ module rpb
   logic                  retire_next_valid;
   logic                  pin_ingress_valid;
   desc_t                 pin_ingress_desc;
+  qp_t                   pin_ingress_qp;
   logic [2:0]            pin_replay_valid;
   desc_t                 pin_replay_desc [3];
   logic [10:0]           live_count;
@@ -377,6 +378,7 @@ module rpb
     .link_next           (link_next),
     .pin_valid           (pin_ingress_valid),
     .pin_desc            (pin_ingress_desc),
+    .pin_qp              (pin_ingress_qp),
     .page_ready          (page_ready),
     .page                (page),
     .page_take           (page_take),
@@ -624,6 +626,8 @@ module rpb
     .reclaim_ready       (reclaim_ready),
     .linking_valid       (linking_valid),
     .linking_qp          (linking_qp),
+    .receiving_valid     (pin_ingress_valid),
+    .receiving_qp        (pin_ingress_qp),
     .head_valid          (head_valid),
     .head_qp             (head_qp),
     .head_desc           (head_desc),

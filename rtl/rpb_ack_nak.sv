@@ -60,6 +60,8 @@ module rpb_ack_nak
   input  logic        reclaim_ready,
   input  logic        linking_valid,
   input  qp_t         linking_qp,
+  input  logic        receiving_valid,
+  input  qp_t         receiving_qp,
 
   // New heads from ingress
   input  logic        head_valid,
@@ -524,8 +526,15 @@ module rpb_ack_nak
   logic event_blocked;
 
   assign event_blocked = current.flush_event && event_valid;
+
+  // A walk of the whole QP waits for the packet boundary of ingress, so a
+  // packet of the QP that is still coming in is linked and retired with the
+  // rest instead of becoming a new head behind the flush
+  logic receiving_blocked;
+
+  assign receiving_blocked = current.walk_all && receiving_valid && receiving_qp == current.qp;
   assign retire_now    = active && walk_desc_valid && !walk_stall && reclaim_ready && !event_blocked
-                      && (current.walk_all || walk_remaining != 11'd0);
+                      && !receiving_blocked && (current.walk_all || walk_remaining != 11'd0);
 
   // A job ends when nothing is left to retire, or at the end of the chain
   always_comb begin

@@ -59,6 +59,7 @@ module rpb_ingress
   output desc_t                 link_next,
   output logic                  pin_valid,
   output desc_t                 pin_desc,
+  output qp_t                   pin_qp,
 
   // Page allocator and page links
   input  logic                  page_ready,
@@ -429,6 +430,7 @@ module rpb_ingress
 
   assign pin_valid = in_packet && !packet_discard;
   assign pin_desc  = packet_desc;
+  assign pin_qp    = packet_qp;
 
   assign config_valid   = beat_valid && first_cfg && !clearing;
   assign config_request = beat.data[47:0];
