@@ -484,6 +484,55 @@
     require_at_least("evictions read back", model.last_value(REG_EVICTIONS), 10);
     require_at_least("refetches read back", model.last_value(REG_REFETCHES), 10);
     require_at_least("discards read back", model.last_value(REG_DISCARDED_PACKETS), 3);
+    retire_during_packet();
+  endtask
+
+  // A QP retired whole, by a flush at its retry limit and then by a
+  // refetch, while ingress is still taking a 4 KB packet of it at one beat
+  // in about 25 cycles. Every page must come back once the traffic drains.
+  task automatic retire_during_packet();
+    rpb_packet slow;
+    int        flushes;
+    int        rewinds;
+    bit        cut;
+
+    config_write(REG_ROUND_CYCLES, 32'd256);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd1);
+    config_write(REG_RETRY_LIMIT, 32'd0);
+    peer_silent[60] = 1'b1;
+    void'(queue_packet(8'd60, 64));
+    wait_quiet(16);
+    in_gap  = 960;
+    slow    = queue_packet(8'd60, 4096);
+    flushes = model.flushes_seen;
+    // The timeout is due within two rounds, 512 cycles, of the first packet
+    cycles(1000);
+    cut = in_current == slow;
+    for (int i = 0; i < 6000 && model.flushes_seen == flushes; i++)
+      cycles(1);
+    require(model.flushes_seen > flushes && cut, "QP 60 flushed while its 4 KB packet comes in");
+    in_gap = 0;
+    peer_silent[60] = 1'b0;
+    slow_timeouts();
+    drain();
+    check_settled(pages, 0);
+
+    model.evictions_possible = 1'b1;
+    make_evicted(62, 1, 100);
+    in_gap  = 960;
+    slow    = queue_packet(8'd62, 4096);
+    cycles(200);
+    rewinds = model.rewinds_seen;
+    nak_head(62);
+    cycles(100);
+    cut = in_current == slow;
+    for (int i = 0; i < 6000 && model.rewinds_seen == rewinds; i++)
+      cycles(1);
+    require(model.rewinds_seen > rewinds && cut, "QP 62 refetched while its 4 KB packet comes in");
+    in_gap = 0;
+    peer_silent[62] = 1'b0;
+    drain();
+    check_settled(pages, 0);
   endtask
 
   // --------------------------------------------------------------------------
