@@ -305,6 +305,7 @@ module rpb
   desc_t                 sent_desc;
   qp_t                   pending_qp;
   logic                  pending;
+  logic                  replay_pending;
   qp_t                   quiet_qp;
   logic                  quiet;
   logic                  serving_valid;
@@ -405,7 +406,7 @@ module rpb
     .sent_qp             (sent_qp),
     .sent_last           (!sent_next_valid),
     .pending_qp          (pending_qp),
-    .pending             (pending),
+    .pending             (pending || replay_pending),
     .rewind_valid        (rewind_valid),
     .rewind_qp           (rewind_qp),
     .rewind_psn          (rewind_psn),
@@ -628,6 +629,8 @@ module rpb
     .linking_qp          (linking_qp),
     .receiving_valid     (pin_ingress_valid),
     .receiving_qp        (pin_ingress_qp),
+    .pending_qp          (pending_qp),
+    .replay_pending      (replay_pending),
     .head_valid          (head_valid),
     .head_qp             (head_qp),
     .head_desc           (head_desc),

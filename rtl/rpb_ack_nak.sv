@@ -62,6 +62,8 @@ module rpb_ack_nak
   input  qp_t         linking_qp,
   input  logic        receiving_valid,
   input  qp_t         receiving_qp,
+  input  qp_t         pending_qp,
+  output logic        replay_pending,
 
   // New heads from ingress
   input  logic        head_valid,
@@ -675,6 +677,23 @@ module rpb_ack_nak
     if (job_pop && current.flush_event) begin
       event_qp  <= current.qp;
       event_psn <= current.una;
+    end
+  end
+
+  // A NAK or timeout of the QP that ingress asks about is in the unit, from
+  // the NAK's handshake on, so a new packet of the QP is not passed ahead of
+  // the replay that it starts
+  always_comb begin
+    replay_pending = (ack_held && ack_head[33:32] == ACK_TYPE_NAK && ack_head[31:24] == pending_qp)
+                  || (ack_skid_valid && ack_skid[33:32] == ACK_TYPE_NAK
+                      && ack_skid[31:24] == pending_qp)
+                  || (timeout_held && timeout_qp == pending_qp)
+                  || (stage2_valid && stage2_op.qp == pending_qp
+                      && (stage2_op.kind == OP_NAK || stage2_op.kind == OP_TIMEOUT));
+    for (int j = 0; j < 2; j++) begin
+      if (2'(j) < job_count && job[j].replay && job[j].qp == pending_qp) begin
+        replay_pending = 1'b1;
+      end
     end
   end
 

@@ -163,7 +163,9 @@ module rpb_replay
   logic serving;
 
   assign wanted  = work | replay | refetch;
-  assign pending = wanted[pending_qp] || (serving && serving_qp_q == pending_qp);
+  // A replay request counts from the cycle in which it arrives
+  assign pending = wanted[pending_qp] || (serving && serving_qp_q == pending_qp)
+                || (request_valid && request_qp == pending_qp);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
