@@ -628,6 +628,53 @@
     end
     drain();
     check_settled(pages, 0);
+
+    // A new packet never overtakes the replay that a NAK of its QP started
+    for (int offset = -4; offset < 12; offset++)
+      new_packet_after_nak(8'(100 + offset + 4), offset);
+    drain();
+    check_settled(pages, 0);
+  endtask
+
+  // Four packets of the QP are out and unacknowledged. A NAK at their head
+  // is raised, and a new packet of the QP is queued offset cycles later. If
+  // its first beat is taken after the NAK's handshake, it must leave after
+  // the replayed head.
+  task automatic new_packet_after_nak(logic [7:0] qp, int offset);
+    rpb_packet head;
+    rpb_packet late;
+    int        handshakes;
+    longint    nak_cycle;
+    bit        overtaken;
+    peer_silent[qp] = 1'b1;
+    head = queue_packet(qp, 64);
+    for (int i = 0; i < 3; i++)
+      void'(queue_packet(qp, 64));
+    wait_quiet(48);
+    handshakes = ack_handshakes;
+    if (offset < 0) begin
+      late = queue_packet(qp, 64);
+      cycles(-offset);
+    end
+    nak_head(qp);
+    nak_cycle = 0;
+    overtaken = 1'b0;
+    for (int i = 0; i < 400; i++) begin
+      @(posedge core_clk);
+      if (nak_cycle == 0 && ack_handshakes != handshakes)
+        nak_cycle = core_cycles;
+      if (offset >= 0 && i == offset)
+        late = queue_packet(qp, 64);
+      if (late != null && late.sends > 0 && head.sends < 2 && nak_cycle != 0
+          && late.accepted_at > nak_cycle)
+        overtaken = 1'b1;
+    end
+    require(head.sends == 2, $sformatf("QP %0d replayed from its head", qp));
+    require(!overtaken, $sformatf("QP %0d PSN %h, taken after the NAK, waits for the replay",
+                                  qp, late.psn));
+    ack_newest(qp);
+    peer_silent[qp] = 1'b0;
+    wait_quiet(24);
   endtask
 
   // --------------------------------------------------------------------------
