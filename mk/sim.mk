@@ -50,8 +50,8 @@ $(SIM_BIN): $(SIM_DESIGN) $(SIM_BENCH) $(SIM_INCLUDE)
 
 sim-build: $(SIM_BIN)
 
-# Each run's last line must be BENCH PASS; all runs go, then any failure
-# fails the target.
+# Each run's last line must be BENCH PASS, with no failed assertion or
+# error on the way; all runs go, then any failure fails the target.
 sim: $(SIM_BIN)
 	@failed=0; start=$$(date +%s.%N); \
 	for test in $(TEST); do \
@@ -61,7 +61,7 @@ sim: $(SIM_BIN)
 	    $(SIM_BIN) $$args +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/$$test.log 2>&1; \
 	    t1=$$(date +%s.%N); \
 	    last=$$(grep -v '^- ' $(SIM_DIR)/$$test.log | tail -1); \
-	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$test.log; then \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(SIM_DIR)/$$test.log; then \
 	        verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	    printf '%-12s %-5s %6.2f s  %s\n' $$test $$verdict $$(awk "BEGIN{print $$t1 - $$t0}") \
 	        "$$(grep -h '^FIGURE' $(SIM_DIR)/$$test.log | tr '\n' ' ')"; \
