@@ -26,7 +26,7 @@ sim-poppy: $(if $(SIM_BANK_PAIRS),build/tb/rpb_bp$(SIM_BANK_PAIRS).sv)
 	        $$extra +test=$$test +period_ns=$(SIM_PERIOD) > $(POPPY_DIR)/$$test.log 2>&1; \
 	    t1=$$(date +%s.%N); \
 	    last=$$(grep -v '^poppy:' $(POPPY_DIR)/$$test.log | tail -1); \
-	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(POPPY_DIR)/$$test.log; then \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|^ERROR:' $(POPPY_DIR)/$$test.log; then \
 	        verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	    printf '%-12s %-5s %7.2f s  %s\n' $$test $$verdict $$(awk "BEGIN{print $$t1 - $$t0}") \
 	        "$$(grep -h '^FIGURE' $(POPPY_DIR)/$$test.log | tr '\n' ' ')"; \
