@@ -8,7 +8,7 @@ package rpb_model_pkg;
   // Sizes and codes
   // --------------------------------------------------------------------------
 
-  localparam int PAGES        = 256;
+  localparam int MAX_PAGES    = 256;   // eight bank pairs, the real count read from FREE_PAGES
   localparam int DESCRIPTORS  = 1024;
   localparam int QPS          = 256;
   localparam int REWIND_SLOTS = 8;
@@ -478,7 +478,7 @@ package rpb_model_pkg;
       egress_beats = 0;
       for (int i = 0; i < 256; i++)
         egress_beat_cycle[i] = 0;
-      pages              = PAGES;
+      pages              = MAX_PAGES;
       evictions_possible = 0;
       retire_margin      = 64;
       commit_margin      = 48;

@@ -106,9 +106,9 @@ module rpb_tb;
   int       expect_fails  = 0;
 
   // Minimum reset lengths, from the slowest clock of each crossing
-  localparam real CORE_RESET_MIN = 5.12;
-  localparam real MAC_RESET_MIN  = 5.12;
-  localparam real DMA_RESET_MIN  = 4.00;
+  localparam real CORE_RESET_MIN = 6.54;
+  localparam real MAC_RESET_MIN  = 7.68;
+  localparam real DMA_RESET_MIN  = 6.00;
   localparam int  SWEEP_CYCLES   = 128;
 
   // --------------------------------------------------------------------------
@@ -831,7 +831,7 @@ module rpb_tb;
   // --------------------------------------------------------------------------
 
   int checks_failed = 0;
-  int pages         = PAGES;
+  int pages         = MAX_PAGES;
 
   task automatic cycles(int n);
     repeat (n) @(posedge core_clk);
