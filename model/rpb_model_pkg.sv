@@ -425,6 +425,7 @@ package rpb_model_pkg;
 
     // Reset windows
     longint       core_reset_at;
+    longint       timing_written_at;   // last write of a timeout setting
     bit           core_reset_seen;
     longint       core_release_at;
 
@@ -523,6 +524,7 @@ package rpb_model_pkg;
       round_cycles   = 32'd1024;
       timeout_rounds = 32'd4;
       retry_limit    = 32'd3;
+      timing_written_at = 0;
       ack_busy_until = 0;
       rewinds_active = 0;
     endfunction
@@ -631,6 +633,9 @@ package rpb_model_pkg;
         r.status = STATUS_ADDRESS;
       end else begin
         if (r.opcode == OP_WRITE && writable(r.address)) begin
+          if (r.address == REG_ROUND_CYCLES || r.address == REG_TIMEOUT_ROUNDS
+              || r.address == REG_RETRY_LIMIT)
+            timing_written_at = cycle;
           case (r.address)
             REG_BACKLOG_LIMIT:  backlog_limit  = clamp(r.address, r.data);
             REG_ROUND_CYCLES:   round_cycles   = clamp(r.address, r.data);
@@ -984,8 +989,10 @@ package rpb_model_pkg;
         fail($sformatf("QP %0d flushed with nothing outstanding", qp));
       if (psn != s.una)
         fail($sformatf("flush event of QP %0d carries PSN %h, una is %h", qp, psn, s.una));
-      if (cycle - s.progress_at < (longint'(timeout_rounds) * (longint'(retry_limit) + 1) - 1)
-                                  * longint'(round_cycles))
+      // The bound holds only for settings unchanged since the last progress
+      if (timing_written_at < s.progress_at
+          && cycle - s.progress_at < (longint'(timeout_rounds) * (longint'(retry_limit) + 1) - 1)
+                                     * longint'(round_cycles))
         fail($sformatf("QP %0d flushed %0d cycles after its last progress", qp,
                        cycle - s.progress_at));
       counters[CNT_FLUSHES].sure(cycle);

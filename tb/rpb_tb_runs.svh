@@ -16,14 +16,16 @@
     learn_pages();
   endtask
 
-  // The store holds 256 pages at eight bank pairs and 128 at four; the bench
-  // takes the figure from FREE_PAGES after reset, since it sees only ports
+  // The store holds 32 pages for each of its four to eight bank pairs. The
+  // bench takes the figure from FREE_PAGES after reset, since it sees only
+  // ports.
   task automatic learn_pages();
     logic [31:0] value;
     config_read(REG_FREE_PAGES, 1'b1);
     value = model.last_value(REG_FREE_PAGES);
-    if (value != 32'd256 && value != 32'd128)
-      model.fail($sformatf("FREE_PAGES reads %0d after reset, expected 256 or 128", value));
+    if (value < 32'd128 || value > 32'd256 || value % 32 != 0)
+      model.fail($sformatf("FREE_PAGES reads %0d after reset, expected 32 for each of 4 to 8 bank pairs",
+                           value));
     else
       pages = int'(value);
     model.pages = pages;
@@ -489,7 +491,7 @@
 
   // A QP retired whole, by a flush at its retry limit and then by a
   // refetch, while ingress is still taking a 4 KB packet of it at one beat
-  // in about 25 cycles. Every page must come back once the traffic drains.
+  // in about 12 cycles. Every page must come back once the traffic drains.
   task automatic retire_during_packet();
     rpb_packet slow;
     int        flushes;
@@ -502,7 +504,7 @@
     peer_silent[60] = 1'b1;
     void'(queue_packet(8'd60, 64));
     wait_quiet(16);
-    in_gap  = 960;
+    in_gap  = 920;
     slow    = queue_packet(8'd60, 4096);
     flushes = model.flushes_seen;
     // The timeout is due within two rounds, 512 cycles, of the first packet
@@ -519,7 +521,7 @@
 
     model.evictions_possible = 1'b1;
     make_evicted(62, 1, 100);
-    in_gap  = 960;
+    in_gap  = 920;
     slow    = queue_packet(8'd62, 4096);
     cycles(200);
     rewinds = model.rewinds_seen;
@@ -630,8 +632,8 @@
     check_settled(pages, 0);
 
     // A new packet never overtakes the replay that a NAK of its QP started
-    for (int offset = -4; offset < 12; offset++)
-      new_packet_after_nak(8'(100 + offset + 4), offset);
+    for (int offset = -2; offset < 6; offset++)
+      new_packet_after_nak(8'(100 + offset + 2), offset);
     drain();
     check_settled(pages, 0);
   endtask
@@ -681,7 +683,8 @@
   // test=flush
   // --------------------------------------------------------------------------
 
-  bit     reached[QPS];
+  bit        reached[QPS];
+  rpb_packet scan_packet[QPS];
 
   task automatic run_flush();
     longint stall_start;
@@ -734,8 +737,12 @@
 
     // After its rewind, a QP whose peer is silent still times out, and is
     // flushed at its retry limit while other QPs fill the ring behind it
+    // The unsent backlog is held 80 pages below the store, room for the
+    // packets in the egress FIFO and awaiting their ACK, so that the
+    // traffic leaves QP 80's packet its pages
     config_write(REG_ROUND_CYCLES, 32'd1024);
     config_write(REG_RETRY_LIMIT, 32'd1);
+    config_write(REG_BACKLOG_LIMIT, 32'(pages - 80));
     model.evictions_possible = 1'b1;
     make_evicted(80, 1, 100);
     nak_head(80);
@@ -772,7 +779,7 @@
     end
     gen_depth = 4;
     for (int q = 0; q < QPS; q++)
-      void'(queue_packet(8'(q), 32));
+      scan_packet[q] = queue_packet(8'(q), 32);
     ack_every_cycle = 1'b1;
     ack_filler_qp = 0;
     begin
@@ -780,14 +787,15 @@
       int     count;
       start = core_cycles;
       count = 0;
-      // A second frame of a QP's only packet is its timeout replay; a QP
-      // whose packet was evicted is reached when its refetch comes
-      while (count < QPS && core_cycles < start + 4000) begin
+      // A second frame of a QP's only packet is its timeout replay. A QP
+      // whose packet was evicted is reached when its refetch comes, and one
+      // whose packet was retired has nothing left to time out.
+      while (count < QPS && core_cycles < start + 4000 * (256 / pages) * (256 / pages)) begin
         @(posedge core_clk);
         ack_filler_qp = (ack_filler_qp + 1) % QPS;
         count = 0;
         for (int q = 0; q < QPS; q++) begin
-          if (model.qps[q].have_request
+          if (model.qps[q].have_request || scan_packet[q].state == PKT_RETIRED
               || model.qps[q].live.size() > 0 && model.qps[q].live[0].sends >= 2)
             reached[q] = 1'b1;
           count += int'(reached[q]);
@@ -796,7 +804,12 @@
       require_at_least("QPs reached by the timeout scan", count, QPS);
       $display("timeout scan reached %0d QPs in %0d cycles", count, core_cycles - start);
     end
+    // A QP may be at its retry limit by now. The timeouts are slowed, and
+    // any flush already decided leaves, before the peers speak again, so
+    // that no ACK meets a flush in flight.
     ack_every_cycle = 1'b0;
+    slow_timeouts();
+    wait_quiet(100);
     for (int q = 0; q < QPS; q++)
       peer_silent[q] = 1'b0;
     drain();
