@@ -9,7 +9,8 @@ The plan was reviewed before any design work by reading it against the
 requirements, with concrete cases worked through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, clock
 and power plans, and the design's own hazards. A second reading of the plan
-added three cases (R1 to R3). The designers added the cases marked D while
+added three cases (R1 to R3), and a reading of the design against its
+bench runs added three more (R4 to R6). The designers added the cases marked D while
 writing the specification. Each row gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. The
 covering tests are the testbench runs named in tb/README.rst, the protocol
@@ -67,7 +68,7 @@ The table lists every finding with its status in the design as it stands.
      - Serious
      - Each QP has a retry limit, after which it is flushed with an event
        to the management agent.
-     - Bench run ``test=flush`` (fails as it stands, listed in signoff/pending); message model (deadlock)
+     - Bench run ``test=flush``; message model (deadlock)
    * - 6
      - Five egress FIFO macros in one column are taller than the space below
        the staging row.
@@ -104,7 +105,7 @@ The table lists every finding with its status in the design as it stands.
      - No read side drops valid before its handshake. A core reset ends the
        frame with ``eg_abort``. A MAC or DMA reset makes the core side drop
        the rest of the packet and resume at a boundary.
-     - Bench runs ``test=reset_each`` and ``test=reset_min`` (the latter fails as it stands)
+     - Bench runs ``test=reset_each`` and ``test=reset_min``
    * - 11
      - An ACK beyond the newest sent PSN retires unsent packets, and a plain
        comparison fails across the 2^24 wrap.
@@ -188,3 +189,40 @@ The table lists every finding with its status in the design as it stands.
      - The rewind is entered only at an ingress packet boundary of the QP,
        before the flush walk.
      - Pipeline model
+   * - R4
+     - A QP is flushed at its retry limit while ingress is still taking a
+       4 KB packet of it. The packet's descriptor is not linked yet, so the
+       walk passes it by, and at its last beat it becomes the QP's head
+       behind the flush with ``una`` already past it. Nothing acknowledges
+       it, and its descriptor and 16 pages stay in use.
+     - Serious
+     - A walk of the whole QP waits while ingress holds a descriptor of the
+       QP, so the packet is linked and retired with the others. A rewind
+       already waited for the packet boundary.
+     - Bench run ``test=refetch`` (flush and refetch during a slow 4 KB
+       packet, FREE_PAGES and LIVE_DESCRIPTORS read back exact)
+   * - R5
+     - A NAK at the head of QP 12's packets is taken, and the first beat of
+       PSN 15 arrives one or two cycles later, while the NAK is still in the
+       ACK/NAK unit's input registers. The QP is not yet pending in the
+       replay engine, so 15 passes straight through and leaves before the
+       replayed 12 to 14.
+     - Moderate
+     - A NAK or timeout of the QP anywhere in the ACK/NAK unit, or a replay
+       request on its way to the engine, blocks pass-through for the QP.
+       Packets arriving meanwhile are stored as unsent.
+     - Bench run ``test=pinned`` (a new packet at 8 offsets around the NAK)
+   * - R6
+     - ``core_rst_n`` falls inside the setup window of a core edge. The
+       asynchronously asserted reset reaches some synchronous-reset
+       registers at that edge and others a cycle later, so the egress frame
+       state can clear before the abort logic has seen the reset, and
+       ``in_tready`` can stay high in a cycle in which ingress is cleared.
+     - Moderate
+     - Both edges of each reset pass two flops of the domain's clock before
+       any register. The ports are masked by the pin from its assertion.
+       The minimum reset lengths grow by two cycles of the domain's own
+       clock (6.54, 7.68 and 6.00 ns).
+     - Assertion in ``rpb_reset_sync`` that the registers' reset falls only
+       at a clock edge, in every bench run; ``test=reset_min`` at the new
+       lengths

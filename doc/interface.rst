@@ -75,7 +75,8 @@ A data packet is always stored. It is also passed straight to egress when
 the QP has nothing unsent, the QP is not in rewind, and the egress arbiter
 grants the FIFO write port to ingress at the first beat. Otherwise the QP
 is queued and the packet is sent from the store. Either way the packets of
-one QP appear on egress for the first time in PSN order.
+one QP appear on egress for the first time in PSN order. A packet whose first beat is taken after the handshake of a NAK of
+its QP that is taken leaves after the packets that the NAK sends again.
 
 2.2 Configuration packets
 -------------------------
@@ -206,9 +207,11 @@ The block sweeps the QPs in turn, one round every ``ROUND_CYCLES`` cycles. A
 QP with packets outstanding that has had no ACK progress for
 ``TIMEOUT_ROUNDS`` rounds times out. It is sent again from ``una``, and its
 retry count rises by one. When the retry count has reached
-``RETRY_LIMIT`` and the QP times out once more, it is flushed: every stored
-packet of the QP is retired, ``una`` moves past the newest stored PSN, and
-an event frame goes to the management agent. ACK progress clears the retry
+``RETRY_LIMIT`` and the QP times out once more, it is flushed: every
+packet of the QP whose first beat was taken is retired, ``una`` moves past
+the newest of them, and an event frame goes to the management agent. A
+packet that ingress is still taking is retired with the others once its
+last beat is in, so its pages are freed as well. ACK progress clears the retry
 count.
 
 The event frame is one beat with ``eg_mgmt`` and ``eg_tlast`` set and
@@ -258,11 +261,14 @@ Address Name               Access Reset      Meaning
 0x07    EVICTIONS          RO     0          Descriptors evicted
 0x08    REFETCHES          RO     0          Refetch requests issued
 0x09    FLUSHES            RO     0          QPs flushed
-0x0A    FREE_PAGES         RO     256        Pages free now
+0x0A    FREE_PAGES         RO     see below  Pages free now
 0x0B    LIVE_DESCRIPTORS   RO     0          Descriptors in use now
 ======= ================== ====== ========== ==================================
 
 Counters wrap at 2^32. A write to a read-only register returns status 3.
+``FREE_PAGES`` resets to the number of pages in the store, which is 32 for
+each bank pair (256 at the planned eight pairs, 128 at four). It is the only
+place at the ports where the store size can be seen.
 
 8. Meeting Requests
 ===================

@@ -342,7 +342,10 @@ rewind, and a reserved type are dropped and counted.
 
 The retire walk takes one descriptor a cycle from the head along ``next``,
 clears ``live`` and pushes the descriptor into the reclaim queue. At the end
-it writes ``HEAD``, ``UNA`` and ``RETRY`` (zero after progress).
+it writes ``HEAD``, ``UNA`` and ``RETRY`` (zero after progress). A walk of
+the whole QP (a flush or a rewind) waits while ingress holds a descriptor
+of that QP, so a packet that is still coming in is linked and retired with
+the others rather than left as a new head behind the flush.
 
 The timeout scan visits the QPs in turn. A QP with sent packets outstanding
 and no ACK progress since the previous visit counts one idle round. When the
@@ -428,10 +431,16 @@ its registers through ``rpb_clock_mux``, which selects scan_clk when
 ----------
 
 Each domain has an active-low reset (``core_rst_n``, ``mac_rst_n``,
-``dma_rst_n``) that is asserted asynchronously and released through
-``rpb_reset_sync``. Registers use synchronous reset from the synchronized
-signal, because no ASAP7 scan flop has an asynchronous reset. The reset
-synchronizers are kept off the scan chains and are held inactive in shift.
+``dma_rst_n``) that may be asserted and released at any time. Both edges
+pass two flops of the domain's clock in ``rpb_reset_sync`` before they
+reach any register, so every register of a domain enters and leaves reset
+at the same edge, two edges after the pin. Registers use synchronous reset
+from the synchronized signal, because no ASAP7 scan flop has an
+asynchronous reset. An assertion that reached these registers without a
+clock would meet some of them inside the setup window of an edge and the
+rest a cycle later, for example clearing the egress frame state before the
+abort logic had seen the reset. The reset synchronizers are kept off the
+scan chains and are held inactive in shift.
 
 Each FIFO side tells the other side whether it is in reset through a
 two-flop synchronizer. While one side is in reset, the other side sees the
@@ -458,24 +467,27 @@ dma_rst_n   Clears the refetch FIFO read side. The core side keeps every
 No port accepts a transfer while the logic behind it is in reset, and no
 read side drops ``eg_tvalid`` or ``rf_valid`` before its handshake except by
 its own reset. ``in_tready``, ``ack_ready``, ``eg_tvalid`` and ``rf_valid``
-are masked by the output of their domain's reset synchronizer, which falls
-as the reset pin does, so no transfer happens even at the first edge in
-reset. The ports are undefined until the first reset of their domain and of
+are masked by the reset pin itself, combined with the synchronizer's
+output, so no transfer happens from the moment the pin falls until the
+registers behind the port have left reset. The ports are undefined until the first reset of their domain and of
 the core domain has ended.
 
 The minimum length of each reset follows from the slowest clock of each
-crossing that it must clear. A reset must be held for at least four cycles
-of every clock that it touches, after the synchronizer's two stages see it,
-and the core reset is then followed by the 128-cycle sweep.
+crossing that it must clear. A reset must first pass the two flops of its
+own domain, and then be held for four cycles of every clock that it
+touches, and the core reset is then followed by the 128-cycle sweep.
 
 =========== ==================================================== ============
 Reset       Derivation                                           Minimum
 =========== ==================================================== ============
-core_rst_n  4 cycles of mac_clk, the slowest clock that it        5.12 ns
+core_rst_n  2 cycles of core_clk to reach the core registers,     6.54 ns
+            then 4 cycles of mac_clk, the slowest clock that it
             touches: 2 for the synchronizers and 2 for the MAC
             side to end its frame and clear
-mac_rst_n   4 cycles of mac_clk                                  5.12 ns
-dma_rst_n   4 cycles of dma_clk                                  4.00 ns
+mac_rst_n   2 cycles of mac_clk to reach the MAC registers, then  7.68 ns
+            4 more
+dma_rst_n   2 cycles of dma_clk to reach the DMA registers, then  6.00 ns
+            4 more
 =========== ==================================================== ============
 
 The testbench holds each reset for exactly its minimum in the
@@ -616,7 +628,9 @@ they differ, and each is checked in the models.
   are cleared. The packet that ends a rewind clears ``STATE`` with its head
   write.
 * A packet passes through only when its QP also has no work in the replay
-  engine and is not being served.
+  engine, is not being served, and has no NAK or timeout anywhere in the
+  ACK/NAK unit (from the NAK's input register on) or replay request on its
+  way to the engine.
 * ``CURSOR`` names only unsent descriptors. A replay left unfinished after
   32 packets stays requested and restarts from the head.
 * The engine ends a QP's chain only when the tail check clears the unsent
