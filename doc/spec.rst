@@ -79,41 +79,41 @@ head moves past a descriptor once it is retired and its pages are free.
 
 Each unit below is one module in its own file.
 
-==================== =================== ==================================
-Unit                 Module              Function
-==================== =================== ==================================
-Ingress              ``rpb_ingress``     Stream capture, configuration
-                                         decode, pass-through decision,
-                                         beat striping, tail and unsent
-                                         flag of each QP, rewind filter
-Page allocator       ``rpb_page_alloc``  256-bit free bitmap, one pick and
-                                         one free a cycle
-Staging store        ``rpb_store``       Bank pairs, write-hold queues,
-                                         forwarding, read port
-Descriptor table     ``rpb_desc_table``  Records, age ring, chain links,
-                                         live and page flags
-QP table             ``rpb_qp_table``    QP records, read and write
-                                         arbitration
-Page links           ``rpb_page_link``   Link and owner of each page, the
-                                         reclaim and eviction walks
-ACK/NAK unit         ``rpb_ack_nak``     ACK window, retire walk, NAK and
-                                         timeout triggers, flush
-Replay engine        ``rpb_replay``      Transmit queue, replay lookup,
-                                         beat streaming, refetch requests
-Egress arbiter       ``rpb_egress_arb``  Packet-granular choice of the
-                                         FIFO write port
-Egress FIFO          ``rpb_egress_fifo`` core_clk to mac_clk, five
-                                         two-port macros
+==================== ==================== ==================================
+Unit                 Module               Function
+==================== ==================== ==================================
+Ingress              ``rpb_ingress``      Stream capture, configuration
+                                          decode, pass-through decision,
+                                          beat striping, tail and unsent
+                                          flag of each QP, rewind filter
+Page allocator       ``rpb_page_alloc``   256-bit free bitmap, one pick and
+                                          one free a cycle
+Staging store        ``rpb_store``        Bank pairs, write-hold queues,
+                                          forwarding, read port
+Descriptor table     ``rpb_desc_table``   Records, age ring, chain links,
+                                          live and page flags
+QP table             ``rpb_qp_table``     QP records, read and write
+                                          arbitration
+Page links           ``rpb_page_link``    Link and owner of each page, the
+                                          reclaim and eviction walks
+ACK/NAK unit         ``rpb_ack_nak``      ACK window, retire walk, NAK and
+                                          timeout triggers, flush
+Replay engine        ``rpb_replay``       Transmit queue, replay lookup,
+                                          beat streaming, refetch requests
+Egress arbiter       ``rpb_egress_arb``   Packet-granular choice of the
+                                          FIFO write port
+Egress FIFO          ``rpb_egress_fifo``  core_clk to mac_clk, five
+                                          two-port macros
 Refetch FIFO         ``rpb_refetch_fifo`` core_clk to dma_clk, flop storage
-                                         kept until delivery
-Configuration        ``rpb_config``      Registers, counters, management
-                                         responses
-Wrappers             ``rpb_sram_*``,     Macro, clock-gate, clock-mux and
-                     ``rpb_clock_gate``, synchronizer cells
+                                          kept until delivery
+Configuration        ``rpb_config``       Registers, counters, management
+                                          responses
+Wrappers             ``rpb_sram_*``,      Macro, clock-gate, clock-mux and
+                     ``rpb_clock_gate``,  synchronizer cells
                      ``rpb_clock_mux``,
                      ``rpb_sync``,
                      ``rpb_reset_sync``
-==================== =================== ==================================
+==================== ==================== ==================================
 
 3. Memories
 ===========
