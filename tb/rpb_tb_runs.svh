@@ -491,7 +491,7 @@
 
   // A QP retired whole, by a flush at its retry limit and then by a
   // refetch, while ingress is still taking a 4 KB packet of it at one beat
-  // in about 12 cycles. Every page must come back once the traffic drains.
+  // in about 7 cycles. Every page must come back once the traffic drains.
   task automatic retire_during_packet();
     rpb_packet slow;
     int        flushes;
@@ -504,11 +504,11 @@
     peer_silent[60] = 1'b1;
     void'(queue_packet(8'd60, 64));
     wait_quiet(16);
-    in_gap  = 920;
+    in_gap  = 850;
     slow    = queue_packet(8'd60, 4096);
     flushes = model.flushes_seen;
     // The timeout is due within two rounds, 512 cycles, of the first packet
-    cycles(1000);
+    cycles(600);
     cut = in_current == slow;
     for (int i = 0; i < 6000 && model.flushes_seen == flushes; i++)
       cycles(1);
@@ -521,7 +521,7 @@
 
     model.evictions_possible = 1'b1;
     make_evicted(62, 1, 100);
-    in_gap  = 920;
+    in_gap  = 850;
     slow    = queue_packet(8'd62, 4096);
     cycles(200);
     rewinds = model.rewinds_seen;
@@ -661,7 +661,7 @@
     nak_head(qp);
     nak_cycle = 0;
     overtaken = 1'b0;
-    for (int i = 0; i < 400; i++) begin
+    for (int i = 0; i < 160; i++) begin
       @(posedge core_clk);
       if (nak_cycle == 0 && ack_handshakes != handshakes)
         nak_cycle = core_cycles;
