@@ -228,10 +228,8 @@ module rpb
   logic                  walk_unsent;
   logic                  pages_clear_valid;
   desc_t                 pages_clear_desc;
-  logic                  walk_unsent_clear;
-  desc_t                 walk_unsent_desc;
-  logic [4:0]            walk_busy_valid;
-  desc_t                 walk_busy_desc [5];
+  logic [5:0]            walk_busy_valid;
+  desc_t                 walk_busy_desc [6];
   logic                  evict_request;
   logic                  evict_valid;
   desc_t                 evict_desc;
@@ -438,6 +436,7 @@ module rpb
   ) u_store (
     .clock           (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .write_valid     (store_write_valid),
     .write_pair      (store_write_pair),
     .write_row       (store_write_row),
@@ -480,8 +479,6 @@ module rpb
     .pages_clear_desc    (pages_clear_desc),
     .replay_unsent_clear (replay_unsent_clear),
     .replay_unsent_desc  (replay_unsent_desc),
-    .walk_unsent_clear   (walk_unsent_clear),
-    .walk_unsent_desc    (walk_unsent_desc),
     .replay_flag_desc    (flag_desc),
     .replay_live         (flag_live),
     .replay_pages        (flag_pages),
@@ -563,8 +560,6 @@ module rpb
     .walk_unsent        (walk_unsent),
     .pages_clear_valid  (pages_clear_valid),
     .pages_clear_desc   (pages_clear_desc),
-    .unsent_clear_valid (walk_unsent_clear),
-    .unsent_clear_desc  (walk_unsent_desc),
     .walk_busy_valid    (walk_busy_valid),
     .walk_busy_desc     (walk_busy_desc),
     .evict_request      (evict_request),

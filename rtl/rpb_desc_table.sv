@@ -45,8 +45,6 @@ module rpb_desc_table
   input  desc_t         pages_clear_desc,
   input  logic          replay_unsent_clear,
   input  desc_t         replay_unsent_desc,
-  input  logic          walk_unsent_clear,
-  input  desc_t         walk_unsent_desc,
 
   // Flag and chain reads
   input  desc_t         replay_flag_desc,
@@ -74,8 +72,8 @@ module rpb_desc_table
   input  desc_t         pin_ingress_desc,
   input  logic [2:0]    pin_replay_valid,
   input  desc_t         pin_replay_desc [3],
-  input  logic [4:0]    walk_busy_valid,
-  input  desc_t         walk_busy_desc [5],
+  input  logic [5:0]    walk_busy_valid,
+  input  desc_t         walk_busy_desc [6],
 
   output logic [10:0]   live_count
 );
@@ -87,13 +85,28 @@ module rpb_desc_table
   // --------------------------------------------------------------------------
 
   logic [10:0] head;
+  logic [10:0] head_plus_one;
   logic [10:0] tail;
+  logic [10:0] tail_q;
   logic [10:0] search;
   logic [10:0] occupancy;
+  logic        head_advance;
+
+  logic [10:0] used;
 
   assign occupancy  = tail - head;
-  assign ring_full  = occupancy[10];
   assign alloc_desc = tail[9:0];
+
+  // Occupancy counted in a flop, so ring_full needs no subtraction
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      used <= '0;
+    end else begin
+      used <= used + 11'(alloc_take) - 11'(head_advance);
+    end
+  end
+
+  assign ring_full = used[10];
 
   // Descriptors allocated and not yet retired
   always_ff @(posedge clock) begin
@@ -102,6 +115,48 @@ module rpb_desc_table
     end else begin
       live_count <= live_count + 11'(alloc_take) - 11'(retire_valid);
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Flag updates, one cycle after their requests
+  // --------------------------------------------------------------------------
+
+  // Allocations, links, page clears and unsent clears reach the 1,024-entry
+  // arrays from flops, so their decoders and clock-gate enables start a
+  // cycle. Every read of the arrays below takes the pending update into
+  // account, so the delay is not seen outside.
+  logic  alloc_q;
+  desc_t alloc_q_desc;
+  logic  alloc_q_unsent;
+  logic  link_q;
+  desc_t link_q_desc;
+  desc_t link_q_next;
+  logic  pages_q;
+  desc_t pages_q_desc;
+  logic  replay_unsent_q;
+  desc_t replay_unsent_q_desc;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      alloc_q         <= 1'b0;
+      link_q          <= 1'b0;
+      pages_q         <= 1'b0;
+      replay_unsent_q <= 1'b0;
+    end else begin
+      alloc_q         <= alloc_take;
+      link_q          <= link_valid;
+      pages_q         <= pages_clear_valid;
+      replay_unsent_q <= replay_unsent_clear;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    alloc_q_desc         <= tail[9:0];
+    alloc_q_unsent       <= alloc_unsent;
+    link_q_desc          <= link_desc;
+    link_q_next          <= link_next;
+    pages_q_desc         <= pages_clear_desc;
+    replay_unsent_q_desc <= replay_unsent_desc;
   end
 
   // --------------------------------------------------------------------------
@@ -118,7 +173,6 @@ module rpb_desc_table
   logic [DESCS-1:0] retire_select;
   logic [DESCS-1:0] pages_select;
   logic [DESCS-1:0] replay_unsent_select;
-  logic [DESCS-1:0] walk_unsent_select;
   logic [DESCS-1:0] link_select;
 
   always_comb begin
@@ -126,34 +180,49 @@ module rpb_desc_table
     retire_select        = '0;
     pages_select         = '0;
     replay_unsent_select = '0;
-    walk_unsent_select   = '0;
     link_select          = '0;
-    alloc_select[tail[9:0]]                 = alloc_take;
-    retire_select[retire_desc]              = retire_valid;
-    pages_select[pages_clear_desc]          = pages_clear_valid;
-    replay_unsent_select[replay_unsent_desc] = replay_unsent_clear;
-    walk_unsent_select[walk_unsent_desc]    = walk_unsent_clear;
-    link_select[link_desc]                  = link_valid;
+    alloc_select[alloc_q_desc]                 = alloc_q;
+    retire_select[retire_desc]                 = retire_valid;
+    pages_select[pages_q_desc]                 = pages_q;
+    replay_unsent_select[replay_unsent_q_desc] = replay_unsent_q;
+    link_select[link_q_desc]                   = link_q;
   end
+
+  // The flags are kept inverted: the flops have only an inverted output, so
+  // the read muxes then need no inverter per bit.
+  logic [DESCS-1:0] live_inverted;
+  logic [DESCS-1:0] pages_inverted;
+  logic [DESCS-1:0] unsent_inverted;
+  logic [DESCS-1:0] next_valid_inverted;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      live  <= '0;
-      pages <= '0;
+      live_inverted  <= '1;
+      pages_inverted <= '1;
     end else begin
-      live  <= (live & ~retire_select) | alloc_select;
-      pages <= (pages & ~pages_select) | alloc_select;
+      live_inverted  <= ~((live & ~retire_select) | alloc_select);
+      pages_inverted <= ~((pages & ~pages_select) | alloc_select);
     end
   end
 
   // Written at every allocation before they are read, so they take no reset
   always_ff @(posedge clock) begin
-    unsent     <= (unsent & ~replay_unsent_select & ~walk_unsent_select & ~alloc_select)
-                | (alloc_select & {DESCS{alloc_unsent}});
-    next_valid <= (next_valid & ~alloc_select) | link_select;
+    unsent_inverted     <= ~((unsent & ~replay_unsent_select & ~pages_select & ~alloc_select)
+                           | (alloc_select & {DESCS{alloc_q_unsent}}));
+    next_valid_inverted <= ~((next_valid & ~alloc_select) | link_select);
   end
 
-  // Next pointers, one clock gate per descriptor instead of an enable mux
+  assign live       = ~live_inverted;
+  assign pages      = ~pages_inverted;
+  assign unsent     = ~unsent_inverted;
+  assign next_valid = ~next_valid_inverted;
+
+  // Next pointers, one clock gate per descriptor instead of an enable mux,
+  // kept inverted as the flags are
+  desc_t link_q_next_inverted;
+
+  assign link_q_next_inverted = ~link_q_next;
+
   for (genvar d = 0; d < DESCS; d++) begin : g_next
     logic gated_clock;
 
@@ -164,57 +233,110 @@ module rpb_desc_table
       .gated_clock (gated_clock)
     );
 
-    desc_t value;
+    desc_t value_inverted;
 
     always_ff @(posedge gated_clock) begin
-      value <= link_next;
+      value_inverted <= link_q_next_inverted;
     end
 
-    assign next[d*DESC_BITS +: DESC_BITS] = value;
+    assign next[d*DESC_BITS +: DESC_BITS] = ~value_inverted;
   end
 
-  // Flag and chain reads
-  assign replay_live       = live[replay_flag_desc];
-  assign replay_pages      = pages[replay_flag_desc];
-  assign replay_next       = next[replay_flag_desc*DESC_BITS +: DESC_BITS];
-  assign replay_next_valid = next_valid[replay_flag_desc];
-  assign retire_next       = next[retire_next_desc*DESC_BITS +: DESC_BITS];
-  assign retire_next_valid = next_valid[retire_next_desc];
-  assign retire_pages      = pages[retire_next_desc];
-  assign walk_unsent       = unsent[walk_flag_desc];
-  assign sent_next_valid   = next_valid[sent_desc];
+  // Flag and chain reads, with the pending updates
+  function automatic logic hit(input logic valid, input desc_t pending, input desc_t desc);
+    return valid && pending == desc;
+  endfunction
+
+  logic replay_alloc_hit;
+  logic replay_link_hit;
+  logic retire_alloc_hit;
+  logic retire_link_hit;
+  logic sent_alloc_hit;
+  logic sent_link_hit;
+  logic walk_alloc_hit;
+
+  assign replay_alloc_hit = hit(alloc_q, alloc_q_desc, replay_flag_desc);
+  assign replay_link_hit  = hit(link_q, link_q_desc, replay_flag_desc);
+  assign retire_alloc_hit = hit(alloc_q, alloc_q_desc, retire_next_desc);
+  assign retire_link_hit  = hit(link_q, link_q_desc, retire_next_desc);
+  assign sent_alloc_hit   = hit(alloc_q, alloc_q_desc, sent_desc);
+  assign sent_link_hit    = hit(link_q, link_q_desc, sent_desc);
+  assign walk_alloc_hit   = hit(alloc_q, alloc_q_desc, walk_flag_desc);
+
+  assign replay_live       = live[replay_flag_desc] || replay_alloc_hit;
+  assign replay_pages      = (pages[replay_flag_desc] || replay_alloc_hit)
+                          && !hit(pages_q, pages_q_desc, replay_flag_desc);
+  assign replay_next       = replay_link_hit ? link_q_next : next[replay_flag_desc*DESC_BITS +: DESC_BITS];
+  assign replay_next_valid = (next_valid[replay_flag_desc] && !replay_alloc_hit) || replay_link_hit;
+  assign retire_next       = retire_link_hit ? link_q_next : next[retire_next_desc*DESC_BITS +: DESC_BITS];
+  assign retire_next_valid = (next_valid[retire_next_desc] && !retire_alloc_hit) || retire_link_hit;
+  assign retire_pages      = (pages[retire_next_desc] || retire_alloc_hit)
+                          && !hit(pages_q, pages_q_desc, retire_next_desc);
+  assign walk_unsent       = walk_alloc_hit ? alloc_q_unsent
+                          : unsent[walk_flag_desc]
+                         && !hit(replay_unsent_q, replay_unsent_q_desc, walk_flag_desc)
+                         && !hit(pages_q, pages_q_desc, walk_flag_desc);
+  assign sent_next_valid   = (next_valid[sent_desc] && !sent_alloc_hit) || sent_link_hit;
+
+  // tail_q marks the end of the allocations that the flag arrays show
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      tail_q <= '0;
+    end else begin
+      tail_q <= tail;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Head advance over retired descriptors that hold no pages
   // --------------------------------------------------------------------------
 
+  // The flag of the head is read a cycle ahead, for the head and the one
+  // behind it, so the advance starts from a flop. A flag that is a cycle old
+  // is safe, because a descriptor in the ring only ever becomes settled.
   logic [DESCS-1:0] settled;
-  logic             head_settled;
+  logic             settled_now;
+  logic             settled_after;
+  logic             head_flag;
+  logic             head_flag_valid;
   logic             head_walked;
-  logic             head_advance;
 
-  assign settled      = ~live & ~pages;
-  assign head_settled = settled[head[9:0]];
+  assign settled       = ~live & ~pages;
+  assign settled_now   = settled[head[9:0]];
+  assign settled_after = settled[head_plus_one[9:0]];
+
   always_comb begin
     head_walked = 1'b0;
-    for (int w = 0; w < 5; w++) begin
+    for (int w = 0; w < 6; w++) begin
       if (walk_busy_valid[w] && walk_busy_desc[w] == head[9:0]) begin
         head_walked = 1'b1;
       end
     end
   end
-  assign head_advance = occupancy != 11'd0 && head_settled && !head_walked;
+
+  assign head_advance = head_flag && head_flag_valid && !head_walked;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      head <= '0;
-      tail <= '0;
+      head            <= '0;
+      head_plus_one   <= 11'd1;
+      tail            <= '0;
+      head_flag       <= 1'b0;
+      head_flag_valid <= 1'b0;
     end else begin
       if (head_advance) begin
-        head <= head + 11'd1;
+        head          <= head_plus_one;
+        head_plus_one <= head_plus_one + 11'd1;
       end
       if (alloc_take) begin
         tail <= tail + 11'd1;
+      end
+      if (head_advance) begin
+        head_flag       <= settled_after;
+        head_flag_valid <= head != tail_q && head_plus_one != tail_q;
+      end else begin
+        head_flag       <= settled_now;
+        head_flag_valid <= head != tail_q;
       end
     end
   end
@@ -223,59 +345,83 @@ module rpb_desc_table
   // Eviction search from the oldest descriptor that still holds pages
   // --------------------------------------------------------------------------
 
+  // The step decision uses the holding flag read in the previous cycle, so
+  // the search moves at most every second cycle. The offer itself is made
+  // from the flag read in the offer's own cycle, as the page-link unit
+  // expects.
   logic [DESCS-1:0] holding;
-  logic             search_holding;
+  logic             holding_now;
+  logic             search_flag;
+  logic             search_flag_valid;
   logic             search_in_ring;
   logic             search_lost;
   logic             search_pinned;
-  logic [10:0]      search_offset;
+  logic             search_step;
   logic             offer_valid;
   desc_t            offer_desc;
 
-  assign holding        = live & pages;
-  assign search_holding = holding[search[9:0]];
-  assign search_offset  = search - head;
-  assign search_in_ring = search != tail;
-  assign search_lost    = search_offset > occupancy;
+  assign holding       = live & pages;
+  assign holding_now   = holding[search[9:0]] && !hit(pages_q, pages_q_desc, search[9:0]);
+
   // Pinned by ingress or by the replay engine
-  function automatic logic pinned(input desc_t desc);
+  function automatic logic pinned(input logic ingress_valid, input desc_t ingress_desc,
+                                  input logic [2:0] replay_valid, input desc_t replay_desc [3],
+                                  input desc_t desc);
     logic result;
-    result = pin_ingress_valid && pin_ingress_desc == desc;
+    result = ingress_valid && ingress_desc == desc;
     for (int p = 0; p < 3; p++) begin
-      if (pin_replay_valid[p] && pin_replay_desc[p] == desc) begin
+      if (replay_valid[p] && replay_desc[p] == desc) begin
         result = 1'b1;
       end
     end
     return result;
   endfunction
 
-  assign search_pinned = pinned(search[9:0]);
+  assign search_pinned  = pinned(pin_ingress_valid, pin_ingress_desc, pin_replay_valid,
+                                 pin_replay_desc, search[9:0]);
+  assign search_in_ring = search != tail;
+  assign search_step    = search_in_ring
+                       && ((search_flag_valid && (!search_flag || (evict_request && search_pinned)))
+                        || (evict_take && offer_desc == search[9:0]));
+
+  // Registered a cycle late: the search only falls behind the head over
+  // descriptors that are free, and then no offer is made from them.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      search_lost <= 1'b0;
+    end else begin
+      search_lost <= (search - head) > occupancy;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      search      <= '0;
-      offer_valid <= 1'b0;
-      offer_desc  <= '0;
+      search            <= '0;
+      search_flag       <= 1'b0;
+      search_flag_valid <= 1'b0;
+      offer_valid       <= 1'b0;
+      offer_desc        <= '0;
     end else begin
       offer_valid <= 1'b0;
       offer_desc  <= search[9:0];
       if (search_lost) begin
-        search <= head;
-      end else if (search_in_ring) begin
-        if (!search_holding || (evict_request && search_pinned)) begin
-          search <= search + 11'd1;
-        end else if (evict_take && offer_desc == search[9:0]) begin
-          search <= search + 11'd1;
-        end else begin
-          offer_valid <= evict_request && !search_pinned;
-        end
+        search            <= head;
+        search_flag_valid <= 1'b0;
+      end else if (search_step) begin
+        search            <= search + 11'd1;
+        search_flag_valid <= 1'b0;
+      end else begin
+        search_flag       <= holding_now;
+        search_flag_valid <= search != tail_q;
+        offer_valid       <= search_in_ring && holding_now && evict_request && !search_pinned;
       end
     end
   end
 
   // The offer is a cycle old, so the pins are checked again as it is taken.
   assign evict_desc  = offer_desc;
-  assign evict_valid = offer_valid && !pinned(offer_desc);
+  assign evict_valid = offer_valid && !pinned(pin_ingress_valid, pin_ingress_desc, pin_replay_valid,
+                                              pin_replay_desc, offer_desc);
 
   // --------------------------------------------------------------------------
   // Record banks
@@ -292,120 +438,106 @@ module rpb_desc_table
   logic [BANKS-1:0] hold_full;
   logic [BANKS-1:0] walk_grant_bank;
   logic [BANKS-1:0] forward_hit;
-  logic [BANKS-1:0] forward_slot;
   logic [127:0]     bank_read_data [BANKS];
-  logic [127:0]     bank_hold_data [BANKS][2];
+  logic [127:0]     bank_hold_data [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic           replay_here;
     logic           write_here;
     logic           walk_here;
-    logic [1:0]     hold_valid;
-    logic           hold_head;
-    logic [7:0]     hold_row [2];
-    logic [127:0]   hold_data [2];
+    logic           hold_valid;
+    logic [7:0]     hold_row;
+    logic [127:0]   hold_data;
     logic           drain;
-    logic           direct;
-    logic           push;
-    logic           push_slot;
     logic           enable;
     logic           write_enable;
     logic [7:0]     address;
-    logic [127:0]   write_data;
+    logic           gated_clock;
 
     assign replay_here = replay_read_valid  && replay_bank == 2'(b);
     assign write_here  = record_write_valid && record_write_ready && write_bank == 2'(b);
     assign walk_here   = walk_read_valid    && walk_bank == 2'(b);
 
-    // Replay read, then held writes, then a new write, then the walk
-    assign drain  = !replay_here && hold_valid != 2'b00;
-    assign direct = !replay_here && hold_valid == 2'b00 && write_here;
-    assign push   = write_here && !direct;
+    // Every record write is held first, so the macro's write pins see only
+    // flops. Replay reads go first, then the held write, then the walk, which
+    // reads only while nothing is held, so it never sees an old record.
+    assign drain = !replay_here && hold_valid;
 
-    assign walk_grant_bank[b] = walk_here && !replay_here && hold_valid == 2'b00 && !write_here;
+    assign walk_grant_bank[b] = walk_here && !replay_here && !hold_valid;
 
-    assign hold_full[b] = hold_valid == 2'b11;
-
-    // The new entry goes to the free slot, or behind the head when both are free
-    assign push_slot = hold_valid[hold_head] ? !hold_head : hold_head;
+    assign hold_full[b] = hold_valid;
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
-        hold_valid <= 2'b00;
-        hold_head  <= 1'b0;
+        hold_valid <= 1'b0;
       end else begin
-        if (drain) begin
-          hold_valid[hold_head] <= 1'b0;
-          hold_head             <= !hold_head;
-        end
-        if (push) begin
-          hold_valid[push_slot] <= 1'b1;
+        if (write_here) begin
+          hold_valid <= 1'b1;
+        end else if (drain) begin
+          hold_valid <= 1'b0;
         end
       end
     end
 
-    always_ff @(posedge clock) begin
-      if (push) begin
-        hold_row[push_slot]  <= record_write_desc[9:2];
-        hold_data[push_slot] <= record_write_data;
-      end
+    rpb_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gated_clock (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      hold_row  <= record_write_desc[9:2];
+      hold_data <= record_write_data;
     end
 
-    assign enable       = replay_here || drain || direct || walk_grant_bank[b];
-    assign write_enable = !replay_here && (drain || direct);
+    assign enable       = replay_here || drain || walk_grant_bank[b];
+    assign write_enable = !replay_here && drain;
     assign address      = replay_here ? replay_read_desc[9:2]
-                        : drain       ? hold_row[hold_head]
-                        : direct      ? record_write_desc[9:2]
+                        : drain       ? hold_row
                         :               walk_read_desc[9:2];
-    assign write_data   = drain ? hold_data[hold_head] : record_write_data;
 
     rpb_sram_sp256x128 u_ram (
       .clock        (clock),
       .enable       (enable),
       .write_enable (write_enable),
       .address      (address),
-      .write_data   (write_data),
+      .write_data   (hold_data),
       .read_data    (bank_read_data[b])
     );
 
-    // Forwarding of a held record, or of the record written in the same cycle
-    always_comb begin
-      forward_hit[b]  = 1'b0;
-      forward_slot[b] = 1'b0;
-      for (int e = 0; e < 2; e++) begin
-        if (hold_valid[e] && hold_row[e] == replay_read_desc[9:2] && !forward_hit[b]) begin
-          forward_hit[b]  = 1'b1;
-          forward_slot[b] = 1'(e);
-        end
-      end
-      if (push && record_write_desc[9:2] == replay_read_desc[9:2]) begin
-        forward_hit[b]  = 1'b1;
-        forward_slot[b] = push_slot;
-      end
-    end
+    // Forwarding of the held record, or of the record written in the same cycle
+    assign forward_hit[b] = (hold_valid && hold_row == replay_read_desc[9:2])
+                         || (write_here && record_write_desc[9:2] == replay_read_desc[9:2]);
 
-    assign bank_hold_data[b][0] = hold_data[0];
-    assign bank_hold_data[b][1] = hold_data[1];
+    assign bank_hold_data[b] = hold_data;
   end
 
   assign record_write_ready = !hold_full[write_bank];
   assign walk_read_grant    = walk_grant_bank[walk_bank];
 
-  // Read data select in the cycle after the read
-  logic [1:0] replay_bank_q;
-  logic       replay_forward_q;
-  logic       replay_slot_q;
-  logic [1:0] walk_bank_q;
+  // Read data select in the cycle after the read, from one-hot flops
+  logic [BANKS-1:0] replay_macro_q;
+  logic [BANKS-1:0] replay_hold_q;
+  logic [1:0]       walk_bank_q;
 
   always_ff @(posedge clock) begin
-    replay_bank_q    <= replay_bank;
-    replay_forward_q <= replay_read_valid && forward_hit[replay_bank];
-    replay_slot_q    <= forward_slot[replay_bank];
-    walk_bank_q      <= walk_bank;
+    for (int b = 0; b < BANKS; b++) begin
+      replay_macro_q[b] <= replay_read_valid && replay_bank == 2'(b) && !forward_hit[b];
+      replay_hold_q[b]  <= replay_read_valid && replay_bank == 2'(b) && forward_hit[b];
+    end
+    walk_bank_q <= walk_bank;
   end
 
-  assign replay_read_data = replay_forward_q ? bank_hold_data[replay_bank_q][replay_slot_q]
-                                             : bank_read_data[replay_bank_q];
+  always_comb begin
+    replay_read_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      replay_read_data = replay_read_data
+                       | ({128{replay_macro_q[b]}} & bank_read_data[b])
+                       | ({128{replay_hold_q[b]}}  & bank_hold_data[b]);
+    end
+  end
+
   assign walk_read_page = bank_read_data[walk_bank_q][111:104];
   assign walk_read_len  = bank_read_data[walk_bank_q][100:88];
 

@@ -179,10 +179,31 @@ module rpb_ingress
   logic           lookup_tail_valid;
   logic           lookup_unsent;
 
+  // Every update reaches the arrays a cycle later, from flops, and the
+  // lookup applies the pending ones in the same order.
+  logic           update_valid;
+  logic           update_unsent;
+  qp_t            update_qp;
+  desc_t          update_desc;
+  logic           retire_clear;
+  qp_t            retire_clear_qp;
+  logic           sent_clear;
+  qp_t            sent_clear_qp;
+  logic           rewind_unsent_clear;
+  qp_t            rewind_unsent_qp;
+  logic           update_hit;
+  logic           retire_hit;
+  logic           unsent_clear_hit;
+
   assign lookup_qp         = in_packet ? packet_qp : beat.qp;
-  assign lookup_tail       = tail[lookup_qp*DESC_BITS +: DESC_BITS];
-  assign lookup_tail_valid = tail_valid[lookup_qp];
-  assign lookup_unsent     = unsent[lookup_qp];
+  assign update_hit        = update_valid && update_qp == lookup_qp;
+  assign retire_hit        = retire_clear && retire_clear_qp == lookup_qp;
+  assign unsent_clear_hit  = retire_hit
+                          || (sent_clear && sent_clear_qp == lookup_qp)
+                          || (rewind_unsent_clear && rewind_unsent_qp == lookup_qp);
+  assign lookup_tail       = update_hit ? update_desc : tail[lookup_qp*DESC_BITS +: DESC_BITS];
+  assign lookup_tail_valid = (tail_valid[lookup_qp] && !retire_hit) || update_hit;
+  assign lookup_unsent     = (unsent[lookup_qp] && !unsent_clear_hit) || (update_hit && update_unsent);
 
   // --------------------------------------------------------------------------
   // Rewind table
@@ -298,8 +319,9 @@ module rpb_ingress
   assign index         = first ? 8'd0 : beat_index;
   assign expected_beats = first ? beats_of(first_len) : packet_beats;
 
-  // Beats past the stated length are passed but not stored
-  assign store_beat = storing && index < expected_beats;
+  // Beats past the stated length are passed but not stored. A first beat is
+  // always within the length, which keeps the length decode off this path.
+  assign store_beat = storing && (first || beat_index < packet_beats);
   assign new_page   = store_beat && index[2:0] == 3'd0;
 
   // A QP that the replay engine has work for or is serving does not pass
@@ -345,7 +367,8 @@ module rpb_ingress
   page_t                current_page;
   logic [PAIR_BITS-1:0] next_pair;
 
-  assign current_page = new_page ? page : packet_page;
+  // A beat at a page boundary that is not stored is not written either
+  assign current_page = index[2:0] == 3'd0 ? page : packet_page;
   assign next_pair    = write_pair == PAIR_BITS'(BANK_PAIRS - 1) ? '0 : write_pair + 1'b1;
 
   assign store_write_pair = write_pair;
@@ -515,21 +538,44 @@ module rpb_ingress
   // The sent packet is still the tail when nothing is linked behind it
   assign sent_cleared = sent_valid && sent_last && !sent_linking;
 
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      update_valid        <= 1'b0;
+      retire_clear        <= 1'b0;
+      sent_clear          <= 1'b0;
+      rewind_unsent_clear <= 1'b0;
+    end else begin
+      update_valid        <= consume && storing && last;
+      retire_clear        <= retire_valid && retire_last;
+      sent_clear          <= sent_cleared;
+      rewind_unsent_clear <= rewind_accept;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    update_unsent    <= !passing;
+    update_qp        <= lookup_qp;
+    update_desc      <= record_desc;
+    retire_clear_qp  <= retire_qp;
+    sent_clear_qp    <= sent_qp;
+    rewind_unsent_qp <= rewind_qp;
+  end
+
   always_comb begin
     tail_select         = '0;
     tail_clear_select   = '0;
     unsent_set_select   = '0;
     unsent_clear_select = '0;
-    tail_select[lookup_qp]         = consume && storing && last;
-    unsent_set_select[lookup_qp]   = consume && storing && last && !passing;
-    tail_clear_select[retire_qp]   = retire_valid && retire_last;
-    unsent_clear_select[sent_qp]   = sent_cleared;
+    tail_select[update_qp]             = update_valid;
+    unsent_set_select[update_qp]       = update_valid && update_unsent;
+    tail_clear_select[retire_clear_qp] = retire_clear;
+    unsent_clear_select[sent_clear_qp] = sent_clear;
     // Retiring the tail leaves nothing unsent
-    if (tail_clear_select[retire_qp]) begin
-      unsent_clear_select[retire_qp] = 1'b1;
+    if (retire_clear) begin
+      unsent_clear_select[retire_clear_qp] = 1'b1;
     end
-    if (rewind_accept) begin
-      unsent_clear_select[rewind_qp] = 1'b1;
+    if (rewind_unsent_clear) begin
+      unsent_clear_select[rewind_unsent_qp] = 1'b1;
     end
   end
 
@@ -556,7 +602,7 @@ module rpb_ingress
     desc_t value;
 
     always_ff @(posedge gated_clock) begin
-      value <= record_desc;
+      value <= update_desc;
     end
 
     assign tail[q*DESC_BITS +: DESC_BITS] = value;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// rpb_page_alloc.sv  Free-page bitmap and two-page ready queue
+// rpb_page_alloc.sv  Free-page bitmap and ready queue
 // ----------------------------------------------------------------------------
 
 module rpb_page_alloc
@@ -24,88 +24,160 @@ module rpb_page_alloc
   output logic [8:0]  free_count
 );
 
-  localparam int PAGES = 32 * BANK_PAIRS;
+  localparam int PAGES      = 32 * BANK_PAIRS;
+  localparam int HALF       = PAGES / 2;
+  localparam int INDEX_BITS = $clog2(HALF);
+  localparam int READY      = 3;
 
-  logic [PAGES-1:0] bitmap;
-  logic [PAGES-1:0] above;
-  logic [PAGES-1:0] masked;
-  logic [PAGES-1:0] masked_prefix;
-  logic [PAGES-1:0] whole_prefix;
-  logic [PAGES-1:0] chosen_prefix;
-  logic [PAGES-1:0] chosen_bits;
-  logic [PAGES-1:0] pick_onehot;
-  logic [PAGES-1:0] free_onehot;
-  logic             pick_found;
-  logic             pick;
-  page_t            pick_page;
-
-  // Prefix OR towards higher pages, as a log tree
-  function automatic logic [PAGES-1:0] prefix_or(input logic [PAGES-1:0] bits);
-    logic [PAGES-1:0] result;
-    result = bits;
-    for (int shift = 1; shift < PAGES; shift = shift * 2) begin
-      result = result | (result << shift);
+  // Lowest set bit as {found, index}, by a tree of two-way choices
+  function automatic logic [INDEX_BITS:0] first_set(input logic [HALF-1:0] bits);
+    logic                  node_valid [2*HALF];
+    logic [INDEX_BITS-1:0] node_index [2*HALF];
+    for (int i = 0; i < HALF; i++) begin
+      node_valid[HALF + i] = bits[i];
+      node_index[HALF + i] = INDEX_BITS'(i);
     end
-    return result;
+    for (int n = HALF - 1; n >= 1; n--) begin
+      node_valid[n] = node_valid[2*n] || node_valid[2*n + 1];
+      node_index[n] = node_valid[2*n] ? node_index[2*n] : node_index[2*n + 1];
+    end
+    return {node_valid[1], node_index[1]};
   endfunction
 
-  // Lowest free page above the last one picked, else the lowest free page
-  assign masked        = bitmap & above;
-  assign masked_prefix = prefix_or(masked);
-  assign whole_prefix  = prefix_or(bitmap);
-  assign chosen_prefix = masked_prefix[PAGES-1] ? masked_prefix : whole_prefix;
-  assign chosen_bits   = masked_prefix[PAGES-1] ? masked : bitmap;
-  assign pick_onehot   = chosen_bits & ~(chosen_prefix << 1);
-  assign pick_found    = whole_prefix[PAGES-1];
+  // --------------------------------------------------------------------------
+  // Two half bitmaps, even and odd pages
+  // --------------------------------------------------------------------------
 
-  always_comb begin
-    pick_page = '0;
-    for (int p = 0; p < PAGES; p++) begin
-      if (pick_onehot[p]) begin
-        pick_page = pick_page | page_t'(p);
+  // A pick is found in one cycle and cleared in the next. The two halves take
+  // turns, so each half's loop spans two cycles and the pair still gives a
+  // page every cycle.
+  logic                  pending_valid;
+  logic                  pending_half;
+  logic [INDEX_BITS-1:0] pending_index;
+  logic                  last_half;
+
+  logic [1:0]            half_found;
+  logic [1:0]            half_free;
+  logic [INDEX_BITS-1:0] half_index [2];
+  logic [HALF-1:0]       half_next [2];
+  logic [1:0]            half_empty;
+
+  logic [1:0]            ready_count;
+  logic                  room;
+  logic                  pick;
+  logic                  pick_half;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [HALF-1:0]       bitmap;
+    logic [HALF-1:0]       above;
+    logic [INDEX_BITS:0]   masked_first;
+    logic [INDEX_BITS:0]   whole_first;
+    logic [HALF-1:0]       clear_bits;
+    logic [HALF-1:0]       free_bits;
+    logic                  clearing;
+
+    // Lowest free page above the last one picked, else the lowest free page
+    assign masked_first  = first_set(bitmap & above);
+    assign whole_first   = first_set(bitmap);
+    assign half_found[h] = whole_first[INDEX_BITS];
+    assign half_index[h] = masked_first[INDEX_BITS] ? masked_first[INDEX_BITS-1:0]
+                                                     : whole_first[INDEX_BITS-1:0];
+
+    assign half_free[h] = !(pending_valid && pending_half == 1'(h));
+
+    // Clear of the pick made in the previous cycle, and the page freed now
+    assign clearing = pending_valid && pending_half == 1'(h);
+
+    always_comb begin
+      clear_bits = '0;
+      free_bits  = '0;
+      clear_bits[pending_index] = clearing;
+      free_bits[free_page[INDEX_BITS:1]] = free_valid && free_page[0] == 1'(h);
+    end
+
+    assign half_next[h]  = (bitmap & ~clear_bits) | free_bits;
+    assign half_empty[h] = half_next[h] == '0;
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        bitmap <= '1;
+        above  <= '1;
+      end else begin
+        bitmap <= half_next[h];
+        if (clearing) begin
+          for (int i = 0; i < HALF; i++) begin
+            above[i] <= i > int'(pending_index);
+          end
+        end
       end
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Pick: one half a cycle, alternating while both have pages
+  // --------------------------------------------------------------------------
+
+  assign room = {1'b0, ready_count} + 3'(pending_valid) < 3'(READY);
+
   always_comb begin
-    free_onehot = '0;
-    free_onehot[free_page[$clog2(PAGES)-1:0]] = free_valid;
+    if (half_found[0] && half_free[0] && half_found[1] && half_free[1]) begin
+      pick_half = !last_half;
+    end else begin
+      pick_half = half_found[1] && half_free[1];
+    end
+  end
+
+  assign pick = room && ((half_found[0] && half_free[0]) || (half_found[1] && half_free[1]));
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+      last_half     <= 1'b1;
+    end else begin
+      pending_valid <= pick;
+      if (pick) begin
+        last_half <= pick_half;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (pick) begin
+      pending_half  <= pick_half;
+      pending_index <= half_index[pick_half];
+    end
   end
 
   // --------------------------------------------------------------------------
   // Ready queue
   // --------------------------------------------------------------------------
 
-  logic [1:0] ready_count;
-  page_t      ready_page [2];
+  page_t ready_page [READY];
+  page_t pending_page;
 
-  assign pick       = pick_found && (ready_count != 2'd2 || page_take);
-  assign page_ready = ready_count != 2'd0;
-  assign page       = ready_page[0];
+  assign pending_page = page_t'({pending_index, pending_half});
+  assign page_ready   = ready_count != 2'd0;
+  assign page         = ready_page[0];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      bitmap      <= '1;
-      above       <= '1;
       ready_count <= 2'd0;
     end else begin
-      bitmap <= (bitmap & ~(pick ? pick_onehot : '0)) | free_onehot;
-      if (pick) begin
-        above <= chosen_prefix << 1;
-      end
-      ready_count <= ready_count + 2'(pick) - 2'(page_take);
+      ready_count <= ready_count + 2'(pending_valid) - 2'(page_take);
     end
   end
 
+  // Entries shift down on a take, and the new page lands behind the last
   always_ff @(posedge clock) begin
-    if (page_take) begin
-      ready_page[0] <= ready_count == 2'd2 ? ready_page[1] : pick_page;
-      ready_page[1] <= pick_page;
-    end else if (pick) begin
-      if (ready_count == 2'd0) begin
-        ready_page[0] <= pick_page;
-      end else begin
-        ready_page[1] <= pick_page;
+    for (int e = 0; e < READY; e++) begin
+      if (page_take) begin
+        if (e + 1 < int'(ready_count)) begin
+          ready_page[e] <= ready_page[(e + 1) % READY];
+        end else if (pending_valid && e + 1 == int'(ready_count)) begin
+          ready_page[e] <= pending_page;
+        end
+      end else if (pending_valid && e == int'(ready_count)) begin
+        ready_page[e] <= pending_page;
       end
     end
   end
@@ -114,7 +186,18 @@ module rpb_page_alloc
   // Eviction request and free count
   // --------------------------------------------------------------------------
 
-  assign evict_request = !pick_found && ready_count == 2'd0;
+  // Asked for only when no page is anywhere in the allocator
+  logic bitmap_empty;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      bitmap_empty <= 1'b0;
+    end else begin
+      bitmap_empty <= &half_empty;
+    end
+  end
+
+  assign evict_request = bitmap_empty && !pending_valid && ready_count == 2'd0;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

@@ -39,10 +39,8 @@ module rpb_page_link
   input  logic        walk_unsent,
   output logic        pages_clear_valid,
   output desc_t       pages_clear_desc,
-  output logic        unsent_clear_valid,
-  output desc_t       unsent_clear_desc,
-  output logic [4:0]  walk_busy_valid,
-  output desc_t       walk_busy_desc [5],
+  output logic [5:0]  walk_busy_valid,
+  output desc_t       walk_busy_desc [6],
 
   // Eviction
   input  logic        evict_request,
@@ -73,8 +71,10 @@ module rpb_page_link
   logic       reclaim_pop;
   logic       reclaim_pinned;
 
+  logic       reclaim_push;
+
   assign reclaim_ready = reclaim_count != 4'(RECLAIM_DEPTH);
-  assign reclaim_head  = reclaim_entry[reclaim_read];
+  assign reclaim_push  = reclaim_valid && reclaim_ready;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -82,18 +82,32 @@ module rpb_page_link
       reclaim_write <= '0;
       reclaim_count <= '0;
     end else begin
-      if (reclaim_valid && reclaim_ready) begin
+      if (reclaim_push) begin
         reclaim_write <= reclaim_write + 3'd1;
       end
       if (reclaim_pop) begin
         reclaim_read <= reclaim_read + 3'd1;
       end
-      reclaim_count <= reclaim_count + 4'(reclaim_valid && reclaim_ready) - 4'(reclaim_pop);
+      reclaim_count <= reclaim_count + 4'(reclaim_push) - 4'(reclaim_pop);
+    end
+  end
+
+  // The oldest entry is kept in its own flop, so the take decision and the
+  // flag reads behind it start from a register.
+  always_ff @(posedge clock) begin
+    if (reclaim_pop) begin
+      if (reclaim_count > 4'd1) begin
+        reclaim_head <= reclaim_entry[reclaim_read + 3'd1];
+      end else begin
+        reclaim_head <= reclaim_desc;
+      end
+    end else if (reclaim_count == 4'd0) begin
+      reclaim_head <= reclaim_desc;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (reclaim_valid && reclaim_ready) begin
+    if (reclaim_push) begin
       reclaim_entry[reclaim_write] <= reclaim_desc;
     end
   end
@@ -109,8 +123,9 @@ module rpb_page_link
   end
 
   // --------------------------------------------------------------------------
-  // Walk stages: A queues jobs for their record reads, R takes the read data,
-  // P parks them while B frees the pages of a longer packet
+  // Walk stages: A queues jobs for their record reads, R waits for the read
+  // data, D registers them, P parks them while B frees the pages of a longer
+  // packet
   // --------------------------------------------------------------------------
 
   logic [1:0]  a_valid;
@@ -124,6 +139,14 @@ module rpb_page_link
   desc_t       r_desc;
   logic        r_unsent;
 
+  logic        d_valid;
+  desc_t       d_desc;
+  logic        d_unsent;
+  page_t       d_page;
+  logic [4:0]  d_count;
+  logic        d_to_park;
+  logic [1:0]  held_jobs;
+
   logic        park_valid;
   desc_t       park_desc;
   logic        park_unsent;
@@ -136,7 +159,7 @@ module rpb_page_link
   logic [4:0]  b_remaining;
 
   logic        start_from_park;
-  logic        start_from_arrive;
+  logic        start_from_d;
   logic        start;
   desc_t       start_desc;
   logic        start_unsent;
@@ -148,7 +171,7 @@ module rpb_page_link
   logic        walker_idle;
 
   assign a_room       = a_valid != 2'b11;
-  assign walker_idle  = a_valid == 2'b00 && !arrive && !park_valid && !b_valid;
+  assign walker_idle  = a_valid == 2'b00 && !arrive && !d_valid && !park_valid && !b_valid;
   assign take_reclaim = a_room && reclaim_count != 4'd0 && !reclaim_pinned;
   assign take_evict   = walker_idle && reclaim_count == 4'd0 && evict_request && evict_valid;
   assign evict_take   = take_evict;
@@ -158,15 +181,16 @@ module rpb_page_link
 
   // Pages are cleared as the walk is taken, so the replay engine sees the
   // descriptor as evicted at once. The ring head is kept off it until the
-  // walk ends. The retire walk queues only descriptors that hold pages.
-  assign a_push             = take_reclaim || take_evict;
-  assign pages_clear_valid  = a_push;
-  assign pages_clear_desc   = walk_flag_desc;
-  assign unsent_clear_valid = a_push;
-  assign unsent_clear_desc  = walk_flag_desc;
+  // walk ends. The retire walk queues only descriptors that hold pages. The
+  // same clear ends the descriptor's unsent flag.
+  assign a_push            = take_reclaim || take_evict;
+  assign pages_clear_valid = a_push;
+  assign pages_clear_desc  = walk_flag_desc;
 
-  // Record read of the oldest job, while the park register is free
-  assign walk_read_valid = a_valid[0] && !park_valid && !(arrive && b_valid);
+  // Record read of the oldest job while D and P will have room for it. The
+  // jobs in R, D and P, less the one starting now, stay within two.
+  assign held_jobs       = 2'(arrive) + 2'(d_valid) + 2'(park_valid) - 2'(start);
+  assign walk_read_valid = a_valid[0] && held_jobs < 2'd2;
   assign walk_read_desc  = a_desc[0];
   assign a_pop           = walk_read_valid && walk_read_grant;
 
@@ -220,14 +244,13 @@ module rpb_page_link
   end
 
   // --------------------------------------------------------------------------
-  // Link macro port: replay read, held write, new write, walk read
+  // Link macro port: replay read, held write, walk read
   // --------------------------------------------------------------------------
 
   logic        hold_valid;
   page_t       hold_page;
   logic [31:0] hold_entry;
   logic [31:0] new_entry;
-  logic        direct_write;
   logic        drain;
   logic        walk_link_read;
   logic        port_enable;
@@ -239,16 +262,18 @@ module rpb_page_link
   logic [31:0] link_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Every link write is held first and written in a later cycle without a
+  // replay read, so the ingress decision ends at the hold flops. Ingress
+  // writes a link at most once in eight beats.
   assign new_entry        = {13'd0, 1'b1, link_write_owner, link_write_next};
   assign link_write_ready = !hold_valid;
   assign drain            = !replay_link_valid && hold_valid;
-  assign direct_write     = !replay_link_valid && !hold_valid && link_write_valid;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       hold_valid <= 1'b0;
     end else begin
-      if (link_write_valid && link_write_ready && replay_link_valid) begin
+      if (link_write_valid && link_write_ready) begin
         hold_valid <= 1'b1;
       end else if (drain) begin
         hold_valid <= 1'b0;
@@ -257,7 +282,7 @@ module rpb_page_link
   end
 
   always_ff @(posedge clock) begin
-    if (link_write_valid && link_write_ready && replay_link_valid) begin
+    if (link_write_valid && link_write_ready) begin
       hold_page  <= link_write_page;
       hold_entry <= new_entry;
     end
@@ -275,13 +300,16 @@ module rpb_page_link
   page_t       b_read_page;
   logic        b_want_read;
 
-  assign start_from_park   = !b_valid && park_valid;
-  assign start_from_arrive = !b_valid && !park_valid && arrive;
-  assign start             = start_from_park || start_from_arrive;
-  assign start_desc        = start_from_park ? park_desc   : r_desc;
-  assign start_unsent      = start_from_park ? park_unsent : r_unsent;
-  assign start_page        = start_from_park ? park_page   : walk_read_page;
-  assign start_count       = start_from_park ? park_count  : pages_of(walk_read_len);
+  assign start_from_park = !b_valid && park_valid;
+  assign start_from_d    = !b_valid && !park_valid && d_valid;
+  assign start           = start_from_park || start_from_d;
+  assign start_desc      = start_from_park ? park_desc   : d_desc;
+  assign start_unsent    = start_from_park ? park_unsent : d_unsent;
+  assign start_page      = start_from_park ? park_page   : d_page;
+  assign start_count     = start_from_park ? park_count  : d_count;
+
+  // D moves on to P when a new record arrives behind it
+  assign d_to_park = d_valid && !start_from_d && arrive;
 
   // The link read data name the next page and its owner
   assign link_next_page = link_read_data[7:0];
@@ -297,15 +325,14 @@ module rpb_page_link
                      : b_step ? link_next_page
                      :          b_page;
 
-  assign walk_link_read = b_want_read && !replay_link_valid && !hold_valid && !link_write_valid;
+  assign walk_link_read = b_want_read && !replay_link_valid && !hold_valid;
 
-  assign port_enable     = replay_link_valid || drain || direct_write || walk_link_read;
-  assign port_write      = !replay_link_valid && (drain || direct_write);
+  assign port_enable     = replay_link_valid || drain || walk_link_read;
+  assign port_write      = !replay_link_valid && drain;
   assign port_address    = replay_link_valid ? replay_link_page
                          : drain             ? hold_page
-                         : direct_write      ? link_write_page
                          :                     b_read_page;
-  assign port_write_data = drain ? hold_entry : new_entry;
+  assign port_write_data = hold_entry;
 
   rpb_sram_sp256x32 u_ram (
     .clock        (clock),
@@ -328,7 +355,12 @@ module rpb_page_link
       end else if (b_done) begin
         b_valid <= 1'b0;
       end
-      if (arrive && !start_from_arrive) begin
+      if (arrive) begin
+        d_valid <= 1'b1;
+      end else if (start_from_d) begin
+        d_valid <= 1'b0;
+      end
+      if (d_to_park) begin
         park_valid <= 1'b1;
       end else if (start_from_park) begin
         park_valid <= 1'b0;
@@ -337,11 +369,17 @@ module rpb_page_link
   end
 
   always_ff @(posedge clock) begin
-    if (arrive && !start_from_arrive) begin
-      park_desc   <= r_desc;
-      park_unsent <= r_unsent;
-      park_page   <= walk_read_page;
-      park_count  <= pages_of(walk_read_len);
+    if (arrive) begin
+      d_desc   <= r_desc;
+      d_unsent <= r_unsent;
+      d_page   <= walk_read_page;
+      d_count  <= pages_of(walk_read_len);
+    end
+    if (d_to_park) begin
+      park_desc   <= d_desc;
+      park_unsent <= d_unsent;
+      park_page   <= d_page;
+      park_count  <= d_count;
     end
     if (start) begin
       b_desc      <= start_desc;
@@ -354,12 +392,13 @@ module rpb_page_link
   end
 
   // Ring head protection while a walk may still free pages in a name
-  assign walk_busy_valid   = {b_valid, park_valid, arrive, a_valid};
+  assign walk_busy_valid   = {b_valid, park_valid, d_valid, arrive, a_valid};
   assign walk_busy_desc[0] = a_desc[0];
   assign walk_busy_desc[1] = a_desc[1];
   assign walk_busy_desc[2] = r_desc;
-  assign walk_busy_desc[3] = park_desc;
-  assign walk_busy_desc[4] = b_desc;
+  assign walk_busy_desc[3] = d_desc;
+  assign walk_busy_desc[4] = park_desc;
+  assign walk_busy_desc[5] = b_desc;
 
   // Freed pages, the first from the record and the rest through the links
   assign free_valid  = start || b_step;

@@ -7,6 +7,7 @@ module rpb_store #(
 ) (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         scan_en,
 
   // Write port
   input  logic         write_valid,
@@ -26,10 +27,8 @@ module rpb_store #(
   output logic [4:0]   hold_count
 );
 
-  logic [1:0]   held [8];
-  logic [255:0] pair_macro [8];
-  logic [255:0] pair_forward [8];
-  logic [7:0]   take_macro;
+  logic [7:0]   held;
+  logic [255:0] pair_data [8];
 
   logic         lookup_valid;
   logic [2:0]   lookup_pair;
@@ -43,47 +42,37 @@ module rpb_store #(
   for (genvar pair = 0; pair < BANK_PAIRS; pair++) begin : g_pair
     logic         read_select;
     logic         write_take;
-    logic         queue_busy;
-    logic         port_write;
-    logic [7:0]   port_row;
-    logic [255:0] port_data;
     logic         enable;
     logic [7:0]   address;
     logic [255:0] macro_data;
 
-    // Write-hold queue of two slots, head naming the older one
-    logic [7:0]   slot_row [2];
-    logic [255:0] slot_data [2];
-    logic [1:0]   slot_valid;
-    logic         head;
-    logic         tail;
-    logic         push;
-    logic         pop;
+    // Write-hold slot
+    logic         slot_valid;
+    logic [7:0]   slot_row;
+    logic [255:0] slot_data;
+    logic         gated_clock;
 
     logic         picked;
-    logic         forward_newer;
-    logic         forward_older;
-    logic [1:0]   take_slot;
+    logic         take_slot;
+    logic         take_macro;
 
-    // Macro port
+    // Every write enters the slot and reaches the macro in a later cycle
+    // without a read, so the deep ingress decision ends at the slot flops
+    // and the macro pins see only the read inputs and flops. The write
+    // stream visits the pairs in turn, so the slot has drained long before
+    // the next write to its pair unless reads stay on the pair.
     assign read_select = read_valid && (read_pair == 3'(pair));
-    assign queue_busy  = (slot_valid != 2'b00);
-    assign write_take  = write_valid && (write_pair == 3'(pair)) && (slot_valid != 2'b11);
-    assign port_write  = queue_busy || write_take;
-    assign port_row    = queue_busy ? slot_row[head]  : write_row;
-    assign port_data   = queue_busy ? slot_data[head] : write_data;
+    assign write_take  = write_valid && (write_pair == 3'(pair)) && !slot_valid;
 
-    // The read inputs arrive late from the descriptor macro, so they pass
-    // only the pair decode and this mux on the way to the macro pins.
-    assign enable  = read_select || port_write;
-    assign address = read_select ? read_row : port_row;
+    assign enable  = read_select || slot_valid;
+    assign address = read_select ? read_row : slot_row;
 
     rpb_sram_sp256x128 u_bank_lo (
       .clock        (clock),
       .enable       (enable),
       .write_enable (!read_select),
       .address      (address),
-      .write_data   (port_data[127:0]),
+      .write_data   (slot_data[127:0]),
       .read_data    (macro_data[127:0])
     );
 
@@ -92,74 +81,61 @@ module rpb_store #(
       .enable       (enable),
       .write_enable (!read_select),
       .address      (address),
-      .write_data   (port_data[255:128]),
+      .write_data   (slot_data[255:128]),
       .read_data    (macro_data[255:128])
     );
 
-    // A cycle without a read writes the head slot, and a new write then
-    // joins behind it, so the held writes reach the macro in arrival order.
-    // Every taken write is copied into the tail slot, so the late read
-    // decision only sets the slot's valid bit and moves no data.
-    assign tail = queue_busy ? !head : head;
-    assign pop  = queue_busy && !read_select;
-    assign push = write_take && (read_select || queue_busy);
-
     always_ff @(posedge clock) begin
       if (!reset_n) begin
-        slot_valid <= 2'b00;
-        head       <= 1'b0;
+        slot_valid <= 1'b0;
       end else begin
-        if (pop) begin
-          slot_valid[head] <= 1'b0;
-          head             <= !head;
-        end
-        if (push) begin
-          slot_valid[tail] <= 1'b1;
+        if (write_take) begin
+          slot_valid <= 1'b1;
+        end else if (!read_select) begin
+          slot_valid <= 1'b0;
         end
       end
     end
 
-    always_ff @(posedge clock) begin
-      if (write_take) begin
-        slot_row[tail]  <= write_row;
-        slot_data[tail] <= write_data;
-      end
+    rpb_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (write_take),
+      .test_enable (scan_en),
+      .gated_clock (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      slot_row  <= write_row;
+      slot_data <= write_data;
     end
 
-    // Forwarding, newest slot first. The selects come from flops, so only
-    // an AND and the OR across the pairs follow the macro's read data.
-    assign picked        = (lookup_pair == 3'(pair));
-    assign forward_newer = slot_valid[!head] && (slot_row[!head] == lookup_row);
-    assign forward_older = slot_valid[head] && (slot_row[head] == lookup_row);
+    // Forwarding from the slot. The selects come from flops, so only an
+    // AND-OR and the OR across the pairs follow the macro's read data.
+    assign picked     = (lookup_pair == 3'(pair));
+    assign take_slot  = picked && slot_valid && (slot_row == lookup_row);
+    assign take_macro = picked && !take_slot;
 
-    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-      assign take_slot[slot] = picked && ((head == 1'(slot)) ? (forward_older && !forward_newer) : forward_newer);
-    end
+    assign pair_data[pair] = ({256{take_slot}}  & slot_data)
+                           | ({256{take_macro}} & macro_data);
 
-    assign take_macro[pair]   = picked && !forward_newer && !forward_older;
-    assign pair_macro[pair]   = macro_data;
-    assign pair_forward[pair] = ({256{take_slot[0]}} & slot_data[0]) | ({256{take_slot[1]}} & slot_data[1]);
-
-    assign held[pair] = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
+    assign held[pair] = slot_valid;
   end
 
   for (genvar pair = BANK_PAIRS; pair < 8; pair++) begin : g_absent
-    assign held[pair]         = 2'd2;
-    assign take_macro[pair]   = 1'b0;
-    assign pair_macro[pair]   = '0;
-    assign pair_forward[pair] = '0;
+    assign held[pair]      = 1'b1;
+    assign pair_data[pair] = '0;
   end
 
   // --------------------------------------------------------------------------
   // Write ready and status
   // --------------------------------------------------------------------------
 
-  assign write_ready = (held[write_pair] != 2'd2);
+  assign write_ready = !held[write_pair];
 
   always_comb begin
     hold_count = 5'd0;
     for (int pair = 0; pair < BANK_PAIRS; pair++) begin
-      hold_count = hold_count + {3'd0, held[pair]};
+      hold_count = hold_count + {4'd0, held[pair]};
     end
   end
 
@@ -168,7 +144,7 @@ module rpb_store #(
   // --------------------------------------------------------------------------
 
   // The forwarding compare runs in the cycle after the macro access, while
-  // the queues still hold every write older than the read.
+  // the slots still hold every write older than the read.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       lookup_valid    <= 1'b0;
@@ -182,16 +158,26 @@ module rpb_store #(
   always_comb begin
     read_next = '0;
     for (int pair = 0; pair < 8; pair++) begin
-      read_next = read_next | pair_forward[pair] | ({256{take_macro[pair]}} & pair_macro[pair]);
+      read_next = read_next | pair_data[pair];
     end
   end
 
   always_ff @(posedge clock) begin
     lookup_pair <= read_pair;
     lookup_row  <= read_row;
-    if (lookup_valid) begin
-      read_data <= read_next;
-    end
+  end
+
+  logic read_gated_clock;
+
+  rpb_clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clock (read_gated_clock)
+  );
+
+  always_ff @(posedge read_gated_clock) begin
+    read_data <= read_next;
   end
 
   // --------------------------------------------------------------------------
