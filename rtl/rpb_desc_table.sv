@@ -89,20 +89,30 @@ module rpb_desc_table
   logic [10:0] tail;
   logic [10:0] tail_q;
   logic [10:0] search;
-  logic [10:0] occupancy;
   logic        head_advance;
 
   logic [10:0] used;
 
-  assign occupancy  = tail - head;
   assign alloc_desc = tail[9:0];
+
+  // Counters step by one, so the sums are formed from the flops and the late
+  // requests only choose among them
+  function automatic logic [10:0] step(input logic [10:0] count, input logic up, input logic down);
+    logic [10:0] result;
+    case ({up, down})
+      2'b10:   result = count + 11'd1;
+      2'b01:   result = count - 11'd1;
+      default: result = count;
+    endcase
+    return result;
+  endfunction
 
   // Occupancy counted in a flop, so ring_full needs no subtraction
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       used <= '0;
     end else begin
-      used <= used + 11'(alloc_take) - 11'(head_advance);
+      used <= step(used, alloc_take, head_advance);
     end
   end
 
@@ -113,7 +123,7 @@ module rpb_desc_table
     if (!reset_n) begin
       live_count <= '0;
     end else begin
-      live_count <= live_count + 11'(alloc_take) - 11'(retire_valid);
+      live_count <= step(live_count, alloc_take, retire_valid);
     end
   end
 
@@ -207,7 +217,7 @@ module rpb_desc_table
 
   // Written at every allocation before they are read, so they take no reset
   always_ff @(posedge clock) begin
-    unsent_inverted     <= ~((unsent & ~replay_unsent_select & ~pages_select & ~alloc_select)
+    unsent_inverted     <= ~((unsent & ~replay_unsent_select & ~alloc_select)
                            | (alloc_select & {DESCS{alloc_q_unsent}}));
     next_valid_inverted <= ~((next_valid & ~alloc_select) | link_select);
   end
@@ -253,7 +263,6 @@ module rpb_desc_table
   logic retire_link_hit;
   logic sent_alloc_hit;
   logic sent_link_hit;
-  logic walk_alloc_hit;
 
   assign replay_alloc_hit = hit(alloc_q, alloc_q_desc, replay_flag_desc);
   assign replay_link_hit  = hit(link_q, link_q_desc, replay_flag_desc);
@@ -261,7 +270,6 @@ module rpb_desc_table
   assign retire_link_hit  = hit(link_q, link_q_desc, retire_next_desc);
   assign sent_alloc_hit   = hit(alloc_q, alloc_q_desc, sent_desc);
   assign sent_link_hit    = hit(link_q, link_q_desc, sent_desc);
-  assign walk_alloc_hit   = hit(alloc_q, alloc_q_desc, walk_flag_desc);
 
   assign replay_live       = live[replay_flag_desc] || replay_alloc_hit;
   assign replay_pages      = (pages[replay_flag_desc] || replay_alloc_hit)
@@ -272,10 +280,8 @@ module rpb_desc_table
   assign retire_next_valid = (next_valid[retire_next_desc] && !retire_alloc_hit) || retire_link_hit;
   assign retire_pages      = (pages[retire_next_desc] || retire_alloc_hit)
                           && !hit(pages_q, pages_q_desc, retire_next_desc);
-  assign walk_unsent       = walk_alloc_hit ? alloc_q_unsent
-                          : unsent[walk_flag_desc]
-                         && !hit(replay_unsent_q, replay_unsent_q_desc, walk_flag_desc)
-                         && !hit(pages_q, pages_q_desc, walk_flag_desc);
+  assign walk_unsent       = unsent[walk_flag_desc]
+                          && !hit(replay_unsent_q, replay_unsent_q_desc, walk_flag_desc);
   assign sent_next_valid   = (next_valid[sent_desc] && !sent_alloc_hit) || sent_link_hit;
 
   // tail_q marks the end of the allocations that the flag arrays show
@@ -385,12 +391,17 @@ module rpb_desc_table
                         || (evict_take && offer_desc == search[9:0]));
 
   // Registered a cycle late: the search only falls behind the head over
-  // descriptors that are free, and then no offer is made from them.
+  // descriptors that are free, and then no offer is made from them. The
+  // search never passes the tail, so an offset above 1,024 means lost.
+  logic [10:0] search_offset;
+
+  assign search_offset = search - head;
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       search_lost <= 1'b0;
     end else begin
-      search_lost <= (search - head) > occupancy;
+      search_lost <= search_offset[10] && search_offset[9:0] != 10'd0;
     end
   end
 
@@ -435,11 +446,15 @@ module rpb_desc_table
   assign replay_bank = replay_read_desc[1:0];
   assign walk_bank   = walk_read_desc[1:0];
 
+  // Held records are kept inverted, as the flags are
+  record_t          record_write_inverted;
   logic [BANKS-1:0] hold_full;
   logic [BANKS-1:0] walk_grant_bank;
   logic [BANKS-1:0] forward_hit;
   logic [127:0]     bank_read_data [BANKS];
   logic [127:0]     bank_hold_data [BANKS];
+
+  assign record_write_inverted = ~record_write_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic           replay_here;
@@ -448,6 +463,7 @@ module rpb_desc_table
     logic           hold_valid;
     logic [7:0]     hold_row;
     logic [127:0]   hold_data;
+    logic [127:0]   hold_data_inverted;
     logic           drain;
     logic           enable;
     logic           write_enable;
@@ -487,9 +503,11 @@ module rpb_desc_table
     );
 
     always_ff @(posedge gated_clock) begin
-      hold_row  <= record_write_desc[9:2];
-      hold_data <= record_write_data;
+      hold_row           <= record_write_desc[9:2];
+      hold_data_inverted <= record_write_inverted;
     end
+
+    assign hold_data = ~hold_data_inverted;
 
     assign enable       = replay_here || drain || walk_grant_bank[b];
     assign write_enable = !replay_here && drain;

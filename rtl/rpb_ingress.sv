@@ -155,13 +155,30 @@ module rpb_ingress
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (!beat_valid || consume) begin
-      beat <= skid_valid ? skid : incoming;
-    end
-    if (accept && beat_valid && !consume) begin
-      skid <= incoming;
-    end
+  // Beat and skid registers, clock-gated instead of an enable mux per bit
+  logic beat_clock;
+  logic skid_clock;
+
+  rpb_clock_gate u_beat_gate (
+    .clock       (clock),
+    .enable      (!beat_valid || consume),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  rpb_clock_gate u_skid_gate (
+    .clock       (clock),
+    .enable      (accept && beat_valid && !consume),
+    .test_enable (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat <= skid_valid ? skid : incoming;
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid <= incoming;
   end
 
   // --------------------------------------------------------------------------
@@ -308,7 +325,6 @@ module rpb_ingress
   logic                 notify_needed;
   logic                 next_low_needed;
   len_t                 record_len;
-  logic [7:0]           expected_beats;
 
   assign first         = !in_packet;
   assign first_cfg     = first && beat.cfg;
@@ -317,7 +333,6 @@ module rpb_ingress
   assign storing       = first ? first_store : !packet_discard;
   assign last          = beat.last;
   assign index         = first ? 8'd0 : beat_index;
-  assign expected_beats = first ? beats_of(first_len) : packet_beats;
 
   // Beats past the stated length are passed but not stored. A first beat is
   // always within the length, which keeps the length decode off this path.
@@ -406,11 +421,14 @@ module rpb_ingress
   assign record_psn        = first ? beat.psn : packet_psn;
   assign record_first_page = first ? page : packet_first_page;
 
-  // A packet cut short keeps the length of the beats it stored
+  // A packet cut short keeps the length of the beats it stored. A one-beat
+  // packet is cut short when its stated length is over one beat.
   always_comb begin
     len_t stated;
+    logic cut;
     stated = first ? first_len : packet_len;
-    if (index + 8'd1 < expected_beats) begin
+    cut    = first ? beat.len > 16'd32 : beat_index + 8'd1 < packet_beats;
+    if (cut) begin
       record_len = len_t'({index + 8'd1, 5'd0});
     end else begin
       record_len = stated;
@@ -484,17 +502,28 @@ module rpb_ingress
     end
   end
 
+  // Sideband of the packet, clock-gated at its first beat
+  logic packet_clock;
+
+  rpb_clock_gate u_packet_gate (
+    .clock       (clock),
+    .enable      (consume && first),
+    .test_enable (scan_en),
+    .gated_clock (packet_clock)
+  );
+
+  always_ff @(posedge packet_clock) begin
+    packet_qp         <= beat.qp;
+    packet_desc       <= alloc_desc;
+    packet_psn        <= beat.psn;
+    packet_len        <= first_len;
+    packet_haddr      <= beat.haddr;
+    packet_start      <= write_pair;
+    packet_first_page <= page;
+    packet_beats      <= beats_of(first_len);
+  end
+
   always_ff @(posedge clock) begin
-    if (consume && first) begin
-      packet_qp         <= beat.qp;
-      packet_desc       <= alloc_desc;
-      packet_psn        <= beat.psn;
-      packet_len        <= first_len;
-      packet_haddr      <= beat.haddr;
-      packet_start      <= write_pair;
-      packet_first_page <= page;
-      packet_beats      <= beats_of(first_len);
-    end
     if (consume && new_page) begin
       packet_page <= page;
     end

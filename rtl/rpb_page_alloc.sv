@@ -96,7 +96,7 @@ module rpb_page_alloc
     end
 
     assign half_next[h]  = (bitmap & ~clear_bits) | free_bits;
-    assign half_empty[h] = half_next[h] == '0;
+    assign half_empty[h] = bitmap == '0;
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
@@ -186,14 +186,16 @@ module rpb_page_alloc
   // Eviction request and free count
   // --------------------------------------------------------------------------
 
-  // Asked for only when no page is anywhere in the allocator
+  // Asked for only when no page is anywhere in the allocator. The empty flag
+  // is taken from the bitmap before this cycle's clear, so it can only be
+  // late by a cycle, never early.
   logic bitmap_empty;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       bitmap_empty <= 1'b0;
     end else begin
-      bitmap_empty <= &half_empty;
+      bitmap_empty <= &half_empty && !free_valid;
     end
   end
 
@@ -203,7 +205,11 @@ module rpb_page_alloc
     if (!reset_n) begin
       free_count <= 9'(PAGES);
     end else begin
-      free_count <= free_count + 9'(free_valid) - 9'(page_take);
+      case ({free_valid, page_take})
+        2'b10:   free_count <= free_count + 9'd1;
+        2'b01:   free_count <= free_count - 9'd1;
+        default: free_count <= free_count;
+      endcase
     end
   end
 

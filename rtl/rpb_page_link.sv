@@ -72,9 +72,23 @@ module rpb_page_link
   logic       reclaim_pinned;
 
   logic       reclaim_push;
+  desc_t      reclaim_push_desc;
 
-  assign reclaim_ready = reclaim_count != 4'(RECLAIM_DEPTH);
-  assign reclaim_push  = reclaim_valid && reclaim_ready;
+  // A retired descriptor enters the queue a cycle after the retire, from a
+  // flop. Until then it blocks eviction as a queued one does.
+  assign reclaim_ready = reclaim_count + 4'(reclaim_push) < 4'(RECLAIM_DEPTH);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      reclaim_push <= 1'b0;
+    end else begin
+      reclaim_push <= reclaim_valid && reclaim_ready;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    reclaim_push_desc <= reclaim_desc;
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -99,16 +113,16 @@ module rpb_page_link
       if (reclaim_count > 4'd1) begin
         reclaim_head <= reclaim_entry[reclaim_read + 3'd1];
       end else begin
-        reclaim_head <= reclaim_desc;
+        reclaim_head <= reclaim_push_desc;
       end
     end else if (reclaim_count == 4'd0) begin
-      reclaim_head <= reclaim_desc;
+      reclaim_head <= reclaim_push_desc;
     end
   end
 
   always_ff @(posedge clock) begin
     if (reclaim_push) begin
-      reclaim_entry[reclaim_write] <= reclaim_desc;
+      reclaim_entry[reclaim_write] <= reclaim_push_desc;
     end
   end
 
@@ -130,7 +144,7 @@ module rpb_page_link
 
   logic [1:0]  a_valid;
   desc_t       a_desc [2];
-  logic        a_unsent [2];
+  desc_t       take_desc;
   logic        a_room;
   logic        a_push;
   logic        a_pop;
@@ -173,19 +187,23 @@ module rpb_page_link
   assign a_room       = a_valid != 2'b11;
   assign walker_idle  = a_valid == 2'b00 && !arrive && !d_valid && !park_valid && !b_valid;
   assign take_reclaim = a_room && reclaim_count != 4'd0 && !reclaim_pinned;
-  assign take_evict   = walker_idle && reclaim_count == 4'd0 && evict_request && evict_valid;
+  assign take_evict   = walker_idle && reclaim_count == 4'd0 && !reclaim_push
+                     && evict_request && evict_valid;
   assign evict_take   = take_evict;
   assign reclaim_pop  = take_reclaim;
 
-  assign walk_flag_desc = reclaim_count != 4'd0 ? reclaim_head : evict_desc;
+  assign take_desc = reclaim_count != 4'd0 ? reclaim_head : evict_desc;
 
   // Pages are cleared as the walk is taken, so the replay engine sees the
   // descriptor as evicted at once. The ring head is kept off it until the
-  // walk ends. The retire walk queues only descriptors that hold pages. The
-  // same clear ends the descriptor's unsent flag.
+  // walk ends. The retire walk queues only descriptors that hold pages.
   assign a_push            = take_reclaim || take_evict;
   assign pages_clear_valid = a_push;
-  assign pages_clear_desc  = walk_flag_desc;
+  assign pages_clear_desc  = take_desc;
+
+  // The unsent flag is read as the record read goes out, from a flop. No
+  // one sends a descriptor once its walk is taken, so the flag holds still.
+  assign walk_flag_desc = a_desc[0];
 
   // Record read of the oldest job while D and P will have room for it. The
   // jobs in R, D and P, less the one starting now, stay within two.
@@ -211,31 +229,25 @@ module rpb_page_link
   always_ff @(posedge clock) begin
     if (a_pop) begin
       r_desc   <= a_desc[0];
-      r_unsent <= a_unsent[0];
+      r_unsent <= walk_unsent;
     end
     case ({a_push, a_pop})
       2'b10: begin
         if (!a_valid[0]) begin
-          a_desc[0]   <= walk_flag_desc;
-          a_unsent[0] <= walk_unsent;
+          a_desc[0] <= take_desc;
         end else begin
-          a_desc[1]   <= walk_flag_desc;
-          a_unsent[1] <= walk_unsent;
+          a_desc[1] <= take_desc;
         end
       end
       2'b01: begin
-        a_desc[0]   <= a_desc[1];
-        a_unsent[0] <= a_unsent[1];
+        a_desc[0] <= a_desc[1];
       end
       2'b11: begin
         if (a_valid[1]) begin
-          a_desc[0]   <= a_desc[1];
-          a_unsent[0] <= a_unsent[1];
-          a_desc[1]   <= walk_flag_desc;
-          a_unsent[1] <= walk_unsent;
+          a_desc[0] <= a_desc[1];
+          a_desc[1] <= take_desc;
         end else begin
-          a_desc[0]   <= walk_flag_desc;
-          a_unsent[0] <= walk_unsent;
+          a_desc[0] <= take_desc;
         end
       end
       default: begin

@@ -30,6 +30,7 @@ module rpb_store #(
   logic [7:0]   held;
   logic [255:0] pair_data [8];
 
+  logic [255:0] write_data_inverted;
   logic         lookup_valid;
   logic [2:0]   lookup_pair;
   logic [7:0]   lookup_row;
@@ -38,6 +39,10 @@ module rpb_store #(
   // --------------------------------------------------------------------------
   // Bank pairs
   // --------------------------------------------------------------------------
+
+  // Slot data are kept inverted: the flops have only an inverted output, and
+  // one inverter on the shared write bus replaces one in every slot bit.
+  assign write_data_inverted = ~write_data;
 
   for (genvar pair = 0; pair < BANK_PAIRS; pair++) begin : g_pair
     logic         read_select;
@@ -50,6 +55,7 @@ module rpb_store #(
     logic         slot_valid;
     logic [7:0]   slot_row;
     logic [255:0] slot_data;
+    logic [255:0] slot_data_inverted;
     logic         gated_clock;
 
     logic         picked;
@@ -105,9 +111,11 @@ module rpb_store #(
     );
 
     always_ff @(posedge gated_clock) begin
-      slot_row  <= write_row;
-      slot_data <= write_data;
+      slot_row           <= write_row;
+      slot_data_inverted <= write_data_inverted;
     end
+
+    assign slot_data = ~slot_data_inverted;
 
     // Forwarding from the slot. The selects come from flops, so only an
     // AND-OR and the OR across the pairs follow the macro's read data.
