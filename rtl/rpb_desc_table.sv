@@ -84,19 +84,34 @@ module rpb_desc_table
   // Ring pointers
   // --------------------------------------------------------------------------
 
+  // The tail and the counters take an allocation a cycle late, from
+  // alloc_q, so nothing but flops follows the ingress decision. The tail
+  // is the first descriptor that the flag arrays do not show yet.
   logic [10:0] head;
   logic [10:0] head_plus_one;
   logic [10:0] tail;
+  logic [10:0] tail_plus_one;
+  logic [10:0] tail_plus_two;
   logic [10:0] tail_q;
   logic [10:0] search;
   logic        head_advance;
-
   logic [10:0] used;
+  logic        retire_q;
 
-  assign alloc_desc = tail[9:0];
+  assign alloc_desc = alloc_q ? tail_plus_one[9:0] : tail[9:0];
 
-  // Counters step by one, so the sums are formed from the flops and the late
-  // requests only choose among them
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      tail          <= '0;
+      tail_plus_one <= 11'd1;
+      tail_plus_two <= 11'd2;
+    end else if (alloc_q) begin
+      tail          <= tail_plus_one;
+      tail_plus_one <= tail_plus_two;
+      tail_plus_two <= tail_plus_two + 11'd1;
+    end
+  end
+
   function automatic logic [10:0] step(input logic [10:0] count, input logic up, input logic down);
     logic [10:0] result;
     case ({up, down})
@@ -107,23 +122,25 @@ module rpb_desc_table
     return result;
   endfunction
 
-  // Occupancy counted in a flop, so ring_full needs no subtraction
+  // Occupancy less the allocation in alloc_q
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       used <= '0;
     end else begin
-      used <= step(used, alloc_take, head_advance);
+      used <= step(used, alloc_q, head_advance);
     end
   end
 
-  assign ring_full = used[10];
+  assign ring_full = used[10] || (used == 11'd1023 && alloc_q);
 
   // Descriptors allocated and not yet retired
   always_ff @(posedge clock) begin
     if (!reset_n) begin
+      retire_q   <= 1'b0;
       live_count <= '0;
     end else begin
-      live_count <= step(live_count, alloc_take, retire_valid);
+      retire_q   <= retire_valid;
+      live_count <= step(live_count, alloc_q, retire_q);
     end
   end
 
@@ -161,7 +178,7 @@ module rpb_desc_table
   end
 
   always_ff @(posedge clock) begin
-    alloc_q_desc         <= tail[9:0];
+    alloc_q_desc         <= alloc_desc;
     alloc_q_unsent       <= alloc_unsent;
     link_q_desc          <= link_desc;
     link_q_next          <= link_next;
@@ -284,7 +301,8 @@ module rpb_desc_table
                           && !hit(replay_unsent_q, replay_unsent_q_desc, walk_flag_desc);
   assign sent_next_valid   = (next_valid[sent_desc] && !sent_alloc_hit) || sent_link_hit;
 
-  // tail_q marks the end of the allocations that the flag arrays show
+  // Flags read in the previous cycle cover the descriptors below tail_q,
+  // and the head and the search never pass it.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       tail_q <= '0;
@@ -293,23 +311,43 @@ module rpb_desc_table
     end
   end
 
+  // Flags in words of 32 descriptors
+  localparam int WORD  = 32;
+  localparam int WORDS = DESCS / WORD;
+
+  logic [DESCS-1:0] settled;
+  logic [DESCS-1:0] holding;
+  logic [WORD-1:0]  settled_word [WORDS];
+  logic [WORD-1:0]  holding_word [WORDS];
+
+  assign settled = ~live & ~pages;
+  assign holding = live & pages;
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    assign settled_word[w] = settled[w*WORD +: WORD];
+    assign holding_word[w] = holding[w*WORD +: WORD];
+  end
+
   // --------------------------------------------------------------------------
   // Head advance over retired descriptors that hold no pages
   // --------------------------------------------------------------------------
 
-  // The flag of the head is read a cycle ahead, for the head and the one
-  // behind it, so the advance starts from a flop. A flag that is a cycle old
-  // is safe, because a descriptor in the ring only ever becomes settled.
-  logic [DESCS-1:0] settled;
-  logic             settled_now;
-  logic             settled_after;
-  logic             head_flag;
-  logic             head_flag_valid;
-  logic             head_walked;
+  // The head's word and the one after it are read into flops, and the
+  // advance picks its flag from them in the next cycle. A flag that is a
+  // cycle old is safe, because a descriptor in the ring only ever becomes
+  // settled.
+  logic [WORD-1:0] head_word;
+  logic [WORD-1:0] head_word_after;
+  logic            head_crossed;
+  logic            head_flag;
+  logic            head_walked;
 
-  assign settled       = ~live & ~pages;
-  assign settled_now   = settled[head[9:0]];
-  assign settled_after = settled[head_plus_one[9:0]];
+  always_ff @(posedge clock) begin
+    head_word       <= settled_word[head[9:5]];
+    head_word_after <= settled_word[head[9:5] + 5'd1];
+  end
+
+  assign head_flag = head_crossed ? head_word_after[head[4:0]] : head_word[head[4:0]];
 
   always_comb begin
     head_walked = 1'b0;
@@ -320,30 +358,19 @@ module rpb_desc_table
     end
   end
 
-  assign head_advance = head_flag && head_flag_valid && !head_walked;
+  assign head_advance = head_flag && head != tail_q && !head_walked;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      head            <= '0;
-      head_plus_one   <= 11'd1;
-      tail            <= '0;
-      head_flag       <= 1'b0;
-      head_flag_valid <= 1'b0;
+      head          <= '0;
+      head_plus_one <= 11'd1;
+      head_crossed  <= 1'b0;
     end else begin
       if (head_advance) begin
         head          <= head_plus_one;
         head_plus_one <= head_plus_one + 11'd1;
       end
-      if (alloc_take) begin
-        tail <= tail + 11'd1;
-      end
-      if (head_advance) begin
-        head_flag       <= settled_after;
-        head_flag_valid <= head != tail_q && head_plus_one != tail_q;
-      end else begin
-        head_flag       <= settled_now;
-        head_flag_valid <= head != tail_q;
-      end
+      head_crossed <= head_advance && head[4:0] == 5'd31;
     end
   end
 
@@ -351,12 +378,13 @@ module rpb_desc_table
   // Eviction search from the oldest descriptor that still holds pages
   // --------------------------------------------------------------------------
 
-  // The step decision uses the holding flag read in the previous cycle, so
-  // the search moves at most every second cycle. The offer itself is made
-  // from the flag read in the offer's own cycle, as the page-link unit
-  // expects.
-  logic [DESCS-1:0] holding;
-  logic             holding_now;
+  // The search's word is read into a flop, and the step and the offer take
+  // their flag from it in the next cycle. An offer is therefore taken up to
+  // two cycles after its flag was read. That is safe, because a retired
+  // descriptor blocks eviction from the reclaim queue, and an eviction walk
+  // keeps the walker busy, until the flags show the change.
+  logic [WORD-1:0]  search_word;
+  logic             search_word_valid;
   logic             search_flag;
   logic             search_flag_valid;
   logic             search_in_ring;
@@ -365,9 +393,6 @@ module rpb_desc_table
   logic             search_step;
   logic             offer_valid;
   desc_t            offer_desc;
-
-  assign holding       = live & pages;
-  assign holding_now   = holding[search[9:0]] && !hit(pages_q, pages_q_desc, search[9:0]);
 
   // Pinned by ingress or by the replay engine
   function automatic logic pinned(input logic ingress_valid, input desc_t ingress_desc,
@@ -383,12 +408,14 @@ module rpb_desc_table
     return result;
   endfunction
 
-  assign search_pinned  = pinned(pin_ingress_valid, pin_ingress_desc, pin_replay_valid,
-                                 pin_replay_desc, search[9:0]);
-  assign search_in_ring = search != tail;
-  assign search_step    = search_in_ring
-                       && ((search_flag_valid && (!search_flag || (evict_request && search_pinned)))
-                        || (evict_take && offer_desc == search[9:0]));
+  assign search_flag       = search_word[search[4:0]];
+  assign search_flag_valid = search_word_valid && search != tail_q;
+  assign search_pinned     = pinned(pin_ingress_valid, pin_ingress_desc, pin_replay_valid,
+                                    pin_replay_desc, search[9:0]);
+  assign search_in_ring    = search != tail;
+  assign search_step       = search_in_ring
+                          && ((search_flag_valid && (!search_flag || (evict_request && search_pinned)))
+                           || (evict_take && offer_desc == search[9:0]));
 
   // Registered a cycle late: the search only falls behind the head over
   // descriptors that are free, and then no offer is made from them. The
@@ -406,25 +433,28 @@ module rpb_desc_table
   end
 
   always_ff @(posedge clock) begin
+    search_word <= holding_word[search[9:5]];
+  end
+
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       search            <= '0;
-      search_flag       <= 1'b0;
-      search_flag_valid <= 1'b0;
+      search_word_valid <= 1'b0;
       offer_valid       <= 1'b0;
       offer_desc        <= '0;
     end else begin
-      offer_valid <= 1'b0;
-      offer_desc  <= search[9:0];
+      offer_valid       <= 1'b0;
+      offer_desc        <= search[9:0];
+      search_word_valid <= 1'b1;
       if (search_lost) begin
         search            <= head;
-        search_flag_valid <= 1'b0;
+        search_word_valid <= 1'b0;
       end else if (search_step) begin
         search            <= search + 11'd1;
-        search_flag_valid <= 1'b0;
+        search_word_valid <= search[4:0] != 5'd31;
       end else begin
-        search_flag       <= holding_now;
-        search_flag_valid <= search != tail_q;
-        offer_valid       <= search_in_ring && holding_now && evict_request && !search_pinned;
+        offer_valid <= search_in_ring && search_flag_valid && search_flag && evict_request
+                    && !search_pinned;
       end
     end
   end

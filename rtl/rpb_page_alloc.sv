@@ -201,11 +201,19 @@ module rpb_page_alloc
 
   assign evict_request = bitmap_empty && !pending_valid && ready_count == 2'd0;
 
+  // Counted a cycle late, from flops
+  logic freed;
+  logic taken;
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
+      freed      <= 1'b0;
+      taken      <= 1'b0;
       free_count <= 9'(PAGES);
     end else begin
-      case ({free_valid, page_take})
+      freed <= free_valid;
+      taken <= page_take;
+      case ({freed, taken})
         2'b10:   free_count <= free_count + 9'd1;
         2'b01:   free_count <= free_count - 9'd1;
         default: free_count <= free_count;
