@@ -97,6 +97,7 @@ module rpb_desc_table
   logic        head_advance;
   logic [10:0] used;
   logic        retire_q;
+  desc_t       retire_q_desc;
 
   assign alloc_desc = alloc_q ? tail_plus_one[9:0] : tail[9:0];
 
@@ -144,14 +145,18 @@ module rpb_desc_table
     end
   end
 
+  always_ff @(posedge clock) begin
+    retire_q_desc <= retire_desc;
+  end
+
   // --------------------------------------------------------------------------
   // Flag updates, one cycle after their requests
   // --------------------------------------------------------------------------
 
-  // Allocations, links, page clears and unsent clears reach the 1,024-entry
-  // arrays from flops, so their decoders and clock-gate enables start a
-  // cycle. Every read of the arrays below takes the pending update into
-  // account, so the delay is not seen outside.
+  // Allocations, retires, links, page clears and unsent clears reach the
+  // 1,024-entry arrays from flops, so their decoders and clock-gate enables
+  // start a cycle. Every read of the arrays below takes the pending update
+  // into account, so the delay is not seen outside.
   logic  alloc_q;
   desc_t alloc_q_desc;
   logic  alloc_q_unsent;
@@ -209,7 +214,7 @@ module rpb_desc_table
     replay_unsent_select = '0;
     link_select          = '0;
     alloc_select[alloc_q_desc]                 = alloc_q;
-    retire_select[retire_desc]                 = retire_valid;
+    retire_select[retire_q_desc]               = retire_q;
     pages_select[pages_q_desc]                 = pages_q;
     replay_unsent_select[replay_unsent_q_desc] = replay_unsent_q;
     link_select[link_q_desc]                   = link_q;
@@ -288,7 +293,8 @@ module rpb_desc_table
   assign sent_alloc_hit   = hit(alloc_q, alloc_q_desc, sent_desc);
   assign sent_link_hit    = hit(link_q, link_q_desc, sent_desc);
 
-  assign replay_live       = live[replay_flag_desc] || replay_alloc_hit;
+  assign replay_live       = (live[replay_flag_desc] || replay_alloc_hit)
+                          && !hit(retire_q, retire_q_desc, replay_flag_desc);
   assign replay_pages      = (pages[replay_flag_desc] || replay_alloc_hit)
                           && !hit(pages_q, pages_q_desc, replay_flag_desc);
   assign replay_next       = replay_link_hit ? link_q_next : next[replay_flag_desc*DESC_BITS +: DESC_BITS];
@@ -297,8 +303,6 @@ module rpb_desc_table
   assign retire_next_valid = (next_valid[retire_next_desc] && !retire_alloc_hit) || retire_link_hit;
   assign retire_pages      = (pages[retire_next_desc] || retire_alloc_hit)
                           && !hit(pages_q, pages_q_desc, retire_next_desc);
-  assign walk_unsent       = unsent[walk_flag_desc]
-                          && !hit(replay_unsent_q, replay_unsent_q_desc, walk_flag_desc);
   assign sent_next_valid   = (next_valid[sent_desc] && !sent_alloc_hit) || sent_link_hit;
 
   // Flags read in the previous cycle cover the descriptors below tail_q,
@@ -319,6 +323,7 @@ module rpb_desc_table
   logic [DESCS-1:0] holding;
   logic [WORD-1:0]  settled_word [WORDS];
   logic [WORD-1:0]  holding_word [WORDS];
+  logic [WORD-1:0]  unsent_word [WORDS];
 
   assign settled = ~live & ~pages;
   assign holding = live & pages;
@@ -326,7 +331,22 @@ module rpb_desc_table
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     assign settled_word[w] = settled[w*WORD +: WORD];
     assign holding_word[w] = holding[w*WORD +: WORD];
+    assign unsent_word[w]  = unsent[w*WORD +: WORD];
   end
+
+  // The walk's unsent flag, in the cycle after its index, from the word read
+  // into flops and a pending replay clear
+  logic [WORD-1:0] walk_word;
+  logic [4:0]      walk_bit;
+  logic            walk_cleared;
+
+  always_ff @(posedge clock) begin
+    walk_word    <= unsent_word[walk_flag_desc[9:5]];
+    walk_bit     <= walk_flag_desc[4:0];
+    walk_cleared <= hit(replay_unsent_q, replay_unsent_q_desc, walk_flag_desc);
+  end
+
+  assign walk_unsent = walk_word[walk_bit] && !walk_cleared;
 
   // --------------------------------------------------------------------------
   // Head advance over retired descriptors that hold no pages
@@ -338,13 +358,15 @@ module rpb_desc_table
   // settled.
   logic [WORD-1:0] head_word;
   logic [WORD-1:0] head_word_after;
+  logic [4:0]      head_word_index;
   logic            head_crossed;
   logic            head_flag;
   logic            head_walked;
 
+  // A copy of the head's word index drives the wide word selects
   always_ff @(posedge clock) begin
-    head_word       <= settled_word[head[9:5]];
-    head_word_after <= settled_word[head[9:5] + 5'd1];
+    head_word       <= settled_word[head_word_index];
+    head_word_after <= settled_word[head_word_index + 5'd1];
   end
 
   assign head_flag = head_crossed ? head_word_after[head[4:0]] : head_word[head[4:0]];
@@ -362,15 +384,17 @@ module rpb_desc_table
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      head          <= '0;
-      head_plus_one <= 11'd1;
-      head_crossed  <= 1'b0;
+      head            <= '0;
+      head_plus_one   <= 11'd1;
+      head_word_index <= '0;
+      head_crossed    <= 1'b0;
     end else begin
       if (head_advance) begin
-        head          <= head_plus_one;
-        head_plus_one <= head_plus_one + 11'd1;
+        head            <= head_plus_one;
+        head_plus_one   <= head_plus_one + 11'd1;
+        head_word_index <= head_plus_one[9:5];
       end
-      head_crossed <= head_advance && head[4:0] == 5'd31;
+      head_crossed    <= head_advance && head[4:0] == 5'd31;
     end
   end
 
@@ -525,9 +549,11 @@ module rpb_desc_table
       end
     end
 
+    // The record is taken whenever the hold is free, so the ingress decision
+    // reaches only its valid flop
     rpb_clock_gate u_gate (
       .clock       (clock),
-      .enable      (write_here),
+      .enable      (!hold_valid),
       .test_enable (scan_en),
       .gated_clock (gated_clock)
     );
@@ -564,25 +590,32 @@ module rpb_desc_table
   assign record_write_ready = !hold_full[write_bank];
   assign walk_read_grant    = walk_grant_bank[walk_bank];
 
-  // Read data select in the cycle after the read, from one-hot flops
-  logic [BANKS-1:0] replay_macro_q;
-  logic [BANKS-1:0] replay_hold_q;
+  // Read data select in the cycle after the read, from one-hot flops, one
+  // copy for each 32-bit slice to keep their fan-out low on this hop
+  localparam int SLICES = 4;
+
+  logic [BANKS-1:0] replay_macro_q [SLICES];
+  logic [BANKS-1:0] replay_hold_q [SLICES];
   logic [1:0]       walk_bank_q;
 
   always_ff @(posedge clock) begin
-    for (int b = 0; b < BANKS; b++) begin
-      replay_macro_q[b] <= replay_read_valid && replay_bank == 2'(b) && !forward_hit[b];
-      replay_hold_q[b]  <= replay_read_valid && replay_bank == 2'(b) && forward_hit[b];
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        replay_macro_q[s][b] <= replay_read_valid && replay_bank == 2'(b) && !forward_hit[b];
+        replay_hold_q[s][b]  <= replay_read_valid && replay_bank == 2'(b) && forward_hit[b];
+      end
     end
     walk_bank_q <= walk_bank;
   end
 
   always_comb begin
     replay_read_data = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      replay_read_data = replay_read_data
-                       | ({128{replay_macro_q[b]}} & bank_read_data[b])
-                       | ({128{replay_hold_q[b]}}  & bank_hold_data[b]);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        replay_read_data[s*32 +: 32] = replay_read_data[s*32 +: 32]
+                                     | ({32{replay_macro_q[s][b]}} & bank_read_data[b][s*32 +: 32])
+                                     | ({32{replay_hold_q[s][b]}}  & bank_hold_data[b][s*32 +: 32]);
+      end
     end
   end
 

@@ -192,7 +192,8 @@ module rpb_ingress
   logic           in_packet;
   qp_t            packet_qp;
   qp_t            lookup_qp;
-  desc_t          lookup_tail;
+  desc_t          first_tail;
+  desc_t          packet_tail;
   logic           lookup_tail_valid;
   logic           lookup_unsent;
 
@@ -218,7 +219,10 @@ module rpb_ingress
   assign unsent_clear_hit  = retire_hit
                           || (sent_clear && sent_clear_qp == lookup_qp)
                           || (rewind_unsent_clear && rewind_unsent_qp == lookup_qp);
-  assign lookup_tail       = update_hit ? update_desc : tail[lookup_qp*DESC_BITS +: DESC_BITS];
+  // Only this packet can move its QP's tail, so the tail is looked up by the
+  // first beat's QP and kept for the packet, away from the in_packet select
+  assign first_tail        = update_valid && update_qp == beat.qp ? update_desc
+                                                                  : tail[beat.qp*DESC_BITS +: DESC_BITS];
   assign lookup_tail_valid = (tail_valid[lookup_qp] && !retire_hit) || update_hit;
   assign lookup_unsent     = (unsent[lookup_qp] && !unsent_clear_hit) || (update_hit && update_unsent);
 
@@ -446,7 +450,7 @@ module rpb_ingress
                                 psn:   record_psn};
 
   assign link_valid = consume && storing && last && tail_link;
-  assign link_desc  = lookup_tail;
+  assign link_desc  = first ? first_tail : packet_tail;
   assign link_next  = record_desc;
 
   assign head_valid = consume && storing && last && head_new;
@@ -521,6 +525,7 @@ module rpb_ingress
     packet_start      <= write_pair;
     packet_first_page <= page;
     packet_beats      <= beats_of(first_len);
+    packet_tail       <= first_tail;
   end
 
   always_ff @(posedge clock) begin

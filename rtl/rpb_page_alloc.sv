@@ -49,15 +49,14 @@ module rpb_page_alloc
   // --------------------------------------------------------------------------
 
   // A pick is found in one cycle and cleared in the next. The two halves take
-  // turns, so each half's loop spans two cycles and the pair still gives a
-  // page every cycle.
+  // turns cycle by cycle, so each half's loop spans two cycles and the pair
+  // still gives a page every cycle while both have pages.
   logic                  pending_valid;
   logic                  pending_half;
   logic [INDEX_BITS-1:0] pending_index;
-  logic                  last_half;
+  logic                  turn;
 
   logic [1:0]            half_found;
-  logic [1:0]            half_free;
   logic [INDEX_BITS-1:0] half_index [2];
   logic [HALF-1:0]       half_next [2];
   logic [1:0]            half_empty;
@@ -65,7 +64,6 @@ module rpb_page_alloc
   logic [1:0]            ready_count;
   logic                  room;
   logic                  pick;
-  logic                  pick_half;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic [HALF-1:0]       bitmap;
@@ -82,8 +80,6 @@ module rpb_page_alloc
     assign half_found[h] = whole_first[INDEX_BITS];
     assign half_index[h] = masked_first[INDEX_BITS] ? masked_first[INDEX_BITS-1:0]
                                                      : whole_first[INDEX_BITS-1:0];
-
-    assign half_free[h] = !(pending_valid && pending_half == 1'(h));
 
     // Clear of the pick made in the previous cycle, and the page freed now
     assign clearing = pending_valid && pending_half == 1'(h);
@@ -114,69 +110,59 @@ module rpb_page_alloc
   end
 
   // --------------------------------------------------------------------------
-  // Pick: one half a cycle, alternating while both have pages
+  // Pick: the half whose turn it is
   // --------------------------------------------------------------------------
 
-  assign room = {1'b0, ready_count} + 3'(pending_valid) < 3'(READY);
-
-  always_comb begin
-    if (half_found[0] && half_free[0] && half_found[1] && half_free[1]) begin
-      pick_half = !last_half;
-    end else begin
-      pick_half = half_found[1] && half_free[1];
-    end
-  end
-
-  assign pick = room && ((half_found[0] && half_free[0]) || (half_found[1] && half_free[1]));
+  assign room = {1'b0, ready_count} - 3'(taken) + 3'(pending_valid) < 3'(READY);
+  assign pick = room && half_found[turn];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       pending_valid <= 1'b0;
-      last_half     <= 1'b1;
+      turn          <= 1'b0;
     end else begin
       pending_valid <= pick;
-      if (pick) begin
-        last_half <= pick_half;
-      end
+      turn          <= !turn;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (pick) begin
-      pending_half  <= pick_half;
-      pending_index <= half_index[pick_half];
-    end
+    pending_half  <= turn;
+    pending_index <= half_index[turn];
   end
 
   // --------------------------------------------------------------------------
   // Ready queue
   // --------------------------------------------------------------------------
 
+  // A take is registered and leaves the queue a cycle later, so the take
+  // decision of ingress ends at one flop. Until then the queue shows the
+  // entry behind the taken one.
   page_t ready_page [READY];
   page_t pending_page;
+  logic  taken;
 
   assign pending_page = page_t'({pending_index, pending_half});
-  assign page_ready   = ready_count != 2'd0;
-  assign page         = ready_page[0];
+  assign page_ready   = ready_count > 2'(taken);
+  assign page         = taken ? ready_page[1] : ready_page[0];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
+      taken       <= 1'b0;
       ready_count <= 2'd0;
     end else begin
-      ready_count <= ready_count + 2'(pending_valid) - 2'(page_take);
+      taken       <= page_take;
+      ready_count <= ready_count - 2'(taken) + 2'(pending_valid);
     end
   end
 
-  // Entries shift down on a take, and the new page lands behind the last
+  // Entries shift down past the taken one, and the new page lands behind
+  // the last
   always_ff @(posedge clock) begin
     for (int e = 0; e < READY; e++) begin
-      if (page_take) begin
-        if (e + 1 < int'(ready_count)) begin
-          ready_page[e] <= ready_page[(e + 1) % READY];
-        end else if (pending_valid && e + 1 == int'(ready_count)) begin
-          ready_page[e] <= pending_page;
-        end
-      end else if (pending_valid && e == int'(ready_count)) begin
+      if (e + int'(taken) < int'(ready_count)) begin
+        ready_page[e] <= ready_page[(e + int'(taken)) % READY];
+      end else if (pending_valid && e + int'(taken) == int'(ready_count)) begin
         ready_page[e] <= pending_page;
       end
     end
@@ -199,20 +185,17 @@ module rpb_page_alloc
     end
   end
 
-  assign evict_request = bitmap_empty && !pending_valid && ready_count == 2'd0;
+  assign evict_request = bitmap_empty && !pending_valid && ready_count == 2'(taken);
 
   // Counted a cycle late, from flops
   logic freed;
-  logic taken;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       freed      <= 1'b0;
-      taken      <= 1'b0;
       free_count <= 9'(PAGES);
     end else begin
       freed <= free_valid;
-      taken <= page_take;
       case ({freed, taken})
         2'b10:   free_count <= free_count + 9'd1;
         2'b01:   free_count <= free_count - 9'd1;

@@ -151,7 +151,6 @@ module rpb_page_link
 
   logic        arrive;
   desc_t       r_desc;
-  logic        r_unsent;
 
   logic        d_valid;
   desc_t       d_desc;
@@ -201,8 +200,9 @@ module rpb_page_link
   assign pages_clear_valid = a_push;
   assign pages_clear_desc  = take_desc;
 
-  // The unsent flag is read as the record read goes out, from a flop. No
-  // one sends a descriptor once its walk is taken, so the flag holds still.
+  // The unsent flag is asked for as the record read goes out, from a flop,
+  // and comes back with the record. No one sends a descriptor once its walk
+  // is taken, so the flag holds still.
   assign walk_flag_desc = a_desc[0];
 
   // Record read of the oldest job while D and P will have room for it. The
@@ -229,7 +229,6 @@ module rpb_page_link
   always_ff @(posedge clock) begin
     if (a_pop) begin
       r_desc   <= a_desc[0];
-      r_unsent <= walk_unsent;
     end
     case ({a_push, a_pop})
       2'b10: begin
@@ -293,8 +292,10 @@ module rpb_page_link
     end
   end
 
+  // Taken whenever the hold is free, so the ingress decision reaches only
+  // its valid flop
   always_ff @(posedge clock) begin
-    if (link_write_valid && link_write_ready) begin
+    if (!hold_valid) begin
       hold_page  <= link_write_page;
       hold_entry <= new_entry;
     end
@@ -359,6 +360,7 @@ module rpb_page_link
     if (!reset_n) begin
       b_valid     <= 1'b0;
       link_arrive <= 1'b0;
+      d_valid     <= 1'b0;
       park_valid  <= 1'b0;
     end else begin
       link_arrive <= walk_link_read;
@@ -383,7 +385,7 @@ module rpb_page_link
   always_ff @(posedge clock) begin
     if (arrive) begin
       d_desc   <= r_desc;
-      d_unsent <= r_unsent;
+      d_unsent <= walk_unsent;
       d_page   <= walk_read_page;
       d_count  <= pages_of(walk_read_len);
     end

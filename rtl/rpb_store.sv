@@ -32,8 +32,6 @@ module rpb_store #(
 
   logic [255:0] write_data_inverted;
   logic         lookup_valid;
-  logic [2:0]   lookup_pair;
-  logic [7:0]   lookup_row;
   logic [255:0] read_next;
 
   // --------------------------------------------------------------------------
@@ -59,6 +57,7 @@ module rpb_store #(
     logic         gated_clock;
 
     logic         picked;
+    logic [7:0]   lookup_row;
     logic         take_slot;
     logic         take_macro;
 
@@ -103,9 +102,11 @@ module rpb_store #(
       end
     end
 
+    // The slot takes the write bus whenever it is free, so the ingress
+    // decision reaches only its valid flop
     rpb_clock_gate u_gate (
       .clock       (clock),
-      .enable      (write_take),
+      .enable      (!slot_valid),
       .test_enable (scan_en),
       .gated_clock (gated_clock)
     );
@@ -117,9 +118,14 @@ module rpb_store #(
 
     assign slot_data = ~slot_data_inverted;
 
-    // Forwarding from the slot. The selects come from flops, so only an
-    // AND-OR and the OR across the pairs follow the macro's read data.
-    assign picked     = (lookup_pair == 3'(pair));
+    // Forwarding from the slot. The selects come from flops of the pair's
+    // own, so only an AND-OR and the OR across the pairs follow the macro's
+    // read data.
+    always_ff @(posedge clock) begin
+      picked     <= read_select;
+      lookup_row <= read_row;
+    end
+
     assign take_slot  = picked && slot_valid && (slot_row == lookup_row);
     assign take_macro = picked && !take_slot;
 
@@ -168,11 +174,6 @@ module rpb_store #(
     for (int pair = 0; pair < 8; pair++) begin
       read_next = read_next | pair_data[pair];
     end
-  end
-
-  always_ff @(posedge clock) begin
-    lookup_pair <= read_pair;
-    lookup_row  <= read_row;
   end
 
   logic read_gated_clock;
