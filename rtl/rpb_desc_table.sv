@@ -84,6 +84,18 @@ module rpb_desc_table
   // Ring pointers
   // --------------------------------------------------------------------------
 
+  // Requests registered for the flag arrays
+  logic  alloc_q;
+  desc_t alloc_q_desc;
+  logic  alloc_q_unsent;
+  logic  link_q;
+  desc_t link_q_desc;
+  desc_t link_q_next;
+  logic  pages_q;
+  desc_t pages_q_desc;
+  logic  replay_unsent_q;
+  desc_t replay_unsent_q_desc;
+
   // The tail and the counters take an allocation a cycle late, from
   // alloc_q, so nothing but flops follows the ingress decision. The tail
   // is the first descriptor that the flag arrays do not show yet.
@@ -157,16 +169,6 @@ module rpb_desc_table
   // 1,024-entry arrays from flops, so their decoders and clock-gate enables
   // start a cycle. Every read of the arrays below takes the pending update
   // into account, so the delay is not seen outside.
-  logic  alloc_q;
-  desc_t alloc_q_desc;
-  logic  alloc_q_unsent;
-  logic  link_q;
-  desc_t link_q_desc;
-  desc_t link_q_next;
-  logic  pages_q;
-  desc_t pages_q_desc;
-  logic  replay_unsent_q;
-  desc_t replay_unsent_q_desc;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

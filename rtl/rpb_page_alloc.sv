@@ -62,6 +62,7 @@ module rpb_page_alloc
   logic [1:0]            half_empty;
 
   logic [1:0]            ready_count;
+  logic                  taken;
   logic                  room;
   logic                  pick;
 
@@ -140,7 +141,6 @@ module rpb_page_alloc
   // entry behind the taken one.
   page_t ready_page [READY];
   page_t pending_page;
-  logic  taken;
 
   assign pending_page = page_t'({pending_index, pending_half});
   assign page_ready   = ready_count > 2'(taken);
