@@ -157,13 +157,30 @@ module rpb_ingress
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (!beat_valid || consume) begin
-      beat <= skid_valid ? skid : incoming;
-    end
-    if (accept && beat_valid && !consume) begin
-      skid <= incoming;
-    end
+  // Beat and skid registers, clock-gated instead of an enable mux per bit
+  logic beat_clock;
+  logic skid_clock;
+
+  rpb_clock_gate u_beat_gate (
+    .clock       (clock),
+    .enable      (!beat_valid || consume),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  rpb_clock_gate u_skid_gate (
+    .clock       (clock),
+    .enable      (accept && beat_valid && !consume),
+    .test_enable (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat <= skid_valid ? skid : incoming;
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid <= incoming;
   end
 
   // --------------------------------------------------------------------------
@@ -177,14 +194,39 @@ module rpb_ingress
   logic           in_packet;
   qp_t            packet_qp;
   qp_t            lookup_qp;
-  desc_t          lookup_tail;
+  desc_t          first_tail;
+  desc_t          packet_tail;
   logic           lookup_tail_valid;
   logic           lookup_unsent;
 
+  // Every update reaches the arrays a cycle later, from flops, and the
+  // lookup applies the pending ones in the same order.
+  logic           update_valid;
+  logic           update_unsent;
+  qp_t            update_qp;
+  desc_t          update_desc;
+  logic           retire_clear;
+  qp_t            retire_clear_qp;
+  logic           sent_clear;
+  qp_t            sent_clear_qp;
+  logic           rewind_unsent_clear;
+  qp_t            rewind_unsent_qp;
+  logic           update_hit;
+  logic           retire_hit;
+  logic           unsent_clear_hit;
+
   assign lookup_qp         = in_packet ? packet_qp : beat.qp;
-  assign lookup_tail       = tail[lookup_qp*DESC_BITS +: DESC_BITS];
-  assign lookup_tail_valid = tail_valid[lookup_qp];
-  assign lookup_unsent     = unsent[lookup_qp];
+  assign update_hit        = update_valid && update_qp == lookup_qp;
+  assign retire_hit        = retire_clear && retire_clear_qp == lookup_qp;
+  assign unsent_clear_hit  = retire_hit
+                          || (sent_clear && sent_clear_qp == lookup_qp)
+                          || (rewind_unsent_clear && rewind_unsent_qp == lookup_qp);
+  // Only this packet can move its QP's tail, so the tail is looked up by the
+  // first beat's QP and kept for the packet, away from the in_packet select
+  assign first_tail        = update_valid && update_qp == beat.qp ? update_desc
+                                                                  : tail[beat.qp*DESC_BITS +: DESC_BITS];
+  assign lookup_tail_valid = (tail_valid[lookup_qp] && !retire_hit) || update_hit;
+  assign lookup_unsent     = (unsent[lookup_qp] && !unsent_clear_hit) || (update_hit && update_unsent);
 
   // --------------------------------------------------------------------------
   // Rewind table
@@ -289,7 +331,6 @@ module rpb_ingress
   logic                 notify_needed;
   logic                 next_low_needed;
   len_t                 record_len;
-  logic [7:0]           expected_beats;
 
   assign first         = !in_packet;
   assign first_cfg     = first && beat.cfg;
@@ -298,10 +339,10 @@ module rpb_ingress
   assign storing       = first ? first_store : !packet_discard;
   assign last          = beat.last;
   assign index         = first ? 8'd0 : beat_index;
-  assign expected_beats = first ? beats_of(first_len) : packet_beats;
 
-  // Beats past the stated length are passed but not stored
-  assign store_beat = storing && index < expected_beats;
+  // Beats past the stated length are passed but not stored. A first beat is
+  // always within the length, which keeps the length decode off this path.
+  assign store_beat = storing && (first || beat_index < packet_beats);
   assign new_page   = store_beat && index[2:0] == 3'd0;
 
   // A QP that the replay engine has work for or is serving does not pass
@@ -347,7 +388,8 @@ module rpb_ingress
   page_t                current_page;
   logic [PAIR_BITS-1:0] next_pair;
 
-  assign current_page = new_page ? page : packet_page;
+  // A beat at a page boundary that is not stored is not written either
+  assign current_page = index[2:0] == 3'd0 ? page : packet_page;
   assign next_pair    = write_pair == PAIR_BITS'(BANK_PAIRS - 1) ? '0 : write_pair + 1'b1;
 
   assign store_write_pair = write_pair;
@@ -385,11 +427,14 @@ module rpb_ingress
   assign record_psn        = first ? beat.psn : packet_psn;
   assign record_first_page = first ? page : packet_first_page;
 
-  // A packet cut short keeps the length of the beats it stored
+  // A packet cut short keeps the length of the beats it stored. A one-beat
+  // packet is cut short when its stated length is over one beat.
   always_comb begin
     len_t stated;
+    logic cut;
     stated = first ? first_len : packet_len;
-    if (index + 8'd1 < expected_beats) begin
+    cut    = first ? beat.len > 16'd32 : beat_index + 8'd1 < packet_beats;
+    if (cut) begin
       record_len = len_t'({index + 8'd1, 5'd0});
     end else begin
       record_len = stated;
@@ -407,7 +452,7 @@ module rpb_ingress
                                 psn:   record_psn};
 
   assign link_valid = consume && storing && last && tail_link;
-  assign link_desc  = lookup_tail;
+  assign link_desc  = first ? first_tail : packet_tail;
   assign link_next  = record_desc;
 
   assign head_valid = consume && storing && last && head_new;
@@ -464,17 +509,29 @@ module rpb_ingress
     end
   end
 
+  // Sideband of the packet, clock-gated at its first beat
+  logic packet_clock;
+
+  rpb_clock_gate u_packet_gate (
+    .clock       (clock),
+    .enable      (consume && first),
+    .test_enable (scan_en),
+    .gated_clock (packet_clock)
+  );
+
+  always_ff @(posedge packet_clock) begin
+    packet_qp         <= beat.qp;
+    packet_desc       <= alloc_desc;
+    packet_psn        <= beat.psn;
+    packet_len        <= first_len;
+    packet_haddr      <= beat.haddr;
+    packet_start      <= write_pair;
+    packet_first_page <= page;
+    packet_beats      <= beats_of(first_len);
+    packet_tail       <= first_tail;
+  end
+
   always_ff @(posedge clock) begin
-    if (consume && first) begin
-      packet_qp         <= beat.qp;
-      packet_desc       <= alloc_desc;
-      packet_psn        <= beat.psn;
-      packet_len        <= first_len;
-      packet_haddr      <= beat.haddr;
-      packet_start      <= write_pair;
-      packet_first_page <= page;
-      packet_beats      <= beats_of(first_len);
-    end
     if (consume && new_page) begin
       packet_page <= page;
     end
@@ -518,21 +575,44 @@ module rpb_ingress
   // The sent packet is still the tail when nothing is linked behind it
   assign sent_cleared = sent_valid && sent_last && !sent_linking;
 
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      update_valid        <= 1'b0;
+      retire_clear        <= 1'b0;
+      sent_clear          <= 1'b0;
+      rewind_unsent_clear <= 1'b0;
+    end else begin
+      update_valid        <= consume && storing && last;
+      retire_clear        <= retire_valid && retire_last;
+      sent_clear          <= sent_cleared;
+      rewind_unsent_clear <= rewind_accept;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    update_unsent    <= !passing;
+    update_qp        <= lookup_qp;
+    update_desc      <= record_desc;
+    retire_clear_qp  <= retire_qp;
+    sent_clear_qp    <= sent_qp;
+    rewind_unsent_qp <= rewind_qp;
+  end
+
   always_comb begin
     tail_select         = '0;
     tail_clear_select   = '0;
     unsent_set_select   = '0;
     unsent_clear_select = '0;
-    tail_select[lookup_qp]         = consume && storing && last;
-    unsent_set_select[lookup_qp]   = consume && storing && last && !passing;
-    tail_clear_select[retire_qp]   = retire_valid && retire_last;
-    unsent_clear_select[sent_qp]   = sent_cleared;
+    tail_select[update_qp]             = update_valid;
+    unsent_set_select[update_qp]       = update_valid && update_unsent;
+    tail_clear_select[retire_clear_qp] = retire_clear;
+    unsent_clear_select[sent_clear_qp] = sent_clear;
     // Retiring the tail leaves nothing unsent
-    if (tail_clear_select[retire_qp]) begin
-      unsent_clear_select[retire_qp] = 1'b1;
+    if (retire_clear) begin
+      unsent_clear_select[retire_clear_qp] = 1'b1;
     end
-    if (rewind_accept) begin
-      unsent_clear_select[rewind_qp] = 1'b1;
+    if (rewind_unsent_clear) begin
+      unsent_clear_select[rewind_unsent_qp] = 1'b1;
     end
   end
 
@@ -559,7 +639,7 @@ module rpb_ingress
     desc_t value;
 
     always_ff @(posedge gated_clock) begin
-      value <= record_desc;
+      value <= update_desc;
     end
 
     assign tail[q*DESC_BITS +: DESC_BITS] = value;
