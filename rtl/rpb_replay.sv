@@ -211,12 +211,17 @@ module rpb_replay
     end
   end
 
-  // Another QP waits while this one is served
-  always_comb begin
+  // Another QP waits while this one is served. The flag is a cycle late,
+  // which only delays a yield.
+  always_ff @(posedge clock) begin
     logic [QPS-1:0] self;
     self = '0;
     self[serving_qp_q] = 1'b1;
-    others_wanted = |(wanted & ~self);
+    if (!reset_n) begin
+      others_wanted <= 1'b0;
+    end else begin
+      others_wanted <= |(wanted & ~self);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -313,7 +318,6 @@ module rpb_replay
   logic                 pipe_a_valid;
   logic                 pipe_b_valid;
 
-  assign credit = 3'(out_count) + 3'(pipe_a_valid) + 3'(pipe_b_valid) < 3'(OUT_DEPTH);
 
   assign p_record = p_arriving ? desc_read_data : p_saved;
 
@@ -379,9 +383,13 @@ module rpb_replay
     end
   end
 
+  // Only a fast start begins in IDLE, so the state alone selects its record
+  logic idle;
+
+  assign idle         = ctl == CTL_IDLE;
   assign start_fast   = fast_start;
-  assign start_record = start_fast ? desc_read_data : p_record;
-  assign start_desc   = start_fast ? probe_head : p_desc;
+  assign start_record = idle ? desc_read_data : p_record;
+  assign start_desc   = idle ? probe_head : p_desc;
 
   // --------------------------------------------------------------------------
   // Descriptor reads and flag reads
@@ -410,7 +418,6 @@ module rpb_replay
     end
   end
 
-  assign flag_desc = fast_start ? probe_head : (f_valid ? f_desc : f_last);
 
   // --------------------------------------------------------------------------
   // Staging reads
@@ -423,13 +430,15 @@ module rpb_replay
   logic                 beat_last;
   logic [PAIR_BITS-1:0] pair_after;
 
+  // S is free whenever a packet starts, so its valid flop alone selects the
+  // address, and the record reaches the store macro through one mux.
   assign s_issue   = (start || start_fast) || (s_valid && credit && !(verify && verify_bad));
-  assign beat      = (start || start_fast) ? 7'd0 : s_beat;
-  assign pair      = (start || start_fast) ? start_record.start : s_pair;
-  assign page      = (start || start_fast) ? start_record.page
+  assign beat      = s_valid ? s_beat : 7'd0;
+  assign pair      = s_valid ? s_pair : start_record.start;
+  assign page      = !s_valid ? start_record.page
                    : (s_beat[2:0] == 3'd0 ? s_next_page : s_page);
-  assign beat_last = (start || start_fast) ? beats_of(start_record.len) == 8'd1
-                   : {1'b0, s_beat} + 8'd1 == s_beats;
+  assign beat_last = s_valid ? {1'b0, s_beat} + 8'd1 == s_beats
+                   : beats_of(start_record.len) == 8'd1;
   assign pair_after = pair == PAIR_BITS'(BANK_PAIRS - 1) ? '0 : pair + 1'b1;
 
   assign store_read_valid = s_issue;
@@ -479,17 +488,18 @@ module rpb_replay
   // Start checks and their effects, one cycle after the start
   // --------------------------------------------------------------------------
 
-  // A fast start checks the head's flags in its own cycle; every start checks
-  // that the record belongs to the QP.
+  // A fast start checks the head's flags in its own cycle, and every start
+  // checks that the record belongs to the QP. The results are taken in every
+  // cycle and read only in the cycle after a start.
   logic start_bad;
   logic start_evicted;
   logic start_unsent;
 
 
-  assign start_evicted = start_fast && flag_live && !flag_pages;
-  assign start_bad     = start_record.qp != (start_fast ? probe_qp_q : serving_qp_q)
-                      || (start_fast && (!flag_live || !flag_pages));
-  assign start_unsent  = first_send(start_record.psn[10:0], start_fast ? probe_next_low : next_low);
+  assign start_evicted = idle && flag_live && !flag_pages;
+  assign start_bad     = start_record.qp != (idle ? probe_qp_q : serving_qp_q)
+                      || (idle && (!flag_live || !flag_pages));
+  assign start_unsent  = first_send(start_record.psn[10:0], idle ? probe_next_low : next_low);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -500,13 +510,11 @@ module rpb_replay
   end
 
   always_ff @(posedge clock) begin
-    if (start || start_fast) begin
-      verify_bad     <= start_bad;
-      verify_evicted <= start_evicted;
-      verify_unsent  <= start_unsent;
-      verify_pages   <= pages_of(start_record.len);
-      verify_psn     <= start_record.psn[10:0];
-    end
+    verify_bad     <= start_bad;
+    verify_evicted <= start_evicted;
+    verify_unsent  <= start_unsent;
+    verify_pages   <= pages_of(start_record.len);
+    verify_psn     <= start_record.psn[10:0];
   end
 
   logic committed;
@@ -521,6 +529,51 @@ module rpb_replay
   // F and P updates
   // --------------------------------------------------------------------------
 
+  logic  f_valid_next;
+  logic  f_tail_next;
+  desc_t f_desc_next;
+  desc_t f_last_next;
+
+  always_comb begin
+    f_valid_next = f_valid;
+    f_tail_next  = f_tail;
+    if (ctl == CTL_DECIDE) begin
+      f_valid_next = f_start_valid && !(refetch[serving_qp_q] && !reload);
+      f_tail_next  = 1'b0;
+    end else if (ctl != CTL_STREAM && !fast_start) begin
+      f_valid_next = 1'b0;
+      f_tail_next  = 1'b0;
+    end else if (restart_now || (verify && verify_bad)) begin
+      f_valid_next = restart_now && restart_head_valid;
+      f_tail_next  = 1'b0;
+    end else if (fast_start || f_issue || f_poll) begin
+      f_valid_next = flag_next_valid;
+      f_tail_next  = !flag_next_valid;
+    end
+  end
+
+  always_comb begin
+    f_desc_next = f_desc;
+    if (restart_now) begin
+      f_desc_next = restart_head;
+    end else if (fast_start || f_issue || f_poll) begin
+      f_desc_next = flag_next;
+    end else if (ctl == CTL_DECIDE) begin
+      f_desc_next = f_start_desc;
+    end else if (idle && probe_valid) begin
+      f_desc_next = probe_record.head;
+    end
+  end
+
+  always_comb begin
+    f_last_next = f_last;
+    if (fast_start) begin
+      f_last_next = probe_head;
+    end else if (f_issue) begin
+      f_last_next = f_desc;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       f_valid    <= 1'b0;
@@ -529,50 +582,32 @@ module rpb_replay
       p_arriving <= 1'b0;
     end else begin
       p_arriving <= f_issue;
-      if (ctl == CTL_DECIDE) begin
-        f_valid <= f_start_valid && !(refetch[serving_qp_q] && !reload);
-        f_tail  <= 1'b0;
+      f_valid    <= f_valid_next;
+      f_tail     <= f_tail_next;
+      if (ctl == CTL_DECIDE || (ctl != CTL_STREAM && !fast_start) || restart_now || (verify && verify_bad)) begin
         p_valid <= 1'b0;
-      end else if (ctl != CTL_STREAM && !fast_start) begin
-        f_valid <= 1'b0;
-        f_tail  <= 1'b0;
+      end else if (f_issue) begin
+        p_valid <= 1'b1;
+      end else if (p_taken) begin
         p_valid <= 1'b0;
-      end else if (restart_now || (verify && verify_bad)) begin
-        f_valid <= restart_now && restart_head_valid;
-        f_tail  <= 1'b0;
-        p_valid <= 1'b0;
-      end else begin
-        if (fast_start) begin
-          f_valid <= flag_next_valid;
-          f_tail  <= !flag_next_valid;
-        end else if (f_issue || f_poll) begin
-          f_valid <= flag_next_valid;
-          f_tail  <= !flag_next_valid;
-        end
-        if (f_issue) begin
-          p_valid <= 1'b1;
-        end else if (p_taken) begin
-          p_valid <= 1'b0;
-        end
       end
     end
   end
 
+  // The flag lookup address comes straight from a register, because the
+  // flags are a 1,024-way read. It names the F descriptor, or the last one
+  // read while F polls the chain end, or the probed head in IDLE.
   always_ff @(posedge clock) begin
-    if (restart_now) begin
-      f_desc <= restart_head;
-    end else if (fast_start || f_issue || f_poll) begin
-      f_desc <= flag_next;
-    end else if (ctl == CTL_DECIDE) begin
-      f_desc <= f_start_desc;
-    end else if (ctl == CTL_IDLE && probe_valid) begin
-      f_desc <= probe_record.head;
+    f_desc <= f_desc_next;
+    f_last <= f_last_next;
+    if (f_valid_next || (idle && probe_valid && !fast_start)) begin
+      flag_desc <= f_desc_next;
+    end else begin
+      flag_desc <= f_last_next;
     end
-    if (fast_start) begin
-      f_last <= probe_head;
-    end else if (f_issue) begin
-      f_last <= f_desc;
-    end
+  end
+
+  always_ff @(posedge clock) begin
     if (f_issue) begin
       p_desc   <= f_desc;
       p_live   <= flag_live;
@@ -620,13 +655,9 @@ module rpb_replay
   always_comb begin
     side_new.drop = 1'b0;
     side_new.last = beat_last;
-    side_new.keep = beat_last ? last_keep((start || start_fast) ? start_record.len[4:0] : s_tail_bytes)
-                              : '1;
-    side_new.qp   = start_fast ? probe_qp_q : serving_qp_q;
-    side_new.desc = start_desc;
-    if (!(start || start_fast)) begin
-      side_new.desc = s_desc;
-    end
+    side_new.keep = beat_last ? last_keep(s_valid ? s_tail_bytes : start_record.len[4:0]) : '1;
+    side_new.qp   = idle ? probe_qp_q : serving_qp_q;
+    side_new.desc = s_valid ? s_desc : start_desc;
   end
 
   // A start that fails its check drops the beat already read
@@ -661,6 +692,20 @@ module rpb_replay
   assign out_data  = out_beat[out_read];
   assign out_keep  = out_side[out_read].keep;
   assign out_last  = out_side[out_read].last;
+
+  // Room for every beat in flight, kept as a flop so that no start waits
+  // on the buffer's adder
+  logic [2:0] used_next;
+
+  assign used_next = out_count + 3'(out_push) - 3'(out_pop) + 3'(s_issue) + 3'(pipe_a_valid);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      credit <= 1'b1;
+    end else begin
+      credit <= used_next < 3'(OUT_DEPTH);
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
