@@ -134,6 +134,7 @@ module rpb_replay
   endfunction
 
   // Shared between the stages below
+  logic  idle;
   logic  credit;
   logic  notify_now_local;
   logic  request_held;
@@ -272,7 +273,7 @@ module rpb_replay
 
   logic fast_start;
 
-  assign fast_start = ctl == CTL_IDLE && probed && request_valid && request_fast
+  assign fast_start = idle && probed && request_valid && request_fast
                    && request_qp == probe_qp_q && credit;
 
   // --------------------------------------------------------------------------
@@ -383,10 +384,8 @@ module rpb_replay
     end
   end
 
-  // Only a fast start begins in IDLE, so the state alone selects its record
-  logic idle;
-
-  assign idle         = ctl == CTL_IDLE;
+  // Only a fast start begins in IDLE, so the state alone selects its record.
+  // IDLE has a flop of its own, because it selects 128 record bits.
   assign start_fast   = fast_start;
   assign start_record = idle ? desc_read_data : p_record;
   assign start_desc   = idle ? probe_head : p_desc;
@@ -760,6 +759,9 @@ module rpb_replay
   /* verilator lint_off UNUSEDSIGNAL */
   record_t    head_record;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic       ack_write_seen;
+  qp_t        ack_write_qp_q;
+  logic       ack_write_here;
 
   // Start of service from the record
   always_comb begin
@@ -838,7 +840,8 @@ module rpb_replay
 
   // Refetch: head record, then the rewind, the request and the flush at once
   assign quiet_qp   = serving_qp_q;
-  assign commit_try = ctl == CTL_COMMIT && !request_held && !dirty && quiet && refetch_ready && !dma_in_reset
+  assign commit_try = ctl == CTL_COMMIT && !request_held && !dirty && !ack_write_here && quiet
+                   && refetch_ready && !dma_in_reset
                    && flush_request_ready && head_record.qp == serving_qp_q
                    && head_record.psn == record_una;
   assign rewind_valid = commit_try;
@@ -884,6 +887,20 @@ module rpb_replay
 
   // The head record arrives in the commit cycle
   assign head_record = desc_read_data;
+
+  // ACK/NAK writes to the QP are taken a cycle late, and the one of the
+  // previous cycle stops a commit directly. The write seen in DECIDE was
+  // made in the cycle of the record read, which already returns it.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      ack_write_seen <= 1'b0;
+    end else begin
+      ack_write_seen <= ack_write_valid;
+    end
+    ack_write_qp_q <= ack_write_qp;
+  end
+
+  assign ack_write_here = ack_write_seen && ack_write_qp_q == serving_qp_q;
 
   // Work bits
   always_comb begin
@@ -939,6 +956,17 @@ module rpb_replay
     end
   end
 
+  // IDLE is left by a start or a pick and entered from STOP
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      idle <= 1'b1;
+    end else if (idle) begin
+      idle <= !fast_start && !(!probe_valid && !probed && !notify_held && pick_found);
+    end else begin
+      idle <= ctl == CTL_STOP && writeback && qp_write_ready;
+    end
+  end
+
   // Main control
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -950,7 +978,7 @@ module rpb_replay
       packets  <= 6'd0;
       above    <= '1;
     end else begin
-      if (ack_write_valid && ack_write_qp == serving_qp_q) begin
+      if (ack_write_here && ctl != CTL_DECIDE) begin
         dirty <= 1'b1;
       end
 
@@ -969,7 +997,7 @@ module rpb_replay
       case (ctl)
         CTL_IDLE: begin
           reload     <= 1'b0;
-              packets    <= 6'd0;
+          packets    <= 6'd0;
           if (fast_start) begin
             ctl     <= CTL_STREAM;
             serving <= 1'b1;
