@@ -159,18 +159,29 @@ module rpb_replay
   qp_t  serving_qp_q;
   logic serving;
 
-  assign wanted  = work | replay | refetch;
   assign pending = wanted[pending_qp] || (serving && serving_qp_q == pending_qp);
+
+  // The union of the three bitmaps has a flop of its own, so the pick and
+  // the pass-through check start at a register.
+  logic [QPS-1:0] work_next;
+  logic [QPS-1:0] replay_next;
+  logic [QPS-1:0] refetch_next;
+
+  assign work_next    = (work & ~work_clear) | work_set;
+  assign replay_next  = (replay & ~replay_clear) | replay_set;
+  assign refetch_next = (refetch & ~refetch_clear) | refetch_set;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       work    <= '0;
       replay  <= '0;
       refetch <= '0;
+      wanted  <= '0;
     end else begin
-      work    <= (work & ~work_clear) | work_set;
-      replay  <= (replay & ~replay_clear) | replay_set;
-      refetch <= (refetch & ~refetch_clear) | refetch_set;
+      work    <= work_next;
+      replay  <= replay_next;
+      refetch <= refetch_next;
+      wanted  <= work_next | replay_next | refetch_next;
     end
   end
 
