@@ -185,43 +185,63 @@ module rpb_replay
     end
   end
 
-  // Round-robin pick above the last QP served
-  logic [QPS-1:0] above;
-  logic [QPS-1:0] masked;
-  logic [QPS-1:0] masked_prefix;
-  logic [QPS-1:0] whole_prefix;
-  logic [QPS-1:0] chosen_bits;
-  logic [QPS-1:0] chosen_prefix;
-  logic [QPS-1:0] pick_onehot;
-  logic           pick_found;
-  qp_t            pick_qp;
-  logic           others_wanted;
+  // Round-robin pick above the last QP served, in two levels: the first
+  // wanted QP of each group of 16, and above the last QP served, then the
+  // first group. Both levels start at flops.
+  localparam int GROUP  = 16;
+  localparam int GROUPS = QPS / GROUP;
 
-  function automatic logic [QPS-1:0] prefix_or(input logic [QPS-1:0] bits);
-    logic [QPS-1:0] result;
-    result = bits;
-    for (int shift = 1; shift < QPS; shift = shift * 2) begin
-      result = result | (result << shift);
+  function automatic logic [3:0] first_of(input logic [GROUP-1:0] bits);
+    logic [GROUP-1:0] prefix;
+    logic [GROUP-1:0] onehot;
+    logic [3:0]       index;
+    prefix = bits;
+    for (int shift = 1; shift < GROUP; shift = shift * 2) begin
+      prefix = prefix | (prefix << shift);
     end
-    return result;
-  endfunction
-
-  assign masked        = wanted & above;
-  assign masked_prefix = prefix_or(masked);
-  assign whole_prefix  = prefix_or(wanted);
-  assign chosen_bits   = masked_prefix[QPS-1] ? masked : wanted;
-  assign chosen_prefix = masked_prefix[QPS-1] ? masked_prefix : whole_prefix;
-  assign pick_onehot   = chosen_bits & ~(chosen_prefix << 1);
-  assign pick_found    = whole_prefix[QPS-1];
-
-  always_comb begin
-    pick_qp = '0;
-    for (int q = 0; q < QPS; q++) begin
-      if (pick_onehot[q]) begin
-        pick_qp = pick_qp | qp_t'(q);
+    onehot = bits & ~(prefix << 1);
+    index  = '0;
+    for (int i = 0; i < GROUP; i++) begin
+      if (onehot[i]) begin
+        index = index | 4'(i);
       end
     end
+    return index;
+  endfunction
+
+  qp_t               last_qp;
+  logic [GROUPS-1:0] group_any;
+  logic [GROUPS-1:0] group_above;
+  logic [3:0]        group_first [GROUPS];
+  logic [3:0]        group_first_above [GROUPS];
+  logic              pick_found;
+  qp_t               pick_qp;
+  logic [3:0]        pick_group;
+  logic              others_wanted;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [GROUP-1:0] bits;
+      logic [GROUP-1:0] mask;
+      bits = wanted[g*GROUP +: GROUP];
+      if (4'(g) > last_qp[7:4]) begin
+        mask = '1;
+      end else if (4'(g) == last_qp[7:4]) begin
+        mask = {{(GROUP-1){1'b1}}, 1'b0} << last_qp[3:0];
+      end else begin
+        mask = '0;
+      end
+      group_any[g]         = |bits;
+      group_above[g]       = |(bits & mask);
+      group_first[g]       = first_of(bits);
+      group_first_above[g] = first_of(bits & mask);
+    end
   end
+
+  assign pick_found = |group_any;
+  assign pick_group = |group_above ? first_of(group_above) : first_of(group_any);
+  assign pick_qp    = |group_above ? {pick_group, group_first_above[pick_group]}
+                                   : {pick_group, group_first[pick_group]};
 
   // Another QP waits while this one is served. The flag is a cycle late,
   // which only delays a yield.
@@ -987,7 +1007,7 @@ module rpb_replay
       restart  <= 1'b0;
       dirty    <= 1'b0;
       packets  <= 6'd0;
-      above    <= '1;
+      last_qp  <= '1;
     end else begin
       if (ack_write_here && ctl != CTL_DECIDE) begin
         dirty <= 1'b1;
@@ -1017,7 +1037,7 @@ module rpb_replay
             ctl     <= CTL_READ;
             serving <= 1'b1;
             restart <= 1'b0;
-            above   <= chosen_prefix << 1;
+            last_qp <= pick_qp;
           end
         end
         CTL_READ: begin
