@@ -480,8 +480,10 @@ module rpb_replay
     assign store_read_row = {page[6:0], beat[2]};
   end
 
-  // Next page of a longer packet, read at the second beat of each page
-  assign link_read_valid = s_valid && s_issue && s_beat[2:0] == 3'd1 && {1'b0, s_beat} + 8'd7 < s_beats;
+  // Next page of a longer packet, read at the second beat of each page. A
+  // packet never starts while S is busy, so the start terms are left out.
+  assign link_read_valid = s_valid && credit && !(verify && verify_bad)
+                        && s_beat[2:0] == 3'd1 && {1'b0, s_beat} + 8'd7 < s_beats;
   assign link_read_page  = s_page;
 
   always_ff @(posedge clock) begin
