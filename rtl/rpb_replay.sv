@@ -135,6 +135,7 @@ module rpb_replay
 
   // Shared between the stages below
   logic  idle;
+  logic  idle_select;
   logic  credit;
   logic  notify_now_local;
   logic  request_held;
@@ -157,6 +158,7 @@ module rpb_replay
   logic [QPS-1:0] refetch_clear;
 
   qp_t  serving_qp_q;
+  qp_t  serving_port;
   logic serving;
 
   assign pending = wanted[pending_qp] || (serving && serving_qp_q == pending_qp);
@@ -272,7 +274,7 @@ module rpb_replay
 
   assign engine_idle      = ctl == CTL_IDLE;
   assign serving_valid    = serving;
-  assign serving_qp       = serving_qp_q;
+  assign serving_qp       = serving_port;
   assign serving_next_low = next_low;
 
   // Probe of a NAK at the head: the ACK/NAK unit reads the head record now
@@ -418,8 +420,8 @@ module rpb_replay
   // Only a fast start begins in IDLE, so the state alone selects its record.
   // IDLE has a flop of its own, because it selects 128 record bits.
   assign start_fast   = fast_start;
-  assign start_record = idle ? desc_read_data : p_record;
-  assign start_desc   = idle ? probe_head : p_desc;
+  assign start_record = idle_select ? desc_read_data : p_record;
+  assign start_desc   = idle_select ? probe_head : p_desc;
 
   // --------------------------------------------------------------------------
   // Descriptor reads and flag reads
@@ -430,14 +432,14 @@ module rpb_replay
   logic p_taken;
 
   // F reads when P is free in the next cycle
-  assign p_taken = start && !start_fast;
+  assign p_taken = start;
   assign f_issue = streaming && f_valid && !restart && (!p_valid || p_taken);
   assign f_poll  = streaming && !f_valid && f_tail;
 
   always_comb begin
     desc_read_valid = 1'b0;
     desc_read_desc  = f_desc;
-    if (ctl == CTL_IDLE) begin
+    if (idle_select) begin
       desc_read_valid = probe_valid;
       desc_read_desc  = probe_record.head;
     end else if (ctl == CTL_HEAD) begin
@@ -528,10 +530,10 @@ module rpb_replay
   logic start_unsent;
 
 
-  assign start_evicted = idle && flag_live && !flag_pages;
-  assign start_bad     = start_record.qp != (idle ? probe_qp_q : serving_qp_q)
-                      || (idle && (!flag_live || !flag_pages));
-  assign start_unsent  = first_send(start_record.psn[10:0], idle ? probe_next_low : next_low);
+  assign start_evicted = idle_select && flag_live && !flag_pages;
+  assign start_bad     = start_record.qp != (idle_select ? probe_qp_q : serving_qp_q)
+                      || (idle_select && (!flag_live || !flag_pages));
+  assign start_unsent  = first_send(start_record.psn[10:0], idle_select ? probe_next_low : next_low);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -688,7 +690,7 @@ module rpb_replay
     side_new.drop = 1'b0;
     side_new.last = beat_last;
     side_new.keep = beat_last ? last_keep(s_valid ? s_tail_bytes : start_record.len[4:0]) : '1;
-    side_new.qp   = idle ? probe_qp_q : serving_qp_q;
+    side_new.qp   = idle_select ? probe_qp_q : serving_qp_q;
     side_new.desc = s_valid ? s_desc : start_desc;
   end
 
@@ -872,7 +874,7 @@ module rpb_replay
   assign qp_read_qp    = serving_qp_q;
 
   // Refetch: head record, then the rewind, the request and the flush at once
-  assign quiet_qp   = serving_qp_q;
+  assign quiet_qp   = serving_port;
   assign commit_try = ctl == CTL_COMMIT && !request_held && !dirty && !ack_write_here && quiet
                    && refetch_ready && !dma_in_reset
                    && flush_request_ready && head_record.qp == serving_qp_q
@@ -989,14 +991,25 @@ module rpb_replay
     end
   end
 
-  // IDLE is left by a start or a pick and entered from STOP
+  // IDLE is left by a start or a pick and entered from STOP. A second copy
+  // drives the selects of the lookup data.
+  logic idle_next;
+
+  always_comb begin
+    if (idle) begin
+      idle_next = !fast_start && !(!probe_valid && !probed && !notify_held && pick_found);
+    end else begin
+      idle_next = ctl == CTL_STOP && writeback && qp_write_ready;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      idle <= 1'b1;
-    end else if (idle) begin
-      idle <= !fast_start && !(!probe_valid && !probed && !notify_held && pick_found);
+      idle        <= 1'b1;
+      idle_select <= 1'b1;
     end else begin
-      idle <= ctl == CTL_STOP && writeback && qp_write_ready;
+      idle        <= idle_next;
+      idle_select <= idle_next;
     end
   end
 
@@ -1087,12 +1100,16 @@ module rpb_replay
     end
   end
 
+  // The QP number leaves the engine from a copy of its own, away from the
+  // decoders of the bitmaps
   always_ff @(posedge clock) begin
-    if (ctl == CTL_IDLE) begin
+    if (idle) begin
       if (fast_start) begin
         serving_qp_q <= probe_qp_q;
+        serving_port <= probe_qp_q;
       end else begin
         serving_qp_q <= pick_qp;
+        serving_port <= pick_qp;
       end
     end
     if (request_valid && !fast_start && streaming && serving_qp_q == request_qp) begin
