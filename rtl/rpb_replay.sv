@@ -189,7 +189,9 @@ module rpb_replay
 
   // Round-robin pick above the last QP served, in two levels: the first
   // wanted QP of each group of 16, and above the last QP served, then the
-  // first group. Both levels start at flops.
+  // first group. Both levels start at flops. The mask of QPs above the last
+  // one served follows it a cycle late, which no pick can see, because a
+  // service lasts at least three cycles.
   localparam int GROUP  = 16;
   localparam int GROUPS = QPS / GROUP;
 
@@ -212,6 +214,7 @@ module rpb_replay
   endfunction
 
   qp_t               last_qp;
+  logic [QPS-1:0]    above;
   logic [GROUPS-1:0] group_any;
   logic [GROUPS-1:0] group_above;
   logic [3:0]        group_first [GROUPS];
@@ -221,18 +224,18 @@ module rpb_replay
   logic [3:0]        pick_group;
   logic              others_wanted;
 
+  always_ff @(posedge clock) begin
+    for (int q = 0; q < QPS; q++) begin
+      above[q] <= qp_t'(q) > last_qp;
+    end
+  end
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       logic [GROUP-1:0] bits;
       logic [GROUP-1:0] mask;
       bits = wanted[g*GROUP +: GROUP];
-      if (4'(g) > last_qp[7:4]) begin
-        mask = '1;
-      end else if (4'(g) == last_qp[7:4]) begin
-        mask = {{(GROUP-1){1'b1}}, 1'b0} << last_qp[3:0];
-      end else begin
-        mask = '0;
-      end
+      mask = above[g*GROUP +: GROUP];
       group_any[g]         = |bits;
       group_above[g]       = |(bits & mask);
       group_first[g]       = first_of(bits);
