@@ -138,6 +138,8 @@ module rpb_replay
   endfunction
 
   // Shared between the stages below
+  logic  idle;
+  logic  idle_select;
   logic  credit;
   logic  notify_now_local;
   logic  request_held;
@@ -160,69 +162,109 @@ module rpb_replay
   logic [QPS-1:0] refetch_clear;
 
   qp_t  serving_qp_q;
+  qp_t  serving_port;
   logic serving;
 
-  assign wanted  = work | replay | refetch;
   // A replay request counts from the cycle in which it arrives
   assign pending = wanted[pending_qp] || (serving && serving_qp_q == pending_qp)
                 || (request_valid && request_qp == pending_qp);
+
+  // The union of the three bitmaps has a flop of its own, so the pick and
+  // the pass-through check start at a register.
+  logic [QPS-1:0] work_next;
+  logic [QPS-1:0] replay_next;
+  logic [QPS-1:0] refetch_next;
+
+  assign work_next    = (work & ~work_clear) | work_set;
+  assign replay_next  = (replay & ~replay_clear) | replay_set;
+  assign refetch_next = (refetch & ~refetch_clear) | refetch_set;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       work    <= '0;
       replay  <= '0;
       refetch <= '0;
+      wanted  <= '0;
     end else begin
-      work    <= (work & ~work_clear) | work_set;
-      replay  <= (replay & ~replay_clear) | replay_set;
-      refetch <= (refetch & ~refetch_clear) | refetch_set;
+      work    <= work_next;
+      replay  <= replay_next;
+      refetch <= refetch_next;
+      wanted  <= work_next | replay_next | refetch_next;
     end
   end
 
-  // Round-robin pick above the last QP served
-  logic [QPS-1:0] above;
-  logic [QPS-1:0] masked;
-  logic [QPS-1:0] masked_prefix;
-  logic [QPS-1:0] whole_prefix;
-  logic [QPS-1:0] chosen_bits;
-  logic [QPS-1:0] chosen_prefix;
-  logic [QPS-1:0] pick_onehot;
-  logic           pick_found;
-  qp_t            pick_qp;
-  logic           others_wanted;
+  // Round-robin pick above the last QP served, in two levels: the first
+  // wanted QP of each group of 16, and above the last QP served, then the
+  // first group. Both levels start at flops. The mask of QPs above the last
+  // one served follows it a cycle late, which no pick can see, because a
+  // service lasts at least three cycles.
+  localparam int GROUP  = 16;
+  localparam int GROUPS = QPS / GROUP;
 
-  function automatic logic [QPS-1:0] prefix_or(input logic [QPS-1:0] bits);
-    logic [QPS-1:0] result;
-    result = bits;
-    for (int shift = 1; shift < QPS; shift = shift * 2) begin
-      result = result | (result << shift);
+  function automatic logic [3:0] first_of(input logic [GROUP-1:0] bits);
+    logic [GROUP-1:0] prefix;
+    logic [GROUP-1:0] onehot;
+    logic [3:0]       index;
+    prefix = bits;
+    for (int shift = 1; shift < GROUP; shift = shift * 2) begin
+      prefix = prefix | (prefix << shift);
     end
-    return result;
-  endfunction
-
-  assign masked        = wanted & above;
-  assign masked_prefix = prefix_or(masked);
-  assign whole_prefix  = prefix_or(wanted);
-  assign chosen_bits   = masked_prefix[QPS-1] ? masked : wanted;
-  assign chosen_prefix = masked_prefix[QPS-1] ? masked_prefix : whole_prefix;
-  assign pick_onehot   = chosen_bits & ~(chosen_prefix << 1);
-  assign pick_found    = whole_prefix[QPS-1];
-
-  always_comb begin
-    pick_qp = '0;
-    for (int q = 0; q < QPS; q++) begin
-      if (pick_onehot[q]) begin
-        pick_qp = pick_qp | qp_t'(q);
+    onehot = bits & ~(prefix << 1);
+    index  = '0;
+    for (int i = 0; i < GROUP; i++) begin
+      if (onehot[i]) begin
+        index = index | 4'(i);
       end
     end
+    return index;
+  endfunction
+
+  qp_t               last_qp;
+  logic [QPS-1:0]    above;
+  logic [GROUPS-1:0] group_any;
+  logic [GROUPS-1:0] group_above;
+  logic [3:0]        group_first [GROUPS];
+  logic [3:0]        group_first_above [GROUPS];
+  logic              pick_found;
+  qp_t               pick_qp;
+  logic [3:0]        pick_group;
+  logic              others_wanted;
+
+  always_ff @(posedge clock) begin
+    for (int q = 0; q < QPS; q++) begin
+      above[q] <= qp_t'(q) > last_qp;
+    end
   end
 
-  // Another QP waits while this one is served
   always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [GROUP-1:0] bits;
+      logic [GROUP-1:0] mask;
+      bits = wanted[g*GROUP +: GROUP];
+      mask = above[g*GROUP +: GROUP];
+      group_any[g]         = |bits;
+      group_above[g]       = |(bits & mask);
+      group_first[g]       = first_of(bits);
+      group_first_above[g] = first_of(bits & mask);
+    end
+  end
+
+  assign pick_found = |group_any;
+  assign pick_group = |group_above ? first_of(group_above) : first_of(group_any);
+  assign pick_qp    = |group_above ? {pick_group, group_first_above[pick_group]}
+                                   : {pick_group, group_first[pick_group]};
+
+  // Another QP waits while this one is served. The flag is a cycle late,
+  // which only delays a yield.
+  always_ff @(posedge clock) begin
     logic [QPS-1:0] self;
     self = '0;
     self[serving_qp_q] = 1'b1;
-    others_wanted = |(wanted & ~self);
+    if (!reset_n) begin
+      others_wanted <= 1'b0;
+    end else begin
+      others_wanted <= |(wanted & ~self);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -241,7 +283,7 @@ module rpb_replay
 
   assign engine_idle      = ctl == CTL_IDLE;
   assign serving_valid    = serving;
-  assign serving_qp       = serving_qp_q;
+  assign serving_qp       = serving_port;
   assign serving_next_low = next_low;
 
   // Probe of a NAK at the head: the ACK/NAK unit reads the head record now
@@ -284,7 +326,7 @@ module rpb_replay
 
   logic fast_start;
 
-  assign fast_start = ctl == CTL_IDLE && probed && request_valid && request_fast
+  assign fast_start = idle && probed && request_valid && request_fast
                    && request_qp == probe_qp_q && credit;
 
   // --------------------------------------------------------------------------
@@ -330,7 +372,6 @@ module rpb_replay
   logic                 pipe_a_valid;
   logic                 pipe_b_valid;
 
-  assign credit = 3'(out_count) + 3'(pipe_a_valid) + 3'(pipe_b_valid) < 3'(OUT_DEPTH);
 
   assign p_record = p_arriving ? desc_read_data : p_saved;
 
@@ -396,9 +437,11 @@ module rpb_replay
     end
   end
 
+  // Only a fast start begins in IDLE, so the state alone selects its record.
+  // IDLE has a flop of its own, because it selects 128 record bits.
   assign start_fast   = fast_start;
-  assign start_record = start_fast ? desc_read_data : p_record;
-  assign start_desc   = start_fast ? probe_head : p_desc;
+  assign start_record = idle_select ? desc_read_data : p_record;
+  assign start_desc   = idle_select ? probe_head : p_desc;
 
   // --------------------------------------------------------------------------
   // Descriptor reads and flag reads
@@ -409,14 +452,14 @@ module rpb_replay
   logic p_taken;
 
   // F reads when P is free in the next cycle
-  assign p_taken = start && !start_fast;
+  assign p_taken = start;
   assign f_issue = streaming && f_valid && !restart && (!p_valid || p_taken);
   assign f_poll  = streaming && !f_valid && f_tail;
 
   always_comb begin
     desc_read_valid = 1'b0;
     desc_read_desc  = f_desc;
-    if (ctl == CTL_IDLE) begin
+    if (idle_select) begin
       desc_read_valid = probe_valid;
       desc_read_desc  = probe_record.head;
     end else if (ctl == CTL_HEAD) begin
@@ -427,7 +470,6 @@ module rpb_replay
     end
   end
 
-  assign flag_desc = fast_start ? probe_head : (f_valid ? f_desc : f_last);
 
   // --------------------------------------------------------------------------
   // Staging reads
@@ -440,13 +482,15 @@ module rpb_replay
   logic                 beat_last;
   logic [PAIR_BITS-1:0] pair_after;
 
+  // S is free whenever a packet starts, so its valid flop alone selects the
+  // address, and the record reaches the store macro through one mux.
   assign s_issue   = (start || start_fast) || (s_valid && credit && !(verify && verify_bad));
-  assign beat      = (start || start_fast) ? 7'd0 : s_beat;
-  assign pair      = (start || start_fast) ? start_record.start : s_pair;
-  assign page      = (start || start_fast) ? start_record.page
+  assign beat      = s_valid ? s_beat : 7'd0;
+  assign pair      = s_valid ? s_pair : start_record.start;
+  assign page      = !s_valid ? start_record.page
                    : (s_beat[2:0] == 3'd0 ? s_next_page : s_page);
-  assign beat_last = (start || start_fast) ? beats_of(start_record.len) == 8'd1
-                   : {1'b0, s_beat} + 8'd1 == s_beats;
+  assign beat_last = s_valid ? {1'b0, s_beat} + 8'd1 == s_beats
+                   : beats_of(start_record.len) == 8'd1;
   assign pair_after = pair == PAIR_BITS'(BANK_PAIRS - 1) ? '0 : pair + 1'b1;
 
   assign store_read_valid = s_issue;
@@ -458,8 +502,10 @@ module rpb_replay
     assign store_read_row = {page[6:0], beat[2]};
   end
 
-  // Next page of a longer packet, read at the second beat of each page
-  assign link_read_valid = s_valid && s_issue && s_beat[2:0] == 3'd1 && {1'b0, s_beat} + 8'd7 < s_beats;
+  // Next page of a longer packet, read at the second beat of each page. A
+  // packet never starts while S is busy, so the start terms are left out.
+  assign link_read_valid = s_valid && credit && !(verify && verify_bad)
+                        && s_beat[2:0] == 3'd1 && {1'b0, s_beat} + 8'd7 < s_beats;
   assign link_read_page  = s_page;
 
   always_ff @(posedge clock) begin
@@ -496,17 +542,18 @@ module rpb_replay
   // Start checks and their effects, one cycle after the start
   // --------------------------------------------------------------------------
 
-  // A fast start checks the head's flags in its own cycle; every start checks
-  // that the record belongs to the QP.
+  // A fast start checks the head's flags in its own cycle, and every start
+  // checks that the record belongs to the QP. The results are taken in every
+  // cycle and read only in the cycle after a start.
   logic start_bad;
   logic start_evicted;
   logic start_unsent;
 
 
-  assign start_evicted = start_fast && flag_live && !flag_pages;
-  assign start_bad     = start_record.qp != (start_fast ? probe_qp_q : serving_qp_q)
-                      || (start_fast && (!flag_live || !flag_pages));
-  assign start_unsent  = first_send(start_record.psn[10:0], start_fast ? probe_next_low : next_low);
+  assign start_evicted = idle_select && flag_live && !flag_pages;
+  assign start_bad     = start_record.qp != (idle_select ? probe_qp_q : serving_qp_q)
+                      || (idle_select && (!flag_live || !flag_pages));
+  assign start_unsent  = first_send(start_record.psn[10:0], idle_select ? probe_next_low : next_low);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -517,13 +564,11 @@ module rpb_replay
   end
 
   always_ff @(posedge clock) begin
-    if (start || start_fast) begin
-      verify_bad     <= start_bad;
-      verify_evicted <= start_evicted;
-      verify_unsent  <= start_unsent;
-      verify_pages   <= pages_of(start_record.len);
-      verify_psn     <= start_record.psn[10:0];
-    end
+    verify_bad     <= start_bad;
+    verify_evicted <= start_evicted;
+    verify_unsent  <= start_unsent;
+    verify_pages   <= pages_of(start_record.len);
+    verify_psn     <= start_record.psn[10:0];
   end
 
   logic committed;
@@ -538,6 +583,51 @@ module rpb_replay
   // F and P updates
   // --------------------------------------------------------------------------
 
+  logic  f_valid_next;
+  logic  f_tail_next;
+  desc_t f_desc_next;
+  desc_t f_last_next;
+
+  always_comb begin
+    f_valid_next = f_valid;
+    f_tail_next  = f_tail;
+    if (ctl == CTL_DECIDE) begin
+      f_valid_next = f_start_valid && !(refetch[serving_qp_q] && !reload);
+      f_tail_next  = 1'b0;
+    end else if (ctl != CTL_STREAM && !fast_start) begin
+      f_valid_next = 1'b0;
+      f_tail_next  = 1'b0;
+    end else if (restart_now || (verify && verify_bad)) begin
+      f_valid_next = restart_now && restart_head_valid;
+      f_tail_next  = 1'b0;
+    end else if (fast_start || f_issue || f_poll) begin
+      f_valid_next = flag_next_valid;
+      f_tail_next  = !flag_next_valid;
+    end
+  end
+
+  always_comb begin
+    f_desc_next = f_desc;
+    if (restart_now) begin
+      f_desc_next = restart_head;
+    end else if (fast_start || f_issue || f_poll) begin
+      f_desc_next = flag_next;
+    end else if (ctl == CTL_DECIDE) begin
+      f_desc_next = f_start_desc;
+    end else if (idle && probe_valid) begin
+      f_desc_next = probe_record.head;
+    end
+  end
+
+  always_comb begin
+    f_last_next = f_last;
+    if (fast_start) begin
+      f_last_next = probe_head;
+    end else if (f_issue) begin
+      f_last_next = f_desc;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       f_valid    <= 1'b0;
@@ -546,50 +636,32 @@ module rpb_replay
       p_arriving <= 1'b0;
     end else begin
       p_arriving <= f_issue;
-      if (ctl == CTL_DECIDE) begin
-        f_valid <= f_start_valid && !(refetch[serving_qp_q] && !reload);
-        f_tail  <= 1'b0;
+      f_valid    <= f_valid_next;
+      f_tail     <= f_tail_next;
+      if (ctl == CTL_DECIDE || (ctl != CTL_STREAM && !fast_start) || restart_now || (verify && verify_bad)) begin
         p_valid <= 1'b0;
-      end else if (ctl != CTL_STREAM && !fast_start) begin
-        f_valid <= 1'b0;
-        f_tail  <= 1'b0;
+      end else if (f_issue) begin
+        p_valid <= 1'b1;
+      end else if (p_taken) begin
         p_valid <= 1'b0;
-      end else if (restart_now || (verify && verify_bad)) begin
-        f_valid <= restart_now && restart_head_valid;
-        f_tail  <= 1'b0;
-        p_valid <= 1'b0;
-      end else begin
-        if (fast_start) begin
-          f_valid <= flag_next_valid;
-          f_tail  <= !flag_next_valid;
-        end else if (f_issue || f_poll) begin
-          f_valid <= flag_next_valid;
-          f_tail  <= !flag_next_valid;
-        end
-        if (f_issue) begin
-          p_valid <= 1'b1;
-        end else if (p_taken) begin
-          p_valid <= 1'b0;
-        end
       end
     end
   end
 
+  // The flag lookup address comes straight from a register, because the
+  // flags are a 1,024-way read. It names the F descriptor, or the last one
+  // read while F polls the chain end, or the probed head in IDLE.
   always_ff @(posedge clock) begin
-    if (restart_now) begin
-      f_desc <= restart_head;
-    end else if (fast_start || f_issue || f_poll) begin
-      f_desc <= flag_next;
-    end else if (ctl == CTL_DECIDE) begin
-      f_desc <= f_start_desc;
-    end else if (ctl == CTL_IDLE && probe_valid) begin
-      f_desc <= probe_record.head;
+    f_desc <= f_desc_next;
+    f_last <= f_last_next;
+    if (f_valid_next || (idle && probe_valid && !fast_start)) begin
+      flag_desc <= f_desc_next;
+    end else begin
+      flag_desc <= f_last_next;
     end
-    if (fast_start) begin
-      f_last <= probe_head;
-    end else if (f_issue) begin
-      f_last <= f_desc;
-    end
+  end
+
+  always_ff @(posedge clock) begin
     if (f_issue) begin
       p_desc   <= f_desc;
       p_live   <= flag_live;
@@ -637,13 +709,9 @@ module rpb_replay
   always_comb begin
     side_new.drop = 1'b0;
     side_new.last = beat_last;
-    side_new.keep = beat_last ? last_keep((start || start_fast) ? start_record.len[4:0] : s_tail_bytes)
-                              : '1;
-    side_new.qp   = start_fast ? probe_qp_q : serving_qp_q;
-    side_new.desc = start_desc;
-    if (!(start || start_fast)) begin
-      side_new.desc = s_desc;
-    end
+    side_new.keep = beat_last ? last_keep(s_valid ? s_tail_bytes : start_record.len[4:0]) : '1;
+    side_new.qp   = idle_select ? probe_qp_q : serving_qp_q;
+    side_new.desc = s_valid ? s_desc : start_desc;
   end
 
   // A start that fails its check drops the beat already read
@@ -678,6 +746,20 @@ module rpb_replay
   assign out_data  = out_beat[out_read];
   assign out_keep  = out_side[out_read].keep;
   assign out_last  = out_side[out_read].last;
+
+  // Room for every beat in flight, kept as a flop so that no start waits
+  // on the buffer's adder
+  logic [2:0] used_next;
+
+  assign used_next = out_count + 3'(out_push) - 3'(out_pop) + 3'(s_issue) + 3'(pipe_a_valid);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      credit <= 1'b1;
+    end else begin
+      credit <= used_next < 3'(OUT_DEPTH);
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -732,6 +814,9 @@ module rpb_replay
   /* verilator lint_off UNUSEDSIGNAL */
   record_t    head_record;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic       ack_write_seen;
+  qp_t        ack_write_qp_q;
+  logic       ack_write_here;
 
   // Start of service from the record
   always_comb begin
@@ -827,8 +912,9 @@ module rpb_replay
   end
 
   // Refetch: head record, then the rewind, the request and the flush at once
-  assign quiet_qp   = serving_qp_q;
-  assign commit_try = ctl == CTL_COMMIT && !request_held && !dirty && quiet && refetch_ready && !dma_in_reset
+  assign quiet_qp   = serving_port;
+  assign commit_try = ctl == CTL_COMMIT && !request_held && !dirty && !ack_write_here && quiet
+                   && refetch_ready && !dma_in_reset
                    && flush_request_ready && head_record.qp == serving_qp_q
                    && head_record.psn == record_una;
   assign rewind_valid = commit_try;
@@ -874,6 +960,20 @@ module rpb_replay
 
   // The head record arrives in the commit cycle
   assign head_record = desc_read_data;
+
+  // ACK/NAK writes to the QP are taken a cycle late, and the one of the
+  // previous cycle stops a commit directly. The write seen in DECIDE was
+  // made in the cycle of the record read, which already returns it.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      ack_write_seen <= 1'b0;
+    end else begin
+      ack_write_seen <= ack_write_valid;
+    end
+    ack_write_qp_q <= ack_write_qp;
+  end
+
+  assign ack_write_here = ack_write_seen && ack_write_qp_q == serving_qp_q;
 
   // Work bits
   always_comb begin
@@ -929,6 +1029,28 @@ module rpb_replay
     end
   end
 
+  // IDLE is left by a start or a pick and entered from STOP. A second copy
+  // drives the selects of the lookup data.
+  logic idle_next;
+
+  always_comb begin
+    if (idle) begin
+      idle_next = !fast_start && !(!probe_valid && !probed && !notify_held && pick_found);
+    end else begin
+      idle_next = ctl == CTL_STOP && writeback && qp_write_ready;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      idle        <= 1'b1;
+      idle_select <= 1'b1;
+    end else begin
+      idle        <= idle_next;
+      idle_select <= idle_next;
+    end
+  end
+
   // Main control
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -938,9 +1060,9 @@ module rpb_replay
       restart  <= 1'b0;
       dirty    <= 1'b0;
       packets  <= 6'd0;
-      above    <= '1;
+      last_qp  <= '1;
     end else begin
-      if (ack_write_valid && ack_write_qp == serving_qp_q) begin
+      if (ack_write_here && ctl != CTL_DECIDE) begin
         dirty <= 1'b1;
       end
 
@@ -959,7 +1081,7 @@ module rpb_replay
       case (ctl)
         CTL_IDLE: begin
           reload     <= 1'b0;
-              packets    <= 6'd0;
+          packets    <= 6'd0;
           if (fast_start) begin
             ctl     <= CTL_STREAM;
             serving <= 1'b1;
@@ -968,7 +1090,7 @@ module rpb_replay
             ctl     <= CTL_READ;
             serving <= 1'b1;
             restart <= 1'b0;
-            above   <= chosen_prefix << 1;
+            last_qp <= pick_qp;
           end
         end
         CTL_READ: begin
@@ -1016,12 +1138,16 @@ module rpb_replay
     end
   end
 
+  // The QP number leaves the engine from a copy of its own, away from the
+  // decoders of the bitmaps
   always_ff @(posedge clock) begin
-    if (ctl == CTL_IDLE) begin
+    if (idle) begin
       if (fast_start) begin
         serving_qp_q <= probe_qp_q;
+        serving_port <= probe_qp_q;
       end else begin
         serving_qp_q <= pick_qp;
+        serving_port <= pick_qp;
       end
     end
     if (request_valid && !fast_start && streaming && serving_qp_q == request_qp) begin
