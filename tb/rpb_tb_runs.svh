@@ -455,9 +455,12 @@
     wait_quiet(40);
 
     // Nine QPs need a refetch while the DMA engine takes none; other QPs go on
+    // The host answers each request 1,000 cycles after its handshake, so
+    // that the requests held back by rf_ready overlap in their rewinds even
+    // when a small store makes the engine slower to offer the last ones
     make_evicted(41, 9, 101);
     rf_hold_low = 1'b1;
-    host_delay  = 600;
+    host_delay  = 1000;
     for (int q = 41; q < 50; q++)
       nak_head(q);
     gen_first_qp = 60;
@@ -475,7 +478,9 @@
     cycles(200);
     rf_hold_low = 1'b0;
     rf_stall = 300;
-    cycles(2200);
+    cycles(1400);
+    for (int i = 0; i < 2400 && model.rewinds_seen < 10; i++)
+      cycles(1);
     require(model.max_rewinds_active == REWIND_SLOTS, "eight QPs in rewind at once");
     require_at_least("refetch rewinds", model.rewinds_seen, 10);
     for (int q = 41; q < 50; q++)
