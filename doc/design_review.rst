@@ -211,7 +211,7 @@ The table lists every finding with its status in the design as it stands.
      - A NAK or timeout of the QP anywhere in the ACK/NAK unit, or a replay
        request on its way to the engine, blocks pass-through for the QP.
        Packets arriving meanwhile are stored as unsent.
-     - Bench run ``test=pinned`` (a new packet at 8 offsets around the NAK)
+     - Bench run ``test=pinned`` (a new packet at 4 offsets around the NAK)
    * - R6
      - ``core_rst_n`` falls inside the setup window of a core edge. The
        asynchronously asserted reset reaches some synchronous-reset

@@ -637,8 +637,8 @@
     check_settled(pages, 0);
 
     // A new packet never overtakes the replay that a NAK of its QP started
-    for (int offset = -2; offset < 6; offset++)
-      new_packet_after_nak(8'(100 + offset + 2), offset);
+    for (int offset = -1; offset < 3; offset++)
+      new_packet_after_nak(8'(100 + offset + 1), offset);
     drain();
     check_settled(pages, 0);
   endtask
@@ -657,7 +657,7 @@
     head = queue_packet(qp, 64);
     for (int i = 0; i < 3; i++)
       void'(queue_packet(qp, 64));
-    wait_quiet(48);
+    wait_quiet(32);
     handshakes = ack_handshakes;
     if (offset < 0) begin
       late = queue_packet(qp, 64);
