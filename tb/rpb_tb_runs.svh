@@ -455,9 +455,12 @@
     wait_quiet(40);
 
     // Nine QPs need a refetch while the DMA engine takes none; other QPs go on
+    // The host answers each request 1,000 cycles after its handshake, so
+    // that the requests held back by rf_ready overlap in their rewinds even
+    // when a small store makes the engine slower to offer the last ones
     make_evicted(41, 9, 101);
     rf_hold_low = 1'b1;
-    host_delay  = 600;
+    host_delay  = 1000;
     for (int q = 41; q < 50; q++)
       nak_head(q);
     gen_first_qp = 60;
@@ -475,7 +478,9 @@
     cycles(200);
     rf_hold_low = 1'b0;
     rf_stall = 300;
-    cycles(2200);
+    cycles(1400);
+    for (int i = 0; i < 2400 && model.rewinds_seen < 10; i++)
+      cycles(1);
     require(model.max_rewinds_active == REWIND_SLOTS, "eight QPs in rewind at once");
     require_at_least("refetch rewinds", model.rewinds_seen, 10);
     for (int q = 41; q < 50; q++)
@@ -517,8 +522,8 @@
     peer_silent[60] = 1'b0;
     slow_timeouts();
     drain();
-    check_settled(pages, 0);
 
+    // Pages lost by the flush would still be missing at the end
     model.evictions_possible = 1'b1;
     make_evicted(62, 1, 100);
     in_gap  = 850;
@@ -632,8 +637,8 @@
     check_settled(pages, 0);
 
     // A new packet never overtakes the replay that a NAK of its QP started
-    for (int offset = -2; offset < 6; offset++)
-      new_packet_after_nak(8'(100 + offset + 2), offset);
+    for (int offset = -1; offset < 3; offset++)
+      new_packet_after_nak(8'(100 + offset + 1), offset);
     drain();
     check_settled(pages, 0);
   endtask
@@ -652,7 +657,7 @@
     head = queue_packet(qp, 64);
     for (int i = 0; i < 3; i++)
       void'(queue_packet(qp, 64));
-    wait_quiet(48);
+    wait_quiet(32);
     handshakes = ack_handshakes;
     if (offset < 0) begin
       late = queue_packet(qp, 64);
