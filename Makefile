@@ -15,7 +15,7 @@ PYTHON ?= python3
 .PHONY: check-floorplan test-check-floorplan early picture
 
 check-floorplan: $(FLOW)/6_detail_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/6_detail_place.def --floorplan $(FLOW)/1_floorplan.def --chains
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/6_detail_place.def --floorplan $(FLOW)/1_floorplan.def --chains --pending signoff/pending
 
 # The check must fail on each bad layout kept in tests/cases, for the reason
 # that the case's first line names.

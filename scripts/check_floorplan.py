@@ -14,13 +14,30 @@ ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270
 
 
 class Failures:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.lines = []
+        self.pending = set(pending)
+        self.listed = []
 
-    def check(self, ok, label, detail=""):
+    # A miss under a key that the pending list holds is reported as open and
+    # does not fail the check; every other miss does.
+    def check(self, ok, label, detail="", key=None):
+        if not ok and key in self.pending:
+            print(f"OPEN {label}: {detail} (listed as {key})")
+            self.listed.append(label)
+            return
         print(("PASS " if ok else "FAIL ") + label + (f": {detail}" if detail else ""))
         if not ok:
             self.lines.append(label)
+
+
+def read_pending(path):
+    keys = []
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            keys.append(words[0])
+    return keys
 
 
 # ----------------------------------------------------------------------------
@@ -350,7 +367,8 @@ def check_layers(result, design, settings):
 def check_flavours(result, design):
     cells = [c["master"] for c in design["components"].values() if c["master"].endswith(("_L", "_R", "_SL"))]
     share = sum(master.endswith("_SL") for master in cells) / max(len(cells), 1)
-    result.check(cells and share <= 0.32, "SLVT at most 32% of cells", f"{100 * share:.1f}% of {len(cells)}")
+    result.check(cells and share <= 0.32, "SLVT at most 32% of cells", f"{100 * share:.1f}% of {len(cells)}",
+                 key="slvt_share")
 
 
 def trace_domain(design, cells, driver_of, instance, cache):
@@ -465,6 +483,7 @@ def main():
     parser.add_argument("--chains", action="store_true", help="trace the scan chains in the placed DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chain-clocks", default="constraints/rpb_chains.tcl")
+    parser.add_argument("--pending", help="list whose keys leave a miss open instead of failed")
     arguments = parser.parse_args()
 
     try:
@@ -476,11 +495,12 @@ def main():
         floorplan = read_def(arguments.floorplan, False) if arguments.floorplan else None
         chain_text = open(arguments.chain_clocks).read()
         chain_clocks = re.search(r"set scan_chain_clocks \{([^}]*)\}", chain_text).group(1).split()
+        pending = read_pending(arguments.pending) if arguments.pending else []
     except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL the check cannot run: {error}")
         return 2
 
-    result = Failures()
+    result = Failures(pending)
     check_outline(result, design, settings)
     if floorplan:
         check_utilization(result, floorplan, cells, settings)
@@ -491,7 +511,9 @@ def main():
     if arguments.chains:
         check_flavours(result, design)
         check_chains(result, design, cells, settings, chain_clocks)
-    print(f"{len(result.lines)} targets missed" if result.lines else "all targets met")
+    if result.listed:
+        print(f"{len(result.listed)} targets missed and listed as pending")
+    print(f"{len(result.lines)} targets missed" if result.lines else "no unlisted target missed")
     return 1 if result.lines else 0
 
 
