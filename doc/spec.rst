@@ -505,7 +505,8 @@ channel, beside the egress pins. Ingress logic lies along the west edge, the
 write-hold queues under each pair, the replay datapath along the band below
 the store, and the refetch FIFO near its pins.
 
-Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6
+Signal routing uses M2 to M7, because M1 holds the cells' pins and the
+rails. The grid has M1 and M2 rails, M5 and M6
 straps and an M8 and M9 mesh that carries power only. Macro grids join the
 SRAMs' M4 supply pins. Static IR drop must stay within 3% on each rail, fed
 at stated bump points on M9. For IR analysis each staging macro draws

@@ -91,7 +91,7 @@ set unscanned_patterns {u_*_reset_sync.* *_sync.stage1* *_sync.stage2*}
 # ----------------------------------------------------------------------------
 
 set port_buffer       BUFx4_ASAP7_75t_R
-set signal_layers     M1-M7
+set signal_layers     M2-M7
 set clock_layers      M4-M7
 set place_density     0.60
 set place_seed        1
@@ -115,3 +115,17 @@ set tap_buffer_delay   20
 set sram_local_reach   30
 
 set hold_margin        10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Track share kept back from the global router, more on M2, which the pins
+# and rails crowd
+set route_adjustment        0.25
+set route_layer_adjustments {M2 0.45 M3 0.3}
+
+set route_seed       1
+set route_iterations 64
+set antenna_rounds   3
+set filler_cells     {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

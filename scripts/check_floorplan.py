@@ -358,7 +358,7 @@ def check_pins(result, design, cells, settings):
 def check_layers(result, design, settings):
     layers = settings.get("signal_layers", "")
     top = layers.split("-")[-1] if layers else ""
-    result.check(layers == "M1-M7", "signal routing on M1 to M7", layers or "not set")
+    result.check(layers == "M2-M7", "signal routing on M2 to M7", layers or "not set")
     high = [n for n, pin in design["pins"].items() if int(pin["layer"][1:]) > 7]
     result.check(not high, "no signal pin above M7", ", ".join(high[:4]))
     result.check({"M8", "M9"} <= design["special_layers"], "M8 and M9 carry the power mesh")
