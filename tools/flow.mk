@@ -143,7 +143,14 @@ equiv: $(EQUIV)/report.json
 .PHONY: equiv
 
 # ----------------------------------------------------------------------------
-# Clock tree, prepared for the next step and not part of place
+# Clock tree and routing, after place
 # ----------------------------------------------------------------------------
 
 $(eval $(call stage,7_clock_tree,clock_tree,6_detail_place))
+$(eval $(call stage,8_global_route,global_route,7_clock_tree))
+$(eval $(call stage,9_detail_route,detail_route,8_global_route))
+
+.PHONY: cts groute droute
+cts: clock_tree
+groute: global_route
+droute: detail_route
