@@ -157,16 +157,14 @@ row ``page * 8 / BANK_PAIRS + (b mod 8) / BANK_PAIRS``. The write stream
 therefore visits the pairs in turn whatever the packet lengths, and a
 replay's read stream does the same.
 
-Each pair is single-ported. A read and a write can meet on one pair in the
-same cycle, when a replay and the ingress stream are in step. The read
-always wins, and the write moves into the write-hold queue of the pair. A
-held write is drained in the next cycle in which the pair has no read. A
-write that arrives while an entry is held joins the queue behind it, so the
-writes of a pair reach the macro in arrival order. Each queue holds two entries, which is enough because two
-streams that visit the pairs in turn can collide on a pair at most once
-before they move apart. A read of a row that is held is answered from the
-queue (forwarding), newest entry first. When a queue is full a new write
-to that pair is held in the ingress pipeline, and the ingress stream stalls.
+Each pair is single-ported. Every write first enters a one-entry slot of
+its pair and reaches the macro in a later cycle in which the pair has no
+read, so a replay read always wins. Two streams that visit the pairs in
+turn meet on a pair at most once before they move apart, so one slot is
+enough. A read of the row that the slot holds is answered from the slot
+(forwarding). When the slot is still full as the next write for its pair
+arrives, the write is held in the ingress pipeline, and the ingress stream
+stalls.
 
 3.3 Descriptor table
 --------------------
@@ -197,10 +195,12 @@ flags are clear, so no index is reused while a walk may still free pages in
 its name. When the tail would reach the head, the ring is full and ingress
 is held.
 
-Each bank takes one access a cycle. Replay reads have priority, then held
-record writes, then the reclaim walk's reads. A record write that loses is
-held in a two-entry queue for its bank and answered by forwarding, as in the
-staging store.
+Each bank takes one access a cycle. Every record write is first held in a
+one-entry slot of its bank. Replay reads have priority, then the held
+write, and the reclaim walk reads only while no write is held. A read of
+the held record is answered by forwarding, as in the staging store. The
+flag updates of an allocation, a link or a retirement are applied one cycle
+late, and every read of a flag takes the pending update into account.
 
 3.4 QP table
 ------------
@@ -240,7 +240,7 @@ bank in a four-entry queue, ACK/NAK writes ahead of replay writes.
 The link macro holds one 32-bit entry per page: the next page of the same
 packet in bits [7:0], the owner descriptor in bits [17:8] and a valid bit in
 bit 18. Ingress writes the entry of a page when the packet's next page is
-allocated. The last page of a packet has no entry written, so a walk frees
+allocated, through a one-entry hold register. The last page of a packet has no entry written, so a walk frees
 the first page named by the record and each following page reached through
 an entry whose owner field names the walking descriptor. A walk stops at an
 entry that names another owner, and counts the event.
@@ -298,11 +298,13 @@ configuration response is still waiting.
 4.2 Page allocator
 ------------------
 
-The free bitmap has one bit per page. Every cycle the allocator picks the
-lowest free page above the last one picked, clears its bit and pushes it
-into a two-entry ready queue, so ingress always finds a page waiting. Pages
-freed by the walks set their bits one a cycle. When the bitmap and the
-ready queue are both empty, the allocator asks the page-link unit to evict.
+The free bitmap has one bit per page, kept in two halves of even and odd
+pages that take turns. Each half picks the lowest free page above its own
+last pick, which is found in one cycle and cleared in the next, and pushes
+it into a three-entry ready queue, so ingress always finds a page waiting.
+Pages freed by the walks set their bits one a cycle. When the bitmap and
+the ready queue are both empty, a registered empty flag asks the page-link
+unit to evict.
 
 4.3 Walks and eviction
 ----------------------
