@@ -218,14 +218,16 @@ set_io_pin_constraint -region bottom:[span $scan_end [expr {$cluster_left - $pin
 set_io_pin_constraint -region bottom:[span [expr {$cluster_right + $pin_keepout}] [expr {$fifo_left - $pin_keepout}]] \
     -pin_names [ports {rf_*}]
 
-# Ingress on the west edge below the first pair, egress on the east edge below the FIFO
+# Ingress on the west edge and egress on the east edge, below the store row.
+# At four pairs the FIFO stacks leave only 15 um of edge below them, so the
+# egress pins also stand beside the FIFO and reach it over the macros on M6.
 set_io_pin_constraint -region left:[span 0 [expr {$store_bottom - $macro_halo}]] \
     -pin_names [ports {in_*}]
-set_io_pin_constraint -region right:[span 0 [expr {$fifo_bottom - $macro_halo}]] \
+set_io_pin_constraint -region right:[span 0 [expr {$store_bottom - $macro_halo}]] \
     -pin_names [ports {eg_*}]
 
-# The 293 egress pins share 28 um of edge below the FIFO, so pins stand one
-# track apart.
+# Pins stand one track apart, since 404 ingress and 293 egress pins share
+# the sides.
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -min_distance 1 -min_distance_in_tracks
 
