@@ -15,6 +15,14 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins f
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/setup_ends.txt
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/hold_ends.txt
 
+# Start, end and slack of every failing setup endpoint, for grouping by unit
+set pairs [open $reports/worst_pairs.tsv w]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    puts $pairs [join [list [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]] "\t"]
+}
+close $pairs
+
 set summary [open $reports/summary.txt w]
 puts $summary [format "setup_wns_ps\t%.1f" [worst_slack -max]]
 puts $summary [format "setup_tns_ps\t%.1f" [total_negative_slack -max]]
