@@ -5,7 +5,7 @@
 module rpb
   import rpb_pkg::*;
 #(
-  parameter int BANK_PAIRS = 4
+  parameter int BANK_PAIRS = 8
 ) (
   input  logic                  core_clk,
   input  logic                  mac_clk,
