@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 FLOW          := build/flow
-BANK_PAIRS    ?= 4
+BANK_PAIRS    ?= 8
 THREADS       := 8
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 MACROS        := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64
