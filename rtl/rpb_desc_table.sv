@@ -305,7 +305,13 @@ module rpb_desc_table
   assign retire_next_valid = (next_valid[retire_next_desc] && !retire_alloc_hit) || retire_link_hit;
   assign retire_pages      = (pages[retire_next_desc] || retire_alloc_hit)
                           && !hit(pages_q, pages_q_desc, retire_next_desc);
-  assign sent_next_valid   = (next_valid[sent_desc] && !sent_alloc_hit) || sent_link_hit;
+
+  // The sent report's flag leaves from a flop, a cycle after its index, so
+  // the 1,024-way read ends here and not in ingress. Ingress checks the link
+  // made in between.
+  always_ff @(posedge clock) begin
+    sent_next_valid <= (next_valid[sent_desc] && !sent_alloc_hit) || sent_link_hit;
+  end
 
   // Flags read in the previous cycle cover the descriptors below tail_q,
   // and the head and the search never pass it.

@@ -571,9 +571,24 @@ module rpb_ingress
   logic           sent_linking;
   logic           sent_cleared;
 
-  assign sent_linking = consume && storing && last && lookup_qp == sent_qp;
-  // The sent packet is still the tail when nothing is linked behind it
-  assign sent_cleared = sent_valid && sent_last && !sent_linking;
+  // The sent report is taken a cycle late, with its descriptor's link flag
+  // read in the previous cycle. The sent packet is still the tail when
+  // nothing is linked behind it, then, before or now.
+  logic sent_valid_q;
+  qp_t  sent_qp_q;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      sent_valid_q <= 1'b0;
+    end else begin
+      sent_valid_q <= sent_valid;
+    end
+    sent_qp_q <= sent_qp;
+  end
+
+  assign sent_linking = (consume && storing && last && lookup_qp == sent_qp_q)
+                     || (update_valid && update_qp == sent_qp_q);
+  assign sent_cleared = sent_valid_q && sent_last && !sent_linking;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -594,7 +609,7 @@ module rpb_ingress
     update_qp        <= lookup_qp;
     update_desc      <= record_desc;
     retire_clear_qp  <= retire_qp;
-    sent_clear_qp    <= sent_qp;
+    sent_clear_qp    <= sent_qp_q;
     rewind_unsent_qp <= rewind_qp;
   end
 

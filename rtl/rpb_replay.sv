@@ -193,11 +193,13 @@ module rpb_replay
     end
   end
 
-  // Round-robin pick above the last QP served, in two levels: the first
-  // wanted QP of each group of 16, and above the last QP served, then the
-  // first group. Both levels start at flops. The mask of QPs above the last
-  // one served follows it a cycle late, which no pick can see, because a
-  // service lasts at least three cycles.
+  // Round-robin pick above the last QP served, in two registered stages:
+  // the first wanted QP of each group of 16, then the group. The QP being
+  // served is left out of the first stage, because its bits may still be
+  // cleared by its writeback. Every other bit only rises while the engine is
+  // busy or idle, so a pick two cycles old is still wanted. The mask of QPs
+  // above the last one served follows it a cycle late, which no pick can
+  // see, because a service lasts at least three cycles.
   localparam int GROUP  = 16;
   localparam int GROUPS = QPS / GROUP;
 
@@ -221,6 +223,7 @@ module rpb_replay
 
   qp_t               last_qp;
   logic [QPS-1:0]    above;
+  logic [QPS-1:0]    candidates;
   logic [GROUPS-1:0] group_any;
   logic [GROUPS-1:0] group_above;
   logic [3:0]        group_first [GROUPS];
@@ -237,22 +240,48 @@ module rpb_replay
   end
 
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [GROUP-1:0] bits;
-      logic [GROUP-1:0] mask;
-      bits = wanted[g*GROUP +: GROUP];
-      mask = above[g*GROUP +: GROUP];
-      group_any[g]         = |bits;
-      group_above[g]       = |(bits & mask);
-      group_first[g]       = first_of(bits);
-      group_first_above[g] = first_of(bits & mask);
+    candidates = wanted;
+    if (serving) begin
+      candidates[serving_qp_q] = 1'b0;
     end
   end
 
-  assign pick_found = |group_any;
+  // First stage: one candidate per group
+  always_ff @(posedge clock) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [GROUP-1:0] bits;
+      logic [GROUP-1:0] mask;
+      bits = candidates[g*GROUP +: GROUP];
+      mask = above[g*GROUP +: GROUP];
+      group_first[g]       <= first_of(bits);
+      group_first_above[g] <= first_of(bits & mask);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      group_any   <= '0;
+      group_above <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_any[g]   <= |candidates[g*GROUP +: GROUP];
+        group_above[g] <= |(candidates[g*GROUP +: GROUP] & above[g*GROUP +: GROUP]);
+      end
+    end
+  end
+
+  // Second stage: the group
   assign pick_group = |group_above ? first_of(group_above) : first_of(group_any);
-  assign pick_qp    = |group_above ? {pick_group, group_first_above[pick_group]}
-                                   : {pick_group, group_first[pick_group]};
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pick_found <= 1'b0;
+    end else begin
+      pick_found <= |group_any;
+    end
+    pick_qp <= |group_above ? {pick_group, group_first_above[pick_group]}
+                            : {pick_group, group_first[pick_group]};
+  end
 
   // Another QP waits while this one is served. The flag is a cycle late,
   // which only delays a yield.
