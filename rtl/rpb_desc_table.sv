@@ -281,36 +281,117 @@ module rpb_desc_table
     return valid && pending == desc;
   endfunction
 
-  logic replay_alloc_hit;
-  logic replay_link_hit;
   logic retire_alloc_hit;
   logic retire_link_hit;
-  logic sent_alloc_hit;
-  logic sent_link_hit;
 
-  assign replay_alloc_hit = hit(alloc_q, alloc_q_desc, replay_flag_desc);
-  assign replay_link_hit  = hit(link_q, link_q_desc, replay_flag_desc);
   assign retire_alloc_hit = hit(alloc_q, alloc_q_desc, retire_next_desc);
   assign retire_link_hit  = hit(link_q, link_q_desc, retire_next_desc);
-  assign sent_alloc_hit   = hit(alloc_q, alloc_q_desc, sent_desc);
-  assign sent_link_hit    = hit(link_q, link_q_desc, sent_desc);
 
-  assign replay_live       = (live[replay_flag_desc] || replay_alloc_hit)
-                          && !hit(retire_q, retire_q_desc, replay_flag_desc);
-  assign replay_pages      = (pages[replay_flag_desc] || replay_alloc_hit)
-                          && !hit(pages_q, pages_q_desc, replay_flag_desc);
-  assign replay_next       = replay_link_hit ? link_q_next : next[replay_flag_desc*DESC_BITS +: DESC_BITS];
-  assign replay_next_valid = (next_valid[replay_flag_desc] && !replay_alloc_hit) || replay_link_hit;
+
+  // The replay flag read takes two cycles: the word of 32 descriptors is
+  // registered first, and its entry is picked in the next cycle. The updates
+  // that reached the arrays after the word was taken, and the pending ones,
+  // are applied to the entry in their order.
+  localparam int FLAG_WORD = 32;
+
+  logic [FLAG_WORD-1:0]           flag_word_live;
+  logic [FLAG_WORD-1:0]           flag_word_pages;
+  logic [FLAG_WORD-1:0]           flag_word_next_valid;
+  logic [FLAG_WORD*DESC_BITS-1:0] flag_word_next;
+  desc_t                          flag_desc_q;
+  logic                           alloc_qq;
+  desc_t                          alloc_qq_desc;
+  logic                           retire_qq;
+  desc_t                          retire_qq_desc;
+  logic                           pages_qq;
+  desc_t                          pages_qq_desc;
+  logic                           link_qq;
+  desc_t                          link_qq_desc;
+  desc_t                          link_qq_next;
+
+  always_ff @(posedge clock) begin
+    logic [4:0] word;
+    word = replay_flag_desc[9:5];
+    flag_word_live       <= live[word*FLAG_WORD +: FLAG_WORD];
+    flag_word_pages      <= pages[word*FLAG_WORD +: FLAG_WORD];
+    flag_word_next_valid <= next_valid[word*FLAG_WORD +: FLAG_WORD];
+    flag_word_next       <= next[word*FLAG_WORD*DESC_BITS +: FLAG_WORD*DESC_BITS];
+    flag_desc_q          <= replay_flag_desc;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      alloc_qq  <= 1'b0;
+      retire_qq <= 1'b0;
+      pages_qq  <= 1'b0;
+      link_qq   <= 1'b0;
+    end else begin
+      alloc_qq  <= alloc_q;
+      retire_qq <= retire_q;
+      pages_qq  <= pages_q;
+      link_qq   <= link_q;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    alloc_qq_desc  <= alloc_q_desc;
+    retire_qq_desc <= retire_q_desc;
+    pages_qq_desc  <= pages_q_desc;
+    link_qq_desc   <= link_q_desc;
+    link_qq_next   <= link_q_next;
+  end
+
+  always_comb begin
+    logic [4:0] entry;
+    logic       live_entry;
+    logic       pages_entry;
+    logic       next_valid_entry;
+    desc_t      next_entry;
+    logic       alloc_old;
+    logic       alloc_new;
+    logic       link_old;
+    logic       link_new;
+    entry            = flag_desc_q[4:0];
+    alloc_old        = hit(alloc_qq, alloc_qq_desc, flag_desc_q);
+    alloc_new        = hit(alloc_q, alloc_q_desc, flag_desc_q);
+    link_old         = hit(link_qq, link_qq_desc, flag_desc_q);
+    link_new         = hit(link_q, link_q_desc, flag_desc_q);
+
+    // Updates written to the arrays since the word was taken
+    live_entry       = (flag_word_live[entry] && !hit(retire_qq, retire_qq_desc, flag_desc_q))
+                    || alloc_old;
+    pages_entry      = (flag_word_pages[entry] && !hit(pages_qq, pages_qq_desc, flag_desc_q))
+                    || alloc_old;
+    next_valid_entry = (flag_word_next_valid[entry] && !alloc_old) || link_old;
+    next_entry       = link_old ? link_qq_next : flag_word_next[entry*DESC_BITS +: DESC_BITS];
+
+    // Pending updates
+    replay_live       = (live_entry || alloc_new) && !hit(retire_q, retire_q_desc, flag_desc_q);
+    replay_pages      = (pages_entry || alloc_new) && !hit(pages_q, pages_q_desc, flag_desc_q);
+    replay_next_valid = (next_valid_entry && !alloc_new) || link_new;
+    replay_next       = link_new ? link_q_next : next_entry;
+  end
   assign retire_next       = retire_link_hit ? link_q_next : next[retire_next_desc*DESC_BITS +: DESC_BITS];
   assign retire_next_valid = (next_valid[retire_next_desc] && !retire_alloc_hit) || retire_link_hit;
   assign retire_pages      = (pages[retire_next_desc] || retire_alloc_hit)
                           && !hit(pages_q, pages_q_desc, retire_next_desc);
 
-  // The sent report's flag leaves from a flop, a cycle after its index, so
-  // the 1,024-way read ends here and not in ingress. Ingress checks the link
-  // made in between.
+  // The sent report's flag is read as the replay flags are, a word in one
+  // cycle and its entry in the next, and ingress takes it then
+  logic [FLAG_WORD-1:0] sent_word;
+  desc_t                sent_desc_q;
+
   always_ff @(posedge clock) begin
-    sent_next_valid <= (next_valid[sent_desc] && !sent_alloc_hit) || sent_link_hit;
+    sent_word   <= next_valid[sent_desc[9:5]*FLAG_WORD +: FLAG_WORD];
+    sent_desc_q <= sent_desc;
+  end
+
+  always_comb begin
+    logic next_valid_entry;
+    next_valid_entry = (sent_word[sent_desc_q[4:0]] && !hit(alloc_qq, alloc_qq_desc, sent_desc_q))
+                    || hit(link_qq, link_qq_desc, sent_desc_q);
+    sent_next_valid  = (next_valid_entry && !hit(alloc_q, alloc_q_desc, sent_desc_q))
+                    || hit(link_q, link_q_desc, sent_desc_q);
   end
 
   // Flags read in the previous cycle cover the descriptors below tail_q,

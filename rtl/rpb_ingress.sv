@@ -571,9 +571,9 @@ module rpb_ingress
   logic           sent_linking;
   logic           sent_cleared;
 
-  // The sent report is taken a cycle late, with its descriptor's link flag
-  // read in the previous cycle. The sent packet is still the tail when
-  // nothing is linked behind it, then, before or now.
+  // The sent report is taken a cycle late, because the link flag of its
+  // descriptor takes two cycles to read. The sent packet is still the tail
+  // when nothing is linked behind it, before or now.
   logic sent_valid_q;
   qp_t  sent_qp_q;
 

@@ -145,6 +145,9 @@ module rpb_replay
   logic  request_held;
   desc_t f_start_desc;
   logic  f_start_valid;
+  logic  serving_refetch;
+  logic  serving_replay;
+  logic  request_here;
 
   // --------------------------------------------------------------------------
   // Per-QP work: unsent packets, replay requests, pending refetches
@@ -362,11 +365,18 @@ module rpb_replay
   // Fetch (F), prefetched record (P) and stream (S) stages
   // --------------------------------------------------------------------------
 
-  // F holds the next descriptor to read, or polls the chain end
+  // F holds the next descriptor to read, or polls the chain end. After a
+  // read, F guesses the descriptor that follows in the ring, and the flags
+  // of the one read, a cycle later, confirm or replace the guess.
   logic  f_valid;
   desc_t f_desc;
   logic  f_tail;
   desc_t f_last;
+  logic  f_guess;
+  logic  guess_right;
+  logic  flag_on_last;
+  desc_t flag_for;
+  logic  f_ready;
 
   // P holds a record read for F, as it arrives and while S is busy
   logic  p_valid;
@@ -374,6 +384,8 @@ module rpb_replay
   desc_t p_desc;
   logic  p_live;
   logic  p_pages;
+  logic  p_live_now;
+  logic  p_pages_now;
   record_t p_saved;
   record_t p_record;
 
@@ -390,6 +402,8 @@ module rpb_replay
 
   // The first cycle after a start checks what the start could not
   logic                 verify;
+  logic                 verify_fast;
+  logic                 verify_mismatch;
   logic                 verify_bad;
   logic                 verify_evicted;
   logic                 verify_unsent;
@@ -428,7 +442,9 @@ module rpb_replay
 
   assign streaming = ctl == CTL_STREAM;
   assign s_free    = !s_valid;
-  assign p_bad     = !p_live || !p_pages;
+  assign p_live_now  = p_arriving ? flag_live : p_live;
+  assign p_pages_now = p_arriving ? flag_pages : p_pages;
+  assign p_bad       = !p_live_now || !p_pages_now;
 
   always_comb begin
     start        = 1'b0;
@@ -443,7 +459,7 @@ module rpb_replay
       if (restart) begin
         restart_now = 1'b1;
       end else if (p_valid && p_bad) begin
-        if (p_live) begin
+        if (p_live_now) begin
           stop_refetch = 1'b1;
         end else begin
           stop_reload = 1'b1;
@@ -457,9 +473,10 @@ module rpb_replay
         end else begin
           start = credit;
         end
-      end else if (f_tail && !f_valid && !flag_next_valid && !notify_now_local) begin
-        // Nothing linked behind the last packet, in this cycle's poll or by
-        // ingress in this very cycle
+      end else if (flag_on_last && (f_guess || (f_tail && !f_valid)) && !flag_next_valid
+                   && !notify_now_local) begin
+        // Nothing linked behind the last packet, in the flags of this cycle
+        // or by ingress in this very cycle
         chain_done = 1'b1;
         stop       = 1'b1;
       end
@@ -480,10 +497,21 @@ module rpb_replay
   logic f_poll;
   logic p_taken;
 
+  // The flags in this cycle belong to the descriptor that flag_desc named
+  // in the previous one. While F holds a guess they are those of the last
+  // descriptor read.
+  always_ff @(posedge clock) begin
+    flag_for <= flag_desc;
+  end
+
+  assign flag_on_last = flag_for == f_last;
+  assign guess_right  = flag_next_valid && flag_next == f_desc;
+  assign f_ready      = f_valid && (!f_guess || guess_right);
+
   // F reads when P is free in the next cycle
   assign p_taken = start;
-  assign f_issue = streaming && f_valid && !restart && (!p_valid || p_taken);
-  assign f_poll  = streaming && !f_valid && f_tail;
+  assign f_issue = streaming && f_ready && !restart && (!p_valid || p_taken);
+  assign f_poll  = streaming && !f_valid && f_tail && flag_on_last;
 
   always_comb begin
     desc_read_valid = 1'b0;
@@ -575,26 +603,28 @@ module rpb_replay
   // checks that the record belongs to the QP. The results are taken in every
   // cycle and read only in the cycle after a start.
   logic start_bad;
-  logic start_evicted;
   logic start_unsent;
 
 
-  assign start_evicted = idle_select && flag_live && !flag_pages;
-  assign start_bad     = start_record.qp != (idle_select ? probe_qp_q : serving_qp_q)
-                      || (idle_select && (!flag_live || !flag_pages));
+  // A fast start's flags arrive in the cycle after it
+  assign start_bad     = start_record.qp != (idle_select ? probe_qp_q : serving_qp_q);
   assign start_unsent  = first_send(start_record.psn[10:0], idle_select ? probe_next_low : next_low);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      verify <= 1'b0;
+      verify      <= 1'b0;
+      verify_fast <= 1'b0;
     end else begin
-      verify <= start || start_fast;
+      verify      <= start || start_fast;
+      verify_fast <= start_fast;
     end
   end
 
+  assign verify_bad     = verify_mismatch || (verify_fast && (!flag_live || !flag_pages));
+  assign verify_evicted = verify_fast && flag_live && !flag_pages;
+
   always_ff @(posedge clock) begin
-    verify_bad     <= start_bad;
-    verify_evicted <= start_evicted;
+    verify_mismatch <= start_bad;
     verify_unsent  <= start_unsent;
     verify_pages   <= pages_of(start_record.len);
     verify_psn     <= start_record.psn[10:0];
@@ -617,11 +647,19 @@ module rpb_replay
   desc_t f_desc_next;
   desc_t f_last_next;
 
+  logic f_guess_next;
+  logic guess_checked;
+
+  // A guess is checked in the cycle after its read, by the flags of the
+  // descriptor read
+  assign guess_checked = f_guess && !f_issue;
+
   always_comb begin
     f_valid_next = f_valid;
     f_tail_next  = f_tail;
+    f_guess_next = 1'b0;
     if (ctl == CTL_DECIDE) begin
-      f_valid_next = f_start_valid && !(refetch[serving_qp_q] && !reload);
+      f_valid_next = f_start_valid && !(serving_refetch && !reload);
       f_tail_next  = 1'b0;
     end else if (ctl != CTL_STREAM && !fast_start) begin
       f_valid_next = 1'b0;
@@ -629,7 +667,11 @@ module rpb_replay
     end else if (restart_now || (verify && verify_bad)) begin
       f_valid_next = restart_now && restart_head_valid;
       f_tail_next  = 1'b0;
-    end else if (fast_start || f_issue || f_poll) begin
+    end else if (fast_start || f_issue) begin
+      f_valid_next = 1'b1;
+      f_tail_next  = 1'b0;
+      f_guess_next = 1'b1;
+    end else if (guess_checked || f_poll) begin
       f_valid_next = flag_next_valid;
       f_tail_next  = !flag_next_valid;
     end
@@ -639,7 +681,11 @@ module rpb_replay
     f_desc_next = f_desc;
     if (restart_now) begin
       f_desc_next = restart_head;
-    end else if (fast_start || f_issue || f_poll) begin
+    end else if (fast_start) begin
+      f_desc_next = probe_head + 1'b1;
+    end else if (f_issue) begin
+      f_desc_next = f_desc + 1'b1;
+    end else if (guess_checked || f_poll) begin
       f_desc_next = flag_next;
     end else if (ctl == CTL_DECIDE) begin
       f_desc_next = f_start_desc;
@@ -661,12 +707,14 @@ module rpb_replay
     if (!reset_n) begin
       f_valid    <= 1'b0;
       f_tail     <= 1'b0;
+      f_guess    <= 1'b0;
       p_valid    <= 1'b0;
       p_arriving <= 1'b0;
     end else begin
       p_arriving <= f_issue;
       f_valid    <= f_valid_next;
       f_tail     <= f_tail_next;
+      f_guess    <= f_guess_next;
       if (ctl == CTL_DECIDE || (ctl != CTL_STREAM && !fast_start) || restart_now || (verify && verify_bad)) begin
         p_valid <= 1'b0;
       end else if (f_issue) begin
@@ -692,11 +740,14 @@ module rpb_replay
 
   always_ff @(posedge clock) begin
     if (f_issue) begin
-      p_desc   <= f_desc;
-      p_live   <= flag_live;
-      p_pages  <= flag_pages;
+      p_desc <= f_desc;
+    end
+    // P's flags arrive with its record. P is not pinned while S is busy, so
+    // it follows retirements and evictions.
+    if (p_arriving) begin
+      p_live  <= flag_live && !(retire_valid && retire_desc == p_desc);
+      p_pages <= flag_pages && !(evict_take && evict_desc == p_desc);
     end else begin
-      // P is not pinned while S is busy, so it follows retirements and evictions
       if (retire_valid && retire_desc == p_desc) begin
         p_live <= 1'b0;
       end
@@ -847,13 +898,22 @@ module rpb_replay
   qp_t        ack_write_qp_q;
   logic       ack_write_here;
 
+  // The served QP's replay and refetch bits, for DECIDE, which always
+  // follows READ. A request in READ is the only change they can see.
+  assign request_here = request_valid && request_qp == serving_qp_q;
+
+  always_ff @(posedge clock) begin
+    serving_refetch <= refetch[serving_qp_q] && !request_here;
+    serving_replay  <= replay[serving_qp_q] || request_here;
+  end
+
   // Start of service from the record
   always_comb begin
     f_start_valid = 1'b0;
     f_start_desc  = qp_read_data.head;
-    if (refetch[serving_qp_q] && !reload) begin
+    if (serving_refetch && !reload) begin
       f_start_valid = 1'b0;
-    end else if (replay[serving_qp_q] || reload) begin
+    end else if (serving_replay || reload) begin
       f_start_valid = qp_read_data.head_valid;
     end else if (qp_read_data.cursor_valid) begin
       f_start_valid = 1'b1;
@@ -1026,7 +1086,7 @@ module rpb_replay
     end
 
     if (ctl == CTL_DECIDE) begin
-      if (refetch[serving_qp_q] && !reload) begin
+      if (serving_refetch && !reload) begin
         if (!qp_read_data.head_valid) begin
           refetch_clear[serving_qp_q] = 1'b1;
         end
@@ -1130,7 +1190,7 @@ module rpb_replay
         end
         CTL_DECIDE: begin
           reload <= 1'b0;
-          if (refetch[serving_qp_q] && !reload) begin
+          if (serving_refetch && !reload) begin
             ctl <= qp_read_data.head_valid ? CTL_HEAD : CTL_STOP;
           end else if (f_start_valid) begin
             ctl <= CTL_STREAM;
