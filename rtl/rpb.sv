@@ -549,7 +549,9 @@ module rpb
     .link_write_next    (link_write_next),
     .link_write_owner   (link_write_owner),
     .link_write_ready   (link_write_ready),
-    .reclaim_valid      (retire_valid && retire_pages),
+    // A descriptor that the eviction walk takes in the cycle of its
+    // retirement has its pages freed by that walk alone
+    .reclaim_valid      (retire_valid && retire_pages && !(evict_take && evict_desc == retire_desc)),
     .reclaim_desc       (retire_desc),
     .reclaim_ready      (reclaim_ready),
     .pin_replay_valid   (pin_replay_valid),

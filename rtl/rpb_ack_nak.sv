@@ -102,13 +102,15 @@ module rpb_ack_nak
     desc_t    desc;
   } op_t;
 
-  // Decided operation, as the walker carries it out
+  // Decided operation, as the walker carries it out. A job with head_given
+  // starts from its own head and never takes the head of an older job.
   typedef struct packed {
     qp_t         qp;
     logic        walk_all;
     logic [10:0] count;
     desc_t       head;
     logic        head_valid;
+    logic        head_given;
     psn_t        una;
     logic [2:0]  retry;
     logic [1:0]  state;
@@ -116,6 +118,14 @@ module rpb_ack_nak
     logic        replay;
     logic        flush_event;
   } job_t;
+
+  localparam int JOBS = 6;
+
+  typedef logic [2:0] slot_t;
+
+  function automatic slot_t slot_after(input slot_t slot);
+    return slot == slot_t'(JOBS - 1) ? slot_t'(0) : slot + slot_t'(1);
+  endfunction
 
   // --------------------------------------------------------------------------
   // ACK input skid buffer: ack_ready comes straight from a flop
@@ -226,18 +236,64 @@ module rpb_ack_nak
   end
 
   // --------------------------------------------------------------------------
-  // Stage 1: choose an operation and read its QP record
+  // Pipeline and job queue registers
   // --------------------------------------------------------------------------
 
-  logic       stage2_valid;
-  op_t        stage2_op;
-  logic       stage2_advance;
+  // Read stage R issues the QP read, F receives the record, D1 resolves the
+  // fields left by older operations and D2 decides
+  logic       f_valid;
+  op_t        f_op;
+  logic       d1_valid;
+  op_t        d1_op;
+  logic       d1_fast;
+  qp_record_t d1_saved;
+  logic       d2_valid;
+  op_t        d2_op;
+  logic       d2_fast;
+  desc_t      d2_saved_head;
+  logic       d2_saved_head_valid;
+  logic [10:0] d2_saved_next_low;
+  psn_t       d2_una;
+  logic [2:0] d2_retry;
+  logic [1:0] d2_state;
+
+  // Job queue, a ring with the walked job at job_read
+  job_t       job [JOBS];
+  slot_t      job_read;
+  slot_t      job_read_next;
+  slot_t      job_write;
+  slot_t      job_write_next;
+  logic [2:0] job_count;
+  slot_t      job_order [JOBS];
+  logic       job_push;
+  logic       rewind_push;
+  job_t       rewind_job;
+  job_t       push_first;
+  logic       job_pop;
+  job_t       job_new;
+  job_t       current;
+
+  always_comb begin
+    job_order[0] = job_read;
+    for (int k = 1; k < JOBS; k++) begin
+      job_order[k] = slot_after(job_order[k-1]);
+    end
+  end
+
+  assign current = job[job_read];
+
+  // --------------------------------------------------------------------------
+  // Stage R: choose an operation and read its QP record
+  // --------------------------------------------------------------------------
+
   logic       select_valid;
   op_t        select_op;
   logic       head_turn;
   logic       scan_urgent;
   logic       scan_bank;
   logic       issue;
+  logic       room;
+  logic       flush_blocked;
   logic [1:0] ack_type;
 
   // Rewinds first, then timeouts, then new heads and ACKs in turn
@@ -271,8 +327,26 @@ module rpb_ack_nak
     end
   end
 
+  // Every operation in flight may add a job, so one is issued only while the
+  // queue has room for all of them. A timeout may turn into a flush walk,
+  // whose end PSN is known only when it ends, so no operation of its QP
+  // follows it until it is decided and walked.
+  assign room = 4'(job_count) + 4'(f_valid) + 4'(d1_valid) + 4'(d2_valid) < 4'(JOBS);
+
+  always_comb begin
+    flush_blocked = (f_valid && f_op.kind == OP_TIMEOUT && f_op.qp == select_op.qp)
+                 || (d1_valid && d1_op.kind == OP_TIMEOUT && d1_op.qp == select_op.qp)
+                 || (d2_valid && d2_op.kind == OP_TIMEOUT && d2_op.qp == select_op.qp);
+    for (int k = 0; k < JOBS; k++) begin
+      if (3'(k) < job_count && job[job_order[k]].walk_all && job[job_order[k]].state == QP_STATE_NORMAL
+          && job[job_order[k]].qp == select_op.qp) begin
+        flush_blocked = 1'b1;
+      end
+    end
+  end
+
   // The timeout scan takes the bank after 15 cycles of waiting
-  assign issue         = select_valid && (!stage2_valid || stage2_advance) && !clearing
+  assign issue         = select_valid && room && !flush_blocked && !clearing
                       && !(scan_urgent && scan_bank == select_op.qp[0]);
   assign qp_read_valid = issue;
   assign qp_read_qp    = select_op.qp;
@@ -287,93 +361,195 @@ module rpb_ack_nak
     end
   end
 
+  // A QP counts as in rewind from the request on, also while its rewind
+  // operation is still on its way to the queue
+  function automatic logic rewinding(input qp_t qp);
+    logic result;
+    result = (flush_held && flush_qp == qp) || (f_valid && f_op.kind == OP_REWIND && f_op.qp == qp);
+    for (int k = 0; k < JOBS; k++) begin
+      if (3'(k) < job_count && job[job_order[k]].qp == qp && job[job_order[k]].state == QP_STATE_REWIND) begin
+        result = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Stage 2: decide with the record, the jobs in flight and the engine's copy
+  // Stage F: the record arrives; the fast decision for a NAK at the head
   // --------------------------------------------------------------------------
 
-  logic       stage2_first;
-  qp_record_t stage2_saved;
-  qp_record_t record;
-  logic [1:0] job_count;
-  job_t       job [2];
-  logic       job_push;
-  job_t       job_new;
-  logic       final_write;
-  qp_record_t final_data;
-  qp_t        final_qp;
+  qp_record_t f_record;
+  logic       f_inflight;
+  logic [1:0] f_state;
+  logic [10:0] f_next_low;
+  logic [10:0] f_ahead;
+  logic       f_fast;
+  logic       walker_request;
+  desc_t      end_head;
+  logic       end_head_valid;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      stage2_valid <= 1'b0;
-      stage2_first <= 1'b0;
+      f_valid <= 1'b0;
     end else begin
-      if (issue) begin
-        stage2_valid <= 1'b1;
-        stage2_first <= 1'b1;
-      end else if (stage2_advance) begin
-        stage2_valid <= 1'b0;
-      end else begin
-        stage2_first <= 1'b0;
-      end
+      f_valid <= issue;
     end
   end
 
   always_ff @(posedge clock) begin
     if (issue) begin
-      stage2_op <= select_op;
+      f_op <= select_op;
     end
   end
 
-  // The record as read, kept up to date with later writes while it waits
+  // A record write leaving in this cycle is newer than the read
   always_comb begin
-    record = stage2_first ? qp_read_data : stage2_saved;
-    if (final_write && final_qp == stage2_op.qp) begin
-      record.head       = final_data.head;
-      record.head_valid = final_data.head_valid;
-      record.una        = final_data.una;
-      record.retry      = final_data.retry;
-      record.state      = final_data.state;
+    f_record = qp_read_data;
+    if (qp_write_valid && qp_write_qp == f_op.qp) begin
+      f_record.head       = qp_write_data.head;
+      f_record.head_valid = qp_write_data.head_valid;
+      f_record.una        = qp_write_data.una;
+      f_record.retry      = qp_write_data.retry;
+      f_record.state      = qp_write_data.state;
+    end
+  end
+
+  always_comb begin
+    f_inflight = (d1_valid && d1_op.qp == f_op.qp) || (d2_valid && d2_op.qp == f_op.qp);
+    for (int k = 0; k < JOBS; k++) begin
+      if (3'(k) < job_count && job[job_order[k]].qp == f_op.qp) begin
+        f_inflight = 1'b1;
+      end
+    end
+  end
+
+  // At the head the NAK PSN equals UNA, so it stands in for UNA in the
+  // outstanding count and keeps the record's UNA off that subtraction
+  assign f_state    = rewinding(f_op.qp) ? QP_STATE_REWIND : f_record.state;
+  assign f_next_low = serving_valid && serving_qp == f_op.qp ? serving_next_low : f_record.next_low;
+  assign f_ahead    = f_next_low - f_op.psn[10:0];
+  assign f_fast     = f_valid && f_op.kind == OP_NAK && engine_idle && !f_inflight
+                   && f_state == QP_STATE_NORMAL && f_record.head_valid && f_record.una == f_op.psn
+                   && f_ahead != 11'd0 && f_ahead <= 11'd1024;
+
+  // A rewind is queued from here. No operation of its QP is in flight when
+  // it is requested, and any that follows is dropped, so it may pass the
+  // operations of other QPs in D1 and D2.
+  assign rewind_push = f_valid && f_op.kind == OP_REWIND;
+  assign rewind_job  = '{qp: f_op.qp, walk_all: 1'b1, count: '0, head: f_record.head,
+                         head_valid: f_record.head_valid, head_given: 1'b0, una: f_record.una,
+                         retry: 3'd0, state: QP_STATE_REWIND, write: 1'b1, replay: 1'b0,
+                         flush_event: 1'b0};
+
+  // The head descriptor is read for every NAK while the engine is idle
+  assign probe_valid = f_valid && f_op.kind == OP_NAK && engine_idle;
+  assign probe_qp    = f_op.qp;
+
+  // Record with the NEXT_LOW writes of this cycle, for the next stage
+  function automatic logic [10:0] next_low_after(input logic [10:0] saved, input qp_t qp);
+    logic [10:0] result;
+    result = saved;
+    if (replay_write_valid && replay_write_qp == qp) begin
+      result = replay_write_next_low;
+    end
+    if (pass_write_valid && pass_write_qp == qp) begin
+      result = pass_write_next_low;
+    end
+    return result;
+  endfunction
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      d1_valid <= 1'b0;
+    end else begin
+      d1_valid <= f_valid && f_op.kind != OP_REWIND;
     end
   end
 
   always_ff @(posedge clock) begin
-    stage2_saved <= record;
-    if (replay_write_valid && replay_write_qp == stage2_op.qp) begin
-      stage2_saved.next_low <= replay_write_next_low;
-    end
-    if (pass_write_valid && pass_write_qp == stage2_op.qp) begin
-      stage2_saved.next_low <= pass_write_next_low;
+    d1_op    <= f_op;
+    d1_fast  <= f_fast && !walker_request;
+    d1_saved          <= f_record;
+    d1_saved.next_low <= next_low_after(f_record.next_low, f_op.qp);
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage D1: fields after the youngest older operation of the same QP
+  // --------------------------------------------------------------------------
+
+  qp_record_t d1_record;
+  psn_t       d1_una;
+  logic [2:0] d1_retry;
+  logic [1:0] d1_state;
+
+  always_comb begin
+    d1_record = d1_saved;
+    if (qp_write_valid && qp_write_qp == d1_op.qp) begin
+      d1_record.head       = qp_write_data.head;
+      d1_record.head_valid = qp_write_data.head_valid;
+      d1_record.una        = qp_write_data.una;
+      d1_record.retry      = qp_write_data.retry;
+      d1_record.state      = qp_write_data.state;
     end
   end
 
-  // Fields after the youngest job in flight on the same QP
-  logic       inflight;
-  logic       inflight_unknown;
-  psn_t       una;
-  logic [2:0] retry;
+  // Queued jobs, oldest first, then the operation decided in D2 now
+  always_comb begin
+    d1_una   = d1_record.una;
+    d1_retry = d1_record.retry;
+    d1_state = d1_record.state;
+    for (int k = 0; k < JOBS; k++) begin
+      if (3'(k) < job_count && job[job_order[k]].qp == d1_op.qp) begin
+        d1_una   = job[job_order[k]].una;
+        d1_retry = job[job_order[k]].retry;
+        d1_state = job[job_order[k]].state;
+      end
+    end
+    if (d2_valid && d2_op.qp == d1_op.qp) begin
+      d1_una   = job_new.una;
+      d1_retry = job_new.retry;
+      d1_state = job_new.state;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      d2_valid <= 1'b0;
+    end else begin
+      d2_valid <= d1_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    d2_op    <= d1_op;
+    d2_fast  <= d1_fast;
+    d2_saved_head       <= d1_record.head;
+    d2_saved_head_valid <= d1_record.head_valid;
+    d2_saved_next_low   <= next_low_after(d1_record.next_low, d1_op.qp);
+    d2_una   <= d1_una;
+    d2_retry <= d1_retry;
+    d2_state <= d1_state;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage D2: window checks and the decision
+  // --------------------------------------------------------------------------
+
+  desc_t      d2_head;
+  logic       d2_head_valid;
   logic [1:0] state;
 
   always_comb begin
-    inflight         = 1'b0;
-    inflight_unknown = 1'b0;
-    una              = record.una;
-    retry            = record.retry;
-    state            = record.state;
-    for (int j = 0; j < 2; j++) begin
-      if (2'(j) < job_count && job[j].qp == stage2_op.qp) begin
-        inflight = 1'b1;
-        una      = job[j].una;
-        retry    = job[j].retry;
-        state    = job[j].state;
-        if (job[j].walk_all && job[j].state == QP_STATE_NORMAL) begin
-          inflight_unknown = 1'b1;
-        end
-      end
-    end
-    if (flush_held && flush_qp == stage2_op.qp && stage2_op.kind != OP_REWIND) begin
-      state = QP_STATE_REWIND;
+    d2_head       = d2_saved_head;
+    d2_head_valid = d2_saved_head_valid;
+    if (qp_write_valid && qp_write_qp == d2_op.qp) begin
+      d2_head       = qp_write_data.head;
+      d2_head_valid = qp_write_data.head_valid;
     end
   end
+
+  // From a rewind request on, the QP's ACKs and NAKs are dropped
+  assign state = rewinding(d2_op.qp) && d2_op.kind != OP_REWIND ? QP_STATE_REWIND : d2_state;
 
   // Packets sent and not acknowledged: NEXT_LOW - UNA, where a NEXT_LOW that
   // lags UNA after a flush counts as nothing outstanding.
@@ -381,8 +557,8 @@ module rpb_ack_nak
   logic [10:0] raw_outstanding;
   logic [10:0] outstanding;
 
-  assign next_low        = serving_valid && serving_qp == stage2_op.qp ? serving_next_low : record.next_low;
-  assign raw_outstanding = next_low - una[10:0];
+  assign next_low        = serving_valid && serving_qp == d2_op.qp ? serving_next_low : d2_saved_next_low;
+  assign raw_outstanding = next_low - d2_una[10:0];
   assign outstanding     = state != QP_STATE_NORMAL || raw_outstanding > 11'd1024 ? 11'd0 : raw_outstanding;
 
   psn_t   ack_distance;
@@ -392,57 +568,55 @@ module rpb_ack_nak
   logic   timeout_due;
   logic   at_limit;
 
-  assign ack_distance  = stage2_op.psn - una + 24'd1;
-  assign nak_distance  = stage2_op.psn - una;
+  assign ack_distance  = d2_op.psn - d2_una + 24'd1;
+  assign nak_distance  = d2_op.psn - d2_una;
   assign ack_in_window = ack_distance <= 24'(outstanding);
   assign nak_in_window = state == QP_STATE_NORMAL && nak_distance < 24'(outstanding);
   assign timeout_due   = state == QP_STATE_NORMAL && outstanding != 11'd0;
-  assign at_limit      = retry >= retry_limit;
+  assign at_limit      = d2_retry >= retry_limit;
 
-  // Decision
-  logic stage2_done;
-  logic stage2_drop;
-  logic stage2_nak_head;
-  logic fast;
+  // A NAK at the head that was not taken fast becomes a job that retires
+  // nothing and hands the QP to the engine at its head
+  logic d2_done;
+  logic d2_drop;
 
   always_comb begin
-    job_new = '{qp: stage2_op.qp, walk_all: 1'b0, count: '0, head: record.head,
-                head_valid: record.head_valid, una: una, retry: retry, state: state,
-                write: 1'b0, replay: 1'b0, flush_event: 1'b0};
-    stage2_done     = 1'b0;
-    stage2_drop     = 1'b0;
-    stage2_nak_head = 1'b0;
-    case (stage2_op.kind)
+    job_new = '{qp: d2_op.qp, walk_all: 1'b0, count: '0, head: d2_head,
+                head_valid: d2_head_valid, head_given: 1'b0, una: d2_una, retry: d2_retry,
+                state: state, write: 1'b0, replay: 1'b0, flush_event: 1'b0};
+    d2_done = 1'b0;
+    d2_drop = 1'b0;
+    case (d2_op.kind)
       OP_ACK: begin
         if (!ack_in_window) begin
-          stage2_drop = 1'b1;
+          d2_drop = 1'b1;
         end else if (ack_distance == 24'd0) begin
-          stage2_done = 1'b1;
+          d2_done = 1'b1;
         end else begin
           job_new.count = 11'(ack_distance);
-          job_new.una   = stage2_op.psn + 24'd1;
+          job_new.una   = d2_op.psn + 24'd1;
           job_new.retry = 3'd0;
           job_new.write = 1'b1;
         end
       end
       OP_NAK: begin
-        if (!nak_in_window) begin
-          stage2_drop = 1'b1;
-        end else if (nak_distance == 24'd0 && !inflight) begin
-          stage2_nak_head = 1'b1;
+        if (d2_fast) begin
+          d2_done = 1'b1;
+        end else if (!nak_in_window) begin
+          d2_drop = 1'b1;
         end else begin
           job_new.count  = 11'(nak_distance);
-          job_new.una    = stage2_op.psn;
-          job_new.retry  = nak_distance == 24'd0 ? retry : 3'd0;
-          job_new.write  = 1'b1;
+          job_new.una    = d2_op.psn;
+          job_new.retry  = nak_distance == 24'd0 ? d2_retry : 3'd0;
+          job_new.write  = nak_distance != 24'd0;
           job_new.replay = 1'b1;
         end
       end
       OP_TIMEOUT: begin
         if (!timeout_due) begin
-          stage2_done = 1'b1;
+          d2_done = 1'b1;
         end else if (!at_limit) begin
-          job_new.retry  = retry + 3'd1;
+          job_new.retry  = d2_retry + 3'd1;
           job_new.write  = 1'b1;
           job_new.replay = 1'b1;
         end else begin
@@ -453,9 +627,10 @@ module rpb_ack_nak
         end
       end
       OP_HEAD: begin
-        job_new.head       = stage2_op.desc;
+        job_new.head       = d2_op.desc;
         job_new.head_valid = 1'b1;
-        job_new.una        = stage2_op.psn;
+        job_new.head_given = 1'b1;
+        job_new.una        = d2_op.psn;
         job_new.retry      = 3'd0;
         job_new.state      = QP_STATE_NORMAL;
         job_new.write      = 1'b1;
@@ -467,51 +642,37 @@ module rpb_ack_nak
         job_new.write    = 1'b1;
       end
       default: begin
-        stage2_drop = 1'b1;
+        d2_drop = 1'b1;
       end
     endcase
   end
 
-  // A NAK at the head finishes here with a replay request. The head
-  // descriptor was read for it already, so the engine can start at once.
-  logic walker_request;
+  assign job_push = d2_valid && !d2_done && !d2_drop;
 
-  assign fast           = stage2_nak_head && stage2_first && engine_idle && record.head_valid;
-  assign probe_valid    = stage2_valid && stage2_first && stage2_op.kind == OP_NAK && engine_idle;
-  assign probe_qp       = stage2_op.qp;
-  assign job_push       = stage2_valid && !stage2_done && !stage2_drop && !stage2_nak_head
-                       && !inflight_unknown && job_count != 2'd2;
-  assign stage2_advance = stage2_valid
-                       && (stage2_done || stage2_drop || job_push || (stage2_nak_head && !walker_request));
-
-  assign dropped_ack = stage2_valid && stage2_drop;
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      dropped_ack <= 1'b0;
+    end else begin
+      dropped_ack <= d2_valid && d2_drop;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Walker: one descriptor a cycle from the head along next
   // --------------------------------------------------------------------------
 
-  logic        walking;
+  // The cursor is loaded when a job becomes current, so the descriptor
+  // lookup starts from a flop
   desc_t       cursor;
   logic        cursor_valid;
   logic [10:0] remaining;
-  logic [10:0] walked;
+  psn_t        una_walked;
   logic        active;
-  job_t        current;
   logic        retire_now;
   logic        walk_stall;
   logic        walk_end;
-  logic        job_pop;
-  desc_t       walk_desc;
-  logic        walk_desc_valid;
-  logic [10:0] walk_remaining;
 
-  assign active  = job_count != 2'd0;
-  assign current = job[0];
-
-  // The first cycle of a job takes its head; later cycles follow the walk
-  assign walk_desc       = walking ? cursor       : current.head;
-  assign walk_desc_valid = walking ? cursor_valid : current.head_valid;
-  assign walk_remaining  = walking ? remaining    : current.count;
+  assign active = job_count != 3'd0;
 
   // Retiring the tail waits while ingress may link a packet behind it
   assign walk_stall = linking_valid && linking_qp == current.qp && !retire_next_valid;
@@ -520,131 +681,165 @@ module rpb_ack_nak
   logic event_blocked;
 
   assign event_blocked = current.flush_event && event_valid;
-  assign retire_now    = active && walk_desc_valid && !walk_stall && reclaim_ready && !event_blocked
-                      && (current.walk_all || walk_remaining != 11'd0);
+  assign retire_now    = active && cursor_valid && !walk_stall && reclaim_ready && !event_blocked
+                      && (current.walk_all || remaining != 11'd0);
 
   // A job ends when nothing is left to retire, or at the end of the chain
   always_comb begin
     walk_end = 1'b0;
     if (active) begin
-      if (!walk_desc_valid) begin
+      if (!cursor_valid) begin
         walk_end = 1'b1;
       end else if (retire_now) begin
-        walk_end = current.walk_all ? !retire_next_valid : walk_remaining == 11'd1;
-      end else if (!current.walk_all && walk_remaining == 11'd0) begin
+        walk_end = current.walk_all ? !retire_next_valid : remaining == 11'd1;
+      end else if (!current.walk_all && remaining == 11'd0) begin
         walk_end = 1'b1;
       end
     end
   end
 
+  assign job_pop        = walk_end && !event_blocked;
+  assign walker_request = job_pop && current.replay;
+  assign end_head       = retire_now ? retire_next : cursor;
+  assign end_head_valid = retire_now ? retire_next_valid : cursor_valid;
+
   assign retire_valid     = retire_now;
-  assign retire_desc      = walk_desc;
+  assign retire_desc      = cursor;
   assign retire_qp        = current.qp;
   assign retire_last      = !retire_next_valid;
-  assign retire_next_desc = walk_desc;
+  assign retire_next_desc = cursor;
 
-  // Final record write, the request to the engine and the flush event
+  // The next job starts where a job of the same QP before it ended, or from
+  // its own head with the record write of this cycle applied
+  job_t  start_job;
+  logic  start_load;
+  logic  start_continues;
+  desc_t start_head;
+  logic  start_head_valid;
+
+  assign push_first      = job_push ? job_new : rewind_job;
+  assign start_job       = job_count >= 3'd2 ? job[job_read_next] : push_first;
+  assign start_load      = job_count == 3'd0 ? job_push || rewind_push
+                         : job_pop && (job_count >= 3'd2 || job_push || rewind_push);
+  assign start_continues = job_count != 3'd0 && start_job.qp == current.qp && !start_job.head_given;
 
   always_comb begin
-    final_data            = '0;
-    final_data.head       = retire_now ? retire_next : walk_desc;
-    final_data.head_valid = retire_now ? retire_next_valid : walk_desc_valid;
-    final_data.una        = current.walk_all && current.state == QP_STATE_NORMAL
-                          ? current.una + 24'(walking ? walked : 11'd0) + 24'(retire_now)
-                          : current.una;
-    final_data.retry      = current.retry;
-    final_data.state      = current.state;
-  end
-
-  assign job_pop         = walk_end && !event_blocked;
-  assign final_write     = job_pop && current.write;
-  assign final_qp        = current.qp;
-  assign walker_request  = job_pop && current.replay;
-  assign flush_done      = job_pop && current.walk_all && current.state == QP_STATE_REWIND;
-
-  assign qp_write_valid = final_write;
-  assign qp_write_qp    = final_qp;
-  assign qp_write_data  = final_data;
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      walking <= 1'b0;
-    end else if (job_pop) begin
-      walking <= 1'b0;
-    end else if (active && !walk_end) begin
-      walking <= 1'b1;
+    start_head       = start_job.head;
+    start_head_valid = start_job.head_valid;
+    if (qp_write_valid && qp_write_qp == start_job.qp && !start_job.head_given) begin
+      start_head       = qp_write_data.head;
+      start_head_valid = qp_write_data.head_valid;
+    end
+    if (start_continues) begin
+      start_head       = end_head;
+      start_head_valid = end_head_valid;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (active && !walking) begin
-      cursor       <= current.head;
-      cursor_valid <= current.head_valid;
-      remaining    <= current.count;
-      walked       <= '0;
-    end
-    if (retire_now) begin
+    if (start_load) begin
+      cursor       <= start_head;
+      cursor_valid <= start_head_valid;
+      remaining    <= start_job.count;
+      una_walked   <= start_job.una;
+    end else if (retire_now) begin
       cursor       <= retire_next;
       cursor_valid <= retire_next_valid;
-      remaining    <= walk_remaining - 11'd1;
-      walked       <= (walking ? walked : 11'd0) + 11'd1;
+      remaining    <= remaining - 11'd1;
+      una_walked   <= una_walked + 24'd1;
     end
   end
 
-  // Job queue, entry 0 under way. Queued jobs take the head that a job of
-  // the same QP writes before them.
+  // Job ring
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      job_count <= 2'd0;
+      job_count     <= 3'd0;
+      job_read      <= '0;
+      job_read_next <= slot_t'(1);
+      job_write      <= '0;
+      job_write_next <= slot_t'(1);
     end else begin
-      job_count <= job_count + 2'(job_push) - 2'(job_pop);
+      job_count <= job_count + 3'(job_push) + 3'(rewind_push) - 3'(job_pop);
+      if (job_pop) begin
+        job_read      <= job_read_next;
+        job_read_next <= slot_after(job_read_next);
+      end
+      if (job_push && rewind_push) begin
+        job_write      <= slot_after(job_write_next);
+        job_write_next <= slot_after(slot_after(job_write_next));
+      end else if (job_push || rewind_push) begin
+        job_write      <= job_write_next;
+        job_write_next <= slot_after(job_write_next);
+      end
     end
   end
 
-  job_t next_job [2];
-
-  always_comb begin
-    next_job[0] = job_pop ? job[1] : job[0];
-    next_job[1] = job[1];
-    for (int j = 0; j < 2; j++) begin
-      if (final_write && next_job[j].qp == final_qp) begin
-        next_job[j].head       = final_data.head;
-        next_job[j].head_valid = final_data.head_valid;
+  // Queued jobs take the head that an older job of the same QP wrote, one
+  // cycle after its write
+  always_ff @(posedge clock) begin
+    for (int e = 0; e < JOBS; e++) begin
+      if (qp_write_valid && job[e].qp == qp_write_qp && !job[e].head_given) begin
+        job[e].head       <= qp_write_data.head;
+        job[e].head_valid <= qp_write_data.head_valid;
       end
     end
     if (job_push) begin
-      next_job[1'(job_count - 2'(job_pop))] = job_new;
+      job[job_write] <= job_new;
+    end
+    if (rewind_push) begin
+      job[job_push ? job_write_next : job_write] <= rewind_job;
+    end
+  end
+
+  // Final record write, one cycle after the job ends
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      qp_write_valid <= 1'b0;
+      flush_done     <= 1'b0;
+    end else begin
+      qp_write_valid <= job_pop && current.write;
+      flush_done     <= job_pop && current.walk_all && current.state == QP_STATE_REWIND;
     end
   end
 
   always_ff @(posedge clock) begin
-    job[0] <= next_job[0];
-    job[1] <= next_job[1];
+    if (job_pop) begin
+      qp_write_qp                <= current.qp;
+      qp_write_data              <= '0;
+      qp_write_data.head         <= end_head;
+      qp_write_data.head_valid   <= end_head_valid;
+      qp_write_data.una          <= current.walk_all && current.state == QP_STATE_NORMAL
+                                  ? una_walked + 24'(retire_now)
+                                  : current.una;
+      qp_write_data.retry        <= current.retry;
+      qp_write_data.state        <= current.state;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Requests to the replay engine and flush events
   // --------------------------------------------------------------------------
 
+  // A fast NAK gives way to a walker request and is then decided as a job
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       request_valid <= 1'b0;
       request_fast  <= 1'b0;
     end else begin
-      request_valid <= walker_request || (stage2_valid && stage2_nak_head && !walker_request);
-      request_fast  <= !walker_request && stage2_valid && fast;
+      request_valid <= walker_request || f_fast;
+      request_fast  <= !walker_request && f_fast;
     end
   end
 
   always_ff @(posedge clock) begin
     if (walker_request) begin
       request_qp         <= current.qp;
-      request_head       <= final_data.head;
-      request_head_valid <= final_data.head_valid;
+      request_head       <= end_head;
+      request_head_valid <= end_head_valid;
     end else begin
-      request_qp         <= stage2_op.qp;
-      request_head       <= record.head;
-      request_head_valid <= record.head_valid;
+      request_qp         <= f_op.qp;
+      request_head       <= f_record.head;
+      request_head_valid <= f_record.head_valid;
     end
   end
 
@@ -665,11 +860,15 @@ module rpb_ack_nak
     end
   end
 
-  // The replay engine rewinds a QP only while no operation of it is queued
+  // The replay engine rewinds a QP only while no operation of it is queued.
+  // An ACK read in the cycle of the rewind request is dropped later by the
+  // rewind state, so the flag looks at registered stages alone.
   always_comb begin
-    quiet = !(stage2_valid && stage2_op.qp == quiet_qp);
-    for (int j = 0; j < 2; j++) begin
-      if (2'(j) < job_count && job[j].qp == quiet_qp) begin
+    quiet = !((f_valid && f_op.qp == quiet_qp)
+           || (d1_valid && d1_op.qp == quiet_qp)
+           || (d2_valid && d2_op.qp == quiet_qp));
+    for (int k = 0; k < JOBS; k++) begin
+      if (3'(k) < job_count && job[job_order[k]].qp == quiet_qp) begin
         quiet = 1'b0;
       end
     end
@@ -694,10 +893,10 @@ module rpb_ack_nak
   logic [QPS-1:0] progress_set;
   logic [QPS-1:0] progress_clear;
 
-  assign scan_read_valid = scan_due && !clearing;
-  assign scan_read_qp    = scan_position;
-  assign scan_bank       = scan_position[0];
-  assign scan_urgent     = scan_wait == 4'd15;
+  assign scan_read_valid  = scan_due && !clearing;
+  assign scan_read_qp     = scan_position;
+  assign scan_bank        = scan_position[0];
+  assign scan_urgent      = scan_wait == 4'd15;
   assign scan_read_urgent = scan_urgent;
 
   always_ff @(posedge clock) begin
@@ -728,8 +927,14 @@ module rpb_ack_nak
     end
   end
 
-  // The visit, one cycle after the read
+  // The record is registered as it arrives, and the visit follows a cycle
+  // later
+  qp_t         read_qp;
   qp_t         visit_qp;
+  logic        visiting;
+  logic [10:0] visit_next_low;
+  logic [10:0] visit_una;
+  logic [1:0]  visit_state;
   logic [10:0] visit_raw;
   logic        visit_outstanding;
   logic        visit_idle;
@@ -737,18 +942,32 @@ module rpb_ack_nak
 
   always_ff @(posedge clock) begin
     if (scan_read_valid && scan_read_grant) begin
-      visit_qp <= scan_position;
+      read_qp <= scan_position;
+    end
+    if (scan_reading) begin
+      visit_qp       <= read_qp;
+      visit_next_low <= scan_read_next_low;
+      visit_una      <= scan_read_una;
+      visit_state    <= scan_read_state;
     end
   end
 
-  assign visit_raw         = (serving_valid && serving_qp == visit_qp ? serving_next_low : scan_read_next_low)
-                           - scan_read_una;
-  assign visit_outstanding = scan_read_state == QP_STATE_NORMAL && visit_raw != 11'd0 && visit_raw <= 11'd1024;
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      visiting <= 1'b0;
+    end else begin
+      visiting <= scan_reading;
+    end
+  end
+
+  assign visit_raw         = (serving_valid && serving_qp == visit_qp ? serving_next_low : visit_next_low)
+                           - visit_una;
+  assign visit_outstanding = visit_state == QP_STATE_NORMAL && visit_raw != 11'd0 && visit_raw <= 11'd1024;
   assign visit_idle        = visit_outstanding && !progress[visit_qp];
   assign visit_count       = idle[visit_qp] + 3'd1;
 
   // A timeout waits for the queue; the count stays so the next visit retries
-  assign timeout_push    = scan_reading && visit_idle && visit_count >= timeout_rounds && !timeout_held;
+  assign timeout_push    = visiting && visit_idle && visit_count >= timeout_rounds && !timeout_held;
   assign timeout_push_qp = visit_qp;
 
   always_ff @(posedge clock) begin
@@ -756,7 +975,7 @@ module rpb_ack_nak
       for (int q = 0; q < QPS; q++) begin
         idle[q] <= 3'd0;
       end
-    end else if (scan_reading) begin
+    end else if (visiting) begin
       if (!visit_idle || timeout_push) begin
         idle[visit_qp] <= 3'd0;
       end else if (visit_count < timeout_rounds) begin
@@ -770,7 +989,7 @@ module rpb_ack_nak
     progress_set   = '0;
     progress_clear = '0;
     progress_set[current.qp] = retire_now && current.state == QP_STATE_NORMAL && !current.walk_all;
-    progress_clear[visit_qp] = scan_reading;
+    progress_clear[visit_qp] = visiting;
   end
 
   always_ff @(posedge clock) begin
