@@ -85,7 +85,6 @@ module rpb_qp_table
   logic [BANKS-1:0] replay_grant_bank;
   logic [BANKS-1:0] queue_room_one;
   logic [BANKS-1:0] queue_room_two;
-  logic [BANKS-1:0] pass_here_bank;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic        ack_here;
@@ -134,7 +133,6 @@ module rpb_qp_table
     assign ack_write_here    = ack_write_valid && ack_write_qp[0] == 1'(b);
     assign pass_here         = pass_write_valid && pass_write_qp[0] == 1'(b) && pass_write_ready;
     assign replay_write_here = replay_write_valid && replay_write_qp[0] == 1'(b) && replay_write_ready;
-    assign pass_here_bank[b] = pass_write_valid && pass_write_qp[0] == 1'(b);
 
     assign queue_merge = ack_write_here && queue_count != 3'd0 && queue_row[0] == ack_write_qp[7:1];
     assign queue_drain = !clearing && queue_count != 3'd0 && (!ack_write_here || queue_merge);
@@ -246,9 +244,9 @@ module rpb_qp_table
   assign scan_read_grant    = scan_grant_bank[scan_read_qp[0]];
   assign replay_read_grant  = replay_grant_bank[replay_read_qp[0]];
   assign pass_write_ready   = queue_room_one[pass_write_qp[0]];
-  assign replay_write_ready = (pass_here_bank[replay_write_qp[0]] && pass_write_ready)
-                            ? queue_room_two[replay_write_qp[0]]
-                            : queue_room_one[replay_write_qp[0]];
+  // The replay side is held while two entries could not both join, so its
+  // ready does not wait for the ingress handshake
+  assign replay_write_ready = queue_room_two[replay_write_qp[0]];
 
   // --------------------------------------------------------------------------
   // Read data in the next cycle, with forwarded fields merged
