@@ -256,6 +256,7 @@ module rpb_ack_nak
   psn_t       d2_una;
   logic [2:0] d2_retry;
   logic [1:0] d2_state;
+  logic       d2_rewound;
 
   // Job queue, a ring with the walked job at job_read
   job_t       job [JOBS];
@@ -268,7 +269,6 @@ module rpb_ack_nak
   logic       job_push;
   logic       rewind_push;
   job_t       rewind_job;
-  job_t       push_first;
   logic       job_pop;
   job_t       job_new;
   job_t       current;
@@ -280,7 +280,6 @@ module rpb_ack_nak
     end
   end
 
-  assign current = job[job_read];
 
   // --------------------------------------------------------------------------
   // Stage R: choose an operation and read its QP record
@@ -361,19 +360,6 @@ module rpb_ack_nak
     end
   end
 
-  // A QP counts as in rewind from the request on, also while its rewind
-  // operation is still on its way to the queue
-  function automatic logic rewinding(input qp_t qp);
-    logic result;
-    result = (flush_held && flush_qp == qp) || (f_valid && f_op.kind == OP_REWIND && f_op.qp == qp);
-    for (int k = 0; k < JOBS; k++) begin
-      if (3'(k) < job_count && job[job_order[k]].qp == qp && job[job_order[k]].state == QP_STATE_REWIND) begin
-        result = 1'b1;
-      end
-    end
-    return result;
-  endfunction
-
   // --------------------------------------------------------------------------
   // Stage F: the record arrives; the fast decision for a NAK at the head
   // --------------------------------------------------------------------------
@@ -425,7 +411,7 @@ module rpb_ack_nak
 
   // At the head the NAK PSN equals UNA, so it stands in for UNA in the
   // outstanding count and keeps the record's UNA off that subtraction
-  assign f_state    = rewinding(f_op.qp) ? QP_STATE_REWIND : f_record.state;
+  assign f_state    = flush_held && flush_qp == f_op.qp ? QP_STATE_REWIND : f_record.state;
   assign f_next_low = serving_valid && serving_qp == f_op.qp ? serving_next_low : f_record.next_low;
   assign f_ahead    = f_next_low - f_op.psn[10:0];
   assign f_fast     = f_valid && f_op.kind == OP_NAK && engine_idle && !f_inflight
@@ -529,6 +515,7 @@ module rpb_ack_nak
     d2_una   <= d1_una;
     d2_retry <= d1_retry;
     d2_state <= d1_state;
+    d2_rewound <= f_valid && f_op.kind == OP_REWIND && f_op.qp == d1_op.qp;
   end
 
   // --------------------------------------------------------------------------
@@ -548,8 +535,11 @@ module rpb_ack_nak
     end
   end
 
-  // From a rewind request on, the QP's ACKs and NAKs are dropped
-  assign state = rewinding(d2_op.qp) && d2_op.kind != OP_REWIND ? QP_STATE_REWIND : d2_state;
+  // From a rewind request on, the QP's ACKs and NAKs are dropped. A rewind
+  // queued before D1 looked is in d2_state already.
+  assign state = ((flush_held && flush_qp == d2_op.qp) || (f_valid && f_op.kind == OP_REWIND && f_op.qp == d2_op.qp)
+                 || d2_rewound) && d2_op.kind != OP_REWIND
+               ? QP_STATE_REWIND : d2_state;
 
   // Packets sent and not acknowledged: NEXT_LOW - UNA, where a NEXT_LOW that
   // lags UNA after a flush counts as nothing outstanding.
@@ -668,11 +658,12 @@ module rpb_ack_nak
   logic [10:0] remaining;
   psn_t        una_walked;
   logic        active;
+  logic        loaded;
   logic        retire_now;
   logic        walk_stall;
   logic        walk_end;
 
-  assign active = job_count != 3'd0;
+  assign active = loaded;
 
   // Retiring the tail waits while ingress may link a packet behind it
   assign walk_stall = linking_valid && linking_qp == current.qp && !retire_next_valid;
@@ -710,18 +701,20 @@ module rpb_ack_nak
   assign retire_next_desc = cursor;
 
   // The next job starts where a job of the same QP before it ended, or from
-  // its own head with the record write of this cycle applied
+  // its own head with the record write of this cycle applied. A job that
+  // reaches an idle walker is loaded in the cycle after its push, except a
+  // rewind that meets an empty D2, whose refetch waits for its walk.
   job_t  start_job;
   logic  start_load;
+  logic  rewind_first;
   logic  start_continues;
   desc_t start_head;
   logic  start_head_valid;
 
-  assign push_first      = job_push ? job_new : rewind_job;
-  assign start_job       = job_count >= 3'd2 ? job[job_read_next] : push_first;
-  assign start_load      = job_count == 3'd0 ? job_push || rewind_push
-                         : job_pop && (job_count >= 3'd2 || job_push || rewind_push);
-  assign start_continues = job_count != 3'd0 && start_job.qp == current.qp && !start_job.head_given;
+  assign rewind_first    = rewind_push && !d2_valid && job_count == 3'd0;
+  assign start_job       = loaded ? job[job_read_next] : rewind_first ? rewind_job : job[job_read];
+  assign start_load      = loaded ? job_pop && job_count >= 3'd2 : job_count != 3'd0 || rewind_first;
+  assign start_continues = loaded && start_job.qp == current.qp && !start_job.head_given;
 
   always_comb begin
     start_head       = start_job.head;
@@ -733,6 +726,22 @@ module rpb_ack_nak
     if (start_continues) begin
       start_head       = end_head;
       start_head_valid = end_head_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      loaded <= 1'b0;
+    end else if (start_load) begin
+      loaded <= 1'b1;
+    end else if (job_pop) begin
+      loaded <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (start_load) begin
+      current <= start_job;
     end
   end
 
