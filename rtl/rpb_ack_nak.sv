@@ -511,7 +511,9 @@ module rpb_ack_nak
     d2_fast  <= d1_fast;
     d2_saved_head       <= d1_record.head;
     d2_saved_head_valid <= d1_record.head_valid;
-    d2_saved_next_low   <= next_low_after(d1_record.next_low, d1_op.qp);
+    d2_saved_next_low   <= serving_valid && serving_qp == d1_op.qp
+                         ? serving_next_low
+                         : next_low_after(d1_record.next_low, d1_op.qp);
     d2_una   <= d1_una;
     d2_retry <= d1_retry;
     d2_state <= d1_state;
@@ -547,7 +549,9 @@ module rpb_ack_nak
   logic [10:0] raw_outstanding;
   logic [10:0] outstanding;
 
-  assign next_low        = serving_valid && serving_qp == d2_op.qp ? serving_next_low : d2_saved_next_low;
+  // The engine's copy is taken a cycle early. It lags by at most the frame
+  // written in the last cycle, which no ACK can have reached yet.
+  assign next_low        = d2_saved_next_low;
   assign raw_outstanding = next_low - d2_una[10:0];
   assign outstanding     = state != QP_STATE_NORMAL || raw_outstanding > 11'd1024 ? 11'd0 : raw_outstanding;
 
