@@ -285,6 +285,9 @@ module rpb
   qp_t                   qp_pass_write_qp;
   logic [10:0]           qp_pass_write_next_low;
   logic                  qp_pass_write_ready;
+  logic                  qp_pass_push_valid;
+  qp_t                   qp_pass_push_qp;
+  logic [10:0]           qp_pass_push_next_low;
 
   // Ingress, ACK/NAK unit and replay engine
   logic                  head_valid;
@@ -535,7 +538,10 @@ module rpb
     .pass_write_valid    (qp_pass_write_valid),
     .pass_write_qp       (qp_pass_write_qp),
     .pass_write_next_low (qp_pass_write_next_low),
-    .pass_write_ready    (qp_pass_write_ready)
+    .pass_write_ready    (qp_pass_write_ready),
+    .pass_push_valid     (qp_pass_push_valid),
+    .pass_push_qp        (qp_pass_push_qp),
+    .pass_push_next_low  (qp_pass_push_next_low)
   );
 
   rpb_page_link u_page_link (
@@ -610,9 +616,9 @@ module rpb
     .replay_write_valid    (qp_replay_write_valid && qp_replay_write_ready && qp_replay_write_fields[1]),
     .replay_write_qp       (qp_replay_write_qp),
     .replay_write_next_low (qp_replay_write_data.next_low),
-    .pass_write_valid    (qp_pass_write_valid && qp_pass_write_ready),
-    .pass_write_qp       (qp_pass_write_qp),
-    .pass_write_next_low (qp_pass_write_next_low),
+    .pass_write_valid    (qp_pass_push_valid),
+    .pass_write_qp       (qp_pass_push_qp),
+    .pass_write_next_low (qp_pass_push_next_low),
     .retire_valid        (retire_valid),
     .retire_desc         (retire_desc),
     .retire_qp           (retire_qp),

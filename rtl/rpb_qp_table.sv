@@ -39,11 +39,14 @@ module rpb_qp_table
   input  logic [1:0]  replay_write_fields,
   output logic        replay_write_ready,
 
-  // NEXT_LOW of a passed packet, queued per bank
+  // NEXT_LOW of a passed packet, staged for a cycle and then queued per bank
   input  logic        pass_write_valid,
   input  qp_t         pass_write_qp,
   input  logic [10:0] pass_write_next_low,
-  output logic        pass_write_ready
+  output logic        pass_write_ready,
+  output logic        pass_push_valid,
+  output qp_t         pass_push_qp,
+  output logic [10:0] pass_push_next_low
 );
 
   localparam int BANKS       = 2;
@@ -70,6 +73,25 @@ module rpb_qp_table
       sweep_row <= 8'd0;
     end else if (clearing) begin
       sweep_row <= sweep_row + 8'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pass write stage: the ingress handshake ends at a flop
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pass_push_valid <= 1'b0;
+    end else begin
+      pass_push_valid <= pass_write_valid && pass_write_ready;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (pass_write_valid && pass_write_ready) begin
+      pass_push_qp       <= pass_write_qp;
+      pass_push_next_low <= pass_write_next_low;
     end
   end
 
@@ -131,7 +153,7 @@ module rpb_qp_table
     // Write queue of the replay side. An ACK/NAK write takes the port, and
     // the queue head rides along when it is for the same row.
     assign ack_write_here    = ack_write_valid && ack_write_qp[0] == 1'(b);
-    assign pass_here         = pass_write_valid && pass_write_qp[0] == 1'(b) && pass_write_ready;
+    assign pass_here         = pass_push_valid && pass_push_qp[0] == 1'(b);
     assign replay_write_here = replay_write_valid && replay_write_qp[0] == 1'(b) && replay_write_ready;
 
     assign queue_merge = ack_write_here && queue_count != 3'd0 && queue_row[0] == ack_write_qp[7:1];
@@ -139,11 +161,12 @@ module rpb_qp_table
     assign count_after_drain = queue_count - 3'(queue_drain);
 
     // Room is judged before this cycle's drain, to keep the ACK/NAK write
-    // out of the ingress handshake
-    assign queue_room_one[b] = queue_count < 3'(QUEUE_DEPTH);
-    assign queue_room_two[b] = queue_count < 3'(QUEUE_DEPTH - 1);
+    // out of the handshakes. A replay write needs room beside the staged
+    // pass write, and a new pass write beside both of them a cycle later.
+    assign queue_room_one[b] = queue_count + 3'(pass_here) < 3'(QUEUE_DEPTH);
+    assign queue_room_two[b] = queue_count + 3'(pass_here) < 3'(QUEUE_DEPTH - 1);
 
-    assign pass_data  = 64'(pass_write_next_low) << 51;
+    assign pass_data  = 64'(pass_push_next_low) << 51;
     assign merge_mask = field_mask(queue_fields[0]);
 
     always_ff @(posedge clock) begin
@@ -165,7 +188,7 @@ module rpb_qp_table
           queue_data[e]   <= queue_data[position[1:0]];
         end
         if (pass_here && 3'(e) == count_after_drain) begin
-          queue_row[e]    <= pass_write_qp[7:1];
+          queue_row[e]    <= pass_push_qp[7:1];
           queue_fields[e] <= 2'b10;
           queue_data[e]   <= pass_data;
         end
@@ -227,7 +250,7 @@ module rpb_qp_table
                                     | (queue_data[e] & field_mask(queue_fields[e]));
           end
         end
-        if (pass_here && pass_write_qp[7:1] == read_qp[port][7:1]) begin
+        if (pass_here && pass_push_qp[7:1] == read_qp[port][7:1]) begin
           forward_fields[b][port] = forward_fields[b][port] | 2'b10;
           forward_data[b][port]   = (forward_data[b][port] & ~NEXT_LOW_MASK) | (pass_data & NEXT_LOW_MASK);
         end
@@ -243,10 +266,8 @@ module rpb_qp_table
 
   assign scan_read_grant    = scan_grant_bank[scan_read_qp[0]];
   assign replay_read_grant  = replay_grant_bank[replay_read_qp[0]];
-  assign pass_write_ready   = queue_room_one[pass_write_qp[0]];
-  // The replay side is held while two entries could not both join, so its
-  // ready does not wait for the ingress handshake
-  assign replay_write_ready = queue_room_two[replay_write_qp[0]];
+  assign pass_write_ready   = queue_room_two[pass_write_qp[0]];
+  assign replay_write_ready = queue_room_one[replay_write_qp[0]];
 
   // --------------------------------------------------------------------------
   // Read data in the next cycle, with forwarded fields merged
