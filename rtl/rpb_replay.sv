@@ -282,7 +282,9 @@ module rpb_replay
   logic        dirty;
 
   assign engine_idle      = ctl == CTL_IDLE;
-  assign serving_valid    = serving;
+  // The engine's NEXT_LOW stands for the record only once it is loaded, so
+  // a first read and its decision are left to the record
+  assign serving_valid    = serving && (reload || (ctl != CTL_READ && ctl != CTL_DECIDE));
   assign serving_qp       = serving_port;
   assign serving_next_low = next_low;
 
@@ -314,11 +316,38 @@ module rpb_replay
   assign pass_probed = pass_write_valid && pass_write_qp == probe_qp_q;
   assign pass_served = pass_write_valid && serving && pass_write_qp == serving_qp_q;
 
+  // The QP table takes a pass write a cycle after its handshake, so a read
+  // in the handshake cycle misses it. The last cycle's pass write is kept
+  // here and applied to the record that such a read returns.
+  logic        pass_last_valid;
+  qp_t         pass_last_qp;
+  logic [10:0] pass_last_next_low;
+  logic        pass_last_probe;
+  logic        pass_last_served;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pass_last_valid <= 1'b0;
+    end else begin
+      pass_last_valid <= pass_write_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    pass_last_qp       <= pass_write_qp;
+    pass_last_next_low <= pass_write_next_low;
+  end
+
+  assign pass_last_probe  = pass_last_valid && pass_last_qp == probe_qp;
+  assign pass_last_served = pass_last_valid && pass_last_qp == serving_qp_q;
+
   always_ff @(posedge clock) begin
     if (probe_valid) begin
       probe_qp_q         <= probe_qp;
       probe_head         <= probe_record.head;
-      probe_next_low     <= pass_probe ? pass_write_next_low : probe_record.next_low;
+      probe_next_low     <= pass_probe      ? pass_write_next_low
+                          : pass_last_probe ? pass_last_next_low
+                          :                   probe_record.next_low;
       probe_cursor       <= probe_record.cursor;
       probe_cursor_valid <= probe_record.cursor_valid;
     end
@@ -1169,6 +1198,8 @@ module rpb_replay
       // A reload continues the service, and the record's NEXT_LOW is stale
       if (pass_served) begin
         next_low <= pass_write_next_low;
+      end else if (pass_last_served) begin
+        next_low <= pass_last_next_low;
       end else if (!reload) begin
         next_low <= qp_read_data.next_low;
       end
