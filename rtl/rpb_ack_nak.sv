@@ -950,44 +950,68 @@ module rpb_ack_nak
 
   logic [QPS-1:0] progress;
   logic [2:0]     idle [QPS];
-  qp_t            scan_position;
+  logic [6:0]     scan_pair;
+  logic [1:0]     scan_visited;
   logic [7:0]     scan_timer;
-  logic           scan_due;
+  logic           scan_tick;
+  logic [3:0]     scan_owed;
   logic           scan_reading;
   logic [3:0]     scan_wait;
+  logic           scan_take;
   logic [QPS-1:0] progress_set;
   logic [QPS-1:0] progress_clear;
 
-  assign scan_read_valid  = scan_due && !clearing;
-  assign scan_read_qp     = scan_position;
-  assign scan_bank        = scan_position[0];
+  // The QPs are visited in pairs, one in each bank, and either QP of the
+  // pair may go first. The scan takes the bank that the operation chosen
+  // for the ACK/NAK read leaves free, so an ACK every cycle does not hold
+  // it back to one visit in 16 cycles.
+  always_comb begin
+    if (scan_visited[0]) begin
+      scan_bank = 1'b1;
+    end else if (scan_visited[1]) begin
+      scan_bank = 1'b0;
+    end else begin
+      scan_bank = select_valid && !select_op.qp[0];
+    end
+  end
+
+  assign scan_read_valid  = scan_owed != 4'd0 && !clearing;
+  assign scan_read_qp     = {scan_pair, scan_bank};
   assign scan_urgent      = scan_wait == 4'd15;
   assign scan_read_urgent = scan_urgent;
+  assign scan_take        = scan_read_valid && scan_read_grant;
+
+  // One visit is owed every ROUND_CYCLES / 256 cycles. The timer runs on
+  // while visits wait for the read port, so a round keeps its length and
+  // the scan catches up after a busy stretch.
+  assign scan_tick = scan_timer + 8'd1 >= round_steps;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      scan_position <= '0;
+      scan_pair     <= '0;
+      scan_visited  <= 2'b00;
       scan_timer    <= 8'd0;
-      scan_due      <= 1'b0;
+      scan_owed     <= 4'd0;
       scan_reading  <= 1'b0;
       scan_wait     <= 4'd0;
     end else begin
-      scan_reading <= scan_read_valid && scan_read_grant;
-      if (scan_read_valid && scan_read_grant) begin
-        scan_due      <= 1'b0;
-        scan_wait     <= 4'd0;
-        scan_position <= scan_position + 8'd1;
-      end else if (scan_due) begin
-        scan_wait <= scan_wait == 4'd15 ? scan_wait : scan_wait + 4'd1;
+      scan_reading <= scan_take;
+      scan_timer   <= scan_tick ? 8'd0 : scan_timer + 8'd1;
+      if (scan_owed == 4'd15) begin
+        scan_owed <= scan_owed - 4'(scan_take);
+      end else begin
+        scan_owed <= scan_owed + 4'(scan_tick) - 4'(scan_take);
       end
-      // One QP every ROUND_CYCLES / 256 cycles
-      if (!scan_due) begin
-        if (scan_timer + 8'd1 >= round_steps) begin
-          scan_timer <= 8'd0;
-          scan_due   <= 1'b1;
+      if (scan_take) begin
+        scan_wait <= 4'd0;
+        if (scan_visited[!scan_bank]) begin
+          scan_pair    <= scan_pair + 7'd1;
+          scan_visited <= 2'b00;
         end else begin
-          scan_timer <= scan_timer + 8'd1;
+          scan_visited[scan_bank] <= 1'b1;
         end
+      end else if (scan_read_valid) begin
+        scan_wait <= scan_wait == 4'd15 ? scan_wait : scan_wait + 4'd1;
       end
     end
   end
@@ -1006,8 +1030,8 @@ module rpb_ack_nak
   logic [2:0]  visit_count;
 
   always_ff @(posedge clock) begin
-    if (scan_read_valid && scan_read_grant) begin
-      read_qp <= scan_position;
+    if (scan_take) begin
+      read_qp <= scan_read_qp;
     end
     if (scan_reading) begin
       visit_qp       <= read_qp;
