@@ -344,9 +344,8 @@ module rpb_ack_nak
     flush_blocked = (f_valid && f_op.kind == OP_TIMEOUT && f_op.qp == select_op.qp)
                  || (d1_valid && d1_op.kind == OP_TIMEOUT && d1_op.qp == select_op.qp)
                  || (d2_valid && d2_op.kind == OP_TIMEOUT && d2_op.qp == select_op.qp);
-    for (int k = 0; k < JOBS; k++) begin
-      if (3'(k) < job_count && job[job_order[k]].walk_all && job[job_order[k]].state == QP_STATE_NORMAL
-          && job[job_order[k]].qp == select_op.qp) begin
+    for (int e = 0; e < JOBS; e++) begin
+      if (job_valid[e] && job[e].walk_all && job[e].state == QP_STATE_NORMAL && job[e].qp == select_op.qp) begin
         flush_blocked = 1'b1;
       end
     end
@@ -412,8 +411,8 @@ module rpb_ack_nak
 
   always_comb begin
     f_inflight = (d1_valid && d1_op.qp == f_op.qp) || (d2_valid && d2_op.qp == f_op.qp);
-    for (int k = 0; k < JOBS; k++) begin
-      if (3'(k) < job_count && job[job_order[k]].qp == f_op.qp) begin
+    for (int e = 0; e < JOBS; e++) begin
+      if (job_valid[e] && job[e].qp == f_op.qp) begin
         f_inflight = 1'b1;
       end
     end
@@ -909,7 +908,7 @@ module rpb_ack_nak
   // A NAK or timeout of the QP that ingress asks about is in the unit, from
   // the NAK's handshake on, so a new packet of the QP is not passed ahead of
   // the replay that it starts. Jobs are matched by slot, from their own
-  // valid bits, to keep the ring order out of this path.
+  // valid bits.
   always_comb begin
     replay_pending = (ack_held && ack_head[33:32] == ACK_TYPE_NAK && ack_head[31:24] == pending_qp)
                   || (ack_skid_valid && ack_skid[33:32] == ACK_TYPE_NAK
@@ -932,8 +931,8 @@ module rpb_ack_nak
     quiet = !((f_valid && f_op.qp == quiet_qp)
            || (d1_valid && d1_op.qp == quiet_qp)
            || (d2_valid && d2_op.qp == quiet_qp));
-    for (int k = 0; k < JOBS; k++) begin
-      if (3'(k) < job_count && job[job_order[k]].qp == quiet_qp) begin
+    for (int e = 0; e < JOBS; e++) begin
+      if (job_valid[e] && job[e].qp == quiet_qp) begin
         quiet = 1'b0;
       end
     end
