@@ -214,6 +214,11 @@ packet that ingress is still taking is retired with the others once its
 last beat is in, so its pages are freed as well. ACK progress clears the retry
 count.
 
+A timeout never comes sooner than ``TIMEOUT_ROUNDS - 1`` rounds after the
+QP's last ACK progress, or after a packet of the QP taken with nothing of the
+QP outstanding. The first visit after that point may come at once and counts
+a whole round. A core reset clears every idle round.
+
 The event frame is one beat with ``eg_mgmt`` and ``eg_tlast`` set and
 ``eg_tkeep`` equal to 0x0000_FFFF.
 

@@ -691,6 +691,8 @@ module rpb_tb;
   logic [2:0]  eg_prev_flags  = '0;
   bit          eg_in_frame    = 1'b0;
   int          flush_notices  = 0;
+  bit          eg_logging     = 1'b0;
+  int          eg_frame_log[$];       // QP of each data frame while logging
 
   always @(posedge mac_clk) begin
     if (!mac_reset_live && mac_reset_edges < 2 && (!mac_judged || !core_judged)) begin
@@ -721,6 +723,8 @@ module rpb_tb;
           eg_frame_qp    = eg_tdata[31:24];
           eg_frame_psn   = eg_tdata[23:0];
           eg_frame_count++;
+          if (eg_logging)
+            eg_frame_log.push_back(int'(eg_tdata[31:24]));
         end
         eg_in_frame = !eg_tlast;
         model.egress_beat(eg_tdata, eg_tkeep, eg_tlast, eg_mgmt, eg_abort);

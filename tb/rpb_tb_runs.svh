@@ -414,11 +414,126 @@
       push_raw({30'd0, ACK_TYPE, 8'(q), 24'hFF_FFFF});
     wait_quiet(32);
 
+    ack_behind_walk(8'd36);
+    pass_after_stored(8'd38);
+
+    // Every QP's tail retired twice, so each second packet becomes a head
+    for (int round = 0; round < 2; round++)
+      for (int first = 0; first < QPS; first += 64) begin
+        for (int q = first; q < first + 64; q++)
+          void'(queue_packet(8'(q), 32));
+        wait_quiet(16);
+        for (int q = first; q < first + 64; q++)
+          ack_newest(q);
+        wait_quiet(16);
+      end
+
     check_settled(pages, 0);
     require(model.last_value(REG_DROPPED_ACKS) == model.acks_dropped,
             "DROPPED_ACKS equals the records dropped");
     require_at_least("NAK bound checks", bound_checks, 18);
     $display("worst replay at the port: %.2f core cycles", bound_worst);
+  endtask
+
+  // The QP's last passed packet leaves its NEXT_LOW in the QP table's pass
+  // write, and the replay engine then sends four more. A second ACK held
+  // behind the first one's retire walk must still see the newer NEXT_LOW.
+  task automatic ack_behind_walk(logic [7:0] qp);
+    logic [23:0] first;
+    int          dropped;
+    first = gen_next[qp];
+    for (int i = 0; i < 4; i++)
+      void'(queue_packet(qp, 256));
+    wait_quiet(24);
+    nak_head(qp);
+    cycles(2);
+    for (int i = 0; i < 4; i++)
+      void'(queue_packet(qp, 32));
+    wait_quiet(24);
+    dropped = model.acks_dropped;
+    push_raw({30'd0, ACK_TYPE, qp, psn_add(first, 5)});
+    push_raw({30'd0, ACK_TYPE, qp, psn_add(first, 7)});
+    wait_quiet(24);
+    require(model.acks_dropped == dropped && model.qps[qp].live.size() == 0,
+            $sformatf("two ACKs of QP %0d in a row, the second behind a walk, both taken", qp));
+    config_read(REG_DROPPED_ACKS, 1'b1);
+  endtask
+
+  // Once the last stored packet of a QP is in the egress FIFO, the QP has
+  // nothing unsent and its next packet passes straight through, so a 1 KB
+  // packet taken a beat a cycle starts on egress before its last beat.
+  task automatic pass_after_stored(logic [7:0] qp);
+    rpb_packet probe;
+    bit        passed;
+    void'(queue_packet(qp, 256));
+    wait_quiet(24);
+    nak_head(qp);
+    cycles(3);
+    void'(queue_packet(qp, 256));
+    wait_quiet(24);
+    probe = queue_packet(qp, 1024);
+    passed = 1'b0;
+    for (int i = 0; i < 200 && probe.sends == 0; i++) begin
+      @(posedge core_clk);
+      if (probe.sends > 0 && in_current == probe)
+        passed = 1'b1;
+    end
+    require(passed, $sformatf("QP %0d passes through once its stored packets are sent", qp));
+    wait_quiet(24);
+    ack_newest(qp);
+    wait_quiet(24);
+  endtask
+
+  // Two QPs wait with 40 stored packets each behind a replay that holds
+  // the egress port. Neither is served for more than 32 packets in a row
+  // while the other waits.
+  task automatic fair_turns(logic [7:0] replayed, logic [7:0] low, logic [7:0] high);
+    int run;
+    int longest;
+    int count[QPS];
+    void'(queue_packet(replayed, 4096));
+    wait_quiet(24);
+    eg_hold_low = 1'b1;
+    nak_head(replayed);
+    cycles(60);
+    for (int i = 0; i < 40; i++) begin
+      void'(queue_packet(low, 32));
+      void'(queue_packet(high, 32));
+    end
+    while (in_queue.size() > 0 || in_current != null)
+      @(posedge core_clk);
+    cycles(8);
+    eg_frame_log.delete();
+    eg_logging = 1'b1;
+    eg_hold_low = 1'b0;
+    wait_quiet(48);
+    eg_logging = 1'b0;
+    count[low] = 0;
+    count[high] = 0;
+    foreach (eg_frame_log[i])
+      if (eg_frame_log[i] == low || eg_frame_log[i] == high)
+        count[eg_frame_log[i]]++;
+    require(count[low] == 40 && count[high] == 40 && eg_frame_log.size() == 81
+            && eg_frame_log[0] == replayed,
+            $sformatf("QPs %0d and %0d each sent 40 packets after the replay of QP %0d", low,
+                      high, replayed));
+    longest = 0;
+    run = 0;
+    for (int i = 1; i < eg_frame_log.size(); i++) begin
+      run = eg_frame_log[i] == eg_frame_log[i - 1] ? run + 1 : 1;
+      if (count[eg_frame_log[i]] > 0)
+        count[eg_frame_log[i]]--;
+      if (run > longest && count[eg_frame_log[i] == low ? high : low] > 0)
+        longest = run;
+    end
+    $display("service turns of QPs %0d and %0d: longest %0d packets while the other waited",
+             low, high, longest);
+    require(longest <= 32, $sformatf("QP served %0d packets in a row while another waited",
+                                     longest));
+    ack_newest(replayed);
+    ack_newest(low);
+    ack_newest(high);
+    wait_quiet(24);
   endtask
 
   // --------------------------------------------------------------------------
@@ -641,6 +756,12 @@
       new_packet_after_nak(8'(100 + offset + 1), offset);
     drain();
     check_settled(pages, 0);
+
+    peer_silent[70] = 1'b1;
+    fair_turns(8'd70, 8'd3, 8'd200);
+    peer_silent[70] = 1'b0;
+    drain();
+    check_settled(pages, 0);
   endtask
 
   // Four packets of the QP are out and unacknowledged. A NAK at their head
@@ -798,6 +919,9 @@
       while (count < QPS && core_cycles < start + 4000 * (256 / pages) * (256 / pages)) begin
         @(posedge core_clk);
         ack_filler_qp = (ack_filler_qp + 1) % QPS;
+        // Each condition below lasts once met, so every 16th cycle is enough
+        if (core_cycles % 16 != 0)
+          continue;
         count = 0;
         for (int q = 0; q < QPS; q++) begin
           if (model.qps[q].have_request || scan_packet[q].state == PKT_RETIRED
@@ -910,6 +1034,51 @@
     model.evictions_possible = 1'b0;
     traffic_on(0, 16);
     cycles(1000);
+    drain();
+    check_settled(pages, 0);
+
+    idle_after_core_reset(8'd9);
+    reset_after_first_beat();
+  endtask
+
+  // A core reset clears the timeout scan's idle rounds. QP 9 is left idle
+  // for five rounds of seven, then reset, and its next packet must not time
+  // out before three rounds of the reset value of four.
+  task automatic idle_after_core_reset(logic [7:0] qp);
+    int timeouts;
+    config_write(REG_ROUND_CYCLES, 32'd256);
+    config_write(REG_TIMEOUT_ROUNDS, 32'd7);
+    peer_silent[qp] = 1'b1;
+    void'(queue_packet(qp, 64));
+    cycles(5 * 256 + 120);
+    #(0.2);
+    pulse_resets(1'b1, 1'b0, 1'b0, CORE_RESET_MIN, 0.0, 0.0);
+    wait_core_ready();
+    config_write(REG_ROUND_CYCLES, 32'd256);
+    timeouts = model.timeouts_seen;
+    void'(queue_packet(qp, 64));
+    cycles(10 * 256);
+    require(model.timeouts_seen > timeouts,
+            $sformatf("QP %0d timed out after the core reset", qp));
+    peer_silent[qp] = 1'b0;
+    drain();
+  endtask
+
+  // Core resets in each of the first cycles after a packet's first beat is
+  // taken, each followed by traffic, and nothing may stay allocated
+  task automatic reset_after_first_beat();
+    for (int offset = 0; offset < 4; offset++) begin
+      rpb_packet p;
+      p = queue_packet(8'd5, 256);
+      while (p.accepted_at == 0)
+        @(posedge core_clk);
+      cycles(offset);
+      #(0.2);
+      pulse_resets(1'b1, 1'b0, 1'b0, CORE_RESET_MIN, 0.0, 0.0);
+      wait_core_ready();
+    end
+    for (int q = 0; q < 4; q++)
+      void'(queue_packet(8'(q), 128));
     drain();
     check_settled(pages, 0);
   endtask
