@@ -200,6 +200,7 @@ package rpb_model_pkg;
 
     // Time of the last ACK progress, for timeout bounds
     longint      progress_at;
+    longint      nak_at;
 
     // una after each change, with the cycle by which it surely took effect
     longint      hist_cycle[$];
@@ -231,6 +232,7 @@ package rpb_model_pkg;
       last_request    = '0;
       last_request_at = 0;
       progress_at     = 0;
+      nak_at          = -1;
       hist_cycle.delete();
       hist_una.delete();
       pruned          = 0;
@@ -863,6 +865,7 @@ package rpb_model_pkg;
           s.progress_at = cycle;
         end
         s.nak_pending = 1;
+        s.nak_at = cycle;
         naks_taken++;
         acks_taken++;
         return 1;
@@ -943,8 +946,20 @@ package rpb_model_pkg;
           restart = s.have_last;
           if (s.have_last && psn_in(p.psn, una_low, s.last_psn)) begin
             restarts++;
-            if (!s.nak_pending)
+            if (!s.nak_pending) begin
               timeouts_seen++;
+              // The first scan visit after the QP's packet went out counts
+              // one idle round, and the visits may drift by 16 cycles each.
+              // A restart within that time of a NAK may be the engine's
+              // yield after 32 packets, so it is not bounded.
+              if (timing_written_at < s.progress_at
+                  && cycle - s.progress_at < (longint'(timeout_rounds) - 1)
+                                             * longint'(round_cycles) - 32
+                  && (s.nak_at < 0 || cycle - s.nak_at >= (longint'(timeout_rounds) - 1)
+                                                          * longint'(round_cycles)))
+                fail($sformatf("QP %0d timed out %0d cycles after its last progress, under %0d rounds of %0d cycles",
+                               p.qp, cycle - s.progress_at, timeout_rounds - 1, round_cycles));
+            end
             s.nak_pending = 0;
           end
         end
