@@ -200,7 +200,10 @@ one-entry slot of its bank. Replay reads have priority, then the held
 write, and the reclaim walk reads only while no write is held. A read of
 the held record is answered by forwarding, as in the staging store. The
 flag updates of an allocation, a link or a retirement are applied one cycle
-late, and every read of a flag takes the pending update into account.
+late, and every read of a flag takes the pending update into account. The
+replay engine's and the sent report's flag reads take two cycles: the
+32-descriptor word is registered first, and the entry is picked in the next
+cycle with the updates made in between applied.
 
 3.4 QP table
 ------------
@@ -230,8 +233,13 @@ queue. While the replay engine serves a QP, its own copy of ``NEXT_LOW`` is
 the current one, and the ACK/NAK unit takes it from the engine.
 
 Each macro has one read and one write port. The ACK/NAK unit's reads have
-priority over the replay engine's, except that the timeout scan takes the
-read port of a bank at least once in every 16 cycles. Writes are queued per
+priority over the replay engine's, except that the engine takes the bank
+after waiting three cycles. The timeout scan visits the QPs in pairs and
+takes the bank that the unit's chosen read leaves free. Its timer runs on
+while a visit waits, and up to 15 owed visits are counted, so the scan keeps
+one round every ``ROUND_CYCLES`` wherever the ports leave it room. With an
+ACK record in every cycle and replay reads on both banks it reaches about
+0.6 visits a cycle, so a round of 256 QPs then takes longer. Writes are queued per
 bank in a four-entry queue, ACK/NAK writes ahead of replay writes.
 
 3.5 Page links
@@ -364,8 +372,11 @@ that have work: unsent packets, a replay request or a pending refetch. It
 walks the chain from the cursor, or from the head for a replay, reading one
 record and streaming one packet's beats at a time. Later beats of a packet
 follow at one a cycle. The read address moves from pair to pair through a
-registered chain. The engine prefetches the next descriptor's record while a
-packet streams, so one-beat packets also leave at one a cycle.
+registered chain. While a packet streams, the engine reads the record of the
+descriptor that follows in the ring, as a guess at the next one of the
+chain. The guess is issued once the flags of the descriptor just read
+confirm the link, and a wrong guess costs a cycle, so one-beat packets
+also leave at one a cycle.
 
 At each packet boundary the engine checks three things. If a NAK or timeout
 of the same QP arrived, it restarts from the head. If the next descriptor is
