@@ -9,9 +9,9 @@ The plan was reviewed before any design work by reading it against the
 requirements, with concrete cases worked through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, clock
 and power plans, and the design's own hazards. A second reading of the plan
-added three cases (R1 to R3), and a reading of the design against its
-bench runs added three more (R4 to R6). The designers added the cases marked D while
-writing the specification. Each row gives the failing case, its severity,
+added six cases (R1 to R6), each then tried on the design with a directed
+test. The designers added the cases marked D while writing the
+specification. Each row gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. The
 covering tests are the testbench runs named in tb/README.rst, the protocol
 models of doc/protocol_models.rst and the flow runs recorded in runs/.
