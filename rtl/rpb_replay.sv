@@ -1192,7 +1192,9 @@ module rpb_replay
         restart <= 1'b0;
       end
 
-      if (committed) begin
+      // Packets are counted as they start, since a one-beat packet's check
+      // comes a cycle after the next one's start decision
+      if (start) begin
         packets    <= packets == 6'(PACKET_QUOTA) ? packets : packets + 6'd1;
       end
 
