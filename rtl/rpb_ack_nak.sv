@@ -220,25 +220,39 @@ module rpb_ack_nak
     end
   end
 
-  logic timeout_held;
-  qp_t  timeout_qp;
-  logic timeout_push;
-  qp_t  timeout_push_qp;
-  logic timeout_pop;
+  // A round of 256 visits can find every QP due, so the queue takes a
+  // timeout in every cycle. A visit that finds it full keeps its idle count.
+  localparam int TIMEOUTS = 4;
+
+  logic [2:0] timeout_count;
+  qp_t        timeout_entry [TIMEOUTS];
+  logic       timeout_held;
+  qp_t        timeout_qp;
+  logic       timeout_room;
+  logic       timeout_push;
+  qp_t        timeout_push_qp;
+  logic       timeout_pop;
+
+  assign timeout_held = timeout_count != 3'd0;
+  assign timeout_qp   = timeout_entry[0];
+  assign timeout_room = timeout_count != 3'(TIMEOUTS);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      timeout_held <= 1'b0;
-    end else if (timeout_push) begin
-      timeout_held <= 1'b1;
-    end else if (timeout_pop) begin
-      timeout_held <= 1'b0;
+      timeout_count <= 3'd0;
+    end else begin
+      timeout_count <= timeout_count + 3'(timeout_push) - 3'(timeout_pop);
     end
   end
 
   always_ff @(posedge clock) begin
+    if (timeout_pop) begin
+      for (int t = 0; t < TIMEOUTS - 1; t++) begin
+        timeout_entry[t] <= timeout_entry[t+1];
+      end
+    end
     if (timeout_push) begin
-      timeout_qp <= timeout_push_qp;
+      timeout_entry[2'(timeout_count - 3'(timeout_pop))] <= timeout_push_qp;
     end
   end
 
@@ -303,7 +317,11 @@ module rpb_ack_nak
   logic       flush_blocked;
   logic [1:0] ack_type;
 
-  // Rewinds first, then timeouts, then new heads and ACKs in turn
+  // Rewinds first, then timeouts, then new heads and ACKs in turn. A waiting
+  // head or ACK is let in after three timeouts in a row, so a long run of
+  // due QPs does not hold an accepted ACK back.
+  logic [1:0] timeout_streak;
+
   assign ack_type = ack_head[33:32];
 
   always_comb begin
@@ -321,7 +339,7 @@ module rpb_ack_nak
     if (flush_held) begin
       select_op = '{kind: OP_REWIND, qp: flush_qp, psn: '0, desc: '0};
       flush_pop = issue;
-    end else if (timeout_held) begin
+    end else if (timeout_held && !(timeout_streak == 2'd3 && (head_count != 2'd0 || ack_held))) begin
       select_op   = '{kind: OP_TIMEOUT, qp: timeout_qp, psn: '0, desc: '0};
       timeout_pop = issue;
     end else if (head_count != 2'd0 && (head_turn || !ack_held)) begin
@@ -358,6 +376,16 @@ module rpb_ack_nak
                       && !(replay_read_urgent && replay_read_qp[0] == select_op.qp[0]);
   assign qp_read_valid = issue;
   assign qp_read_qp    = select_op.qp;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      timeout_streak <= 2'd0;
+    end else if (head_pop || ack_pop) begin
+      timeout_streak <= 2'd0;
+    end else if (timeout_pop && timeout_streak != 2'd3) begin
+      timeout_streak <= timeout_streak + 2'd1;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -913,10 +941,14 @@ module rpb_ack_nak
     replay_pending = (ack_held && ack_head[33:32] == ACK_TYPE_NAK && ack_head[31:24] == pending_qp)
                   || (ack_skid_valid && ack_skid[33:32] == ACK_TYPE_NAK
                       && ack_skid[31:24] == pending_qp)
-                  || (timeout_held && timeout_qp == pending_qp)
                   || (f_valid && f_op.qp == pending_qp && (f_op.kind == OP_NAK || f_op.kind == OP_TIMEOUT))
                   || (d1_valid && d1_op.qp == pending_qp && (d1_op.kind == OP_NAK || d1_op.kind == OP_TIMEOUT))
                   || (d2_valid && d2_op.qp == pending_qp && (d2_op.kind == OP_NAK || d2_op.kind == OP_TIMEOUT));
+    for (int t = 0; t < TIMEOUTS; t++) begin
+      if (3'(t) < timeout_count && timeout_entry[t] == pending_qp) begin
+        replay_pending = 1'b1;
+      end
+    end
     for (int e = 0; e < JOBS; e++) begin
       if (job_valid[e] && job[e].replay && job[e].qp == pending_qp) begin
         replay_pending = 1'b1;
@@ -1055,7 +1087,7 @@ module rpb_ack_nak
   assign visit_count       = idle[visit_qp] + 3'd1;
 
   // A timeout waits for the queue; the count stays so the next visit retries
-  assign timeout_push    = visiting && visit_idle && visit_count >= timeout_rounds && !timeout_held;
+  assign timeout_push    = visiting && visit_idle && visit_count >= timeout_rounds && timeout_room;
   assign timeout_push_qp = visit_qp;
 
   always_ff @(posedge clock) begin
