@@ -457,7 +457,11 @@
     // Nine QPs need a refetch while the DMA engine takes none; other QPs go on
     // The host answers each request 1,000 cycles after its handshake, so
     // that the requests held back by rf_ready overlap in their rewinds even
-    // when a small store makes the engine slower to offer the last ones
+    // when a small store makes the engine slower to offer the last ones.
+    // The other QPs build a backlog as large as the store, and the engine
+    // serves up to 32 of its packets before it turns to a pending refetch.
+    // Their longest packet is scaled down as the store grows, so that such a
+    // turn takes no more beats than at 128 pages.
     make_evicted(41, 9, 101);
     rf_hold_low = 1'b1;
     host_delay  = 1000;
@@ -466,7 +470,7 @@
     gen_first_qp = 60;
     gen_qps      = 4;
     gen_len_min  = 32;
-    gen_len_max  = 700;
+    gen_len_max  = 700 * 128 / pages;
     in_gap       = 300;
     gen_on       = 1'b1;
     frames = model.data_frames;
