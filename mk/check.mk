@@ -4,9 +4,10 @@
 
 .PHONY: check check-sources
 
-# Sources, bench and lock; pending rows leave the verdict OPEN, which passes
+# Sources, bench, mutants and lock; pending rows leave the verdict OPEN,
+# which passes
 check-sources:
-	signoff run signoff/rpb.toml --only lock,design,bench
+	signoff run signoff/rpb.toml --only lock,design,bench,mutants
 
 check: check-sources
 	$(MAKE) place
