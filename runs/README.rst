@@ -16,15 +16,23 @@ The table lists the runs in order.
 Run Stage reached      WNS (ps)   TNS (ns)     Hold (ps)  Overflow DRC   Area (um2)   Cells   Record
 === ================== ========== ============ ========== ======== ===== ============ ======= ==========================
 1   detailed placement -878.6     -7,981       ideal      0        none  23,819       148,892 ``01_first_placement.rst``
+2a  placement (4)      -638.5     -984         not routed failed   none  19,441       117,368 ``02_bank_pairs.rst``
+2b  global route (8)   -566.5     -1,028       +1.6       0 short  none  20,648       122,244 ``02_bank_pairs.rst``
+3   global route       -471.4     -901         -25.1      0 short  none  21,294       126,549 ``03_integrated.rst``
 === ================== ========== ============ ========== ======== ===== ============ ======= ==========================
 
-Area and cells are the placed standard cells, taps and macros left out. Run
-1 took the RTL of commit 82379b3. Its synthesized count is 124,221 cells at
-``BANK_PAIRS = 8`` and 114,577 at 4.
+Area and cells are the placed standard cells, taps and macros left out.
+WNS and TNS are those of the last stage reached, area and cells those of
+detailed placement. Overflow "0 short" means that no gcell edge lacks free
+tracks, although some exceed the router's reserve. Run 1 took the RTL of
+commit 82379b3, run 2 that of a1f8d71 at four and eight pairs, and run 3
+that of 77a22eb. The synthesized counts are 124,221 cells (run 1, eight
+pairs), 114,577 (run 1, four), 99,908 and 103,415 (run 2) and 107,299
+(run 3).
 
 2. Layout
 ---------
 
-``placed.png`` shows run 1: the staging row along the north edge,
+``placed.png`` shows run 3 after detailed placement: the staging row along the north edge,
 the lookup cluster on the south edge, the egress FIFO stacks at the east
 edge, and the pin channels kept free of logic.
