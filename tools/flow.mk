@@ -10,7 +10,8 @@ MACROS        := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32 fakeregfile_
 SDC_FUNC      := constraints/rpb_func.sdc
 SDC_LAYOUT    := constraints/rpb_layout.sdc
 SDC_FILES     := $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_SETTINGS := flow/settings.tcl flow/load.tcl
+FLOW_HOOKS    := tools/hooks
+FLOW_SETTINGS := flow/settings.tcl flow/load.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # RTL in the order of the design description, less the macro models, whose
 # views synthesis takes from Liberty; without the description, the package
@@ -60,7 +61,7 @@ synth: $(FLOW)/synth/rpb.v
 # ----------------------------------------------------------------------------
 
 LAYOUT = FLOW_BUILD=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(SDC_LAYOUT) \
-         laypnr -exit
+         FLOW_HOOKS=$(FLOW_HOOKS) laypnr -exit
 
 # $(call stage,name,script,previous stage or empty)
 define stage
