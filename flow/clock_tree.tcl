@@ -342,6 +342,80 @@ foreach tap $taps {
 close $report
 
 # ----------------------------------------------------------------------------
+# Scan clock branches
+# ----------------------------------------------------------------------------
+
+# In shift, scan_clk reaches each register tree through that tree's clock
+# mux, and the core_clk tree is some 100 ps longer than the other two. Paths
+# between the domains, such as the Gray pointers into their synchronizers,
+# then missed hold in shift by up to 59 ps, and repairing them took over
+# 6,000 buffers. The scan_clk branch into each shorter tree is delayed
+# instead, until the three trees' arrivals from scan_clk agree.
+
+# Mean arrival of each functional clock at a sample of its flops
+set sample [dict create]
+set count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]] || [incr count] % 16} continue
+    lassign [arrival [$inst getName]/CLK] clock time
+    if {$clock ne ""} { dict lappend sample $clock $time }
+}
+
+# Each mux's functional and scan clock pins, by their nets
+set branch [dict create]
+foreach {port net} $port_nets {
+    set loads {}
+    foreach iterm [[$block findNet $net] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
+    }
+    set mux [lsort -unique $loads]
+    set inst [$block findInst $mux]
+    set scan_pins {}
+    foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL"} continue
+        if {[$pin_net getName] eq "scan_clk"} { lappend scan_pins $mux/[[$iterm getMTerm] getName] }
+        if {[$pin_net getName] eq $net} { set clock_pin $mux/[[$iterm getMTerm] getName] }
+    }
+    lassign [arrival $clock_pin] clock functional
+    set times [dict get $sample $clock]
+    dict set branch $mux [list $clock $scan_pins [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $functional}]]
+}
+
+# A probe clock on scan_clk times the branches in this functional session
+unset_case_analysis [get_ports scan_clk]
+create_clock -name scan_probe -period 5000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+
+proc scan_branch_arrival {entry} {
+    lassign $entry clock scan_pins tree
+    expr {[lindex [arrival [lindex $scan_pins 0]] 1] + $tree}
+}
+
+set latest [tcl::mathfunc::max {*}[lmap {mux entry} $branch { scan_branch_arrival $entry }]]
+set step 0
+dict for {mux entry} $branch {
+    lassign $entry clock scan_pins
+    set time [scan_branch_arrival $entry]
+    set added 0
+    while {$latest - $time > $scan_branch_step / 2 && $added < $scan_branch_limit} {
+        set name scan_branch[incr step]
+        lassign [[$block findInst $mux] getLocation] x y
+        insert_buffer -load_pins $scan_pins -buffer_cell $scan_branch_buffer \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $name -net_name ${name}_net
+        estimate_parasitics -placement
+        set time [scan_branch_arrival $entry]
+        incr added
+    }
+    puts [format "scan_clk branch into %s (%s): %d buffers, %.1f ps against %.1f ps" $mux $clock $added $time $latest]
+}
+
+delete_clock [get_clocks scan_probe]
+set_case_analysis 0 [get_ports scan_clk]
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Timing behind the tree
 # ----------------------------------------------------------------------------
 

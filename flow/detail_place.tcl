@@ -16,6 +16,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -case_ports
 estimate_parasitics -placement
+source_hook setup_prices
 repair_timing -setup
 detailed_placement
 optimize_mirroring

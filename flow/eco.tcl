@@ -2,24 +2,31 @@
 # eco.tcl  Timing repair on the routed design's extracted wires
 # ----------------------------------------------------------------------------
 
+# Both modes are repaired together. In shift every clock mux passes
+# scan_clk, so the paths that functional mode times as crossings, such as
+# the Gray pointers into their synchronizers, are timed within one clock,
+# and the ports count from scan_clk's mean arrival.
+set ::clock_tree_built 1
+set stage_modes [list func $::env(FLOW_SDC) shift [file join [file dirname $::env(FLOW_SDC)] rpb_shift.sdc]]
 source [file join [file dirname [info script]] load.tcl]
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Fillers come out so that repair cells can go anywhere, and back after it
 remove_fillers
 
-repair_routed_timing -rounds $eco_rounds -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -or_seed $route_seed]
+# Rounds of setup, hold and electrical repair, each routed and extracted
+source_hook routed_repair
 
 filler_placement $eco_filler_cells
 global_connect
 check_placement -verbose
 
+# Worst over both modes and corners
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

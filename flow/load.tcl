@@ -8,17 +8,31 @@ set_thread_count $threads
 # Liberty at the slow and the fast corner, every Vt flavour. Setup is
 # repaired at the slow corner, hold at both. The SRAM views are typical only
 # and serve both corners, with the constraints' derate.
-define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
+    set liberty($corner) {}
     foreach vt $vt_flavours {
         foreach group {AO INVBUF OA SIMPLE} {
             # The kit has two releases of one fast library: the older matches the slow one
-            read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib.gz]] 0]
+            lappend liberty($corner) [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib.gz]] 0]
         }
-        read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_*.lib]
+        lappend liberty($corner) [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_*.lib]
     }
     foreach master $macro_masters {
-        read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+        lappend liberty($corner) $platform_dir/lib/NLDM/$master.lib
+    }
+}
+
+# A stage that repairs both modes at once times each at both corners as a
+# scene of its own. The others time one mode at the two corners.
+if {[info exists stage_modes]} {
+    foreach lib $liberty(slow) { read_liberty $lib }
+    foreach lib $liberty(fast) {
+        if {$lib ni $liberty(slow)} { read_liberty $lib }
+    }
+} else {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $liberty($corner) { read_liberty -corner $corner $lib }
     }
 }
 
@@ -36,7 +50,15 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
     link_design rpb
 }
 
-read_sdc $::env(FLOW_SDC)
+if {[info exists stage_modes]} {
+    foreach {mode sdc} $stage_modes { read_sdc -mode $mode $sdc }
+    foreach {mode sdc} $stage_modes {
+        foreach corner {slow fast} { define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner) }
+    }
+    set_mode [lindex $stage_modes 0]
+} else {
+    read_sdc $::env(FLOW_SDC)
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -46,4 +68,9 @@ proc save_stage {name} {
     write_def     $::build_dir/$name.def
     write_verilog $::build_dir/$name.v
     write_db      $::build_dir/$name.odb
+}
+
+# Steps that only the layout tool provides are kept with its make include
+proc source_hook {name} {
+    uplevel #0 [list source [file join $::env(FLOW_HOOKS) $name.tcl]]
 }

@@ -33,13 +33,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# SRAM grids: the core's M5 straps cross each macro and drop onto its M4
-# supply pins. The grids' own M6 and M7 straps replace the core's above the
-# macros, and the narrow M6 keeps most of that layer for signals over the
-# store. A macro grid makes every via inside its own area, so it repeats
-# the core's connections.
+# SRAM grids: the core's M5 straps cross each store macro and drop onto its
+# M4 supply pins, and the narrow macros take denser M5 straps of their own.
+# The grids' own M6 and M7 straps replace the core's above the macros, and
+# the narrow M6 keeps most of that layer for signals over the store. A macro
+# grid makes every via inside its own area, so it repeats the core's
+# connections.
 foreach {grid masters} [list store $store_masters small $small_masters] {
     define_pdn_grid -name $grid -macro -cells $masters -voltage_domains CORE -halo $macro_halo
+    if {[info exists strap_m5_$grid]} { strap $grid M5 [set strap_m5_$grid] }
     strap $grid M6 [set strap_m6_$grid]
     strap $grid M7 [set strap_m7_$grid]
     add_pdn_connect -grid $grid -layers {M4 M5}

@@ -83,6 +83,11 @@ set strap_m7_store  {width 0.544 spacing 0.256 pitch 10.8 offset 1.6}
 set strap_m6_small  {width 0.16  spacing 0.16  pitch 5.4  offset 2.2}
 set strap_m7_small  {width 0.544 spacing 0.256 pitch 5.4  offset 1.6}
 
+# The core's M5 straps met the narrow macros' M4 supply pins once or twice
+# for each net, and the drop in those straps and their V4 and V5 cuts was
+# most of the 27 mV of run 8. Their own M5 straps stand at 2.16 um.
+set strap_m5_small  {width 0.12  spacing 0.072 pitch 2.16 offset 0.3}
+
 # Cut pitches that keep V6 and V7 at 45 nm and V8 at 57 nm
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m7_m8 {0.078 0.078}
@@ -109,6 +114,11 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set place_density     0.60
 set place_seed        1
+
+# Area that setup repair may give for 1% of the period, in percent. At the
+# stock 1.2 the placed repair stopped 236 ps short; at 10 it came within
+# 10 ps for 1.4% more cell area.
+set setup_area_per_period 10
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -146,6 +156,12 @@ set tap_net_limit      2
 set sram_local_reach   30
 
 set hold_margin        10
+
+# Delay buffers on the scan_clk branches into the shorter trees: the cell,
+# its delay at SS and the most on one branch
+set scan_branch_buffer BUFx2_ASAP7_75t_R
+set scan_branch_step   20
+set scan_branch_limit  12
 
 # ----------------------------------------------------------------------------
 # Routing
