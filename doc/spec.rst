@@ -592,6 +592,20 @@ utilization of 63% (cells, taps and macros over the core). The macros take
 about 30,200 um2. The outline is fixed at RTL freeze from the synthesized
 cell area.
 
+The RTL is frozen at commit fb3fa90. Its synthesis at ``BANK_PAIRS = 8``
+gives 105,980 cells of 17,617 um2, and with the macros' 30,173 um2 and the
+taps the 63% start gives the outline in the table below, which is a limit
+from the freeze on. A later RTL change needs a reason from a report, a
+review or a failing test.
+
+=============== ========================= ==============
+Outline         Size (um)                 Area (um2)
+=============== ========================= ==============
+Core            350.46 x 218.16           76,456
+Die             354.78 x 222.48           78,932
+=============== ========================= ==============
+
+
 The floorplan follows the data flow from west to east. The staging store
 forms one row along the north edge, pair 0 at the west end and pair 7 at the
 east end. The two banks of a pair face each other (one mirrored) across a
@@ -691,6 +705,16 @@ from placed timing and reported with the extracted arrivals at SS and FF.
 Planned offsets must land within 15 ps of the schedule at each corner. Every
 other core flop must lie within 60 ps skew, and so must the mac_clk and
 dma_clk flops. Port registers stay within 30 ps of their clock's mean.
+
+In shift, scan_clk reaches the three trees through their muxes, and the
+core_clk tree is about 100 ps longer than the mac_clk and dma_clk trees. The
+paths between the domains (the FIFOs' Gray pointers into their
+synchronizers and the refetch words) are then timed within scan_clk, and
+the ports count from scan_clk's mean arrival, which the core_clk flops
+decide. Delay buffers on the scan_clk branches into the two shorter trees
+bring their scan_clk arrivals within 10 ps of the core_clk tree's, so hold
+in shift is met with few delay cells. The functional clocks do not pass
+them.
 
 8. Budgets
 ==========
