@@ -67,3 +67,46 @@ A second run of ``signoff run --only ir,routing`` on run 8 was started at
 08:31 and stopped at landing, 40 minutes later, with its routing check at
 its second tile and its IR step not begun, so VSS drop and the routing
 check have no verdict on run 8.
+
+4. Later Checks
+---------------
+
+In the next session the sign-off command was started in full on run 8
+(``signoff run signoff/rpb.toml -j 4 --record``) and stopped after 60
+minutes to give the machine to run 9, which changed the flow. The checks
+that had ended by then are listed below. None of the timing, electrical,
+IR, DRC or LVS checks had ended.
+
+============ ======== =========================================================
+Check        Verdict  Finding
+============ ======== =========================================================
+lock         PASS     2 of 2
+size         PASS     2 of 2
+structure    OPEN     ``rf_data[127:112]`` constant, listed (refetch_number)
+design       PASS     14 of 14
+bench        PASS     15 of 15
+coverage     PASS     3 of 3
+grid         PASS     7 of 7
+equiv        PASS     6 of 6
+placement    PASS     4 of 4
+rtl          PASS     6 of 6
+power        PASS     5 of 5
+gatesim      PASS     18 of 18
+============ ======== =========================================================
+
+``make signoff-scripts`` then ran on run 8 with that run's extracted
+parasitics. The table gives its figures.
+
+=============== =========================================== ===============
+Check           Figure                                      Verdict
+=============== =========================================== ===============
+clock_insertion 408.9 ps at SS, 298.9 ps at FF (380 ps)     open at SS
+clock_skew      core 55.1 / 56.4 ps, mac 25.2 / 22.5 ps,    pass
+                dma 11.7 / 12.4 ps at SS / FF (60 ps)
+sram_offsets    25 of 35 pins miss at SS, 24 of 35 at FF    open
+hold_fix_area   5.82% (17,645 hold buffers, 7%)             pass
+slvt_share      15.4% (32%)                                 pass
+utilization     63.2% at the floorplan, 70.9% routed        pass
+scan_shift      16 chains shift 256 bits through            pass
+reset_unknowns  every control output known                  pass
+=============== =========================================== ===============
