@@ -61,7 +61,7 @@ reason = "each domain's synchronized reset state, taken into the other domains b
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_refetch_fifo.entry"]
+from   = ["u_refetch_fifo.g_entry[*].value"]
 to     = ["u_refetch_fifo.rf_data"]
 reason = "refetch FIFO words, read on dma_clk only once the synchronized write pointer shows them"
 
@@ -74,8 +74,9 @@ reason = "refetch FIFO words, read on dma_clk only once the synchronized write p
 scheme = "other"
 from   = ["dma_rst_n"]
 to     = ["u_dma_reset_sync.stage1", "u_refetch_fifo.delivered", "u_refetch_fifo.delivered_gray",
-          "u_refetch_fifo.fetch_pointer", "u_refetch_fifo.rf_data"]
-reason = "rf_valid masked by the raw pin; the registers behind rf_valid and rf_ready are held in reset past the release"
+          "u_refetch_fifo.fetch_pointer", "u_refetch_fifo.offer_valid",
+          "u_refetch_fifo.u_output_gate.u_icg.ENA"]
+reason = "rf_valid masked by the raw pin; the registers behind rf_valid and rf_ready are held in reset past the release, and the output gate's enable, the offer load, is held low past it by reader_active, which the synchronized reset clears"
 
 [[crossing]]
 scheme = "other"
