@@ -50,7 +50,7 @@ QP-table-to-descriptor hop gains nothing from skew.
 2. Arrivals
 ===========
 
-The arrivals are those of run 7 (runs/07_merged_timing.rst). They are
+The arrivals are those of run 9 (runs/09_both_modes.rst). They are
 nominal (derates off), from the parasitics that the sign-off command
 extracted from the layout after the repair on extracted wires, which are
 the same at both corners on this kit. They were measured by
@@ -61,61 +61,62 @@ lead at SS and FF.
 =============================================== ======= ======= ======= ======= ======= ======= =======
 SRAM clock pin                                  SS SRAM SS flop SS lead FF SRAM FF flop FF lead Planned
 =============================================== ======= ======= ======= ======= ======= ======= =======
-``u_desc_table.g_bank[0].u_ram.u_macro/clk``      388.8   376.2   -12.6   275.7   263.3   -12.4   50/35
-``u_desc_table.g_bank[1].u_ram.u_macro/clk``      396.4   377.2   -19.1   282.7   263.4   -19.3   50/35
-``u_desc_table.g_bank[2].u_ram.u_macro/clk``      360.2   379.9    19.6   252.2   265.6    13.4   50/35
-``u_desc_table.g_bank[3].u_ram.u_macro/clk``      364.2   381.5    17.3   257.0   267.5    10.4   50/35
-``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   298.0   308.0    10.0   212.8   218.1     5.3   30/20
-``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   378.3   392.5    14.1   268.3   277.9     9.6   50/35
-``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   258.1   308.0    49.9   186.0   217.9    31.9   30/20
-``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   363.6   391.7    28.1   259.6   276.3    16.8   50/35
-``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   257.7   308.3    50.6   185.5   218.2    32.7   30/20
-``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   367.8   391.6    23.8   263.7   274.9    11.1   50/35
-``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   268.4   308.0    39.6   202.3   218.1    15.7   30/20
-``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   327.8   391.5    63.7   239.0   277.0    38.0   50/35
-``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   293.4   308.2    14.9   208.8   218.2     9.4   30/20
-``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   323.1   394.0    70.9   235.5   278.7    43.3   50/35
-``u_page_link.u_ram.u_macro/clk``                 358.9   373.5    14.5   253.4   262.7     9.3   50/35
-``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       383.8   369.8   -14.0   282.5   260.4   -22.1   50/35
-``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       366.0   369.8     3.7   266.1   260.4    -5.7   50/35
-``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       355.1   372.5    17.3   250.1   261.2    11.1   50/35
-``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       349.1   372.5    23.3   244.4   261.2    16.8   50/35
-``u_store.g_pair[0].u_bank_hi.u_macro/clk``       382.7   373.2    -9.5   272.4   261.7   -10.7   50/35
-``u_store.g_pair[0].u_bank_lo.u_macro/clk``       388.2   374.2   -14.0   280.3   262.2   -18.2   50/35
-``u_store.g_pair[1].u_bank_hi.u_macro/clk``       261.9   374.1   112.2   196.2   263.1    66.8   50/35
-``u_store.g_pair[1].u_bank_lo.u_macro/clk``       273.3   372.3    99.0   207.0   261.2    54.2   50/35
-``u_store.g_pair[2].u_bank_hi.u_macro/clk``       369.8   377.0     7.2   270.9   265.0    -5.9   50/35
-``u_store.g_pair[2].u_bank_lo.u_macro/clk``       359.7   375.1    15.4   261.6   263.9     2.4   50/35
-``u_store.g_pair[3].u_bank_hi.u_macro/clk``       360.9   379.2    18.4   263.6   266.9     3.3   50/35
-``u_store.g_pair[3].u_bank_lo.u_macro/clk``       355.0   378.6    23.6   257.9   266.3     8.3   50/35
-``u_store.g_pair[4].u_bank_hi.u_macro/clk``       362.7   382.8    20.1   262.8   271.2     8.4   50/35
-``u_store.g_pair[4].u_bank_lo.u_macro/clk``       347.2   381.0    33.9   249.1   269.2    20.1   50/35
-``u_store.g_pair[5].u_bank_hi.u_macro/clk``       350.7   388.3    37.6   261.9   274.8    12.8   50/35
-``u_store.g_pair[5].u_bank_lo.u_macro/clk``       335.9   384.6    48.8   248.3   273.1    24.8   50/35
-``u_store.g_pair[6].u_bank_hi.u_macro/clk``       324.4   391.1    66.7   239.5   277.3    37.8   50/35
-``u_store.g_pair[6].u_bank_lo.u_macro/clk``       340.3   391.5    51.2   253.7   277.0    23.3   50/35
-``u_store.g_pair[7].u_bank_hi.u_macro/clk``       311.2   390.2    79.0   235.4   278.0    42.6   50/35
-``u_store.g_pair[7].u_bank_lo.u_macro/clk``       309.6   391.8    82.1   234.1   278.0    43.9   50/35
+``u_desc_table.g_bank[0].u_ram.u_macro/clk``      362.1   384.6    22.5   252.2   267.9    15.6   50/35
+``u_desc_table.g_bank[1].u_ram.u_macro/clk``      364.3   385.0    20.8   254.9   267.8    13.0   50/35
+``u_desc_table.g_bank[2].u_ram.u_macro/clk``      357.1   381.3    24.3   247.8   264.8    17.0   50/35
+``u_desc_table.g_bank[3].u_ram.u_macro/clk``      311.1   375.7    64.6   221.6   260.3    38.7   50/35
+``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   302.6   295.7    -6.9   215.1   210.1    -4.9   30/20
+``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   356.1   380.3    24.3   248.4   263.3    14.9   50/35
+``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   262.0   294.6    32.6   186.4   208.4    21.9   30/20
+``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   360.9   381.3    20.4   251.7   263.9    12.2   50/35
+``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   259.6   294.2    34.6   184.5   207.8    23.4   30/20
+``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   330.9   380.2    49.3   236.0   264.2    28.2   50/35
+``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   268.1   295.7    27.6   196.6   210.0    13.4   30/20
+``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   349.9   380.4    30.5   253.2   263.9    10.7   50/35
+``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   247.5   294.5    47.0   177.6   208.3    30.7   30/20
+``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   327.4   382.0    54.6   228.8   264.5    35.7   50/35
+``u_page_link.u_ram.u_macro/clk``                 332.9   381.8    49.0   233.0   266.5    33.4   50/35
+``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       316.9   380.2    63.3   222.3   265.5    43.2   50/35
+``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       317.1   380.2    63.1   222.4   265.5    43.1   50/35
+``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       326.9   382.3    55.4   228.8   266.6    37.8   50/35
+``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       327.1   382.3    55.2   229.0   266.6    37.6   50/35
+``u_store.g_pair[0].u_bank_hi.u_macro/clk``       374.4   377.0     2.6   260.9   260.1    -0.7   50/35
+``u_store.g_pair[0].u_bank_lo.u_macro/clk``       382.4   377.0    -5.4   268.5   260.6    -7.9   50/35
+``u_store.g_pair[1].u_bank_hi.u_macro/clk``       361.7   377.4    15.7   259.1   264.5     5.4   50/35
+``u_store.g_pair[1].u_bank_lo.u_macro/clk``       342.7   376.8    34.1   241.9   261.2    19.2   50/35
+``u_store.g_pair[2].u_bank_hi.u_macro/clk``       336.4   379.0    42.6   244.4   264.1    19.7   50/35
+``u_store.g_pair[2].u_bank_lo.u_macro/clk``       311.0   378.5    67.5   222.6   264.9    42.3   50/35
+``u_store.g_pair[3].u_bank_hi.u_macro/clk``       318.2   382.5    64.3   235.0   267.7    32.6   50/35
+``u_store.g_pair[3].u_bank_lo.u_macro/clk``       308.4   382.0    73.6   225.8   266.9    41.1   50/35
+``u_store.g_pair[4].u_bank_hi.u_macro/clk``       343.1   379.2    36.1   242.3   266.2    23.9   50/35
+``u_store.g_pair[4].u_bank_lo.u_macro/clk``       340.5   380.5    39.9   250.1   266.9    16.8   50/35
+``u_store.g_pair[5].u_bank_hi.u_macro/clk``       331.6   376.9    45.4   244.0   262.8    18.8   50/35
+``u_store.g_pair[5].u_bank_lo.u_macro/clk``       309.8   377.2    67.4   224.3   264.1    39.8   50/35
+``u_store.g_pair[6].u_bank_hi.u_macro/clk``       312.6   377.8    65.2   226.7   261.7    35.0   50/35
+``u_store.g_pair[6].u_bank_lo.u_macro/clk``       298.8   377.4    78.6   214.3   261.3    47.0   50/35
+``u_store.g_pair[7].u_bank_hi.u_macro/clk``       300.9   378.5    77.6   224.4   263.7    39.3   50/35
+``u_store.g_pair[7].u_bank_lo.u_macro/clk``       299.7   378.6    78.9   222.8   262.6    39.8   50/35
 =============================================== ======= ======= ======= ======= ======= ======= =======
 
 3. Status
 =========
 
-The schedule is not met. In run 7, 30 of 35 pins miss the 15 ps tolerance
-at SS and 22 of 35 at FF. The taps are placed from tap delays measured on
-one placement, and on the RTL of commit 54c873f the same flow left 12
-misses at SS and 7 at FF. On run 7's placement the nodes chosen before the
-last RTL changes no longer give the planned leads, and several descriptor
-and QP-table pins lag their flops at SS. Three kinds of miss were seen on
-the earlier placement.
+The schedule is not met. In run 9, 19 of 35 pins miss the 15 ps tolerance
+at SS and 14 of 35 at FF (30 and 22 in run 7). The taps are placed from
+tap delays measured on the placed design, before timing repair, hold
+buffers and routing move the tree's arrivals. Two kinds of miss remain.
 
-* The taps of bank pairs 4 and 5, and of the low banks of pairs 6 and 7,
-  led by 66 to 95 ps at SS. Their wires run on M6 and M7 for 150 to
-  210 um, which the placed estimate prices higher than extraction finds, so
-  these taps came out 12 to 21 ps earlier than the flow measured them.
-* Bank pair 0, descriptor bank 0, the page links and egress FIFO slice 0
-  led by 12 to 31 ps at SS. The early nodes near them already carried two
-  taps each, and the flow found no other node that promised a gain.
-* The read clock of egress FIFO slice 0 lagged its mac_clk flops by 11 ps.
+* Leads too short (11 pins): store pairs 0 and 1 (-5.4 to 34.1 ps against
+  50 ps at SS), descriptor banks 0 to 2 (20.8 to 24.3 ps), the write clocks
+  of egress FIFO slices 0, 1 and 3 (20.4 to 30.5 ps) and the read clock of
+  slice 0 (-6.9 ps against 30 ps). The early nodes near them already carry
+  two taps each, and the flow finds no other node that promises a gain.
+* Leads too long (8 pins): the staging macros of pairs 2, 3, 5, 6 and 7
+  (65.2 to 78.9 ps) and the read clock of egress FIFO slice 4 (47.0 ps
+  against 30 ps). Their tap wires run for 100 um and more on M6 and M7,
+  which the placed estimate prices higher than extraction finds, so the
+  taps come out earlier than the flow measured them.
 
-The miss stands in signoff/pending (sram_offsets).
+The miss stands in signoff/pending (sram_offsets). Hold at every SRAM input
+is met at both corners in run 9 by the repair, with 5.72% of the cell area
+in hold buffers, so the misses cost area rather than timing.

@@ -24,6 +24,7 @@ Run Stage reached      WNS (ps)   TNS (ns)     Hold (ps)  Overflow DRC   Area (u
 6   GDS, sign-off      -81.1      -33          +6.8       0 short  0     22,043       134,546 ``06_full_signoff.rst``
 7   GDS, sign-off      -73.8      -20          +12.5      0 short  0     21,268       123,653 ``07_merged_timing.rst``
 8   GDS, IR drop       -2.3       -0.01        +14.6      0 short  0     21,130       122,009 ``08_power_grid.rst``
+9   GDS, full sign-off +0.6       0            +13.0      0 short  0     21,585       126,214 ``09_both_modes.rst``
 === ================== ========== ============ ========== ======== ===== ============ ======= ==========================
 
 Area and cells are the placed standard cells, taps and macros left out. WNS
@@ -32,18 +33,19 @@ detailed placement. Overflow "0 short" means that no gcell edge lacks free
 tracks, although some exceed the router's reserve. Run 1 took the RTL of
 commit 82379b3, run 2 that of a1f8d71 at four and eight pairs, and run 3
 that of 77a22eb, run 4 that of 77a22eb with the flow of b26429c, run 5 that
-of 9a5273b, run 6 that of b0dd88a, run 7 that of 947ce34, and run 8 that of
-947ce34 with the power grid of 3175806. The synthesized counts are 124,221
+of 9a5273b, run 6 that of b0dd88a, run 7 that of 947ce34, run 8 that of
+947ce34 with the power grid of 3175806, and run 9 the same RTL, frozen at
+fb3fa90, with the flow of 6d0e290. The synthesized counts are 124,221
 cells (run 1, eight pairs), 114,577 (run 1, four), 99,908 and 103,415 (run
 2), 107,299 (runs 3 and 4), 113,627 (run 5), 113,266 (run 6) and 105,980
-(runs 7 and 8). From run 4 on, the figures of the last stage are the flow's
-own estimate after the repair on extracted wires, hold over SS and FF, and
-DRC counts the router's markers after detailed routing.
+(runs 7 to 9). From run 4 on, the figures of the last stage are the flow's
+own estimate after the repair on extracted wires, hold over SS and FF (in
+run 9 over both modes too), and DRC counts the router's markers after detailed routing.
 
 2. Layout
 ---------
 
-``routed.png`` shows run 8 after the repair on extracted wires: the staging
+``routed.png`` shows run 9 after the repair on extracted wires: the staging
 row along the north edge, the lookup cluster on the south edge, the egress
 FIFO stacks at the east edge. ``placed.png`` shows run 3 after detailed
 placement, with the pin channels kept free of logic.
