@@ -74,7 +74,7 @@ The table lists every finding with its status in the design as it stands.
        the staging row.
      - Serious
      - Two stacks of three and two below pair 7, facing across one channel.
-     - Floorplan check script; run 6, routed, with the sign-off command's
+     - Floorplan check script; run 9, routed, with the sign-off command's
        macro and placement checks (both pass)
    * - 7
      - Offsets made by delaying flops push them past the 380 ps insertion
@@ -84,8 +84,9 @@ The table lists every finding with its status in the design as it stands.
      - SRAM clocks are tapped upstream of their local leaves. No flop is
        delayed for an offset.
      - Insertion, offset and hold-fix checks of ``make signoff-scripts`` on
-       run 7 at SS and FF (doc/useful_skew.rst); insertion at SS, the leads
-       and hold-fix area (7.35%) miss and stand in signoff/pending
+       run 9 at SS and FF (doc/useful_skew.rst); hold-fix area passes
+       (5.72%), while insertion at SS (395.9 ps) and 19 of 35 leads miss
+       and stand in signoff/pending
    * - 8
      - One-beat packets of even QPs need a QP record read and write every
        cycle, so ACKs and the timeout scan on that bank starve.
@@ -128,15 +129,15 @@ The table lists every finding with its status in the design as it stands.
      - Port registers stay within 30 ps of their clock's mean, outside every
        offset group.
      - Constraints; ``signoff run --early`` in both modes; the sign-off
-       command's port-skew items of its clocks check, which the memory
-       limit stopped before its verdict in the full run on run 6
+       command's port-skew items of its clocks check in the full run on
+       run 9 (runs/09_both_modes.rst)
    * - 14
      - Functional outputs in shift and scan outputs in func have no delay.
      - Minor
      - Every port has a delay in both modes.
      - ``signoff run --early`` in both modes; the full sign-off run of
-       run 6, which times every port in both modes (output hold of
-       ``eg_tdata`` in shift mode misses and is listed)
+       run 9, which times every port in both modes and finds every port
+       check met
    * - 15
      - The plan misstated the macros' write masks and the derate, claimed
        that equal SRAM leads help SRAM-to-SRAM hops, and left clock OCV out

@@ -1,0 +1,142 @@
+Run 9: Both Modes in the Routed Repair
+======================================
+
+1. Run
+------
+
+Run 9 takes the frozen RTL (commit fb3fa90, as runs 7 and 8) through the
+flow of commit 6d0e290 to GDS (``make place gds``, 8 threads). Four changes
+against run 8 follow from its reports.
+
+* Placement. The placed setup repair judged the cursor loop's 300 ps miss
+  out of reach at the stock area price and stopped early. At a price of 10%
+  of cell area for 1% of the period, and with the ends within reach closed
+  too, it came within 8.1 ps, for 1.4% more cell area.
+* Scan clock branches. In shift, scan_clk reaches the three register trees
+  through their clock muxes, and the core_clk tree is about 100 ps longer
+  than the other two. The paths between the domains then missed hold in
+  shift by up to 59 ps (run 8 read with the sign-off command's parasitics),
+  which the functional repair never sees. The clock tree step now delays
+  the scan_clk branches into the mac_clk and dma_clk trees (3 and 5
+  buffers), until their scan_clk arrivals lie within 9 ps of the core_clk
+  tree's at SS.
+* Routed repair in both modes. The repair on extracted wires loads func
+  and shift, each at SS and FF, and repairs them together. A repair in
+  shift alone, tried on run 8, closed shift hold with 2,384 buffers but
+  cost functional setup 31 ps (-33.1 ps, TNS -2.7 ns).
+* Power grid. The narrow macros (QP table, page links, egress FIFO) take
+  M5 straps of their own at 2.16 um, where the core's straps at 5.4 um met
+  their M4 supply pins once or twice for each net.
+
+2. Results
+----------
+
+The table gives the flow's figures of each stage at SS, hold over SS and FF
+and, after the routed repair, over both modes.
+
+=========================== ========== ========== ===========================
+Stage                       WNS (ps)   TNS (ns)   Other
+=========================== ========== ========== ===========================
+Synthesis                                         105,980 cells (as run 8)
+Detailed placement          -8.1       -0.008     1 failing endpoint (the
+                                                  cursor loop), SLVT 20.6%,
+                                                  126,214 cells
+Clock trees                                       timer spread 92.4, 52.0 and
+                                                  55.6 ps (core, mac, dma)
+Global route                -27.9      -1.9       hold +11.0 ps; 0.6% of the
+                                                  die above capacity
+Detailed route                                    0 router markers after one
+                                                  call
+Repair on extracted wires   +0.6       0          hold +13.0 ps in both modes
+=========================== ========== ========== ===========================
+
+Before the routed repair the shift mode missed hold by 50.2 ps, at the
+refetch FIFO's read pointer into its synchronizer, and by about 20 ps at
+``rf_data`` in shift, whose registers lie on the dma_clk tree ahead of
+scan_clk's mean. The repair added 4,915 hold buffers (4,399 in run 8's
+functional repair alone). ``make equiv LAST_STAGE=10_eco`` proved the
+routed netlist equal to the RTL in 64 s, and ``make equiv`` the placed one
+in 87 s.
+
+3. Sign-off
+-----------
+
+``signoff run signoff/rpb.toml -j 4 --record`` ran on run 9 from 10:55,
+with nothing else heavy on the machine, in both modes at the three
+corners. A first start at 10:31 was stopped after its crossings check
+failed on names that the clock-gated refetch FIFO of commit aee20db had
+changed (the FIFO words now stand in ``g_entry[*].value``, and the raw
+``dma_rst_n`` reaches the offer and the output gate's enable). The entries
+of signoff/rpb.toml were renamed (commit b60a22b, crossings 7 of 7) and the
+run started again. The checks are listed below in the order in which they
+ended.
+
+============ ======== =========================================================
+Check        Verdict  Finding
+============ ======== =========================================================
+lock         PASS     2 of 2
+design       PASS     14 of 14
+size         PASS     2 of 2
+structure    OPEN     ``rf_data[127:112]`` constant, listed (refetch_number)
+crossings    PASS     7 of 7
+bench        PASS     15 of 15
+equiv        PASS     6 of 6
+coverage     PASS     3 of 3; 99.2% of lines, 98.1% of branches
+rtl          PASS     6 of 6
+gatesim      PASS     18 of 18
+lvs          PASS     7 of 7
+placement    PASS     4 of 4
+grid         PASS     7 of 7
+electrical   FAIL     13 of 14; no pin over a limit, and the only miss is the
+                      pending row of run 7's failure, under which nothing fails
+parasitics   PASS     3 of 3
+slack        FAIL     36 of 39; every setup, hold, recovery, removal and
+                      output check is met, and the three misses are the
+                      pending rows of run 7's failures, under which nothing
+                      fails
+corners      PASS     11 of 11
+power        PASS     5 of 5
+drc          FAIL     3 of 5; no marker of a judged rule in the 166 sampled
+                      windows, and the two misses are the pending rows of
+                      run 6's M6.W.2 and V7.M7.EN.1 markers
+mutants      PASS     2 of 2; 28 of 30 and 17 of 20 control mutants caught
+ir           OPEN     VDD 2.44% (17.1 mV), VSS 3.53% (24.7 mV at egress FIFO
+                      slice 4) against 3%, listed
+macros       PASS     19 of 19
+exceptions   PASS     3 of 3
+constrained  PASS     19 of 19
+clocks       PASS     16 of 16, port registers within their window of the
+                      clock's mean
+sdc          PASS     23 of 23
+routing      PASS     6 of 6
+goals        PASS     2 of 2
+levels       N/A      no hardened block
+faults       N/A      no fault is listed in the configuration
+record       N/A      the run wrote runs/signoff.csv, so nothing was compared
+============ ======== =========================================================
+
+The verdict was ``SIGNOFF FAIL rpb (not signed off): 23 passed; failed:
+drc, slack, electrical; open: structure, ir``.
+
+The worst slack of each mode and corner is given in the table below, in ps.
+
+====== ====== ========== ========
+Mode   Corner Setup      Hold
+====== ====== ========== ========
+func   SS     +3.4       +40.4
+func   TT     +100.1     +24.4
+func   FF     +153.8     +14.1
+shift  SS     +372.0     +37.7
+shift  TT     +440.5     +24.1
+shift  FF     +474.0     +14.1
+====== ====== ========== ========
+
+The worst setup path at SS runs from the input ``ack_valid`` into the
+ACK skid register (+3.4 ps). The sign-off reading agrees with the flow's
+own (+0.6 ps) within 3 ps, where run 7's was 440 ps worse. Slew is at most
+274.8 ps against 320 ps (``load_slew134052/A``, shift at SS). The run took
+3 h 20 min and 17.5 GB at most, and wrote its figures to runs/signoff.csv.
+
+The six stale rows (three of slack and one of electrical from run 7, and
+two DRC rules from run 6) were removed from signoff/pending after the run.
+DRC was not run again without them, since it takes about 1.5 hours.
