@@ -140,3 +140,33 @@ own (+0.6 ps) within 3 ps, where run 7's was 440 ps worse. Slew is at most
 The six stale rows (three of slack and one of electrical from run 7, and
 two DRC rules from run 6) were removed from signoff/pending after the run.
 DRC was not run again without them, since it takes about 1.5 hours.
+
+4. Own Checks
+-------------
+
+``make signoff-scripts`` ran on run 9 with the parasitics of the full run.
+The table gives its figures.
+
+=============== =========================================== ===============
+Check           Figure                                      Verdict
+=============== =========================================== ===============
+clock_insertion 395.9 ps at SS, 277.7 ps at FF (380 ps)     open at SS
+clock_skew      core 40.4 / 30.6 ps, mac 8.5 / 9.6 ps,      pass
+                dma 22.4 / 18.0 ps at SS / FF (60 ps)
+sram_offsets    19 of 35 pins miss at SS, 14 of 35 at FF    open
+hold_fix_area   5.72% (17,558 hold buffers, 7%)             pass
+slvt_share      25.5% (32%)                                 pass
+utilization     63.2% at the floorplan, 71.3% routed        pass
+scan_shift      16 chains shift 256 bits through            pass
+reset_unknowns  every control output known                  pass
+=============== =========================================== ===============
+
+Six settings of the tree builder were tried on run 9's placement to bring
+the insertion under 380 ps: a buffer distance of 150 um, clusters of 32
+sinks, the double-spacing rule on every level, clock gate copies, and skew
+limits of 55 and 60 ps. The builder's estimate stayed between 388.2 and
+401.9 ps (388.2 ps as built), so none was taken into the flow.
+
+The test command ran from a clean clone of commit 0b686a1 and passed in
+1,077 s, with 28 of 30 and 17 of 20 control mutants caught and coverage of
+99.2% of lines and 98.1% of branches.
