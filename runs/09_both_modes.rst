@@ -139,7 +139,11 @@ own (+0.6 ps) within 3 ps, where run 7's was 440 ps worse. Slew is at most
 
 The six stale rows (three of slack and one of electrical from run 7, and
 two DRC rules from run 6) were removed from signoff/pending after the run.
-DRC was not run again without them, since it takes about 1.5 hours.
+``signoff run signoff/rpb.toml -j 4 --only slack,electrical`` then ran
+on run 9 without those rows (46 minutes): slack passed 36 of 36 and
+electrical 13 of 13, with the same worst setup (+3.4 ps) and hold
+(+14.1 ps). DRC was not run again without its rows, since it takes about
+1.5 hours.
 
 4. Own Checks
 -------------
