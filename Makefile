@@ -12,7 +12,7 @@ include $(wildcard tools/*.mk mk/*.mk)
 
 PYTHON ?= python3
 
-.PHONY: check-floorplan test-check-floorplan early picture
+.PHONY: check-floorplan test-check-floorplan check-routed test-check-routed early picture
 
 check-floorplan: $(FLOW)/6_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/6_detail_place.def --floorplan $(FLOW)/1_floorplan.def --chains --pending signoff/pending
@@ -27,6 +27,33 @@ test-check-floorplan:
 	    elif grep -qF "FAIL $$expect" $(FLOW)/check_case.txt; then \
 	        echo "$$case: fails on $$expect, as it should"; \
 	    else echo "$$case: fails, but not on $$expect"; exit 1; fi; \
+	done
+
+# ----------------------------------------------------------------------------
+# Checks on the routed design
+# ----------------------------------------------------------------------------
+
+ROUTED_CHECK = $(PYTHON) scripts/check_routed.py --unmatched '$(UNMATCHED_PATTERN)' --macros 28
+
+check-routed: $(FLOW)/routed/summary.txt
+	$(ROUTED_CHECK) --summary $< --log $(FLOW)/routed_report.log --pending signoff/pending
+
+# The clean case must pass, and each bad summary or log must fail for the
+# reason that its first line names.
+test-check-routed:
+	@mkdir -p $(FLOW)
+	$(ROUTED_CHECK) --summary tests/cases/routed_clean.txt --log tests/cases/routed_clean.log > $(FLOW)/check_case.txt \
+	    || { cat $(FLOW)/check_case.txt; echo "clean routed case: fails, but should pass"; exit 1; }
+	@for case in tests/cases/routed_*.txt tests/cases/routed_*.log; do \
+	    case $$case in *_clean.*) continue;; esac; \
+	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	    summary=tests/cases/routed_clean.txt; log=tests/cases/routed_clean.log; \
+	    case $$case in *.txt) summary=$$case;; *) log=$$case;; esac; \
+	    if $(ROUTED_CHECK) --summary $$summary --log $$log > $(FLOW)/check_case.txt; then \
+	        echo "$$case: passed, but should fail"; exit 1; \
+	    elif grep -qF "FAIL $$expect" $(FLOW)/check_case.txt; then \
+	        echo "$$case: fails on $$expect, as it should"; \
+	    else echo "$$case: fails, but not on $$expect"; cat $(FLOW)/check_case.txt; exit 1; fi; \
 	done
 
 early: $(FLOW)/6_detail_place.odb

@@ -9,16 +9,20 @@
 check-sources:
 	signoff run signoff/rpb.toml --only lock,design,bench,mutants,coverage
 
-# Flow at full size to detailed placement, the floorplan check and its bad
-# cases, early sign-off, and the equivalence proof of the placed netlist
+# Flow at full size through detailed routing and its timing repair, the
+# floorplan check and its bad cases, early sign-off of the placed design
+# beside the layout after placement, the routed check and its bad cases,
+# and the equivalence proof of the routed netlist
 check-flow:
 	$(MAKE) place
 	$(MAKE) test-check-floorplan
 	$(MAKE) check-floorplan
-	$(MAKE) early
+	$(MAKE) -j2 early routed-report
+	$(MAKE) test-check-routed
+	$(MAKE) check-routed
 	$(MAKE) equiv
 
 # The two halves share no files, so they run side by side
 check:
 	$(MAKE) -j2 check-sources check-flow
-	@echo "check: sources, bench, mutants, coverage, flow to placement, floorplan, early sign-off and equivalence passed"
+	@echo "check: sources, bench, mutants, coverage, flow to routing, floorplan, early sign-off, routed design and equivalence passed"
