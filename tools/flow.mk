@@ -105,7 +105,7 @@ place: $(FLOW)/reports/summary.txt
 EQUIV      := $(FLOW)/equiv
 LIBERTY    := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
               $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-LAST_STAGE ?= 6_detail_place
+LAST_STAGE ?= 10_eco
 
 # Every register takes its reset from a two-flop synchronizer, so the check
 # starts from the three resets held together for 6 rounds, in which every
@@ -176,3 +176,21 @@ $(eval $(call stage,10_eco,eco,9_detail_route))
 cts: clock_tree
 groute: global_route
 droute: detail_route
+
+# ----------------------------------------------------------------------------
+# Routed design summary: wiring, macros, supplies and both modes' timing
+# ----------------------------------------------------------------------------
+
+# Lines of the layout tool's log that show a constraint matching nothing
+UNMATCHED_PATTERN := not found|does nothing|is empty
+
+$(FLOW)/routed.sha: $(FLOW)/10_eco.sha FORCE
+	$(call content_hash,$< flow/routed_report.tcl $(FLOW_SETTINGS) $(SDC_FILES),)
+
+$(FLOW)/routed/summary.txt: $(FLOW)/routed.sha | $(FLOW)/10_eco.odb
+	@mkdir -p $(@D)
+	FLOW_INPUT_DB=$(FLOW)/10_eco.odb $(LAYOUT) flow/routed_report.tcl > $(FLOW)/routed_report.log 2>&1 \
+	|| { tail -20 $(FLOW)/routed_report.log; exit 1; }
+
+.PHONY: routed-report
+routed-report: $(FLOW)/routed/summary.txt
