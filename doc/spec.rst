@@ -654,16 +654,19 @@ density of the store, so their straps are twice as dense.
 
 Static IR drop must stay within 3% (21 mV at 0.7 V) on each rail, fed at
 stated bump points on M9. The bumps of each rail stand on a 43.2 um grid,
-VSS offset by half a pitch both ways, and each feeds the nearest M9 strap of
-its net. For IR analysis each staging macro draws 2.0 mW and every other
-macro 1.0 mW. These are estimates. The staging and descriptor macros share
-one master, so the per-master figure takes the larger value, 2.0 mW.
+VSS offset by half a pitch both ways. Each bump lands on a 16 um square pad,
+which joins every M9 strap of its net under it (three straps at the 5.2 um
+pitch), so the drop is fed at points along those straps across the pad's
+height. The pad size is an estimate, since the kit states no bump. For IR
+analysis each staging macro draws 2.0 mW and every other macro 1.0 mW. These
+are estimates. The staging and descriptor macros share one master, so the
+per-master figure takes the larger value, 2.0 mW.
 
 The die draws about 250 mW by the sign-off estimate, 70% of it in the
 macros, so each rail carries about 360 mA, or 8 mA a bump. One net of the
 mesh has a sheet resistance of 0.40 x 5.2 / 1.6 = 1.3 ohm a square in each
-direction, and the spread from a bump into it, (I R / 2 pi) ln(24 / 1.6),
-costs about 5 mV. The rest of the 21 mV is left for the straps and vias
+direction, and the spread from a pad into it, (I R / 2 pi) ln(24 / 8),
+costs about 2 mV. The rest of the 21 mV is left for the straps and vias
 below M8, where the store macros draw the densest current.
 
 7. Clock Structure and Useful Skew
