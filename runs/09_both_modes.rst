@@ -174,3 +174,56 @@ limits of 55 and 60 ps. The builder's estimate stayed between 388.2 and
 The test command ran from a clean clone of commit 0b686a1 and passed in
 1,077 s, with 28 of 30 and 17 of 20 control mutants caught and coverage of
 99.2% of lines and 98.1% of branches.
+
+5. IR Drop with Bump Pads
+-------------------------
+
+The full run fed each rail at one point a bump, on the M9 strap nearest
+the bump, and read 3.53% on VSS at the east egress FIFO stacks. A bump
+lands on a pad much wider than one 1.6 um strap, and the M9 mesh has a
+sheet resistance of about 1.3 ohm a square for each net, so the spread
+from a single point overstates the drop. ``scripts/power_sources.py`` now
+takes each bump as a 16 um square pad that feeds the three M9 straps of
+its net under it, at five points along each across the pad's height. The
+bump grid and the macro powers are unchanged. The check was run again on
+run 9 (``signoff run signoff/rpb.toml --only ir -j 4``, 48 minutes).
+
+The table compares the two runs.
+
+======== ================ ================= ===============================
+Rail     One point a bump 16 um pads        Worst point (pads)
+======== ================ ================= ===============================
+VDD      2.44%            1.65% (11.6 mV)   QP table bank 1 tap, 122.7, 70.5
+VSS      3.53% (24.7 mV)  2.16% (15.1 mV)   egress FIFO slice 3, 348.4, 117.6
+======== ================ ================= ===============================
+
+The ir check passed both items, and failed only because the pending row of
+the VSS drop had nothing left under it. The row is removed.
+
+6. Test Command Through Routing
+-------------------------------
+
+The test command now takes the flow through the clock trees, routing and
+the repair on extracted wires, and checks the routed design
+(``make check-routed``): no constraint that matches nothing, no
+unconstrained endpoint in either mode, 28 macros legally placed, every
+supply pin on its net and both supply nets in one piece, no unrouted net,
+no marker of the router's rule check, and no negative setup or hold slack
+in either mode at either corner unless signoff/pending lists it. The
+routed netlist is then proved equal to the RTL. Each rule is seen to fail
+on a bad summary or log under tests/cases.
+
+From a clean clone of commit 56b20ca, with a sign-off check running beside
+it, the test command passed in 1,730 s. Its flow rebuilt run 9's routed
+DEF byte for byte. The stages after detailed placement took 19 minutes,
+the routed report one, and the proof 83 s. The routed check read the
+figures below.
+
+=========== ============ =========== ============ ==========
+Scene       Setup WNS    Hold WNS    Markers      Unrouted
+=========== ============ =========== ============ ==========
+func SS     +0.6 ps      +44.6 ps    0            0
+func FF     +154.1 ps    +14.1 ps
+shift SS    +393.2 ps    +34.4 ps
+shift FF    +490.8 ps    +13.0 ps
+=========== ============ =========== ============ ==========
