@@ -184,8 +184,14 @@ Bits        Field     Meaning
 [31:8]      PSN       ``una`` of the QP, the rewind PSN
 [47:32]     LENGTH    Length of the packet with that PSN
 [111:48]    HADDR     Host address of the packet with that PSN
-[127:112]             Zero
+[127:112]   NUMBER    Request number
 =========== ========= =======================================================
+
+Requests are numbered in the order in which the block issues them, from 0
+after a core reset, modulo 65,536. Each request carries its own number, and
+consecutive requests carry consecutive numbers. A request that is offered
+again after a DMA reset keeps its number, so the host can drop a request
+whose number it has already taken.
 
 The request is an open-ended rewind. Every stored packet of the QP is
 retired with it. From then on, packets of the QP on ingress are discarded

@@ -808,10 +808,10 @@ they differ, and each is checked in the models.
   the QP, and pushes the refetch request into the FIFO only after the flush
   walk's last write. A pending refetch waits while other QPs are served,
   and a replay request clears it.
-* Each refetch request carries a request number in ``rf_data[127:112]``. A
+* Each refetch request carries a request number in ``rf_data[127:112]``,
+  counted from 0 after a core reset as requests enter the refetch FIFO. A
   request offered again after a DMA reset keeps its number, so the host can
-  drop a request whose number it has already taken. This rule is not built
-  yet: the RTL still sends these bits as zero.
+  drop a request whose number it has already taken.
 
 The models hold only one to two QPs, three to four descriptors and four
 pages. They leave out the flush at the retry limit and the timeout scan,

@@ -460,6 +460,9 @@ package rpb_model_pkg;
     // ACK unit occupancy, for the latest cycle by which a retire took effect
     longint       ack_busy_until;
 
+    // Number of the next refetch request, counted from 0 after a core reset
+    logic [15:0]  next_number;
+
     // Knobs set by the run
     int           pages;
     bit           evictions_possible;
@@ -555,6 +558,7 @@ package rpb_model_pkg;
       timing_written_at = 0;
       ack_busy_until = 0;
       rewinds_active = 0;
+      next_number    = '0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1177,6 +1181,7 @@ package rpb_model_pkg;
       logic [23:0] psn;
       logic [15:0] length;
       logic [63:0] haddr;
+      logic [15:0] number;
       rpb_qp_state s;
       bit          found;
       logic [23:0] una_low;
@@ -1185,18 +1190,31 @@ package rpb_model_pkg;
       psn    = data[31:8];
       length = data[47:32];
       haddr  = data[111:48];
+      number = data[127:112];
       s      = qps[qp];
       qp_out  = qp;
       psn_out = psn;
 
-      if (data[127:112] != '0)
-        fail($sformatf("refetch request of QP %0d has nonzero bits above 111", qp));
-
-      // A request that met a DMA reset may come twice
-      if (s.have_request && data == s.last_request && dma_reset_since) begin
-        duplicate_requests++;
-        return 0;
+      // A request that met a DMA reset may come twice, with its number kept
+      if (s.have_request && data[111:0] == s.last_request[111:0] && dma_reset_since) begin
+        if (number == s.last_request[127:112]) begin
+          duplicate_requests++;
+          return 0;
+        end
+        if (s.in_rewind) begin
+          fail($sformatf("refetch request of QP %0d offered again with number %0d, first as %0d",
+                         qp, number, s.last_request[127:112]));
+          return 0;
+        end
       end
+
+      // Request number. After a wrong one the count follows the request, so
+      // that one fault gives one error.
+      if (number != next_number)
+        fail($sformatf("refetch request of QP %0d carries number %0d, expected %0d", qp, number,
+                       next_number));
+      next_number = number + 16'd1;
+
       if (s.in_rewind) begin
         fail($sformatf("second refetch request of QP %0d while its rewind to %h lasts", qp,
                        s.rewind_psn));

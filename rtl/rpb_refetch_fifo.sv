@@ -33,7 +33,7 @@ module rpb_refetch_fifo (
   endfunction
 
   // Crossing state
-  logic [111:0] entry [4];
+  logic [127:0] entry [4];
   logic [2:0]   write_gray;
   logic [2:0]   freed_gray;
   logic [2:0]   delivered_gray;
@@ -43,13 +43,14 @@ module rpb_refetch_fifo (
   // Core side
   // --------------------------------------------------------------------------
 
-  logic [2:0] write_pointer;
-  logic [2:0] delivered_gray_core;
-  logic [2:0] delivered_gray_settled;
-  logic       dma_reset_n_core;
-  logic       reader_active_core;
-  logic       full;
-  logic       request_take;
+  logic [2:0]  write_pointer;
+  logic [15:0] request_number;
+  logic [2:0]  delivered_gray_core;
+  logic [2:0]  delivered_gray_settled;
+  logic        dma_reset_n_core;
+  logic        reader_active_core;
+  logic        full;
+  logic        request_take;
 
   // The DMA reset is seen at once, and the pointer restore that follows it
   // through the reader's own flag.
@@ -85,6 +86,7 @@ module rpb_refetch_fifo (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       write_pointer          <= 3'd0;
+      request_number         <= 16'd0;
       write_gray             <= 3'd0;
       delivered_gray_settled <= 3'd0;
       freed_gray             <= 3'd0;
@@ -94,8 +96,9 @@ module rpb_refetch_fifo (
         freed_gray <= delivered_gray_settled;
       end
       if (request_take) begin
-        write_pointer <= write_pointer + 3'd1;
-        write_gray    <= to_gray(write_pointer + 3'd1);
+        write_pointer  <= write_pointer + 3'd1;
+        request_number <= request_number + 16'd1;
+        write_gray     <= to_gray(write_pointer + 3'd1);
       end
     end
   end
@@ -104,7 +107,7 @@ module rpb_refetch_fifo (
   // enable in front of every bit
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic         gated_clock;
-    logic [111:0] value;
+    logic [127:0] value;
 
     rpb_clock_gate u_gate (
       .clock       (clock),
@@ -114,7 +117,7 @@ module rpb_refetch_fifo (
     );
 
     always_ff @(posedge gated_clock) begin
-      value <= request_data;
+      value <= {request_number, request_data};
     end
 
     assign entry[e] = value;
@@ -138,7 +141,7 @@ module rpb_refetch_fifo (
   logic         available;
   logic         load;
   logic         offer_valid;
-  logic [111:0] request_out;
+  logic [127:0] request_out;
 
   rpb_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_core_state_sync (
     .clock    (dma_clock),
@@ -173,7 +176,7 @@ module rpb_refetch_fifo (
   assign output_free   = !rf_valid || rf_ready;
 
   // Next states of the offer, so that the entry to fetch is a flop. Its
-  // select reaches 112 multiplexers at the core side's entries, across the
+  // select reaches 128 multiplexers at the core side's entries, across the
   // die from the port.
   logic       offer_next;
   logic       stale_next;
@@ -249,9 +252,7 @@ module rpb_refetch_fifo (
   );
 
   always_ff @(posedge output_clock) begin
-    rf_data[111:0] <= request_out;
+    rf_data <= request_out;
   end
-
-  assign rf_data[127:112] = 16'd0;
 
 endmodule
