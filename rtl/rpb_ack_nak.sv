@@ -1039,6 +1039,8 @@ module rpb_ack_nak
   logic           scan_take;
   logic [QPS-1:0] progress_set;
   logic [QPS-1:0] progress_clear;
+  logic           progress_pending;
+  qp_t            progress_pending_qp;
 
   // The QPs are visited in pairs, one in each bank, and either QP of the
   // pair may go first. The scan takes the bank that the operation chosen
@@ -1131,7 +1133,8 @@ module rpb_ack_nak
   assign visit_raw         = (serving_valid && serving_qp == visit_qp ? serving_next_low : visit_next_low)
                            - visit_una;
   assign visit_outstanding = visit_state == QP_STATE_NORMAL && visit_raw != 11'd0 && visit_raw <= 11'd1024;
-  assign visit_idle        = visit_outstanding && !progress[visit_qp];
+  assign visit_idle        = visit_outstanding && !progress[visit_qp]
+                           && !(progress_pending && progress_pending_qp == visit_qp);
   assign visit_count       = idle[visit_qp] + 3'd1;
 
   // A timeout waits for the queue; the count stays so the next visit retries
@@ -1152,11 +1155,24 @@ module rpb_ack_nak
     end
   end
 
-  // ACK progress since the last visit
+  // ACK progress since the last visit. The retire is registered before it
+  // sets the QP's flag, so that the walk's decision does not fan out to
+  // every flag. A visit sees a registered retire of its QP as progress, and
+  // its clear takes the registered set with it, so the flags read as if the
+  // retire had set them at once.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      progress_pending <= 1'b0;
+    end else begin
+      progress_pending <= retire_now && current.state == QP_STATE_NORMAL && !current.walk_all;
+    end
+    progress_pending_qp <= current.qp;
+  end
+
   always_comb begin
     progress_set   = '0;
     progress_clear = '0;
-    progress_set[current.qp] = retire_now && current.state == QP_STATE_NORMAL && !current.walk_all;
+    progress_set[progress_pending_qp] = progress_pending;
     progress_clear[visit_qp] = visiting;
   end
 
@@ -1164,7 +1180,7 @@ module rpb_ack_nak
     if (!reset_n) begin
       progress <= '0;
     end else begin
-      progress <= (progress & ~progress_clear) | progress_set;
+      progress <= (progress | progress_set) & ~progress_clear;
     end
   end
 
