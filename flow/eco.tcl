@@ -19,7 +19,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Fillers come out so that repair cells can go anywhere, and back after it
 remove_fillers
 
-# Rounds of setup, hold and electrical repair, each routed and extracted
+# Rounds of setup, hold and electrical repair, each routed and extracted.
+# The repair aims 2 ps past zero, since its extraction and the sign-off
+# command's differed by up to 3 ps in run 9, and takes any gain, so that a
+# miss of under 1 ps still gets the narrow-miss steps (rerouting late nets
+# that go round, moving late registers' clocks).
+set repair_routed_args {-all_gains -setup_margin 2}
 source_hook routed_repair
 
 filler_placement $eco_filler_cells
