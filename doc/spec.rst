@@ -598,6 +598,15 @@ taps the 63% start gives the outline in the table below, which is a limit
 from the freeze on. A later RTL change needs a reason from a report, a
 review or a failing test.
 
+Two changes followed the freeze, each with its reason. Commit a7624be builds
+the refetch request number of section 11, because the sign-off structure
+check of run 9 found ``rf_data[127:112]`` constant. Commit b672f8b registers
+the retire of the ACK/NAK walk before it sets its QP's progress flag, because
+with the first change the placement of run 10 missed by 73.7 ps on that
+flag's fan-out (runs/10_request_number.rst). Together they add 105 registers
+(31,806 in all), and synthesis gives 105,939 cells, 41 fewer than at the
+freeze, so the outline stays.
+
 =============== ========================= ==============
 Outline         Size (um)                 Area (um2)
 =============== ========================= ==============
