@@ -227,3 +227,47 @@ func FF     +154.1 ps    +14.1 ps
 shift SS    +393.2 ps    +34.4 ps
 shift FF    +490.8 ps    +13.0 ps
 =========== ============ =========== ============ ==========
+
+7. A Planned core_clk Trunk
+---------------------------
+
+The insertion of run 9 was measured pin by pin on its routed database with
+the sign-off parasitics at SS. The port buffer and the clock mux take
+58.7 ps, the tree 8.1 buffer levels on average (225.6 ps), 0.6 clock gates
+(16.7 ps) and 82.7 ps of wire. The mean over the flops is 378.1 ps. The
+latest sinks sit behind the 49 large clock gates (store pairs, store read
+groups, ingress skid, descriptor banks), whose branches run 209 to 265 um
+at slews of 69 to 87 ps.
+
+The trunk of the plan was then built on run 9's placement: three BUFx24
+SLVT buffers in a line from the clock mux to the flops' centroid, about
+240 um, with double width and spacing on M6 and M7 for its two long nets,
+and the tree builder's tree grown from its end. The flow's estimates
+favoured it, but its own extraction after routing did not, as the table
+shows. The trunk was not taken into the flow.
+
+====================================== ============= =============
+Figure at SS (routed, flow extraction) Run 9 tree    With trunk
+====================================== ============= =============
+core_clk insertion, latest sink        392.4 ps      409.3 ps
+core_clk insertion, mean               375.6 ps      373.7 ps
+core_clk skew                          40.1 ps       49.7 ps
+SRAM pins missing their lead           19            17
+Setup WNS at global route              -27.9 ps      -7.3 ps
+Routed repair, setup and hold          +0.6, +13.0   +0.5, +15.5
+====================================== ============= =============
+
+Plain leaves came about 7 ps earlier, but the branches behind the large
+gates came 17 ps later, and the trunk's double-width wire still cost 13
+and 16.5 ps on its two segments. Two other structures were tried at the
+clock-tree stage and dropped: the builder given the list of tap nets,
+which gave every gate a root buffer of its own and 269 ps of skew, and
+the large gates fed one level higher, which slowed the upper nets. The
+cause of the insertion is the large gates' branches, so the next attempt
+is copies of those gates by region or their feed from early nodes, as the
+SRAMs are fed.
+
+The same work found a likely cause of the SRAM lead misses. Right after
+the tree is built, the timer of the clock-tree session reads the latest
+flop at 372.0 ps, and the same database read again reads 400.3 ps. The
+SRAM taps are chosen on the first figures.
