@@ -74,7 +74,7 @@ The table lists every finding with its status in the design as it stands.
        the staging row.
      - Serious
      - Two stacks of three and two below pair 7, facing across one channel.
-     - Floorplan check script; run 9, routed, with the sign-off command's
+     - Floorplan check script; run 11, routed, with the sign-off command's
        macro and placement checks (both pass)
    * - 7
      - Offsets made by delaying flops push them past the 380 ps insertion
@@ -84,8 +84,8 @@ The table lists every finding with its status in the design as it stands.
      - SRAM clocks are tapped upstream of their local leaves. No flop is
        delayed for an offset.
      - Insertion, offset and hold-fix checks of ``make signoff-scripts`` on
-       run 9 at SS and FF (doc/useful_skew.rst); hold-fix area passes
-       (5.72%), while insertion at SS (395.9 ps) and 19 of 35 leads miss
+       run 11 at SS and FF (doc/useful_skew.rst); hold-fix area passes
+       (6.06%), while insertion at SS (411.6 ps) and 14 of 35 leads miss
        and stand in signoff/pending
    * - 8
      - One-beat packets of even QPs need a QP record read and write every
@@ -137,7 +137,8 @@ The table lists every finding with its status in the design as it stands.
      - Every port has a delay in both modes.
      - ``signoff run --early`` in both modes; the full sign-off run of
        run 9, which times every port in both modes and finds every port
-       check met
+       check met; in run 11 nine ACK input paths miss setup at SS by up to
+       5.2 ps and stand in signoff/pending
    * - 15
      - The plan misstated the macros' write masks and the derate, claimed
        that equal SRAM leads help SRAM-to-SRAM hops, and left clock OCV out

@@ -50,7 +50,7 @@ QP-table-to-descriptor hop gains nothing from skew.
 2. Arrivals
 ===========
 
-The arrivals are those of run 9 (runs/09_both_modes.rst). They are
+The arrivals are those of run 11 (runs/11_registered_retire.rst). They are
 nominal (derates off), from the parasitics that the sign-off command
 extracted from the layout after the repair on extracted wires, which are
 the same at both corners on this kit. They were measured by
@@ -61,62 +61,66 @@ lead at SS and FF.
 =============================================== ======= ======= ======= ======= ======= ======= =======
 SRAM clock pin                                  SS SRAM SS flop SS lead FF SRAM FF flop FF lead Planned
 =============================================== ======= ======= ======= ======= ======= ======= =======
-``u_desc_table.g_bank[0].u_ram.u_macro/clk``      362.1   384.6    22.5   252.2   267.9    15.6   50/35
-``u_desc_table.g_bank[1].u_ram.u_macro/clk``      364.3   385.0    20.8   254.9   267.8    13.0   50/35
-``u_desc_table.g_bank[2].u_ram.u_macro/clk``      357.1   381.3    24.3   247.8   264.8    17.0   50/35
-``u_desc_table.g_bank[3].u_ram.u_macro/clk``      311.1   375.7    64.6   221.6   260.3    38.7   50/35
-``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   302.6   295.7    -6.9   215.1   210.1    -4.9   30/20
-``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   356.1   380.3    24.3   248.4   263.3    14.9   50/35
-``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   262.0   294.6    32.6   186.4   208.4    21.9   30/20
-``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   360.9   381.3    20.4   251.7   263.9    12.2   50/35
-``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   259.6   294.2    34.6   184.5   207.8    23.4   30/20
-``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   330.9   380.2    49.3   236.0   264.2    28.2   50/35
-``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   268.1   295.7    27.6   196.6   210.0    13.4   30/20
-``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   349.9   380.4    30.5   253.2   263.9    10.7   50/35
-``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   247.5   294.5    47.0   177.6   208.3    30.7   30/20
-``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   327.4   382.0    54.6   228.8   264.5    35.7   50/35
-``u_page_link.u_ram.u_macro/clk``                 332.9   381.8    49.0   233.0   266.5    33.4   50/35
-``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       316.9   380.2    63.3   222.3   265.5    43.2   50/35
-``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       317.1   380.2    63.1   222.4   265.5    43.1   50/35
-``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       326.9   382.3    55.4   228.8   266.6    37.8   50/35
-``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       327.1   382.3    55.2   229.0   266.6    37.6   50/35
-``u_store.g_pair[0].u_bank_hi.u_macro/clk``       374.4   377.0     2.6   260.9   260.1    -0.7   50/35
-``u_store.g_pair[0].u_bank_lo.u_macro/clk``       382.4   377.0    -5.4   268.5   260.6    -7.9   50/35
-``u_store.g_pair[1].u_bank_hi.u_macro/clk``       361.7   377.4    15.7   259.1   264.5     5.4   50/35
-``u_store.g_pair[1].u_bank_lo.u_macro/clk``       342.7   376.8    34.1   241.9   261.2    19.2   50/35
-``u_store.g_pair[2].u_bank_hi.u_macro/clk``       336.4   379.0    42.6   244.4   264.1    19.7   50/35
-``u_store.g_pair[2].u_bank_lo.u_macro/clk``       311.0   378.5    67.5   222.6   264.9    42.3   50/35
-``u_store.g_pair[3].u_bank_hi.u_macro/clk``       318.2   382.5    64.3   235.0   267.7    32.6   50/35
-``u_store.g_pair[3].u_bank_lo.u_macro/clk``       308.4   382.0    73.6   225.8   266.9    41.1   50/35
-``u_store.g_pair[4].u_bank_hi.u_macro/clk``       343.1   379.2    36.1   242.3   266.2    23.9   50/35
-``u_store.g_pair[4].u_bank_lo.u_macro/clk``       340.5   380.5    39.9   250.1   266.9    16.8   50/35
-``u_store.g_pair[5].u_bank_hi.u_macro/clk``       331.6   376.9    45.4   244.0   262.8    18.8   50/35
-``u_store.g_pair[5].u_bank_lo.u_macro/clk``       309.8   377.2    67.4   224.3   264.1    39.8   50/35
-``u_store.g_pair[6].u_bank_hi.u_macro/clk``       312.6   377.8    65.2   226.7   261.7    35.0   50/35
-``u_store.g_pair[6].u_bank_lo.u_macro/clk``       298.8   377.4    78.6   214.3   261.3    47.0   50/35
-``u_store.g_pair[7].u_bank_hi.u_macro/clk``       300.9   378.5    77.6   224.4   263.7    39.3   50/35
-``u_store.g_pair[7].u_bank_lo.u_macro/clk``       299.7   378.6    78.9   222.8   262.6    39.8   50/35
+``u_desc_table.g_bank[0].u_ram.u_macro/clk``      386.5   392.3     5.8   269.7   268.5    -1.2   50/35
+``u_desc_table.g_bank[1].u_ram.u_macro/clk``      380.0   395.5    15.5   261.8   271.0     9.2   50/35
+``u_desc_table.g_bank[2].u_ram.u_macro/clk``      379.1   396.6    17.5   260.8   271.7    10.9   50/35
+``u_desc_table.g_bank[3].u_ram.u_macro/clk``      355.6   395.4    39.8   243.2   270.5    27.3   50/35
+``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   295.8   287.2    -8.5   213.3   207.3    -6.0   30/20
+``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   364.6   401.9    37.3   255.3   277.2    22.0   50/35
+``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   257.7   285.0    27.3   186.9   204.6    17.7   30/20
+``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   360.4   401.7    41.2   250.8   276.7    25.9   50/35
+``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   252.1   283.9    31.7   182.3   203.3    20.9   30/20
+``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   339.9   402.0    62.2   240.4   278.1    37.7   50/35
+``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   255.6   287.1    31.4   190.5   207.1    16.7   30/20
+``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   365.9   402.3    36.4   253.8   278.3    24.5   50/35
+``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   241.0   284.5    43.5   176.8   204.0    27.1   30/20
+``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   346.7   402.7    56.0   246.6   277.5    30.9   50/35
+``u_page_link.u_ram.u_macro/clk``                 368.8   390.4    21.6   251.4   268.7    17.3   50/35
+``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       366.1   387.5    21.4   251.2   265.9    14.7   50/35
+``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       353.4   387.5    34.1   246.3   265.9    19.6   50/35
+``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       351.2   389.3    38.1   238.8   267.1    28.4   50/35
+``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       326.4   389.3    62.8   224.1   267.1    43.0   50/35
+``u_store.g_pair[0].u_bank_hi.u_macro/clk``       369.9   388.6    18.7   260.3   266.6     6.3   50/35
+``u_store.g_pair[0].u_bank_lo.u_macro/clk``       377.3   388.6    11.3   271.3   266.7    -4.7   50/35
+``u_store.g_pair[1].u_bank_hi.u_macro/clk``       354.6   390.3    35.7   256.6   268.1    11.5   50/35
+``u_store.g_pair[1].u_bank_lo.u_macro/clk``       342.6   389.5    46.9   245.5   267.0    21.5   50/35
+``u_store.g_pair[2].u_bank_hi.u_macro/clk``       293.2   389.2    96.0   213.5   264.9    51.4   50/35
+``u_store.g_pair[2].u_bank_lo.u_macro/clk``       308.8   389.1    80.3   228.3   266.2    37.9   50/35
+``u_store.g_pair[3].u_bank_hi.u_macro/clk``       345.6   393.0    47.4   242.0   266.9    24.9   50/35
+``u_store.g_pair[3].u_bank_lo.u_macro/clk``       332.4   390.8    58.3   230.1   264.3    34.2   50/35
+``u_store.g_pair[4].u_bank_hi.u_macro/clk``       326.0   396.1    70.1   230.4   271.4    41.0   50/35
+``u_store.g_pair[4].u_bank_lo.u_macro/clk``       325.7   395.2    69.5   230.1   270.0    39.9   50/35
+``u_store.g_pair[5].u_bank_hi.u_macro/clk``       340.1   395.4    55.3   247.4   270.4    23.0   50/35
+``u_store.g_pair[5].u_bank_lo.u_macro/clk``       332.2   395.6    63.4   240.7   271.0    30.3   50/35
+``u_store.g_pair[6].u_bank_hi.u_macro/clk``       345.6   399.3    53.6   246.1   274.6    28.4   50/35
+``u_store.g_pair[6].u_bank_lo.u_macro/clk``       343.4   397.4    54.0   244.0   272.1    28.0   50/35
+``u_store.g_pair[7].u_bank_hi.u_macro/clk``       335.2   401.1    65.9   242.6   278.0    35.5   50/35
+``u_store.g_pair[7].u_bank_lo.u_macro/clk``       339.2   400.3    61.2   246.1   276.2    30.1   50/35
 =============================================== ======= ======= ======= ======= ======= ======= =======
 
 3. Status
 =========
 
-The schedule is not met. In run 9, 19 of 35 pins miss the 15 ps tolerance
-at SS and 14 of 35 at FF (30 and 22 in run 7). The taps are placed from
-tap delays measured on the placed design, before timing repair, hold
-buffers and routing move the tree's arrivals. Two kinds of miss remain.
+The schedule is not met. In run 11, 14 of 35 pins miss the 15 ps tolerance
+at SS and 11 of 35 at FF (19 and 14 in run 9, 30 and 22 in run 7). The taps
+are placed from tap delays measured on the placed design, before timing
+repair, hold buffers and routing move the tree's arrivals. The timer of the
+clock-tree session also reads the latest flop some 28 ps earlier than the
+same database read again, and the taps are chosen on its figures. Two kinds
+of miss remain.
 
-* Leads too short (11 pins): store pairs 0 and 1 (-5.4 to 34.1 ps against
-  50 ps at SS), descriptor banks 0 to 2 (20.8 to 24.3 ps), the write clocks
-  of egress FIFO slices 0, 1 and 3 (20.4 to 30.5 ps) and the read clock of
-  slice 0 (-6.9 ps against 30 ps). The early nodes near them already carry
-  two taps each, and the flow finds no other node that promises a gain.
-* Leads too long (8 pins): the staging macros of pairs 2, 3, 5, 6 and 7
-  (65.2 to 78.9 ps) and the read clock of egress FIFO slice 4 (47.0 ps
-  against 30 ps). Their tap wires run for 100 um and more on M6 and M7,
-  which the placed estimate prices higher than extraction finds, so the
-  taps come out earlier than the flow measured them.
+* Leads too short (9 pins): store pair 0 (11.3 and 18.7 ps against 50 ps
+  at SS), descriptor banks 0 to 2 (5.8 to 17.5 ps), the page links
+  (21.6 ps), both clocks of QP table bank 0 (21.4 and 34.1 ps) and the read
+  clock of egress FIFO slice 0 (-8.5 ps against 30 ps). The early nodes
+  near them already carry two taps each, and the flow finds no other node
+  that promises a gain.
+* Leads too long (5 pins): the staging macros of pairs 2 and 4 and the
+  upper bank of pair 7 (65.9 to 96.0 ps). Their tap wires run for 100 um
+  and more on M6 and M7, which the placed estimate prices higher than
+  extraction finds, so the taps come out earlier than the flow measured
+  them.
 
 The miss stands in signoff/pending (sram_offsets). Hold at every SRAM input
-is met at both corners in run 9 by the repair, with 5.72% of the cell area
+is met at both corners in run 11 by the repair, with 6.06% of the cell area
 in hold buffers, so the misses cost area rather than timing.
