@@ -605,7 +605,9 @@ the retire of the ACK/NAK walk before it sets its QP's progress flag, because
 with the first change the placement of run 10 missed by 73.7 ps on that
 flag's fan-out (runs/10_request_number.rst). Together they add 105 registers
 (31,806 in all), and synthesis gives 105,939 cells, 41 fewer than at the
-freeze, so the outline stays.
+freeze. The floorplan still sizes the core from the synthesized cell area,
+so the die of run 11 is 355.27 x 222.48 um (79,040 um2), 0.49 um wider than
+the outline above, which it exceeds.
 
 =============== ========================= ==============
 Outline         Size (um)                 Area (um2)

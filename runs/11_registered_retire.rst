@@ -103,12 +103,16 @@ four alone with the same constraints, and the early run on run 11's
 placement passed sdc, constrained and exceptions. They stand in
 signoff/pending until a run on their own judges them.
 
-The routing check had not finished when this record was written. It
-checks the die tile by tile, and in two tiles (17 and 21) the router's
-checker reported markers (Lef58EolKeepOut, spacing, corner spacing and
-minimum width, 69 in tile 17), which the check was narrowing down by
-smaller windows. The flow's own run of the router's checker on the same
-database reported none.
+The routing check passed 6 of 6 items. In two tiles (17 and 21) the
+router's checker first reported markers (69 in tile 17, most of them
+end-of-line keep-outs), which the check cleared by smaller windows, as it
+does for markers at a tile's edge. The verdict is SIGNOFF FAIL, with 23
+checks passed and slack, clocks, sdc, constrained and exceptions failed.
+The run wrote runs/signoff.csv.
+
+The die is 355.27 x 222.48 um (79,040 um2), against the outline of
+354.78 x 222.48 um frozen at fb3fa90, because the floorplan sizes the core
+from the synthesized cell area, which the two RTL changes moved.
 
 Every other check passed: structure (the request number is no longer
 constant), crossings, equivalence, RTL, gate-level simulation, placement,
