@@ -82,3 +82,8 @@ min    = 1000
 [[goal]]
 figure = "bench_store_reads_per_kcycle"
 min    = 1000
+
+# Outline frozen with the RTL: 354.78 x 222.48 um, 63% starting utilization at 1.6 to 1
+[[goal]]
+figure = "die_area_um2"
+max    = 78932
