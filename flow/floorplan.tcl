@@ -18,10 +18,12 @@ proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 # Synthesized cell and macro areas
 set cell_area  0.0
 set macro_area 0.0
+set pairs      0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+    if {[string match *u_bank_lo* [$inst getName]]} { incr pairs }
 }
 
 # Taps come every 25 um in each row and count towards utilization, so the
@@ -38,21 +40,29 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # The die, margins included, has the aspect ratio. The staging macros stand on
 # the macro grid with their tops in the last row, which the halo then cuts.
 set margin $core_margin
-set core_height [expr {(-2.4 * $margin + sqrt(5.76 * $margin * $margin + 6.4 * $core_area)) / 3.2}]
-set bank_height [expr {[[[ord::get_db] findMaster fakeram_256x128] getHeight] / double($dbu)}]
-set core_height [expr {$bank_height + [snap [expr {$core_height - $bank_height}] $macro_grid_y]}]
-set core_height [snap_up $core_height $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+if {$pairs == $frozen_pairs} {
+    lassign $frozen_die die_width die_height
+    set core_width  [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+    set taps        [expr {($core_height / $row_height) * ($core_width / 25.0 + 2)}]
+} else {
+    set core_height [expr {(-2.4 * $margin + sqrt(5.76 * $margin * $margin + 6.4 * $core_area)) / 3.2}]
+    set bank_height [expr {[[[ord::get_db] findMaster fakeram_256x128] getHeight] / double($dbu)}]
+    set core_height [expr {$bank_height + [snap [expr {$core_height - $bank_height}] $macro_grid_y]}]
+    set core_height [snap_up $core_height $row_height]
+    set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+    set die_width   [expr {$core_width + 2 * $margin}]
+    set die_height  [expr {$core_height + 2 * $margin}]
+}
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area [expr {$taps * $tap_area}] $core_width $core_height $die_width $die_height \
+    [expr {100 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------------
 # Macros by role

@@ -26,7 +26,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline from the synthesized area: cells, taps and macros over the core
+# The outline was frozen with the RTL at eight pairs. Other pair counts size
+# the core from the synthesized area: cells, taps and macros over the core.
+set frozen_pairs     8
+set frozen_die       {354.78 222.48}
 set core_utilization 0.63
 set die_aspect       1.6
 set core_margin      2.16

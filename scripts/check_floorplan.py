@@ -192,6 +192,12 @@ def check_outline(result, design, settings):
     result.check(width > height, "outline long side east-west", f"{width / 1000:.2f} x {height / 1000:.2f} um")
     result.check(abs(width / height - aspect) <= 0.02 * aspect, "outline aspect ratio",
                  f"{width / height:.3f} against {aspect}")
+    pairs = sum(1 for name in design["components"] if "u_bank_lo" in name)
+    if pairs == int(settings.get("frozen_pairs", 8)):
+        frozen = [round(float(size) * design["dbu"]) for size in settings["frozen_die"].split()]
+        result.check([width, height] == frozen, "outline at the frozen size",
+                     f"{width / 1000:.2f} x {height / 1000:.2f} um against {frozen[0] / 1000:.2f} x {frozen[1] / 1000:.2f} um",
+                     key="outline")
 
 
 def check_utilization(result, floorplan, cells, settings):
