@@ -421,8 +421,9 @@ detailed_placement
 
 # Port budgets now count from the mean arrival at the port registers
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_constraints
 estimate_parasitics -placement
 
 repair_timing -setup

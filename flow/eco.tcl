@@ -19,6 +19,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Fillers come out so that repair cells can go anywhere, and back after it
 remove_fillers
 
+# The port reference is chosen again on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/10_eco_start.spef
+read_spef $build_dir/10_eco_start.spef
+read_constraints
+read_spef $build_dir/10_eco_start.spef
+
 # Rounds of setup, hold and electrical repair, each routed and extracted.
 # The repair aims 2 ps past zero, since its extraction and the sign-off
 # command's differed by up to 3 ps in run 9, and takes any gain, so that a

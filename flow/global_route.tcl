@@ -19,6 +19,8 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/report
 
 # Setup and hold repair on global-route parasitics, rerouting what it touches
 estimate_parasitics -global_routing
+read_constraints
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap

@@ -62,6 +62,25 @@ if {[info exists stage_modes]} {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Port budgets count from the register whose clock arrival is nearest the
+# mean, and the constraints choose it when they are read. Read before any
+# wire is estimated, they chose one 11 ps earlier than the extracted mean
+# (run 11), so each stage reads them again once its wires are estimated or
+# extracted, and then estimates or reads the wires again for the loads.
+proc read_constraints {} {
+    if {[info exists ::stage_modes]} {
+        foreach {mode sdc} $::stage_modes { read_sdc -mode $mode $sdc }
+        foreach {mode sdc} $::stage_modes {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+        set_mode [lindex $::stage_modes 0]
+    } else {
+        read_sdc $::env(FLOW_SDC)
+        set_propagated_clock [all_clocks]
+    }
+}
+
 # Stage outputs: the database for the next stage, a DEF for open tools and
 # the netlist
 proc save_stage {name} {

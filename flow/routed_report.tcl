@@ -113,6 +113,8 @@ record broken_supply_nets [llength $broken]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $reports/rpb.spef
 read_spef $reports/rpb.spef
+read_constraints
+read_spef $reports/rpb.spef
 
 # Endpoints without a check. The reset pins into their synchronizers are
 # bounded by set_max_delay alone, which check_setup does not count.
