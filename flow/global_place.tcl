@@ -14,6 +14,25 @@ foreach port {scan_mode scan_en} {
     insert_buffer -net $net -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# ACK skid beside the ACK pins. Far from them, its input wire and the hold
+# buffers of the 0 ps minimum delay added up against the setup budget.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set pins_x {}
+foreach bterm [$block getBTerms] {
+    if {![string match ack_* [$bterm getName]]} continue
+    foreach pin [$bterm getBPins] { lappend pins_x [[$pin getBBox] xMin] }
+}
+set core   [$block getCoreArea]
+set region [odb::dbRegion_create $block ack_skid]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [tcl::mathfunc::min {*}$pins_x] [$core yMin] \
+    [tcl::mathfunc::max {*}$pins_x] [expr {[$core yMin] + round($skid_band * $dbu)}]
+set group [odb::dbGroup_create $region ack_skid]
+foreach inst [$block getInsts] {
+    if {[string match u_ack_nak.ack_skid* [$inst getName]]} { $group addInst $inst }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 save_stage 4_global_place

@@ -118,6 +118,9 @@ set clock_layers      M4-M7
 set place_density     0.60
 set place_seed        1
 
+# Depth of the band by the ACK pins that holds the ACK skid register
+set skid_band         4.32
+
 # Area that setup repair may give for 1% of the period, in percent. At the
 # stock 1.2 the placed repair stopped 236 ps short; at 10 it came within
 # 10 ps for 1.4% more cell area.
