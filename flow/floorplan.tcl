@@ -40,6 +40,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # The die, margins included, has the aspect ratio. The staging macros stand on
 # the macro grid with their tops in the last row, which the halo then cuts.
 set margin $core_margin
+set bank_height [expr {[[[ord::get_db] findMaster fakeram_256x128] getHeight] / double($dbu)}]
 if {$pairs == $frozen_pairs} {
     lassign $frozen_die die_width die_height
     set core_width  [expr {$die_width - 2 * $margin}]
@@ -47,7 +48,6 @@ if {$pairs == $frozen_pairs} {
     set taps        [expr {($core_height / $row_height) * ($core_width / 25.0 + 2)}]
 } else {
     set core_height [expr {(-2.4 * $margin + sqrt(5.76 * $margin * $margin + 6.4 * $core_area)) / 3.2}]
-    set bank_height [expr {[[[ord::get_db] findMaster fakeram_256x128] getHeight] / double($dbu)}]
     set core_height [expr {$bank_height + [snap [expr {$core_height - $bank_height}] $macro_grid_y]}]
     set core_height [snap_up $core_height $row_height]
     set core_width  [snap [expr {$core_area / $core_height}] $site_width]
