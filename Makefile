@@ -49,7 +49,8 @@ test-check-routed:
 	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
 	    summary=tests/cases/routed_clean.txt; log=tests/cases/routed_clean.log; \
 	    case $$case in *.txt) summary=$$case;; *) log=$$case;; esac; \
-	    if $(ROUTED_CHECK) --summary $$summary --log $$log > $(FLOW)/check_case.txt; then \
+	    pending=$${case%.*}.pending; [ -f $$pending ] && pending="--pending $$pending" || pending=; \
+	    if $(ROUTED_CHECK) --summary $$summary --log $$log $$pending > $(FLOW)/check_case.txt; then \
 	        echo "$$case: passed, but should fail"; exit 1; \
 	    elif grep -qF "FAIL $$expect" $(FLOW)/check_case.txt; then \
 	        echo "$$case: fails on $$expect, as it should"; \

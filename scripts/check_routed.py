@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import re
 
 from check_result import CannotRun, Result, main_guard, number
@@ -18,6 +19,7 @@ args = parser.parse_args()
 
 SCENES = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
 MODES = ["func", "shift"]
+CORNERS = {"slow": "SS", "fast": "FF"}
 
 
 def read_summary(path):
@@ -49,9 +51,14 @@ def main():
         return values.get(key, "").strip() or "none"
 
     # Negative slack fails unless a pending row of the sign-off slack check
-    # lists it
-    if any(key == "rpb:slack" or key.startswith("rpb:slack:") for key in result.pending):
-        result.pending.add("slack")
+    # names its kind, mode and corner, as in rpb:slack:setup/func/SS, or
+    # covers them by a wildcard
+    def slack_key(kind, scene):
+        mode, corner = scene.split("_")
+        key = f"slack:{kind}/{mode}/{CORNERS[corner]}"
+        if any(row == "rpb:slack" or fnmatch.fnmatchcase("rpb:" + key, row) for row in result.pending):
+            result.pending.add(key)
+        return key
 
     # Constraints that match nothing, from the report's reading of the SDC
     try:
@@ -89,8 +96,8 @@ def main():
     for scene in SCENES:
         setup = value(f"setup_wns_ps_{scene}")
         hold = value(f"hold_wns_ps_{scene}")
-        result.check(setup >= 0, "slack", f"setup WNS {setup:.1f} ps in {scene}")
-        result.check(hold >= 0, "slack", f"hold WNS {hold:.1f} ps in {scene}")
+        result.check(setup >= 0, slack_key("setup", scene), f"setup WNS {setup:.1f} ps in {scene}")
+        result.check(hold >= 0, slack_key("hold", scene), f"hold WNS {hold:.1f} ps in {scene}")
 
     return result.finish()
 
