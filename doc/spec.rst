@@ -757,9 +757,14 @@ The SRAM leads of section 7 are the main hold plan.
 8.3 Size
 --------
 
-SLVT cells are at most 32% of all cells. ``BANK_PAIRS`` is set within 4 to 8
-to come nearest 80,000 instances, and no setting may exceed the 110,000
-synthesized cells that a sign-off run fits on the build machine.
+SLVT cells are at most 32% of all cells, and no setting of ``BANK_PAIRS``
+may exceed the 110,000 synthesized cells that a sign-off run fits on the
+build machine. The first estimate of the block was 80,000 instances. The
+measured count at ``BANK_PAIRS = 8`` is 105,939 synthesized cells (run 11),
+and about 127,000 placed instances once taps, port buffers and repair are in.
+``BANK_PAIRS`` stays 8, because the 28 SRAM macros of the block are those of
+eight pairs, and four pairs save only about 3.4% of the cells while they
+halve the staging store (runs/02_bank_pairs.rst).
 
 9. Throughput
 =============

@@ -5,8 +5,9 @@
 include = ["signoff/rpb.limits.toml", "signoff/power.toml"]
 design  = "design.json"
 
-# The RTL reading alone took over 15 minutes on a loaded machine in run 5
-patience = 2
+# The RTL reading alone took over 15 minutes on a loaded machine in run 5,
+# and the timing audit of func at SS passed 120 minutes in run 11
+patience = 3
 
 # Flow results, from the folder that -D flow= names
 [vars]
