@@ -194,3 +194,30 @@ $(FLOW)/routed/summary.txt: $(FLOW)/routed.sha | $(FLOW)/10_eco.odb
 
 .PHONY: routed-report
 routed-report: $(FLOW)/routed/summary.txt
+
+# ----------------------------------------------------------------------------
+# Flow extraction against the sign-off command's, one corner a session
+# ----------------------------------------------------------------------------
+
+SIGNOFF_PARASITICS ?= build/signoff/rpb/parasitics
+CORRELATION        := $(FLOW)/correlation
+
+$(CORRELATION)/flow_%.tsv: $(FLOW)/routed/summary.txt flow/correlation.tcl
+	@mkdir -p $(@D)
+	FLOW_INPUT_DB=$(FLOW)/10_eco.odb CORRELATION_CORNER=$* CORRELATION_SPEF=$(FLOW)/routed/rpb.spef CORRELATION_OUT=$@ \
+	$(subst THREADS=$(THREADS),THREADS=1,$(subst $(SDC_LAYOUT),$(SDC_FUNC),$(LAYOUT))) flow/correlation.tcl > $(@:.tsv=.log) 2>&1 \
+	|| { tail -5 $(@:.tsv=.log); exit 1; }
+
+$(CORRELATION)/signoff_%.tsv: $(SIGNOFF_PARASITICS)/%.spef $(FLOW)/10_eco.odb flow/correlation.tcl
+	@mkdir -p $(@D)
+	FLOW_INPUT_DB=$(FLOW)/10_eco.odb CORRELATION_CORNER=$* CORRELATION_SPEF=$< CORRELATION_OUT=$@ \
+	$(subst THREADS=$(THREADS),THREADS=1,$(subst $(SDC_LAYOUT),$(SDC_FUNC),$(LAYOUT))) flow/correlation.tcl > $(@:.tsv=.log) 2>&1 \
+	|| { tail -5 $(@:.tsv=.log); exit 1; }
+
+$(CORRELATION)/table.txt: $(foreach side,flow signoff,$(foreach corner,SS FF,$(CORRELATION)/$(side)_$(corner).tsv)) scripts/correlation_table.py
+	$(PYTHON) scripts/correlation_table.py --flow $(CORRELATION)/flow_SS.tsv $(CORRELATION)/flow_FF.tsv \
+	    --signoff $(CORRELATION)/signoff_SS.tsv $(CORRELATION)/signoff_FF.tsv > $@.new && mv $@.new $@
+	@cat $@
+
+.PHONY: correlation
+correlation: $(CORRELATION)/table.txt
