@@ -76,10 +76,13 @@ check-clock-tree:
 # Hold-fix area, SLVT share and utilization
 # ----------------------------------------------------------------------------
 
+# The hold buffers' share of the area by path class goes with it as a report.
 check-cell-area:
 	$(PYTHON) scripts/check_cell_area.py --def $(CHECK_FLOW)/$(CHECK_STAGE).def --floorplan $(CHECK_FLOW)/1_floorplan.def \
 	    --hold-limit $(HOLD_AREA_LIMIT_PCT) --slvt-limit $(SLVT_LIMIT_PCT) \
 	    --start-utilization $(START_UTILIZATION) --pending $(CHECK_PENDING)
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/hold_buffer_classes.py --netlist $(CHECK_NETLIST) | tee $(CHECK_DIR)/hold_classes.txt
 
 # ----------------------------------------------------------------------------
 # Netlist simulation with the kit's cell models
