@@ -605,9 +605,11 @@ the retire of the ACK/NAK walk before it sets its QP's progress flag, because
 with the first change the placement of run 10 missed by 73.7 ps on that
 flag's fan-out (runs/10_request_number.rst). Together they add 105 registers
 (31,806 in all), and synthesis gives 105,939 cells, 41 fewer than at the
-freeze. The floorplan still sizes the core from the synthesized cell area,
-so the die of run 11 is 355.27 x 222.48 um (79,040 um2), 0.49 um wider than
-the outline above, which it exceeds.
+freeze. Run 11 still sized the core from the synthesized cell area, and its
+die came out 0.49 um wider than the outline. From run 12 on, the floorplan
+takes the outline below from its settings at eight pairs, so the starting
+utilization is 63.1% (17,681 um2 of cells, 30,173 um2 of macros and about
+377 um2 of taps over the core).
 
 =============== ========================= ==============
 Outline         Size (um)                 Area (um2)
@@ -746,7 +748,31 @@ between the lookup cluster and the store. The record has the 393 ps to that
 register, and the register has the period less the setup, uncertainty and
 OCV to reach the farthest pair.
 
-8.2 Hold repair
+8.2 Repair margins
+------------------
+
+Port budgets count from the register whose clock arrival is nearest the
+mean of its clock's registers, and every layout stage chooses that register
+once its wires are estimated or extracted. Chosen on arrivals without wires,
+it was 11 ps early at SS in run 11, and the routed repair read +6.3 ps on
+input paths that sign-off read at -5.2 ps.
+
+With the register chosen on each extraction, the flow's routed extraction
+and the sign-off extraction of run 11 compare as follows (``make
+correlation``). The mean arrival at every interface's port registers and at
+the reference registers agrees within 2.7 ps at both corners, the flow's
+being the earlier. Over the 100 worst setup endpoints at SS the flow reads
+1.2 to 6.3 ps less slack than sign-off, because its extraction puts about
+13% more capacitance on the signal nets. Over the 100 worst hold endpoints at
+FF it reads between 1.4 ps less and 1.7 ps more.
+
+Over the 100 worst setup endpoints the flow is never the optimistic one, so
+no setup margin follows from the correlation. The routed repair keeps the
+2 ps past zero that it aimed at in run 11, which also covers a path whose
+two registers see the arrivals' difference of up to 2.2 ps at SS unequally.
+Its hold margin of 10 ps covers the 1.7 ps of optimism at FF.
+
+8.3 Hold repair
 ---------------
 
 Hold repair is held under 7% of the standard-cell area. About 2,960 SRAM
@@ -754,7 +780,7 @@ inputs each need 55 ps of hold (2,208 staging, 552 descriptor, 160 QP table,
 42 page link), which would take several thousand delay cells without skew.
 The SRAM leads of section 7 are the main hold plan.
 
-8.3 Size
+8.4 Size
 --------
 
 SLVT cells are at most 32% of all cells, and no setting of ``BANK_PAIRS``
