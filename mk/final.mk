@@ -20,8 +20,9 @@ picture-routed: $(ROUTED).odb
 	    $(ROUTED).def $(FLOW)/routed_full.png > $(FLOW)/picture_routed.log 2>&1
 	convert $(FLOW)/routed_full.png -resize 50% -colors 32 $(FLOW)/routed.png
 
-# From a clean checkout: the flow to GDS, every check of the sign-off
-# command, then the project's own checks of the routed design
-signoff: $(FLOW)/rpb.gds
+# From a clean checkout: the flow to GDS and the hand-off views, every
+# check of the sign-off command, then the project's own checks of the
+# routed design
+signoff: $(FLOW)/rpb.gds views
 	signoff run signoff/rpb.toml
 	$(MAKE) signoff-scripts
