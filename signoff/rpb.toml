@@ -177,3 +177,15 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed for integration
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/rpb.lef"
+built     = "build/views/rpb.lef"
+
+[[rebuilt]]
+committed = "views/rpb_*.lib"
+built     = "build/views/rpb_*.lib"
