@@ -1,0 +1,313 @@
+=====================================
+Lindenwood-RPB Integration Notes
+=====================================
+
+1. Hand-off Views
+=================
+
+The block ``rpb`` is handed to chip integration as one hard macro, placed
+four times on the 800G NIC, once for each 200G port. Every view is written
+from the routed database of the flow (``build/flow/10_eco.odb``) by
+``make views``, into ``build/views/``. ``make signoff`` builds them too, so
+one run from a clean checkout gives every deliverable. The views of a run
+that is not signed off carry its misses, which signoff/pending lists.
+
+The table lists the views.
+
+============== ==================================== =============================================
+View           File                                 Contents
+============== ==================================== =============================================
+Layout         ``rpb.gds``                          The flow's own GDS (``make gds``,
+                                                    scripts/write_gds.py), with the kit's cell
+                                                    and SRAM layouts merged in
+Abstract       ``rpb.lef``                          Outline, signal pins, supply pins on M9, and
+                                                    obstructions over the whole die on M1 to M8
+Timing models  ``rpb_SS.lib``, ``rpb_FF.lib``       One cell at each corner, func mode
+Netlists       ``rpb.v``, ``rpb_pg.v``              Routed netlist, without and with supply pins
+Parasitics     ``rpb_SS.spef``, ``rpb_FF.spef``     The flow's extraction of the routed wires
+Constraints    ``rpb_func.sdc``, ``rpb_shift.sdc``  One file for each mode, with every budget as
+                                                    a number
+============== ==================================== =============================================
+
+The LEF and the two Liberty files are also committed under views/, and the
+sign-off command holds them equal to the built ones. ``make update-views``
+copies newly built ones there. The other views are rebuilt and are never
+committed.
+
+Each view is written in a layout session of its own (flow/views.tcl), with
+one corner loaded for each timing model. With both corners loaded, a fast
+model would take the slow corner's clock-to-output times, which hides hold
+misses at the top. The models are written from the func constraints less
+their ``set_driving_cell`` lines, because the model would otherwise count
+the clock port's driver into every arc, while the top gives its own
+drivers. The model leaves out exceptions that have a ``-to`` list, so a
+reset pin is timed against its clock's setup there, rather than against the
+bound of section 4. The kit's extraction rules hold a single model, so the
+two SPEF files carry the same parasitics, and the corners differ only in
+their Liberty.
+
+The abstract blocks M8 as well as the signal layers, because the block's
+own supply mesh fills it. The top's grid must reach the block on M9 alone.
+
+The constraint files need nothing but themselves. Every sourced file and
+variable of constraints/ is resolved into numbers, and each exception keeps
+the reason that constraints/ gives for it. Times are in ps and loads in fF.
+
+2. Pins
+=======
+
+Every clock and reset pin sits at the southwest corner, where the NIC's
+clock spine drops. Each interface lies on the edge that faces its
+neighbour: ingress on the west edge, the ACK input and the refetch output
+on the south edge on either side of the lookup cluster, and egress on the
+east edge. The scan pins run along the south edge beside the clocks. Pins
+on the west and east edges are on M4, and those on the south edge on M5.
+Every pin is 0.084 um deep from the die's edge.
+
+.. generated: pins
+
+The table gives each signal port's side, layer and pin centres in run 11. A centre on the
+south or north edge is its x, and one on the west or east edge its y, in um from the
+southwest corner of the 355.266 x 222.480 um die.
+
+========= =============== ====== ===== ===== ==================
+Interface Port            Dir    Side  Layer Centre (um)
+========= =============== ====== ===== ===== ==================
+Clocks    core_clk        input  south M5    14.124
+Clocks    dma_clk         input  south M5    13.932
+Clocks    mac_clk         input  south M5    14.028
+Clocks    scan_clk        input  south M5    13.836
+Resets    core_rst_n      input  south M5    14.076
+Resets    dma_rst_n       input  south M5    13.980
+Resets    mac_rst_n       input  south M5    13.884
+Ingress   in_cfg          input  west  M4    70.188
+Ingress   in_haddr[63:0]  input  west  M4    46.428 to 68.700
+Ingress   in_len[15:0]    input  west  M4    55.452 to 68.076
+Ingress   in_psn[23:0]    input  west  M4    30.444 to 36.348
+Ingress   in_qp[7:0]      input  west  M4    83.772 to 85.980
+Ingress   in_tdata[255:0] input  west  M4    116.508 to 135.756
+Ingress   in_tkeep[31:0]  input  west  M4    93.276 to 103.884
+Ingress   in_tlast        input  west  M4    69.036
+Ingress   in_tready       output west  M4    62.652
+Ingress   in_tvalid       input  west  M4    60.972
+ACK       ack_data[63:0]  input  south M5    38.172 to 111.228
+ACK       ack_ready       output south M5    85.068
+ACK       ack_valid       input  south M5    83.916
+Refetch   rf_data[127:0]  output south M5    219.756 to 235.596
+Refetch   rf_ready        input  south M5    222.108
+Refetch   rf_valid        output south M5    222.156
+Egress    eg_abort        output east  M4    63.324
+Egress    eg_mgmt         output east  M4    63.612
+Egress    eg_tdata[255:0] output east  M4    48.300 to 122.268
+Egress    eg_tkeep[31:0]  output east  M4    71.388 to 77.388
+Egress    eg_tlast        output east  M4    62.988
+Egress    eg_tready       input  east  M4    61.452
+Egress    eg_tvalid       output east  M4    55.356
+Scan      scan_en         input  south M5    38.028
+Scan      scan_in[15:0]   input  south M5    14.172 to 36.924
+Scan      scan_mode       input  south M5    30.636
+Scan      scan_out[15:0]  output south M5    37.068 to 38.124
+========= =============== ====== ===== ===== ==================
+
+The supply pins of run 11 are upright straps over the die's height, as the table gives.
+
+=== ====== ===== ====== ========== ========== ===============
+Net Use    Layer Straps Width (um) Pitch (um) First at x (um)
+=== ====== ===== ====== ========== ========== ===============
+VDD power  M9    67     1.60       5.20       6.06
+VSS ground M9    68     1.60       5.20       3.46
+=== ====== ===== ====== ========== ========== ===============
+
+.. end generated: pins
+
+3. Clocks
+=========
+
+Each functional clock port drives its clock mux through one buffer beside
+the pin, and the block's tree starts at the mux. In shift, scan_clk reaches
+every register through the same muxes. The top's clock tree must deliver
+each clock to the port with its own insertion taken into account, because
+the block's latency below is not balanced to any other block. The Liberty
+models carry each clock's earliest and latest path to the block's
+registers as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+The specification limits the core_clk insertion delay to 380 ps at every
+sink, SRAM clock pins included (doc/spec.rst, section 7). Where a run
+exceeds it, signoff/pending lists the miss.
+
+.. generated: insertion
+
+The table gives the insertion delay of each clock from its port to the clock pins of
+run 11, on the views' own parasitics and without derates.
+
+======== ===== ====== ===== ============= ========= =========== ====================
+Clock    Mode  Corner Flops Earliest (ps) Mean (ps) Latest (ps) SRAM clock pins (ps)
+======== ===== ====== ===== ============= ========= =========== ====================
+core_clk func  SS     31317 365.9         392.7     410.8       287.3 to 385.3
+core_clk func  FF     31317 246.4         267.8     287.6       207.4 to 267.7
+mac_clk  func  SS     327   280.4         282.9     287.2       237.5 to 292.6
+mac_clk  func  FF     327   199.4         202.1     207.4       173.2 to 209.9
+dma_clk  func  SS     162   265.7         269.1     271.4       none
+dma_clk  func  FF     162   181.1         182.6     183.8       none
+scan_clk shift SS     31806 355.3         381.9     400.2       276.7 to 378.9
+scan_clk shift FF     31806 234.5         259.6     279.7       199.5 to 259.9
+======== ===== ====== ===== ============= ========= =========== ====================
+
+.. end generated: insertion
+
+4. Resets
+=========
+
+The three resets are active low and asynchronous to every clock. Each pin
+reaches only the two-flop synchronizer of its domain and, through logic
+alone, the valid or ready of the ports that its domain serves, so that no
+transfer is taken while the logic behind the port is in reset
+(doc/spec.rst, section 5.2, which also gives each reset's minimum length).
+The bound to the port mask includes that port's output budget. The pins
+have no hold check.
+
+.. generated: resets
+
+The table gives each reset pin of run 11 with the func mode's bounds from the pin to
+its synchronizer and through the port mask.
+
+========== ======== ===== ===== =========== ==================== ============ ====================
+Reset      Domain   Side  Layer Centre (um) To synchronizer (ps) To mask (ps) Masked ports
+========== ======== ===== ===== =========== ==================== ============ ====================
+core_rst_n core_clk south M5    14.076      600                  700          ack_ready, in_tready
+dma_rst_n  dma_clk  south M5    13.980      600                  900          rf_valid
+mac_rst_n  mac_clk  south M5    13.884      600                  1000         eg_tvalid
+========== ======== ===== ===== =========== ==================== ============ ====================
+
+.. end generated: resets
+
+5. Port Budgets
+===============
+
+Every data port is timed on one clock. An input's budget is the time that
+the neighbour's launch and the wire between the blocks may take after the
+clock edge, and an output's budget is the time left for the neighbour's
+wire and capture. Each ready takes the budget of its link, reversed. The
+minimum delays are 0 ps, so each input is held within the block against a
+neighbour that changes its data at the edge.
+
+5.1 Functional mode
+-------------------
+
+.. generated: budgets-func
+
+The table gives the port budgets of the func mode in the hand-off constraints of
+run 11. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+
+=============== ====== ======== ======== ========
+Port            Delay  Clock    Max (ps) Min (ps)
+=============== ====== ======== ======== ========
+in_cfg          input  core_clk 285      0
+in_haddr[63:0]  input  core_clk 285      0
+in_len[15:0]    input  core_clk 285      0
+in_psn[23:0]    input  core_clk 285      0
+in_qp[7:0]      input  core_clk 285      0
+in_tdata[255:0] input  core_clk 285      0
+in_tkeep[31:0]  input  core_clk 285      0
+in_tlast        input  core_clk 285      0
+in_tvalid       input  core_clk 285      0
+in_tready       output core_clk 285      0
+ack_data[63:0]  input  core_clk 355      0
+ack_valid       input  core_clk 355      0
+ack_ready       output core_clk 355      0
+rf_ready        input  dma_clk  500      0
+rf_data[127:0]  output dma_clk  500      0
+rf_valid        output dma_clk  500      0
+eg_tready       input  mac_clk  575      0
+eg_abort        output mac_clk  575      0
+eg_mgmt         output mac_clk  575      0
+eg_tdata[255:0] output mac_clk  575      0
+eg_tkeep[31:0]  output mac_clk  575      0
+eg_tlast        output mac_clk  575      0
+eg_tvalid       output mac_clk  575      0
+scan_in[13:0]   input  core_clk 285      0
+scan_in[14]     input  mac_clk  512      0
+scan_in[15]     input  dma_clk  400      0
+scan_out[13:0]  output core_clk 285      0
+scan_out[14]    output mac_clk  512      0
+scan_out[15]    output dma_clk  400      0
+=============== ====== ======== ======== ========
+
+Each budget counts from the clock's arrival at one register, near the clock's mean
+arrival at SS and FF alike, which the table names for run 11.
+
+======== =============================================
+Clock    Reference pin
+======== =============================================
+core_clk ``u_ack_nak.idle[0][0]$_DFFE_PP_/CLK``
+mac_clk  ``u_egress_fifo.eg_tdata[128]$_DFFE_PP_/CLK``
+dma_clk  ``u_refetch_fifo.rf_data[108]$_DFF_P_/CLK``
+======== =============================================
+
+.. end generated: budgets-func
+
+5.2 Scan shift mode
+-------------------
+
+The neighbours shift on the same scan_clk, and their launch and wire
+delays do not scale with its period, so the functional ports keep their
+functional budgets in shift. The scan ports take 40% of the scan_clk
+period.
+
+.. generated: budgets-shift
+
+The table gives the port budgets of the shift mode in the hand-off constraints of
+run 11. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+
+=============== ====== ======== ======== ========
+Port            Delay  Clock    Max (ps) Min (ps)
+=============== ====== ======== ======== ========
+in_cfg          input  scan_clk 285      0
+in_haddr[63:0]  input  scan_clk 285      0
+in_len[15:0]    input  scan_clk 285      0
+in_psn[23:0]    input  scan_clk 285      0
+in_qp[7:0]      input  scan_clk 285      0
+in_tdata[255:0] input  scan_clk 285      0
+in_tkeep[31:0]  input  scan_clk 285      0
+in_tlast        input  scan_clk 285      0
+in_tvalid       input  scan_clk 285      0
+in_tready       output scan_clk 285      0
+ack_data[63:0]  input  scan_clk 355      0
+ack_valid       input  scan_clk 355      0
+ack_ready       output scan_clk 355      0
+rf_ready        input  scan_clk 500      0
+rf_data[127:0]  output scan_clk 500      0
+rf_valid        output scan_clk 500      0
+eg_tready       input  scan_clk 575      0
+eg_abort        output scan_clk 575      0
+eg_mgmt         output scan_clk 575      0
+eg_tdata[255:0] output scan_clk 575      0
+eg_tkeep[31:0]  output scan_clk 575      0
+eg_tlast        output scan_clk 575      0
+eg_tvalid       output scan_clk 575      0
+scan_in[15:0]   input  scan_clk 2000     0
+scan_out[15:0]  output scan_clk 2000     0
+=============== ====== ======== ======== ========
+
+Each budget counts from the clock's arrival at one register, near the clock's mean
+arrival at SS and FF alike, which the table names for run 11.
+
+======== ============================================
+Clock    Reference pin
+======== ============================================
+scan_clk ``u_ack_nak.clear_seen_desc[5]$_DFF_P_/CLK``
+======== ============================================
+
+.. end generated: budgets-shift
+
+6. Regenerating the Figures
+===========================
+
+The tables of sections 2 to 5 are written by
+``make integration-tables RUN=N`` (scripts/integration_tables.py) from the
+built views: pins from the LEF, insertion delays from the clock arrivals at
+every sink at SS and FF on the views' parasitics (scripts/clock_arrivals.tcl,
+one session for each corner and mode), and the budgets and reset bounds from
+the hand-off constraints. ``RUN`` names the flow run, which each table's
+sentence gives. The target fails if a view is missing or unreadable, or if
+a marker of the tables is missing from this file.
