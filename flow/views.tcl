@@ -52,14 +52,21 @@ proc ruled_header {name description lines} {
 # Liberty of one corner, every Vt flavour and the macros. The SEQ views are
 # read from copies whose ICG arc has no condition, because an ICG whose SE is
 # held at 1 passes no rising edge in the timer, and shift holds SE at 1.
+# Each session writes its own copies, since sessions may run side by side.
+set session $step
+foreach name {VIEW_MODE VIEW_CORNER} {
+    if {[info exists ::env($name)]} { append session _$::env($name) }
+}
+set liberty_dir $views_dir/liberty/$session
+
 proc read_corner_liberty {corner {scene ""}} {
-    global platform_dir vt_flavours macro_masters views_dir
+    global platform_dir vt_flavours macro_masters liberty_dir
     set corner_option [expr {$scene eq "" ? {} : [list -corner $scene]}]
     foreach vt $vt_flavours {
         foreach group {AO INVBUF OA SIMPLE} {
             read_liberty {*}$corner_option [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
         }
-        set copy $views_dir/liberty/SEQ_${vt}VT_${corner}.lib
+        set copy $liberty_dir/SEQ_${vt}VT_${corner}.lib
         file mkdir [file dirname $copy]
         set text [read_text $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
         regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
