@@ -186,8 +186,8 @@ mac_rst_n  mac_clk  south M5    13.884      600                  1000         eg
 
 Every data port is timed on one clock. An input's budget is the time that
 the neighbour's launch and the wire between the blocks may take after the
-clock edge, and an output's budget is the time left for the neighbour's
-wire and capture. Each ready takes the budget of its link, reversed. The
+clock edge, and an output's budget is the time that the wire and the
+neighbour's setup take before the next edge. Each ready takes the budget of its link, reversed. The
 minimum delays are 0 ps, so each input is held within the block against a
 neighbour that changes its data at the edge.
 
