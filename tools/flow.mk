@@ -170,12 +170,14 @@ equiv: $(EQUIV)/claim.txt
 $(eval $(call stage,7_clock_tree,clock_tree,6_detail_place))
 $(eval $(call stage,8_global_route,global_route,7_clock_tree))
 $(eval $(call stage,9_detail_route,detail_route,8_global_route))
-$(eval $(call stage,10_eco,eco,9_detail_route))
+$(eval $(call stage,9_sram_leads,sram_leads,9_detail_route))
+$(eval $(call stage,10_eco,eco,9_sram_leads))
 
-.PHONY: cts groute droute
+.PHONY: cts groute droute leads
 cts: clock_tree
 groute: global_route
 droute: detail_route
+leads: sram_leads
 
 # ----------------------------------------------------------------------------
 # Routed design summary: wiring, macros, supplies and both modes' timing
