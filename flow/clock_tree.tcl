@@ -151,6 +151,17 @@ proc scheduled_lead {pin} {
 # Leads are judged on nominal arrivals, as the clock check takes them
 unset_timing_derate
 
+# The taps are timed on the late arrival with the derates off. The placement
+# estimate gives early paths lighter wire loads than late ones, so the mean
+# of early and late, which the other sections take, reads the latest flops
+# about 12 ps early and the leads 2 to 6 ps short of what the check and the
+# routed stages measure.
+proc late_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 [get_pins $pin] }
+    if {![regexp {\((\w+) \^\) r [-\d.]+:([-\d.]+)} $text -> clock late]} { return "" }
+    list $clock $late
+}
+
 # Each SRAM is driven by a tap of two buffers: a driver by a tree node, whose
 # input it shares, and a buffer at the clock pin. The pin loads 25 fF at the
 # end of some 100 um of wire, and a single buffer at either end left edges
@@ -173,7 +184,7 @@ foreach entry $held {
         lassign [$tree_inst getLocation] x y
         set master [[$tree_inst getMaster] getName]
         if {[regexp {^(SDFH|DFFHQN)} $master] && [distance $outline $x $y] <= $reach} {
-            set time [arrival [$tree_inst getName]/CLK]
+            set time [late_arrival [$tree_inst getName]/CLK]
             if {[lindex $time 0] eq $clock} { lappend local [$tree_inst getName]/CLK }
         } elseif {[regexp {^clkbuf} [$tree_inst getName]]} {
             set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -181,7 +192,7 @@ foreach entry $held {
             set output [[$tree_inst findITerm Y] getNet]
             if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
             if {[clock_root $output] ne $root} continue
-            set time [arrival [$tree_inst getName]/A]
+            set time [late_arrival [$tree_inst getName]/A]
             if {[lindex $time 0] eq $clock} {
                 lappend nodes [list $tree_inst [expr {$gap / double($dbu)}]]
             }
@@ -211,9 +222,9 @@ foreach entry $held {
 # Local mean and SRAM arrival of a tap at the slow corner
 proc tap_lead {tap} {
     lassign $tap inst pin clock root local
-    set times [lmap flop $local { lindex [arrival $flop] 1 }]
+    set times [lmap flop $local { lindex [late_arrival $flop] 1 }]
     set local_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    list $local_mean [lindex [arrival [$inst getName]/$pin] 1]
+    list $local_mean [lindex [late_arrival [$inst getName]/$pin] 1]
 }
 
 proc connect_tap {driver tree_inst} {
@@ -247,7 +258,7 @@ proc choose_nodes {} {
         set lead_target [scheduled_lead [$inst getName]/$pin]
         lassign [tap_lead $tap] local_mean sram_time
         if {$node ne ""} {
-            set delay [expr {$sram_time - [lindex [arrival [$driver getName]/A] 1]}]
+            set delay [expr {$sram_time - [lindex [late_arrival [$driver getName]/A] 1]}]
             set miss [expr {abs($local_mean - $sram_time - $lead_target)}]
             if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $node $node_gap $delay] }
         }
@@ -261,7 +272,7 @@ proc choose_nodes {} {
                 set net [node_net $tree_inst]
                 set taken [expr {[dict exists $load $net] ? [dict get $load $net] : 0}]
                 if {$taken - ($net eq $own) >= $::tap_net_limit} continue
-                set predicted [expr {[lindex [arrival [$tree_inst getName]/A] 1] + $best_delay \
+                set predicted [expr {[lindex [late_arrival [$tree_inst getName]/A] 1] + $best_delay \
                     + $::tap_wire_delay * ($gap - $best_gap)}]
                 set cost [expr {abs($predicted - $target) + 0.02 * $gap}]
                 if {$cost < $best_miss - $::tap_move_gain && ($pick eq "" || $cost < [lindex $pick 0])} {
@@ -332,11 +343,11 @@ foreach tap $taps {
         puts $report "[$inst getName]\t$pin\t-\t-\t-\tnone\t$root\t-\t-\t-"
         continue
     }
-    set times [lmap flop $local { lindex [arrival $flop] 1 }]
+    set times [lmap flop $local { lindex [late_arrival $flop] 1 }]
     set local_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set sram_time [lindex [arrival $sram_pin] 1]
+    set sram_time [lindex [late_arrival $sram_pin] 1]
     puts $report [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%s\t%s\t%.1f\t%.1f\t%.1f" [$inst getName] $pin $local_mean \
-        [expr {$local_mean - [scheduled_lead $sram_pin]}] [lindex [arrival [$driver getName]/A] 1] \
+        [expr {$local_mean - [scheduled_lead $sram_pin]}] [lindex [late_arrival [$driver getName]/A] 1] \
         [$node getName] $root $sram_time [expr {$local_mean - $sram_time}] $delay]
 }
 close $report
