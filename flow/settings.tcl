@@ -186,6 +186,16 @@ set antenna_rounds   3
 # Rounds of repair on extracted wires after routing
 set eco_rounds       3
 
+# SRAM leads on the routed wires: the clock check's tolerance, the error a
+# tap is moved or resized at, the rounds, and the offset buffer masters to
+# try. The aim is kept well inside the tolerance, because the routed repair
+# and the sign-off extraction still move the leads by a few ps.
+set sram_lead_tolerance 15
+set tap_lead_aim        6
+set tap_eco_rounds      6
+set tap_buffer_choices  {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R
+                         BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+
 # Decaps and fillers of each Vt, since a row's implant follows its cells.
 # They are placed before detailed routing. After the repair on routed wires
 # the gaps take fillers alone, because decap cells placed then can break
