@@ -25,6 +25,10 @@ SLVT_LIMIT_PCT      := 32
 START_UTILIZATION   := 63
 
 CHECK_DB      = $(CHECK_FLOW)/$(CHECK_STAGE).odb
+
+# Taps as the routed lead stage left them, or as the clock tree stage placed
+# them in a run without that stage
+CHECK_TAPS    = $(firstword $(wildcard $(CHECK_FLOW)/sram_leads.txt) $(CHECK_FLOW)/sram_taps.txt)
 CHECK_NETLIST = $(CHECK_FLOW)/$(CHECK_STAGE).v
 
 # The netlist for simulation, less the fill, decap and tap cells, which have
@@ -67,7 +71,7 @@ check-clock-tree:
 	@rm -rf $(CHECK_DIR)/clock
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(call clock_session,$(corner),$(mode),$(CHECK_DB),$(CHECK_DIR)/clock/$(corner)_$(mode),$(if $(CHECK_PARASITICS),$(CHECK_PARASITICS)/$(corner).spef))))
 	$(PYTHON) scripts/check_clock_tree.py $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),--run $(CHECK_DIR)/clock/$(corner)_$(mode))) \
-	    --corners $(CHECK_CORNERS) --taps $(CHECK_FLOW)/sram_taps.txt --settings flow/settings.tcl \
+	    --corners $(CHECK_CORNERS) --taps $(CHECK_TAPS) --settings flow/settings.tcl \
 	    $(foreach mode,$(CHECK_MODES),--sdc $(mode)=constraints/rpb_$(mode).sdc) \
 	    --insertion-limit $(INSERTION_LIMIT_PS) --skew-limit $(SKEW_LIMIT_PS) \
 	    --offset-tolerance $(OFFSET_TOLERANCE_PS) --schedule flow/sram_schedule.tsv --leads $(CHECK_DIR)/clock/leads.tsv --pending $(CHECK_PENDING)
