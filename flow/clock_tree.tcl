@@ -441,7 +441,9 @@ repair_timing -setup
 
 # Hold buffers may now use the pin channels
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+set_dont_touch [pin_nets]
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [pin_nets]
 detailed_placement
 check_placement -verbose
 

@@ -32,7 +32,9 @@ read_spef $build_dir/10_eco_start.spef
 # miss of under 1 ps still gets the narrow-miss steps (rerouting late nets
 # that go round, moving late registers' clocks).
 set repair_routed_args {-all_gains -setup_margin 2}
+set_dont_touch [pin_nets]
 source_hook routed_repair
+unset_dont_touch [pin_nets]
 
 filler_placement $eco_filler_cells
 global_connect

@@ -24,7 +24,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
+set_dont_touch [pin_nets]
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [pin_nets]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 

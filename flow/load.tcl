@@ -81,6 +81,19 @@ proc read_constraints {} {
     }
 }
 
+# Nets from the data input pins to their port buffers. Hold repair may not
+# buffer them, because a delay there reaches every load of the pin. In run
+# 12 the tree's hold repair put 126 ps on in_qp[7] for its skid register,
+# and 81 ingress endpoints then missed setup by up to 24 ps after routing.
+proc pin_nets {} {
+    set nets {}
+    foreach port [all_inputs -no_clocks] {
+        if {[string match *_clk [get_full_name $port]]} continue
+        lappend nets [get_nets -of_objects $port]
+    }
+    return $nets
+}
+
 # Stage outputs: the database for the next stage, a DEF for open tools and
 # the netlist
 proc save_stage {name} {
