@@ -27,6 +27,7 @@ Run Stage reached      WNS (ps)   TNS (ns)     Hold (ps)  Overflow DRC   Area (u
 9   GDS, full sign-off +0.6       0            +13.0      0 short  0     21,585       126,214 ``09_both_modes.rst``
 10  clock tree, halted -109.8     -31          not judged none     none  21,617       126,744 ``10_request_number.rst``
 11  GDS, full sign-off +0.5       0            +14.7      0 short  0     21,580       126,652 ``11_registered_retire.rst``
+12  routed repair      -24.2      -2.67        +16.0      0 short  0     21,603       126,433 ``12_port_reference.rst``
 === ================== ========== ============ ========== ======== ===== ============ ======= ==========================
 
 Area and cells are the placed standard cells, taps and macros left out. WNS
@@ -41,10 +42,12 @@ fb3fa90, with the flow of 6d0e290. Run 10 took that RTL with the refetch
 request number built (a7624be) through the flow of run 9 and was stopped in
 the clock-tree stage; its WNS and TNS are those of the tree's setup repair.
 Run 11 took the RTL of b672f8b, which adds a registered retire into the
-timeout flags, through the flow of e0ec79a. The synthesized counts are
+timeout flags, through the flow of e0ec79a, and run 12 the same RTL through
+the flow of 04864f4 (the port reference chosen on loaded arrivals, the ACK
+skid by its pins, the frozen outline). The synthesized counts are
 124,221 cells (run 1, eight pairs), 114,577 (run 1, four), 99,908 and
 103,415 (run 2), 107,299 (runs 3 and 4), 113,627 (run 5), 113,266 (run 6),
-105,980 (runs 7 to 9), 105,254 (run 10) and 105,939 (run 11). From run 4 on,
+105,980 (runs 7 to 9), 105,254 (run 10) and 105,939 (runs 11 and 12). From run 4 on,
 the figures of the last stage are the flow's own estimate after the repair
 on extracted wires, hold over SS and FF (from run 9 over both modes too),
 and DRC counts the router's markers after detailed routing.
