@@ -701,7 +701,8 @@ hung on the register tree afterwards. An offset is made by tapping the
 SRAM's clock upstream of its local leaves, at a node that arrives earlier by
 the offset plus the tap's delay. A tap is a driver beside its node and a
 buffer at the clock pin, and its node is chosen from measured arrivals
-(doc/useful_skew.rst, section 1). No flop is delayed to make an offset. The
+and checked again on the routed wires (doc/useful_skew.rst, section 1). No
+flop is delayed to make an offset. The
 planned groups are these:
 
 * Staging macros lead their local write-hold queue flops, so each input's

@@ -19,7 +19,20 @@ stands, the flow measures each tap's delay from the driver's input to the
 pin, keeps the node with the smallest lead error so far, and tries the node
 predicted best from that delay and the new node's distance from the pin.
 No net carries more than two taps, because the drivers' load on one net
-slowed every sink behind it.
+slowed every sink behind it. The taps are timed on the late arrival with the
+derates off, as the clock check reads them.
+
+After detailed routing, the lead stage (``flow/sram_leads.tcl``) measures
+every lead again at SS and FF, on the wires that the routed repair
+extracts. A tap whose error is over 6 ps at either corner moves to the node
+predicted best for both corners, or back to the node where it measured
+best. A tap that does not move tries each pin buffer listed in the settings
+(BUFx8 to BUFx24 in SLVT, and BUFx12f in LVT and RVT) on the present wires
+and keeps the best. Only the moved and resized tap cells are legalized, and
+only their nets are routed again. The rounds end when no tap changes. The
+stage runs ahead of the routed repair, so that the repair meets setup and
+hold at the SRAM pins on the final clocks, and the tap cells and nets are
+then kept from it.
 
 The groups and their planned leads are listed below. The schedule that the
 flow and the clock check read is flow/sram_schedule.tsv, where the first
