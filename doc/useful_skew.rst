@@ -117,10 +117,10 @@ SRAM clock pin                                  SS SRAM SS flop SS lead FF SRAM 
 The schedule is not met. In run 11, 14 of 35 pins miss the 15 ps tolerance
 at SS and 11 of 35 at FF (19 and 14 in run 9, 30 and 22 in run 7). The taps
 are placed from tap delays measured on the placed design, before timing
-repair, hold buffers and routing move the tree's arrivals. The timer of the
-clock-tree session also reads the latest flop some 28 ps earlier than the
-same database read again, and the taps are chosen on its figures. Two kinds
-of miss remain.
+repair, hold buffers and routing move the tree's arrivals. They were also
+timed on the mean of the early and the late arrival, which the placement
+estimate puts 2 to 6 ps short of the late leads that the check reads. Two
+kinds of miss remain.
 
 * Leads too short (9 pins): store pair 0 (11.3 and 18.7 ps against 50 ps
   at SS), descriptor banks 0 to 2 (5.8 to 17.5 ps), the page links
@@ -134,6 +134,10 @@ of miss remain.
   extraction finds, so the taps come out earlier than the flow measured
   them.
 
-The miss stands in signoff/pending (sram_offsets). Hold at every SRAM input
+On a copy of run 11's routed database, the routed lead stage brings the
+misses to 9 at SS and 9 at FF (runs/12_sram_leads.rst). Eight of those pins
+need an earlier clock than any node within reach gives, and on the staging
+macros the lead at FF is 0.45 to 0.6 of that at SS, against 0.7 in the
+schedule. The miss stands in signoff/pending (sram_offsets). Hold at every SRAM input
 is met at both corners in run 11 by the repair, with 6.06% of the cell area
 in hold buffers, so the misses cost area rather than timing.
