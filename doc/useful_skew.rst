@@ -135,7 +135,7 @@ kinds of miss remain.
   them.
 
 On a copy of run 11's routed database, the routed lead stage brings the
-misses to 9 at SS and 9 at FF (runs/12_sram_leads.rst). Eight of those pins
+misses to 9 at SS and 9 at FF (runs/13_sram_leads_trial.rst). Eight of those pins
 need an earlier clock than any node within reach gives, and on the staging
 macros the lead at FF is 0.45 to 0.6 of that at SS, against 0.7 in the
 schedule. The miss stands in signoff/pending (sram_offsets). Hold at every SRAM input

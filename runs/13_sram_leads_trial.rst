@@ -1,11 +1,11 @@
-Run 12: SRAM Leads on Routed Wires
-==================================
+Trial: SRAM Leads on Run 11's Routed Wires
+==========================================
 
 1. Run
 ------
 
 Run 11 left 14 of 35 SRAM clock pins more than 15 ps from their scheduled
-lead at SS and 11 at FF. Run 12 adds a stage between detailed routing and
+lead at SS and 11 at FF. This trial adds a stage between detailed routing and
 the routed repair (``9_sram_leads``, ``flow/sram_leads.tcl``), which
 measures each lead at SS and FF on the routed repair's extraction and moves
 the tap or changes its pin buffer until the lead is within 6 ps or no
@@ -55,7 +55,7 @@ the sign-off command's parasitics (14 and 11) and reads the leads 0 to
 repair on its copy.
 
 ============================================ ============= ============= =============
-Figure                                       Run 11,       Run 11,       Run 12
+Figure                                       Run 11,       Run 11,       Trial
                                              sign-off RC   flow RC       flow RC
 ============================================ ============= ============= =============
 SRAM pins off by over 15 ps at SS            14 of 35      14 of 35      9 of 35
