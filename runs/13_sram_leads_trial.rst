@@ -104,5 +104,13 @@ above rest on the flow's extraction. The clock-tree stage with the late
 arrivals was run only as far as the taps. The whole flow was not run from
 the clock tree with both changes, and the equivalence check was not run on
 the new netlist (the taps keep their roots, as the stage moves a tap only
-to a node behind the same mux or gate). The routed repair's setup margin
-stays small (+0.3 ps on the ACK/NAK walk).
+to a node behind the same mux or gate).
+
+The routed repair's setup result is fragile against the stage. Two earlier
+versions of it, one with an RVT BUFx6f and BUFx4f among the pin buffers,
+left the repair at -1.4 ps and -1.2 ps on the ACK/NAK walk
+(``u_ack_nak.job_count``, ``u_ack_nak.remaining``), where run 11 ended at
++0.5 ps and this version at +0.3 ps. The version with the slower buffers
+brought the upper bank of pair 2 to 51.9 ps, but left 9 pins off at SS and
+10 at FF, so it was not kept. The stage adds about 5 minutes on 4 threads
+to the flow.
