@@ -170,8 +170,12 @@ equiv: $(EQUIV)/claim.txt
 $(eval $(call stage,7_clock_tree,clock_tree,6_detail_place))
 $(eval $(call stage,8_global_route,global_route,7_clock_tree))
 $(eval $(call stage,9_detail_route,detail_route,8_global_route))
+$(eval $(call stage,10_eco,eco,9_detail_route))
+
+# The SRAM lead stage stands outside the chain. In run 13 its tap moves
+# loaded the tree, and the ACK/NAK walk lost 15 ps of the routed repair's
+# setup (-37.5 ps against -22.7 ps without it).
 $(eval $(call stage,9_sram_leads,sram_leads,9_detail_route))
-$(eval $(call stage,10_eco,eco,9_sram_leads))
 
 .PHONY: cts groute droute leads
 cts: clock_tree
