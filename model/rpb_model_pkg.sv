@@ -205,6 +205,10 @@ package rpb_model_pkg;
     longint      progress_sure[$];
     longint      nak_at;
 
+    // Last packet taken with nothing of the QP outstanding; no timeout can
+    // have been decided before it
+    longint      busy_since;
+
     // una after each change, with the cycle by which it surely took effect
     longint      hist_cycle[$];
     logic [23:0] hist_una[$];
@@ -240,6 +244,7 @@ package rpb_model_pkg;
       progress_hist.push_back(0);
       progress_sure.push_back(0);
       nak_at          = -1;
+      busy_since      = 0;
       hist_cycle.delete();
       hist_una.delete();
       pruned          = 0;
@@ -791,8 +796,12 @@ package rpb_model_pkg;
       end
       if (!s.known || s.live.size() == 0 && !s.have_accepted)
         s.set_una(p.psn, cycle);
-      if (s.live.size() == 0)
+      if (s.live.size() == 0) begin
+        // Only once the retire that emptied the QP has surely taken effect
+        if (s.progress_sure[$] <= cycle)
+          s.busy_since = cycle;
         s.note_progress(cycle, cycle);
+      end
       if (s.have_accepted && p.psn != psn_add(s.newest_accepted, 1)
           && !(s.rewind_ended_at == cycle))
         fail($sformatf("bench fault: QP %0d PSN %h does not follow %h", p.qp, p.psn,
@@ -929,8 +938,10 @@ package rpb_model_pkg;
     // next packet boundary, so ACK progress can come between the two. The
     // decision lies between the frame's commit floor, less the ACK/NAK unit's
     // queue, and the frame, and it sees an ACK's progress only once the ACK
-    // has surely taken effect. The restart is too soon only when every
-    // decision time in that span follows the progress it saw too closely.
+    // has surely taken effect. No decision comes before the QP's last packet
+    // taken with nothing outstanding, since the QP then had nothing to time
+    // out. The restart is too soon only when every decision time in that
+    // span follows the progress it saw too closely.
     function bit timeout_too_soon(rpb_qp_state s, longint floor);
       longint bound;
       longint earliest;
@@ -942,7 +953,7 @@ package rpb_model_pkg;
         return 0;
       for (int i = s.progress_hist.size(); i >= 0; i--) begin
         decision = i == s.progress_hist.size() ? cycle : s.progress_sure[i] - 1;
-        if (decision < earliest || decision > cycle)
+        if (decision < earliest || decision < s.busy_since || decision > cycle)
           continue;
         seen = s.progress_by(decision);
         if (seen < 0 || timing_written_at >= seen || decision - seen >= bound)
