@@ -181,7 +181,10 @@ C9. End of chain against a new tail (``RULE_END_BY_TAIL_CHECK``).
   never announced. In a second form, d is retired during its replay, e
   becomes the new head and is announced, and the end of d's chain clears
   the bit. Fix: the end of the chain is decided by the tail check. The bit
-  is cleared only when d is still the tail.
+  is cleared only when d is still the tail. The RTL takes another fix of the
+  same fault: ingress announces every stored packet, so e writes ``CURSOR``
+  and the work bit after the chain has ended at d. The testbench's pinned
+  run offers e at 16 offsets around that end.
 
 3.2 Pipeline model
 ------------------

@@ -324,8 +324,11 @@ eighth beat. At the last beat, ingress writes the record and links the
 descriptor. If the QP's tail is valid, ``next`` of the tail is set to the
 new descriptor. Otherwise the ACK/NAK unit is told to make the descriptor
 the QP's head. If the packet was not passed through, the unsent flag is set
-and the replay engine is told the QP and the descriptor, unless the flag
-was already set.
+and the replay engine is told the QP and the descriptor. Every stored packet
+is announced, also when the flag was already set, because the engine may be
+ending the QP's chain at the tail in the cycle that the new packet is linked
+behind it. The announcement then writes ``CURSOR`` and the QP's work bit
+(section 4.5), so the new packet is not left behind until a timeout.
 
 The unsent flag is cleared when the replay engine reports that the last
 beat of descriptor ``d`` of the QP is in the egress FIFO and ``d`` is still
@@ -838,8 +841,11 @@ they differ, and each is checked in the models.
   way to the engine.
 * ``CURSOR`` names only unsent descriptors. A replay left unfinished after
   32 packets stays requested and restarts from the head.
-* The engine ends a QP's chain only when the tail check clears the unsent
-  flag. Otherwise the QP keeps its work bit.
+* A packet linked behind the descriptor at which the engine ends a QP's
+  chain must still reach the engine. The models end the chain only when the
+  tail check clears the unsent flag. The RTL ends it from the ``next`` flag
+  of the last descriptor and the announcement of that cycle, and closes the
+  same case by announcing every stored packet (section 4.1).
 * A walk that retires nothing writes nothing. A walk that retires the tail
   writes ``HEAD_VALID`` clear in that cycle and ends with ``UNA`` and
   ``RETRY`` only. The head request of ingress enters the write queue in the

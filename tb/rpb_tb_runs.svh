@@ -604,15 +604,17 @@
   endtask
 
   // A NAK replays the QP's one packet, and a packet taken behind it is
-  // stored unsent. A 384-byte packet of the QP then follows, its first beat
-  // taken about when the unsent flag clears. Once it is taken no earlier
-  // than 2 cycles before the stored frame at the port, it must pass straight
-  // through.
-  task automatic pass_at_unsent_clear(logic [7:0] qp, output bit hit);
-    rpb_packet stored;
+  // stored unsent. A probe of the QP follows offset cycles after the NAK's
+  // handshake, so that over the offsets its last beat meets the replay
+  // engine as it ends the chain at the stored packet, and the unsent flag
+  // as it clears. Whether the probe is stored or passed, it leaves after
+  // the stored packet (the model checks PSN order) and with the timeouts
+  // slowed it must leave within 200 cycles. Once egress has then been idle,
+  // the QP has nothing unsent, and its next packet passes straight through.
+  task automatic unsent_clear_race(logic [7:0] qp, int offset, int length);
     rpb_packet probe;
+    rpb_packet after;
     longint    handshakes;
-    longint    stored_cycle;
     bit        passed;
     peer_silent[qp] = 1'b1;
     void'(queue_packet(qp, 32));
@@ -621,24 +623,24 @@
     nak_head(qp);
     while (ack_handshakes == handshakes)
       @(posedge core_clk);
-    stored = queue_packet(qp, 32);
-    cycles(10);
-    probe = queue_packet(qp, 384);
-
-    stored_cycle = 0;
-    passed = 1'b0;
-    for (int i = 0; i < 200 && probe.sends == 0; i++) begin
+    void'(queue_packet(qp, 32));
+    cycles(offset);
+    probe = queue_packet(qp, length);
+    for (int i = 0; i < 200 && probe.sends == 0; i++)
       @(posedge core_clk);
-      if (stored.sends > 0 && stored_cycle == 0)
-        stored_cycle = core_cycles;
-      if (probe.sends > 0 && in_current == probe)
+    require(probe.sends > 0,
+            $sformatf("QP %0d PSN %h, taken %0d cycles after its NAK behind a stored packet, leaves without a timeout",
+                      qp, probe.psn, probe.accepted_at - model.qps[qp].nak_at));
+    wait_quiet(16);
+
+    after = queue_packet(qp, 384);
+    passed = 1'b0;
+    for (int i = 0; i < 200 && after.sends == 0; i++) begin
+      @(posedge core_clk);
+      if (after.sends > 0 && in_current == after)
         passed = 1'b1;
     end
-    hit = stored_cycle > 0 && probe.accepted_at >= stored_cycle - 2;
-    if (hit)
-      require(passed, $sformatf("QP %0d passes through %0d cycles after its last unsent frame",
-                                qp, probe.accepted_at - stored_cycle));
-    wait_quiet(16);
+    require(passed, $sformatf("QP %0d passes straight through once its stored packets are sent", qp));
     ack_newest(qp);
     peer_silent[qp] = 1'b0;
     wait_quiet(16);
@@ -878,7 +880,6 @@
   // --------------------------------------------------------------------------
 
   task automatic run_pinned();
-    int hits;
     int rewinds;
     longint requested_after;
     logic [23:0] head;
@@ -1004,14 +1005,10 @@
     jump_to_upper_ring(160, 8'd72);
     drain();
     check_settled(pages, 0);
-    // One QP of each lookup group, at each member place in turn
-    hits = 0;
-    for (int group = 0; group < 32; group++) begin
-      bit hit;
-      pass_at_unsent_clear(8'(8 * group + (group + 6) % 8), hit);
-      hits += int'(hit);
-    end
-    require_at_least("pass-through checks at the unsent clear", hits, 32);
+    // One QP of each lookup group, at each member place in turn, with a
+    // one-beat and a 384-byte probe at each of 16 offsets
+    for (int group = 0; group < 32; group++)
+      unsent_clear_race(8'(8 * group + (group + 6) % 8), group / 2, group % 2 == 0 ? 32 : 384);
     drain();
   endtask
 
@@ -1022,7 +1019,7 @@
   task automatic new_packet_after_nak(logic [7:0] qp, int offset);
     rpb_packet head;
     rpb_packet late;
-    int        handshakes;
+    longint    raised;
     longint    nak_cycle;
     bit        overtaken;
     peer_silent[qp] = 1'b1;
@@ -1030,7 +1027,7 @@
     for (int i = 0; i < 3; i++)
       void'(queue_packet(qp, 64));
     wait_quiet(32);
-    handshakes = ack_handshakes;
+    raised = model.cycle;
     if (offset < 0) begin
       late = queue_packet(qp, 64);
       cycles(-offset);
@@ -1040,8 +1037,9 @@
     overtaken = 1'b0;
     for (int i = 0; i < 160; i++) begin
       @(posedge core_clk);
-      if (nak_cycle == 0 && ack_handshakes != handshakes)
-        nak_cycle = core_cycles;
+      // Handshake cycles as the model counts them, as for the packet
+      if (nak_cycle == 0 && model.qps[qp].nak_at >= raised)
+        nak_cycle = model.qps[qp].nak_at;
       if (offset >= 0 && i == offset)
         late = queue_packet(qp, 64);
       if (late != null && late.sends > 0 && head.sends < 2 && nak_cycle != 0
