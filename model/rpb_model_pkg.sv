@@ -13,6 +13,7 @@ package rpb_model_pkg;
   localparam int QPS          = 256;
   localparam int REWIND_SLOTS = 8;
   localparam int FIFO_ENTRIES = 64;
+  localparam int EGRESS_HISTORY = 2048;
 
   localparam logic [7:0] REG_ID                = 8'h00;
   localparam logic [7:0] REG_BACKLOG_LIMIT     = 8'h01;
@@ -197,6 +198,14 @@ package rpb_model_pkg;
     bit          have_request;
     logic [127:0] last_request;
     longint      last_request_at;
+    bit          dma_reset_seen;  // a DMA reset met the request, which may come again
+
+    // Flush whose cut is not known: the packets from una to flush_last may
+    // or may not have been retired with it
+    bit          flush_open;
+    logic [23:0] flush_last;
+    longint      flush_open_at;
+    longint      flush_by;        // the flush was surely taken by then, or -1
 
     // Time of the last ACK progress, for timeout bounds, and the last few
     // with the cycle by which each surely took effect
@@ -238,6 +247,11 @@ package rpb_model_pkg;
       have_request    = 0;
       last_request    = '0;
       last_request_at = 0;
+      dma_reset_seen  = 0;
+      flush_open      = 0;
+      flush_last      = '0;
+      flush_open_at   = 0;
+      flush_by        = -1;
       progress_at     = 0;
       progress_hist.delete();
       progress_sure.delete();
@@ -454,7 +468,7 @@ package rpb_model_pkg;
     rpb_packet    frame_packet;
     rpb_frame     frame_info;
     longint       egress_beats;
-    longint       egress_beat_cycle[256];
+    longint       egress_beat_cycle[EGRESS_HISTORY];
 
     // Reset windows
     longint       core_reset_at;
@@ -513,7 +527,7 @@ package rpb_model_pkg;
       frame_info   = null;
       frame_packet = null;
       egress_beats = 0;
-      for (int i = 0; i < 256; i++)
+      for (int i = 0; i < EGRESS_HISTORY; i++)
         egress_beat_cycle[i] = 0;
       pages              = MAX_PAGES;
       evictions_possible = 0;
@@ -832,6 +846,46 @@ package rpb_model_pkg;
       end
     endfunction
 
+    // A record of a QP whose flush is open. Whichever packets the flush
+    // retired, an ACK from flush_last to the newest sent PSN is taken and
+    // settles the flush. Any other record may be taken or dropped, and only
+    // what both readings retire is retired.
+    function bit take_ack_open(rpb_qp_state s, logic [1:0] kind, logic [23:0] psn);
+      logic [23:0] newest;
+      int          count;
+      longint      deadline;
+      newest = s.newest_low();
+      if (kind == ACK_TYPE && psn_in(s.flush_last, s.una, newest)
+          && psn_in(psn, s.flush_last, newest)) begin
+        count = psn_dist(psn_add(s.una, -1), psn);
+        deadline = retire_deadline(count);
+        retire_up_to(s, psn, deadline);
+        s.set_una(psn_add(psn, 1), deadline);
+        s.note_progress(cycle, deadline);
+        s.flush_open = 0;
+        acks_taken++;
+        return 1;
+      end
+      counters[CNT_DROPPED].maybe();
+      if (kind == ACK_TYPE && psn_in(psn, s.una, newest)) begin
+        deadline = retire_deadline(psn_dist(psn_add(s.una, -1), psn));
+        retire_up_to(s, psn, deadline);
+        s.set_una(psn_add(psn, 1), deadline);
+      end else if (kind == NAK_TYPE && newest != psn_add(s.una, -1)
+                   && psn_in(psn, psn_add(s.una, 1), newest)) begin
+        deadline = retire_deadline(psn_dist(s.una, psn));
+        retire_up_to(s, psn_add(psn, -1), deadline);
+        s.set_una(psn, deadline);
+      end
+      if (kind == NAK_TYPE) begin
+        s.nak_pending = 1;
+        s.nak_at = cycle;
+      end
+      if (!psn_in(s.flush_last, s.una, psn_add(s.una, DESCRIPTORS)))
+        s.flush_open = 0;
+      return 0;
+    endfunction
+
     // Returns 1 when the record is surely taken, 0 when surely dropped
     function bit take_ack(logic [63:0] record);
       logic [1:0]  kind;
@@ -864,6 +918,9 @@ package rpb_model_pkg;
         acks_dropped++;
         return 0;
       end
+
+      if (s.flush_open)
+        return take_ack_open(s, kind, psn);
 
       if (kind == ACK_TYPE) begin
         low = psn_add(s.una, -1);
@@ -929,9 +986,21 @@ package rpb_model_pkg;
     function longint commit_floor();
       longint back;
       back = egress_beats - fifo_margin;
-      if (back < 0 || egress_beats - back > 255)
+      if (back < 0 || egress_beats - back > EGRESS_HISTORY - 1)
         return core_release_at;
-      return egress_beat_cycle[back % 256] - commit_margin;
+      return egress_beat_cycle[back % EGRESS_HISTORY] - commit_margin;
+    endfunction
+
+    // Earliest core cycle at which the flush whose event frame now leaves
+    // can have cut its QP. Besides what the commit floor allows for, the
+    // walk of its descriptors, at up to two cycles each, can let as many
+    // more beats into the FIFO ahead of the event frame.
+    function longint flush_floor(int walked);
+      longint back;
+      back = egress_beats - fifo_margin - 2 * walked - 16;
+      if (back < 0 || egress_beats - back > EGRESS_HISTORY - 1)
+        return core_release_at;
+      return egress_beat_cycle[back % EGRESS_HISTORY] - commit_margin - 2 * walked;
     endfunction
 
     // A timeout is decided at a scan visit and carried out at the engine's
@@ -967,6 +1036,7 @@ package rpb_model_pkg;
       longint      floor;
       bit          found;
       logic [23:0] una_low;
+      logic [23:0] una_high;
       bit          restart;
       rpb_frame    f;
       s = qps[p.qp];
@@ -1007,9 +1077,10 @@ package rpb_model_pkg;
           una_low = s.una_at(floor, found);
           if (!found)
             una_low = psn_add(s.una, -DESCRIPTORS);
-          if (!psn_in(p.psn, una_low, s.una))
+          una_high = s.flush_open ? psn_add(s.flush_last, 1) : s.una;
+          if (!psn_in(p.psn, una_low, una_high))
             fail($sformatf("QP %0d sends PSN %h after %h; a restart must lie within una %h to %h",
-                           p.qp, p.psn, s.last_psn, una_low, s.una));
+                           p.qp, p.psn, s.last_psn, una_low, una_high));
           restart = s.have_last;
           if (s.have_last && psn_in(p.psn, una_low, s.last_psn)) begin
             restarts++;
@@ -1055,10 +1126,21 @@ package rpb_model_pkg;
       frames.push_back(f);
     endfunction
 
+    // The flush retires every packet of the QP whose first beat was taken
+    // before its cut, which lies between the earliest cycle that the
+    // timeout bound and the egress beats ahead of the event frame allow and
+    // the cycle by which the bench knows it was taken, or else the event
+    // frame. The oldest packet is what timed out. Packets taken between the
+    // two ends may or may not be retired, and the QP's flush stays open until
+    // an ACK that covers them settles it.
     function void flush_event(logic [255:0] data);
       logic [7:0]  qp;
       logic [23:0] psn;
       rpb_qp_state s;
+      longint      low;
+      longint      high;
+      longint      earliest;
+      bit          first;
       qp  = data[15:8];
       psn = data[39:16];
       s   = qps[qp];
@@ -1067,25 +1149,71 @@ package rpb_model_pkg;
         fail($sformatf("flush event of QP %0d has nonzero bits above 39", qp));
       if (s.live.size() == 0)
         fail($sformatf("QP %0d flushed with nothing outstanding", qp));
-      if (psn != s.una)
+      if (s.flush_open ? !psn_in(psn, s.una, psn_add(s.flush_last, 1)) : psn != s.una)
         fail($sformatf("flush event of QP %0d carries PSN %h, una is %h", qp, psn, s.una));
+
       // The bound holds only for settings unchanged since the last progress
-      if (timing_written_at < s.progress_at
-          && cycle - s.progress_at < (longint'(timeout_rounds) * (longint'(retry_limit) + 1) - 1)
-                                     * longint'(round_cycles))
+      earliest = s.progress_at + (longint'(timeout_rounds) * (longint'(retry_limit) + 1) - 1)
+                               * longint'(round_cycles);
+      if (timing_written_at < s.progress_at && cycle < earliest)
         fail($sformatf("QP %0d flushed %0d cycles after its last progress", qp,
                        cycle - s.progress_at));
       counters[CNT_FLUSHES].sure(cycle);
-      while (s.live.size() > 0) begin
+
+      // Ends of the cut
+      low = flush_floor(s.live.size());
+      if (timing_written_at < s.progress_at && earliest > low)
+        low = earliest;
+      high = s.flush_by >= 0 && s.flush_by < cycle ? s.flush_by : cycle;
+      s.flush_by = -1;
+
+      // Surely retired
+      first = 1;
+      while (s.live.size() > 0 && (first || s.live[0].accepted_at <= low)) begin
+        rpb_packet p;
+        p = s.live.pop_front();
+        p.state = PKT_RETIRED;
+        p.retired_at = cycle;
+        first = 0;
+      end
+
+      // Retired or not
+      s.flush_open = 0;
+      foreach (s.live[i])
+        if (s.live[i].accepted_at <= high) begin
+          s.flush_open    = 1;
+          s.flush_last    = s.live[i].psn;
+          s.flush_open_at = cycle;
+        end
+
+      if (s.live.size() > 0)
+        s.set_una(s.live[0].psn, cycle);
+      else if (s.have_accepted)
+        s.set_una(psn_add(s.newest_accepted, 1), cycle);
+      if (s.have_newest && !psn_in(s.newest_seen, s.una, psn_add(s.una, DESCRIPTORS)))
+        s.have_newest = 0;
+      s.note_progress(low < s.progress_at ? s.progress_at : low, cycle);
+    endfunction
+
+    // Settles an open flush as having retired every packet that it may have
+    // retired
+    function void settle_flush(rpb_qp_state s);
+      if (!s.flush_open)
+        return;
+      while (s.live.size() > 0 && psn_in(s.live[0].psn, s.una, s.flush_last)) begin
         rpb_packet p;
         p = s.live.pop_front();
         p.state = PKT_RETIRED;
         p.retired_at = cycle;
       end
-      if (s.have_accepted)
-        s.set_una(psn_add(s.newest_accepted, 1), cycle);
-      s.have_newest = 0;
-      s.note_progress(cycle, cycle);
+      s.set_una(psn_add(s.flush_last, 1), cycle);
+      if (s.have_newest && !psn_in(s.newest_seen, s.una, psn_add(s.una, DESCRIPTORS)))
+        s.have_newest = 0;
+      s.flush_open = 0;
+    endfunction
+
+    function void flush_taken_by(logic [7:0] qp, longint by);
+      qps[qp].flush_by = by;
     endfunction
 
     function void mgmt_beat(logic [255:0] data, logic [31:0] keep, bit last);
@@ -1110,7 +1238,7 @@ package rpb_model_pkg;
     // One accepted egress beat, in mac_clk order
     function void egress_beat(logic [255:0] data, logic [31:0] keep, bit last, bit mgmt,
                               bit abort);
-      egress_beat_cycle[egress_beats % 256] = cycle;
+      egress_beat_cycle[egress_beats % EGRESS_HISTORY] = cycle;
       egress_beats++;
 
       if (abort) begin

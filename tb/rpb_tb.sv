@@ -608,6 +608,11 @@ module rpb_tb;
       return '0;
     end
     newest = s.newest_low();
+    // While a flush's cut is open, only an ACK that covers it is sent
+    if (s.flush_open) begin
+      ok = !item.nak && psn_in(s.flush_last, s.una, newest);
+      return {30'd0, ACK_TYPE, item.qp, newest};
+    end
     if (item.nak) begin
       psn = item.newest ? s.una : item.psn;
       if (newest == psn_add(s.una, -1) || !psn_in(psn, s.una, newest))
@@ -627,6 +632,8 @@ module rpb_tb;
     logic [23:0] psn;
     s = model.qps[ack_filler_qp];
     psn = s.una;
+    if (s.flush_open)
+      return {30'd0, 2'd2, 8'(ack_filler_qp), psn};
     if (peer_known[ack_filler_qp] && !s.in_rewind) begin
       psn = psn_add(peer_expect[ack_filler_qp], -1);
       if (!psn_in(psn, psn_add(s.una, -1), s.newest_low()))
@@ -981,6 +988,11 @@ module rpb_tb;
           busy = 1'b1;
       if (!busy)
         break;
+      // A flush whose cut is still open this long after its event frame has
+      // left its packets unsent, so it retired them
+      for (int q = 0; q < QPS; q++)
+        if (model.qps[q].flush_open && core_cycles > model.qps[q].flush_open_at + 2000)
+          model.settle_flush(model.qps[q]);
       // Acknowledge whatever each QP has sent, in place of a peer that was
       // silent when it came
       for (int q = 0; q < QPS; q++) begin

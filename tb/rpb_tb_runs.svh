@@ -488,6 +488,7 @@
     ack_behind_walk(8'd36);
     pass_after_stored(8'd38);
     scan_under_acks(8'd40);
+    flush_before_event(8'd44);
 
     // Every QP's tail retired twice, so each next packet becomes a head, the
     // second time with two packets, the second linked behind the first
@@ -536,6 +537,55 @@
     require(p.sends >= 2 && core_cycles <= limit,
             $sformatf("QP %0d timed out within %0d rounds while ACK records arrive every cycle",
                       qp, ROUNDS));
+    slow_timeouts();
+    ack_newest(qp);
+    peer_silent[qp] = 1'b0;
+    wait_quiet(16);
+  endtask
+
+  // A QP at its retry limit of 0 is flushed while the MAC holds the port,
+  // so its event frame waits in the egress FIFO, and a packet of the QP is
+  // taken between the two. The flush does not retire that packet, so a NAK
+  // at the QP's head replays it once the frames are out.
+  task automatic flush_before_event(logic [7:0] qp);
+    rpb_packet first;
+    rpb_packet kept;
+    int        flushes;
+    config_post(OP_WRITE, REG_ROUND_CYCLES, 32'd256);
+    config_post(OP_WRITE, REG_TIMEOUT_ROUNDS, 32'd1);
+    config_post(OP_WRITE, REG_RETRY_LIMIT, 32'd0);
+    config_wait();
+    peer_silent[qp] = 1'b1;
+    flushes = model.flushes_seen;
+    first = queue_packet(qp, 32);
+    while (first.sends == 0)
+      @(posedge core_clk);
+    eg_hold_low = 1'b1;
+
+    // The first scan visit with the packet out times it out, within two
+    // rounds and 64 cycles. The timeouts are then slowed, and the packet
+    // follows the two requests.
+    cycles(2 * 256 + 64);
+    model.flush_taken_by(qp, model.cycle);
+    config_post(OP_WRITE, REG_TIMEOUT_ROUNDS, 32'd7);
+    config_post(OP_WRITE, REG_RETRY_LIMIT, 32'd7);
+    kept = queue_packet(qp, 32);
+    for (int i = 0; i < 200 && kept.accepted_at == 0; i++)
+      @(posedge core_clk);
+    require(kept.accepted_at > 0 && model.flushes_seen == flushes,
+            $sformatf("a packet of QP %0d taken after its flush, before the event frame leaves", qp));
+    cycles(16);
+    eg_hold_low = 1'b0;
+    config_wait();
+    for (int i = 0; i < 400 && kept.sends == 0; i++)
+      @(posedge core_clk);
+    require(model.flushes_seen == flushes + 1 && kept.sends == 1,
+            $sformatf("QP %0d flushed once, then its later packet sent", qp));
+
+    nak_head(qp);
+    wait_quiet(32);
+    require(kept.sends == 2,
+            $sformatf("QP %0d PSN %h, taken after the flush, replayed by a NAK at the head", qp, kept.psn));
     slow_timeouts();
     ack_newest(qp);
     peer_silent[qp] = 1'b0;
