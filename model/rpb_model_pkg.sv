@@ -800,6 +800,7 @@ package rpb_model_pkg;
         if (p.psn == s.rewind_psn) begin
           s.in_rewind = 0;
           s.rewind_ended_at = cycle;
+          s.dma_reset_seen = 0;
           rewinds_active--;
         end else begin
           p.state = PKT_DISCARDED;
@@ -1314,8 +1315,7 @@ package rpb_model_pkg;
     // Refetch requests, in dma_clk order
     // ------------------------------------------------------------------------
 
-    function bit refetch(logic [127:0] data, bit dma_reset_since, output logic [7:0] qp_out,
-                         output logic [23:0] psn_out);
+    function bit refetch(logic [127:0] data, output logic [7:0] qp_out, output logic [23:0] psn_out);
       logic [7:0]  qp;
       logic [23:0] psn;
       logic [15:0] length;
@@ -1334,8 +1334,9 @@ package rpb_model_pkg;
       qp_out  = qp;
       psn_out = psn;
 
-      // A request that met a DMA reset may come twice, with its number kept
-      if (s.have_request && data[111:0] == s.last_request[111:0] && dma_reset_since) begin
+      // A request that met a DMA reset may come twice, with its number kept,
+      // while its rewind lasts
+      if (s.have_request && data[111:0] == s.last_request[111:0] && s.dma_reset_seen) begin
         if (number == s.last_request[127:112]) begin
           duplicate_requests++;
           return 0;
@@ -1434,6 +1435,15 @@ package rpb_model_pkg;
       core_reset_seen = 1;
       core_reset_at   = cycle;
       core_release_at = cycle;
+    endfunction
+
+    // A request taken shortly before a DMA reset may be offered again. The
+    // specification puts the window at about three core cycles and two DMA
+    // cycles, and 16 core cycles are allowed.
+    function void dma_reset();
+      for (int q = 0; q < QPS; q++)
+        if (qps[q].in_rewind && cycle - qps[q].last_request_at <= 16)
+          qps[q].dma_reset_seen = 1;
     endfunction
 
     function void core_release();

@@ -186,7 +186,7 @@ module rpb_tb;
   bit     core_in_reset      = 1'b1;
   bit     mac_in_reset       = 1'b1;
   bit     dma_in_reset       = 1'b1;
-  bit     dma_reset_since    = 1'b0;
+  longint dma_release_cycle  = 0;
   int     core_resets        = 0;
   int     mac_resets         = 0;
   int     dma_resets         = 0;
@@ -207,6 +207,7 @@ module rpb_tb;
     $display("core_rst_n asserted at %0.3f ns", $realtime);
     model.core_reset();
     rf_stale = rf_valid;
+    rf_reoffer_due = 1'b0;
     core_reset_traffic();
   end
 
@@ -237,16 +238,23 @@ module rpb_tb;
   always @(negedge dma_rst_n) begin
     dma_in_reset    = 1'b1;
     dma_reset_live  = 1'b1;
-    dma_reset_since = 1'b1;
     dma_resets++;
     $display("dma_rst_n asserted at %0.3f ns", $realtime);
+    model.dma_reset();
+    // Offered and not taken at the last edge, so it is the oldest request
+    // not delivered, and the first offered after the reset
+    if (rf_was_valid && !rf_reoffer_due) begin
+      rf_reoffer_due = 1'b1;
+      rf_reoffer     = rf_prev_data;
+    end
   end
 
   always @(posedge dma_rst_n) begin
     if (dma_reset_edges >= 2)
       dma_judged = 1'b1;
-    dma_in_reset   = 1'b0;
-    dma_reset_live = 1'b0;
+    dma_in_reset      = 1'b0;
+    dma_reset_live    = 1'b0;
+    dma_release_cycle = core_cycles;
   end
 
   // --------------------------------------------------------------------------
@@ -358,9 +366,12 @@ module rpb_tb;
     if (!core_in_reset) begin
       for (int q = 0; q < QPS; q++)
         // A record of the QP still waiting on the ACK port would meet the end
-        // of the rewind, where its outcome is open, so the resend waits for it
+        // of the rewind, where its outcome is open, so the resend waits for it.
+        // It also waits 64 cycles past a DMA reset, so that a request offered
+        // again after that reset comes while its rewind lasts.
         if (host_pending[q] && host_auto && core_cycles >= host_due[q]
-            && !(ack_valid && ack_data[31:24] == 8'(q))) begin
+            && !(ack_valid && ack_data[31:24] == 8'(q))
+            && !dma_in_reset && core_cycles >= dma_release_cycle + 64) begin
           logic [23:0] resume;
           host_pending[q] = 1'b0;
           resume = gen_next[q];
@@ -783,6 +794,9 @@ module rpb_tb;
   bit          rf_was_valid  = 1'b0;
   logic [127:0] rf_prev_data = '0;
   int          rf_handshakes = 0;
+  bit          rf_reoffer_due = 1'b0;  // a request was offered as the DMA reset began
+  logic [127:0] rf_reoffer   = '0;
+  int          rf_reoffers   = 0;
   realtime     rf_last_time  = 0;
 
   bit rf_seen_valid = 1'b0;
@@ -811,10 +825,17 @@ module rpb_tb;
         rf_take_one  = 1'b0;
         if (trace)
           $display("trace %0.3f refetch %h", $realtime, rf_data);
+        if (!rf_stale && rf_reoffer_due) begin
+          rf_reoffer_due = 1'b0;
+          rf_reoffers++;
+          if (rf_data != rf_reoffer)
+            model.fail($sformatf("refetch request %h offered as the DMA reset began, %h taken first after it",
+                                 rf_reoffer, rf_data));
+        end
         if (rf_stale) begin
           // offered before the core reset, so it belongs to the old state
           rf_stale = 1'b0;
-        end else if (model.refetch(rf_data, dma_reset_since, qp, psn)) begin
+        end else if (model.refetch(rf_data, qp, psn)) begin
           refetches_seen++;
           host_pending[qp] = 1'b1;
           host_from[qp]    = psn;

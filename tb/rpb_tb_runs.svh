@@ -1060,6 +1060,20 @@
     for (int group = 0; group < 32; group++)
       unsent_clear_race(8'(8 * group + (group + 6) % 8), group / 2, group % 2 == 0 ? 32 : 384);
     drain();
+
+    // Refetches after the core reset that follows the one of QP 53 are
+    // numbered from 0 again
+    rewinds = model.rewinds_seen;
+    make_evicted(150, 2, 152);
+    nak_head(150);
+    nak_head(151);
+    for (int i = 0; i < 2000 && model.rewinds_seen < rewinds + 2; i++)
+      cycles(1);
+    require(model.rewinds_seen == rewinds + 2 && model.next_number == 16'd2,
+            "two refetches after the core reset, numbered 0 and 1");
+    peer_silent[150] = 1'b0;
+    peer_silent[151] = 1'b0;
+    drain();
   endtask
 
   // Four packets of the QP are out and unacknowledged. A NAK at their head
@@ -1305,11 +1319,13 @@
     traffic_on(0, 16);
     for (int q = 40; q < 44; q++)
       nak_head(q);
+    rf_hold_low = 1'b1;
     while (!rf_valid)
       @(posedge dma_clk);
+    @(posedge dma_clk);
     #(0.2);
     pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, 20.0);
-    rf_ready = 1'b1;
+    rf_hold_low = 1'b0;
     cycles(900);
     rf_stall = 0;
     for (int q = 40; q < 44; q++)
@@ -1317,6 +1333,8 @@
     for (int i = 0; i < 600 && model.rewinds_seen < 4; i++)
       cycles(1);
     require_at_least("refetch rewinds", model.rewinds_seen, 4);
+    require_at_least("requests offered as a DMA reset began and taken first after it",
+                     rf_reoffers, 1);
 
     // Core side alone, mid-frame, with accesses waiting for the release
     config_post(OP_WRITE, REG_ROUND_CYCLES, 32'd512);
@@ -1462,15 +1480,13 @@
       nak_head(q);
     cycles(300);
     for (int k = 0; k < 8; k++) begin
-      int handshakes;
-      int waited;
+      int     handshakes;
+      longint start;
       handshakes = rf_handshakes;
-      waited = 0;
+      start = dma_cycles;
       rf_take_one = 1'b1;
-      while (rf_handshakes == handshakes && waited < 4000) begin
-        @(posedge dma_clk);
-        waited++;
-      end
+      // Resumes at the edge of the handshake itself
+      wait (rf_handshakes != handshakes || dma_cycles > start + 4000);
       if (rf_handshakes == handshakes) begin
         model.fail($sformatf("no refetch request offered for DMA reset %0d", k));
         break;
