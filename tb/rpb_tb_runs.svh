@@ -833,16 +833,15 @@
     wait_quiet(40);
 
     // Nine QPs need a refetch while the DMA engine takes none; other QPs go on
-    // The host answers each request 1,000 cycles after its handshake, so
-    // that the requests held back by rf_ready overlap in their rewinds even
-    // when a small store makes the engine slower to offer the last ones.
+    // The host holds its resends, so that eight rewinds last until the ninth
+    // request has had time to be offered, whatever the engine's pace.
     // The other QPs build a backlog as large as the store, and the engine
     // serves up to 32 of its packets before it turns to a pending refetch.
     // Their longest packet is scaled down as the store grows, so that such a
     // turn takes no more beats than at 128 pages.
     make_evicted(41, 9, 101);
     rf_hold_low = 1'b1;
-    host_delay  = 1000;
+    host_auto   = 1'b0;
     for (int q = 41; q < 50; q++)
       nak_head(q);
     gen_first_qp = 60;
@@ -855,15 +854,19 @@
     cycles(1000);
     require_at_least("frames of other QPs while rf_ready is low", model.data_frames - frames, 40);
 
-    // DMA reset with requests queued
+    // DMA reset with requests queued, then eight rewinds and a ninth that
+    // waits for a slot
     pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, 20.0);
     cycles(200);
     rf_hold_low = 1'b0;
     rf_stall = 300;
-    cycles(1400);
-    for (int i = 0; i < 2400 && model.rewinds_seen < 10; i++)
+    for (int i = 0; i < 6000 && model.rewinds_active < REWIND_SLOTS; i++)
       cycles(1);
-    require(model.max_rewinds_active == REWIND_SLOTS, "eight QPs in rewind at once");
+    require(model.rewinds_active == REWIND_SLOTS, "eight QPs in rewind at once");
+    cycles(300);
+    host_auto = 1'b1;
+    for (int i = 0; i < 3000 && model.rewinds_seen < 10; i++)
+      cycles(1);
     require_at_least("refetch rewinds", model.rewinds_seen, 10);
     for (int q = 41; q < 50; q++)
       peer_silent[q] = 1'b0;
