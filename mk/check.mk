@@ -4,10 +4,12 @@
 
 .PHONY: check check-sources check-flow
 
-# Sources, bench, mutants, coverage and lock; pending rows leave the verdict OPEN,
-# which passes
+# Sources, bench, mutants, coverage and lock, then the request number's proof
+# and its bad cases; pending rows leave the verdict OPEN, which passes
 check-sources:
 	signoff run signoff/rpb.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) formal
+	$(MAKE) test-formal
 
 # Flow at full size through detailed routing and its timing repair, the
 # floorplan check and its bad cases, early sign-off of the placed design
@@ -25,4 +27,4 @@ check-flow:
 # The two halves share no files, so they run side by side
 check:
 	$(MAKE) -j2 check-sources check-flow
-	@echo "check: sources, bench, mutants, coverage, flow to routing, floorplan, early sign-off, routed design and equivalence passed"
+	@echo "check: sources, bench, mutants, coverage, the request number proof, flow to routing, floorplan, early sign-off, routed design and equivalence passed"
