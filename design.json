@@ -84,7 +84,8 @@
       "+test=pinned",
       "+test=flush",
       "+test=reset_each",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=notify"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1135,6 +1135,7 @@ module rpb_tb;
   // --------------------------------------------------------------------------
 
   `include "rpb_tb_runs.svh"
+  `include "rpb_tb_notify.svh"
 
   initial begin
     model = new();
@@ -1158,7 +1159,7 @@ module rpb_tb;
     // At the core period mac_clk and dma_clk are the inverse of core_clk, to
     // the picosecond, so that their edges add no time steps to the simulation
     clocks_at_core = test == "throughput" || test == "ack_edges" || test == "pinned"
-                  || test == "config";
+                  || test == "config" || test == "notify";
     if (clocks_at_core) begin
       mac_period = core_period;
       mac_phase  = high_half(core_period);
@@ -1192,6 +1193,7 @@ module rpb_tb;
       "flush":      run_flush();
       "reset_each": run_reset_each();
       "reset_min":  run_reset_min();
+      "notify":     run_notify();
       default:      finish($sformatf("unknown test %s", test));
     endcase
     check_backlog(8'd250);
