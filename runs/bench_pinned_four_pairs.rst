@@ -1,0 +1,84 @@
+Bench at Four Bank Pairs: test=pinned
+=====================================
+
+1. Failure
+----------
+
+At ``BANK_PAIRS = 4`` (``make sim SIM_BANK_PAIRS=4 TEST=pinned``), on the
+RTL of commit 0f9f1aa, test=pinned fails in its round-robin step. A replay
+of a 4 KB packet of QP 70 holds the egress port while 36 one-beat packets
+of each of QPs 2, 84, 126 and 127 are taken, and the bench then counts the
+frames that leave in a row for one QP while another still has packets to
+send. The run passes at eight pairs.
+
+::
+
+    service turns of QPs 2, 84, 126 and 127: 4 turns, longest 36 packets while another waited
+    BENCH ERROR at 6363.275 ns, core cycle 8975: expected: QP served 36 packets in a row while another waited
+    model: 5 rewinds (at most 1 at once), 0 sure discards, 0 flushes, 0 aborts
+    ports: 2456 ingress data beats, 2893 egress beats, 285 ACK records, 5 refetch handshakes
+
+2. Cause
+--------
+
+The step needs 160 pages (16 for the replayed packet and one for each of
+the 144 short packets), and the store has 128 at four pairs. The bench
+sets ``BACKLOG_LIMIT`` to 511 for the run, so ingress is not held, and
+every page that a new packet needs comes from an eviction of the oldest
+descriptor (doc/interface.rst, section 4.1). The packets of QP 70 are
+pinned by their replay and stay whole. The stored packets of the four QPs
+are evicted instead, never sent. The replay engine then meets an evicted
+packet on each QP and issues one refetch request after another, and the
+host resends each QP's 36 packets behind its request.
+
+A copy of the build with a print of the egress arbiter's grant at each
+first beat showed every one of the 144 frames granted to pass-through, and
+the replay engine started no packet between the replay of QP 70 and the end
+of the step. The frames in a row are the host's resend of one QP, which
+passes straight through because the QP has nothing else unsent. The
+32-packet limit of doc/interface.rst (section 8) applies to the replay
+engine's service, which the step no longer exercises at four pairs.
+
+::
+
+    trace 6136.041 refetch 00012815000000000000002000000054
+    trace 6151.284 ingress packet QP 84 PSN 000000 uid 728 length 32
+    dbg              6151993 arb   pass
+    trace 6155.893 egress frame QP 84 PSN 000000 uid 728
+    trace 6165.819 refetch 00022800800000000000002000000002
+    ...
+    trace 6183.544 egress frame QP 84 PSN 000023 uid 763
+    trace 6185.671 egress frame QP 2 PSN 000000 uid 764
+
+No fault was found in the RTL, and the RTL was not changed. The step's
+traffic does not fit the store at four pairs.
+
+3. Check at Four Pairs
+----------------------
+
+test=notify has a step of the same form that takes only as many QPs of
+36 packets as the store holds beside the replayed packet without an
+eviction, three at 128 pages and four at 256. The engine yields after 32
+packets at both sizes.
+
+The table compares the two steps.
+
+============================== =============== =============== ===============
+Step                           Pages needed    4 pairs         8 pairs
+============================== =============== =============== ===============
+test=pinned, four QPs          160             FAIL, 36        pass, 32
+test=notify, QPs that fit      124 / 160       pass, 32        pass, 32
+============================== =============== =============== ===============
+
+The figure after the verdict is the longest run of one QP's frames while
+another QP waited.
+
+4. Open
+-------
+
+test=pinned still fails at four pairs and is listed as a miss in the
+README. Its round-robin step is to take its QP count from the page count,
+as the step of test=notify does. The reset value of ``BACKLOG_LIMIT``
+(192 pages) lies above the 128 pages of four pairs, so at that size
+ingress is never held by the backlog and a stalled egress port always
+leads to evictions.
