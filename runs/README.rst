@@ -59,3 +59,19 @@ and DRC counts the router's markers after detailed routing.
 row along the north edge, the lookup cluster on the south edge, the egress
 FIFO stacks at the east edge. ``placed.png`` shows run 3 after detailed
 placement, with the pin channels kept free of logic.
+
+3. Bench and Mutant Records
+---------------------------
+
+Records of testbench and mutant runs that decided something about the RTL
+or its tests are kept beside the flow runs.
+
+================================== ==============================================
+Record                             Subject
+================================== ==============================================
+``bench_pinned_four_pairs.rst``    test=pinned at four bank pairs, traced to
+                                   evictions in its round-robin step
+``bench_notify.rst``               test=notify, new packets while the replay
+                                   engine serves their QP
+``mutant_survivors.rst``           The four survivors of run 11's draw
+================================== ==============================================

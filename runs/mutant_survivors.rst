@@ -1,0 +1,136 @@
+Mutant Survivors of Run 11's Draw
+=================================
+
+1. Draw
+-------
+
+The mutant draw of run 11's sign-off left four survivors, two of the 30
+mutants drawn over all modules and two of the 20 in control logic. The
+draw was run again on the bench with test=notify (``signoff run
+signoff/rpb.toml --only mutants -j 2``, 1,210 s). The RTL is unchanged, so
+the draw is the same, and the same four survive.
+
+The table gives the figures of both runs.
+
+=========================== ================== ==================
+Figure                      Run 11             With test=notify
+=========================== ================== ==================
+All modules, caught         28 of 30           28 of 30 (93.3%)
+Control logic, caught       18 of 20           18 of 20 (90.0%)
+Judged equivalent           1 (number 103)     1 (number 103)
+Survivors                   3, 10, 98, 99      3, 10, 98, 99
+=========================== ================== ==================
+
+Caught counts hung runs too. test=notify is now the first run to catch
+mutant 28 (an inverted bit of a descriptor's next pointer). The first
+failing run of six other mutants moved between test=pinned and
+test=throughput, because the runs are taken in another order.
+
+2. Survivors
+------------
+
+Each survivor is typed in as a patch under ``tests/cases/mutants`` for the
+equivalence runs of ``make mutant-equiv`` (tools/README.rst, section 5).
+
+2.1 Walk's cleared flag, compare bit 3 (number 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Patch ``desc_walk_cleared``. A walk reads the unsent flag of its
+descriptor with a pending clear from the replay engine applied. With bit 3
+of the walk's descriptor inverted in that compare, the walk of descriptor
+D sees a clear meant for D ^ 8 and misses one meant for D. A port
+difference exists in principle: an eviction walk of an unsent descriptor D
+whose flag is read in the cycle in which the engine's first send of D + 8
+(another QP's packet, eight ring places younger) is pending would keep D's
+pages in the unsent backlog, and ingress would stay held at the end of the
+run (the bench's backlog check). The two events are one cycle wide and
+depend on the eviction walk's pace, which the ports do not show. No run was
+found that reaches them, so the mutant stays a survivor without a test.
+
+2.2 QP table bank 1 read enable stuck on (number 10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Patch ``qp_bank1_read_enable``. Bank 1's register file reads in every
+cycle. Every user of the QP table (the ACK/NAK unit's record stage, the
+timeout scan's visit, the replay engine's decision cycle and its probe)
+takes the read data only in the cycle after a granted read of its own,
+and the enable is high in every such cycle as before. The reads of the
+other cycles reach no register that an output depends on, so no port
+difference was found. The sign-off command's analysis did not set it
+aside: its check of where the change spreads was asserted in the first
+frame (``Output 0 of miter "spread" was asserted in frame 0``). The
+equivalence run needs the register file's model in place of its pins
+(``MUTANT_MODELS=fakeregfile_128x64``) and was not run for lack of time.
+
+2.3 Cursor valid with the reload term inverted (number 99)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Patch ``replay_cursor_reload``. In the decision cycle the engine loads its
+cursor valid flag from the QP record. The mutant clears it on a first
+decision and keeps the record's flag after a reload. Either way the
+engine walks the QP's chain from its start point, which the mutant does
+not change, and a stale cursor is dropped when its packet commits, at a
+chain end, at a yield (which writes the next packet) or at a rewind. A
+cursor that differs only changes whether a later notification is settled
+or written, and the chain reaches the new packet in both cases. No port
+difference was found, and test=notify's settled notifications do not
+reach it, because they come in replays whose QP record has no valid
+cursor. ``make mutant-equiv MUTANT=replay_cursor_reload`` (1 thread)
+ended with no answer after 888 s, without naming an open point.
+
+2.4 Lost reset of ``alloc_q`` (number 98)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Patch ``desc_alloc_reset``. Without its reset, ``alloc_q`` takes the
+ingress allocation of the last cycle before the synchronized core reset,
+which can be high, because the raw pin masks only ``in_tready`` and a
+beat already taken is still consumed. At the next edge ingress is in
+reset and the allocation is low, so ``alloc_q`` is high for at most one
+cycle inside the reset. In that cycle it writes the unsent and link flags
+of one descriptor, which have no reset and are written at every
+allocation before they are read, and it moves the tail, which the reset
+holds. No run of the bench shows a difference at the ports.
+
+``make mutant-equiv MUTANT=desc_alloc_reset`` ended with no answer after
+890 s of the 900 s budget on 2 threads. The one point that the checker
+could not close was the data of ``alloc_q``:
+
+::
+
+    diagnosis: points that differ, with registers paired by name or behaviour (1): _59933_[0]:data
+    diagnosis: suspect: u_desc_table.alloc_q$_DFF_P_ (DFFHQNx1_ASAP7_75t_SL) net at its data, may have to be the complement of the golden's _29470_
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its wall budget; no-proof no relation between the registers was found
+
+3. Bad Input
+------------
+
+The equivalence target was run on a mutant that the bench catches
+(``ingress_sent_clear_caught``, the sent clear of ingress stuck at 0, which
+test=ack_edges catches in run 11's draw). It failed with exit 2, no answer
+after 900 s on 1 thread, rather than with a difference. The target
+therefore fails on a bad input, but it has not been seen to decide at the
+size of the block and this budget, in either direction.
+
+The table gives the equivalence runs.
+
+=============================== ========== ======= ========= =============
+Patch                           Mutant     Threads eqcheck   Result
+=============================== ========== ======= ========= =============
+``desc_alloc_reset``            98         2       890 s     no answer
+``replay_cursor_reload``        99         1       888 s     no answer
+``ingress_sent_clear_caught``   27 (bad)   1       900 s     no answer
+``qp_bank1_read_enable``        10         not run
+``desc_walk_cleared``           3          not run
+=============================== ========== ======= ========= =============
+
+The record of the flow's netlist proof (tools/README.rst, section 4) took
+211 s on 4 threads with the same job, so a budget of 900 s on one or two
+threads is short. A longer budget, or a proof of the changed unit with its
+neighbours as its environment, is the next step.
+
+4. Not Covered
+--------------
+
+No survivor has a better test, and none is proved equivalent. The reasons
+above are arguments from the RTL, not proofs. The draw and the design are
+unchanged.
