@@ -73,6 +73,12 @@ test=notify, QPs that fit      124 / 160       pass, 32        pass, 32
 The figure after the verdict is the longest run of one QP's frames while
 another QP waited.
 
+The other nine runs pass at four pairs with the bench of commit ccbd91f.
+At eight pairs all ten pass in the sign-off bench check (``signoff run
+signoff/rpb.toml --only bench -j 2``, 16 of 16 items, 88 s with the build).
+The runs' own times add up to 20.9 s there. ``make sim`` read 40.6 s for
+all runs with other jobs on the machine.
+
 4. Open
 -------
 
