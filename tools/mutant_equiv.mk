@@ -21,15 +21,21 @@ MUTANT_MACROS  := $(filter-out $(MUTANT_MODELS),$(MACROS))
 MUTANT_LIBERTY := $(filter-out $(foreach model,$(MUTANT_MODELS),%/$(model).lib),$(LIBERTY))
 MUTANT_RTL     := $(RTL_FILES) $(foreach model,$(MUTANT_MODELS),models/$(model).sv)
 
+# A modelled 128x64 register file holds 8,192 bits, over synthesis's
+# default memory limit, so the mutant's synthesis raises it. The flow's
+# own script stays as it is, so the flow does not run again.
+MUTANT_MEMORY_BITS := 32768
+
 .PHONY: mutant-equiv
 
 $(MUTANT_DIR)/synth/rpb.v: $(MUTANT_PATCH) $(MUTANT_RTL) tools/synth.tcl
 	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/copy $(MUTANT_DIR)/synth
 	cp -r rtl models $(MUTANT_DIR)/copy
 	patch -p0 -d $(MUTANT_DIR)/copy < $(MUTANT_PATCH)
+	printf 'set_memory_limit %s\nsource tools/synth.tcl\n' $(MUTANT_MEMORY_BITS) > $(MUTANT_DIR)/synth.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(@D) THREADS=$(MUTANT_THREADS) BANK_PAIRS=$(BANK_PAIRS) \
 	MACROS="$(MUTANT_MACROS)" DONT_USE="$(SYNTH_DONT_USE)" RTL_FILES="$(addprefix $(MUTANT_DIR)/copy/,$(MUTANT_RTL))" \
-	SDC=$(SDC_FUNC) gatesyn tools/synth.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	SDC=$(SDC_FUNC) gatesyn $(MUTANT_DIR)/synth.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
 
 # The synthesized netlist ties scan_out low, as the RTL does, so no port
 # comes off either design.
