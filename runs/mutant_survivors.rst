@@ -59,8 +59,9 @@ other cycles reach no register that an output depends on, so no port
 difference was found. The sign-off command's analysis did not set it
 aside: its check of where the change spreads was asserted in the first
 frame (``Output 0 of miter "spread" was asserted in frame 0``). The
-equivalence run needs the register file's model in place of its pins
-(``MUTANT_MODELS=fakeregfile_128x64``) and was not run for lack of time.
+equivalence run takes the register files' model in place of their pins
+(``MUTANT_MODELS=fakeregfile_128x64``), since the enable pin itself
+differs. It ended with no answer after 901 s on 2 threads.
 
 2.3 Cursor valid with the reload term inverted (number 99)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -119,7 +120,7 @@ Patch                           Mutant     Threads eqcheck   Result
 ``desc_alloc_reset``            98         2       890 s     no answer
 ``replay_cursor_reload``        99         1       888 s     no answer
 ``ingress_sent_clear_caught``   27 (bad)   1       900 s     no answer
-``qp_bank1_read_enable``        10         not run
+``qp_bank1_read_enable``        10         2       901 s     no answer
 ``desc_walk_cleared``           3          not run
 =============================== ========== ======= ========= =============
 
