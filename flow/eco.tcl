@@ -34,6 +34,119 @@ read_spef $build_dir/10_eco_start.spef
 set repair_routed_args {-all_gains -setup_margin 2}
 set_dont_touch [pin_nets]
 source_hook routed_repair
+
+# ----------------------------------------------------------------------------
+# Useful skew where the repair ends short of setup
+# ----------------------------------------------------------------------------
+
+# A capture register of a failing setup path takes a delay buffer on its
+# clock pin where the paths that it launches and the hold into it leave
+# room for the buffer at both corners. The registers of one clock net share
+# a buffer, and a register still short takes another in the next round. In
+# run 13 the repair ended at -22.7 ps on 106 ends, most of them captured on
+# a subtree 41 ps earlier than the ACK/NAK walk's cursor, and all but one
+# had over 25 ps of launch slack and 22 ps of hold. A buffer gained about
+# 4 ps at the worst end in a trial on that run, so the rounds are several,
+# and the room asked for is that of a buffer at SS and at FF.
+set skew_buffer        BUFx4_ASAP7_75t_R
+set skew_step_slow     15
+set skew_step_fast     9
+set skew_launch_margin 5
+set skew_rounds        6
+
+proc worst_slack_of {paths} {
+    set worst 1e9
+    foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
+    return $worst
+}
+
+proc extract_for_skew {} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/10_eco_skew.spef
+    read_spef $::build_dir/10_eco_skew.spef
+}
+
+# Clock pins to delay, by the net that drives them
+proc skew_candidates {} {
+    set_mode func
+    set ends [find_timing_paths -path_delay max -scenes func_slow -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set nets {}
+    set refused 0
+    foreach end $ends {
+        set name [get_full_name [get_property $end endpoint]]
+        if {![regexp {^(.*)/(D|SI)$} $name -> inst]} continue
+        set clock_pin [get_pins -quiet $inst/CLK]
+        if {$clock_pin eq ""} continue
+        set launch [worst_slack_of [find_timing_paths -from $clock_pin -path_delay max -scenes func_slow -group_path_count 1]]
+        set hold 1e9
+        foreach data {D SI} {
+            set pin [get_pins -quiet $inst/$data]
+            if {$pin eq ""} continue
+            set hold [expr {min($hold, [worst_slack_of [find_timing_paths -to $pin -path_delay min \
+                -scenes {func_fast shift_fast} -group_path_count 1]])}]
+        }
+        if {$launch < $::skew_step_slow + $::skew_launch_margin || $hold < $::skew_step_fast + $::hold_margin} {
+            incr refused
+            continue
+        }
+        dict lappend nets [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+    puts [format "useful skew: %d failing ends, %d clock pins on %d nets, %d refused for launch or hold room" \
+        [llength $ends] [llength [concat {*}[dict values $nets]]] [dict size $nets] $refused]
+    return $nets
+}
+
+set block [ord::get_db_block]
+set skew_count 0
+set_mode func
+file mkdir $build_dir/reports
+extract_for_skew
+if {[worst_slack -max -scene func_slow] < 0} {
+    for {set round 1} {$round <= $skew_rounds} {incr round} {
+        set nets [skew_candidates]
+        if {![dict size $nets]} break
+
+        global_route -start_incremental
+        set added {}
+        set touched {}
+        dict for {net pins} $nets {
+            lappend touched [$block findNet $net]
+            set result [insert_buffer -buffer_cell $skew_buffer -load_pins $pins \
+                -buffer_name skew_$skew_count -net_name skew_clock_$skew_count]
+            incr skew_count
+            if {[catch {set inst [$block findInst [get_full_name $result]]}]} { set inst $result }
+            lappend added $inst
+            lappend touched [[$inst findITerm Y] getNet]
+        }
+
+        # Only the new buffers move into legal places
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+
+        foreach net $touched {
+            if {$net eq "NULL"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $build_dir/reports/route_drc_skew.rpt -or_seed $route_seed \
+            -droute_end_iter $route_iterations -verbose 1
+        extract_for_skew
+        puts [format "useful skew round %d: %d buffers, setup WNS %.1f ps" $round [llength $added] \
+            [worst_slack -max -scene func_slow]]
+    }
+
+    # The repair again, for hold and what the buffers left
+    source_hook routed_repair
+}
 unset_dont_touch [pin_nets]
 
 filler_placement $eco_filler_cells
