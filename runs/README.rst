@@ -28,6 +28,7 @@ Run Stage reached      WNS (ps)   TNS (ns)     Hold (ps)  Overflow DRC   Area (u
 10  clock tree, halted -109.8     -31          not judged none     none  21,617       126,744 ``10_request_number.rst``
 11  GDS, full sign-off +0.5       0            +14.7      0 short  0     21,580       126,652 ``11_registered_retire.rst``
 12  routed repair      -24.2      -2.67        +16.0      0 short  0     21,603       126,433 ``12_port_reference.rst``
+13  routed repair      -37.5      -3.52        +16.3      0 short  0     21,603       126,433 ``13_port_hold.rst``
 === ================== ========== ============ ========== ======== ===== ============ ======= ==========================
 
 Area and cells are the placed standard cells, taps and macros left out. WNS
@@ -44,10 +45,12 @@ the clock-tree stage; its WNS and TNS are those of the tree's setup repair.
 Run 11 took the RTL of b672f8b, which adds a registered retire into the
 timeout flags, through the flow of e0ec79a, and run 12 the same RTL through
 the flow of 04864f4 (the port reference chosen on loaded arrivals, the ACK
-skid by its pins, the frozen outline). The synthesized counts are
+skid by its pins, the frozen outline), and run 13 the same with hold repair
+kept off the pin nets and the SRAM lead stage (e8a5b3f and c797962). The
+synthesized counts are
 124,221 cells (run 1, eight pairs), 114,577 (run 1, four), 99,908 and
 103,415 (run 2), 107,299 (runs 3 and 4), 113,627 (run 5), 113,266 (run 6),
-105,980 (runs 7 to 9), 105,254 (run 10) and 105,939 (runs 11 and 12). From run 4 on,
+105,980 (runs 7 to 9), 105,254 (run 10) and 105,939 (runs 11 to 14). From run 4 on,
 the figures of the last stage are the flow's own estimate after the repair
 on extracted wires, hold over SS and FF (from run 9 over both modes too),
 and DRC counts the router's markers after detailed routing.
@@ -75,3 +78,24 @@ Record                             Subject
                                    engine serves their QP
 ``mutant_survivors.rst``           The four survivors of run 11's draw
 ================================== ==============================================
+
+3. Trials and Other Records
+---------------------------
+
+Trials that were tried on a copy of a run's database and not taken into
+the flow as they stood, and records of testbench and mutant runs that
+decided something about the RTL or its tests, are kept beside the flow
+runs.
+
+==================================== ==============================================
+Record                               Subject
+==================================== ==============================================
+``13_sram_leads_trial.rst``          SRAM lead stage on run 11's routed copy
+``13_clock_structure_trial.rst``     Planned core_clk structure on run 11's
+                                     placement: gate copies, trunk and taps
+``bench_pinned_four_pairs.rst``      test=pinned at four bank pairs, traced to
+                                     evictions in its round-robin step
+``bench_notify.rst``                 test=notify, new packets while the replay
+                                     engine serves their QP
+``mutant_survivors.rst``             The four survivors of run 11's draw
+==================================== ==============================================
