@@ -705,8 +705,7 @@ SRAM's clock upstream of its local leaves, at a node that arrives earlier by
 the offset plus the tap's delay. A tap is a driver beside its node and a
 buffer at the clock pin, and its node is chosen from measured arrivals
 and checked again on the routed wires (doc/useful_skew.rst, section 1). No
-flop is delayed to make an offset. The
-planned groups are these:
+flop is delayed to make an SRAM offset. The planned groups are these:
 
 * Staging macros lead their local write-hold queue flops, so each input's
   hold is met by skew rather than by delay cells, and the read data gain the
@@ -725,6 +724,15 @@ from placed timing and reported with the extracted arrivals at SS and FF.
 Planned offsets must land within 15 ps of the schedule at each corner. Every
 other core flop must lie within 60 ps skew, and so must the mac_clk and
 dma_clk flops. Port registers stay within 30 ps of their clock's mean.
+
+One more offset is made after routing. Where the repair on extracted wires
+ends short of setup, the capture register of a failing path takes a delay
+buffer on its clock pin, if the paths that it launches keep 20 ps of setup
+slack at SS and the hold into it keeps 19 ps at FF after the buffer. The
+registers of one leaf net share their buffer, a register still short takes
+another in the next round, and the repair then runs again. The ACK/NAK
+retire walk needs it, because the registers that the cursor feeds lie in a
+subtree 41 ps earlier than the cursor's (runs/13_port_hold.rst).
 
 In shift, scan_clk reaches the three trees through their muxes, and the
 core_clk tree is about 100 ps longer than the mac_clk and dma_clk trees. The
