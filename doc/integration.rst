@@ -66,9 +66,9 @@ Every pin is 0.084 um deep from the die's edge.
 
 .. generated: pins
 
-The table gives each signal port's side, layer and pin centres in run 11. A centre on the
+The table gives each signal port's side, layer and pin centres in run 14. A centre on the
 south or north edge is its x, and one on the west or east edge its y, in um from the
-southwest corner of the 355.266 x 222.480 um die.
+southwest corner of the 354.780 x 222.480 um die.
 
 ========= =============== ====== ===== ===== ==================
 Interface Port            Dir    Side  Layer Centre (um)
@@ -80,36 +80,36 @@ Clocks    scan_clk        input  south M5    13.836
 Resets    core_rst_n      input  south M5    14.076
 Resets    dma_rst_n       input  south M5    13.980
 Resets    mac_rst_n       input  south M5    13.884
-Ingress   in_cfg          input  west  M4    70.188
-Ingress   in_haddr[63:0]  input  west  M4    46.428 to 68.700
-Ingress   in_len[15:0]    input  west  M4    55.452 to 68.076
-Ingress   in_psn[23:0]    input  west  M4    30.444 to 36.348
-Ingress   in_qp[7:0]      input  west  M4    83.772 to 85.980
+Ingress   in_cfg          input  west  M4    69.180
+Ingress   in_haddr[63:0]  input  west  M4    46.764 to 67.932
+Ingress   in_len[15:0]    input  west  M4    54.924 to 67.980
+Ingress   in_psn[23:0]    input  west  M4    30.444 to 36.300
+Ingress   in_qp[7:0]      input  west  M4    83.724 to 86.028
 Ingress   in_tdata[255:0] input  west  M4    116.508 to 135.756
-Ingress   in_tkeep[31:0]  input  west  M4    93.276 to 103.884
-Ingress   in_tlast        input  west  M4    69.036
-Ingress   in_tready       output west  M4    62.652
-Ingress   in_tvalid       input  west  M4    60.972
-ACK       ack_data[63:0]  input  south M5    38.172 to 111.228
-ACK       ack_ready       output south M5    85.068
-ACK       ack_valid       input  south M5    83.916
-Refetch   rf_data[127:0]  output south M5    219.756 to 235.596
-Refetch   rf_ready        input  south M5    222.108
-Refetch   rf_valid        output south M5    222.156
+Ingress   in_tkeep[31:0]  input  west  M4    93.372 to 103.692
+Ingress   in_tlast        input  west  M4    68.556
+Ingress   in_tready       output west  M4    63.228
+Ingress   in_tvalid       input  west  M4    62.700
+ACK       ack_data[63:0]  input  south M5    38.172 to 110.988
+ACK       ack_ready       output south M5    85.020
+ACK       ack_valid       input  south M5    83.580
+Refetch   rf_data[127:0]  output south M5    219.516 to 236.364
+Refetch   rf_ready        input  south M5    221.916
+Refetch   rf_valid        output south M5    221.964
 Egress    eg_abort        output east  M4    63.324
-Egress    eg_mgmt         output east  M4    63.612
-Egress    eg_tdata[255:0] output east  M4    48.300 to 122.268
-Egress    eg_tkeep[31:0]  output east  M4    71.388 to 77.388
+Egress    eg_mgmt         output east  M4    63.756
+Egress    eg_tdata[255:0] output east  M4    48.204 to 122.604
+Egress    eg_tkeep[31:0]  output east  M4    71.292 to 77.340
 Egress    eg_tlast        output east  M4    62.988
 Egress    eg_tready       input  east  M4    61.452
-Egress    eg_tvalid       output east  M4    55.356
-Scan      scan_en         input  south M5    38.028
+Egress    eg_tvalid       output east  M4    55.404
+Scan      scan_en         input  south M5    37.980
 Scan      scan_in[15:0]   input  south M5    14.172 to 36.924
-Scan      scan_mode       input  south M5    30.636
-Scan      scan_out[15:0]  output south M5    37.068 to 38.124
+Scan      scan_mode       input  south M5    33.708
+Scan      scan_out[15:0]  output south M5    37.116 to 38.124
 ========= =============== ====== ===== ===== ==================
 
-The supply pins of run 11 are upright straps over the die's height, as the table gives.
+The supply pins of run 14 are upright straps over the die's height, as the table gives.
 
 === ====== ===== ====== ========== ========== ===============
 Net Use    Layer Straps Width (um) Pitch (um) First at x (um)
@@ -138,19 +138,19 @@ exceeds it, signoff/pending lists the miss.
 .. generated: insertion
 
 The table gives the insertion delay of each clock from its port to the clock pins of
-run 11, on the views' own parasitics and without derates.
+run 14, on the views' own parasitics and without derates.
 
 ======== ===== ====== ===== ============= ========= =========== ====================
 Clock    Mode  Corner Flops Earliest (ps) Mean (ps) Latest (ps) SRAM clock pins (ps)
 ======== ===== ====== ===== ============= ========= =========== ====================
-core_clk func  SS     31317 365.9         392.7     410.8       287.3 to 385.3
-core_clk func  FF     31317 246.4         267.8     287.6       207.4 to 267.7
-mac_clk  func  SS     327   280.4         282.9     287.2       237.5 to 292.6
-mac_clk  func  FF     327   199.4         202.1     207.4       173.2 to 209.9
-dma_clk  func  SS     162   265.7         269.1     271.4       none
-dma_clk  func  FF     162   181.1         182.6     183.8       none
-scan_clk shift SS     31806 355.3         381.9     400.2       276.7 to 378.9
-scan_clk shift FF     31806 234.5         259.6     279.7       199.5 to 259.9
+core_clk func  SS     31317 353.6         373.6     425.9       307.3 to 368.2
+core_clk func  FF     31317 235.3         258.1     287.0       219.8 to 267.0
+mac_clk  func  SS     327   286.1         289.7     305.8       241.9 to 267.8
+mac_clk  func  FF     327   201.4         204.0     219.9       171.9 to 189.8
+dma_clk  func  SS     162   264.8         270.5     278.9       none
+dma_clk  func  FF     162   182.0         186.5     194.0       none
+scan_clk shift SS     31806 341.7         361.6     414.1       295.4 to 356.4
+scan_clk shift FF     31806 222.0         249.3     278.5       200.3 to 258.4
 ======== ===== ====== ===== ============= ========= =========== ====================
 
 .. end generated: insertion
@@ -168,7 +168,7 @@ have no hold check.
 
 .. generated: resets
 
-The table gives each reset pin of run 11 with the func mode's bounds from the pin to
+The table gives each reset pin of run 14 with the func mode's bounds from the pin to
 its synchronizer and through the port mask.
 
 ========== ======== ===== ===== =========== ==================== ============ ====================
@@ -197,7 +197,7 @@ neighbour that changes its data at the edge.
 .. generated: budgets-func
 
 The table gives the port budgets of the func mode in the hand-off constraints of
-run 11. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+run 14. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
 
 =============== ====== ======== ======== ========
 Port            Delay  Clock    Max (ps) Min (ps)
@@ -234,15 +234,15 @@ scan_out[15]    output dma_clk  400      0
 =============== ====== ======== ======== ========
 
 Each budget counts from the clock's arrival at one register, near the clock's mean
-arrival at SS and FF alike, which the table names for run 11.
+arrival at SS and FF alike, which the table names for run 14.
 
-======== =============================================
+======== ==================================================
 Clock    Reference pin
-======== =============================================
-core_clk ``u_ack_nak.idle[0][0]$_DFFE_PP_/CLK``
-mac_clk  ``u_egress_fifo.eg_tdata[128]$_DFFE_PP_/CLK``
-dma_clk  ``u_refetch_fifo.rf_data[108]$_DFF_P_/CLK``
-======== =============================================
+======== ==================================================
+core_clk ``u_refetch_fifo.g_entry[0].value[0]$_DFF_P_/CLK``
+mac_clk  ``u_egress_fifo.eg_tdata[0]$_DFFE_PP_/CLK``
+dma_clk  ``u_refetch_fifo.restore_count[1]$_DFFE_PP_/CLK``
+======== ==================================================
 
 .. end generated: budgets-func
 
@@ -257,7 +257,7 @@ period.
 .. generated: budgets-shift
 
 The table gives the port budgets of the shift mode in the hand-off constraints of
-run 11. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+run 14. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
 
 =============== ====== ======== ======== ========
 Port            Delay  Clock    Max (ps) Min (ps)
@@ -290,17 +290,73 @@ scan_out[15:0]  output scan_clk 2000     0
 =============== ====== ======== ======== ========
 
 Each budget counts from the clock's arrival at one register, near the clock's mean
-arrival at SS and FF alike, which the table names for run 11.
+arrival at SS and FF alike, which the table names for run 14.
 
-======== ============================================
+======== ===================================
 Clock    Reference pin
-======== ============================================
-scan_clk ``u_ack_nak.clear_seen_desc[5]$_DFF_P_/CLK``
-======== ============================================
+======== ===================================
+scan_clk ``u_ingress.beat[298]$_DFF_P_/CLK``
+======== ===================================
 
 .. end generated: budgets-shift
 
-6. Regenerating the Figures
+6. Power and Bumps
+==================
+
+The block's supply pins are the M9 mesh of VDD and VSS, 1.6 um straps at a
+5.2 um pitch over the whole die, and the block has no supply of its own
+beside them. The static IR analysis assumed bumps of each rail on a 43.2 um
+grid, VSS offset by half a pitch both ways, each landing on a 16 um square
+pad over the M9 straps of its net (signoff/power.toml, written by
+scripts/power_sources.py from the routed DEF). The chip's bump plan must
+give each rail at least that density over the block, or the drop stated in
+the README no longer holds.
+
+The block draws about 250 mW at the sign-off power estimate, 70% of it in
+the macros. The SRAM powers are estimates, because the kit's macros have
+no power views: each staging macro is taken at 2.0 mW and every other
+macro at 1.0 mW. The chip's power grid and any later IR analysis must use
+the same figures or better ones.
+
+7. Four Slices on the NIC
+=========================
+
+The 800G NIC carries four copies of the block, one for each 200G port.
+Each copy is a whole slice with its own clocks, resets and ports. No
+signal runs between slices, so copies can stand side by side in any
+order. Ingress from the transport engine enters on the west edge, egress
+to the MAC leaves on the east edge, and the ACK input from the receive
+slice and the refetch output to the host DMA engine use the south edge,
+where the clock and reset pins also stand. A copy mirrored about the
+vertical axis swaps the west and east edges, so the chip floorplan should
+use the block unmirrored unless its ingress and egress sources swap sides
+too.
+
+The core_clk insertion delay of each copy must match its neighbours', so
+that the chip's clock spine can feed the four copies from one tree with
+the latency of section 3. The block's limit is 380 ps at SS to every sink.
+
+8. Known Limits of Release 1.0
+==============================
+
+The block is not signed off. The README lists every open item with its
+figure and cause. Those that bear on integration are these:
+
+* The core_clk insertion delay at SS is over the 380 ps limit (section 3
+  gives the figure), so the chip's clock spine must allow for the measured
+  latency rather than the limit.
+* The timing models are written from the func mode's constraints. They
+  drop exceptions that end at a pin, so the reset pins are timed in the
+  models as setup to their clock rather than against the bounds of
+  section 4. Integration must apply the block's SDC to the instance for
+  those checks.
+* Port budgets count from a reference register inside the block. The
+  timing models carry the result, but a check at the top with the
+  block's SDC needs the instance path of that register.
+* The SRAM timing views are typical only, with a 10% derate each way, and
+  the SRAM powers are estimates.
+
+9. Regenerating the Figures
 ===========================
 
 The tables of sections 2 to 5 are written by

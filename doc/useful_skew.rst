@@ -10,7 +10,7 @@ tree: a driver beside a tree node, which shares the node's input net, and a
 buffer at the clock pin. Every clock pin loads 25 fF, and the staging
 macros' pins sit at their north corners, 84 um above the logic. A single
 buffer at either end of that wire left edges over 120 ps at the pin. No flop is delayed to
-make an offset. The flops within 30 um of a macro's outline are its local
+make an SRAM offset. The flops within 30 um of a macro's outline are its local
 flops, and the lead is their mean arrival less the arrival at the SRAM's
 clock pin.
 
@@ -22,17 +22,21 @@ No net carries more than two taps, because the drivers' load on one net
 slowed every sink behind it. The taps are timed on the late arrival with the
 derates off, as the clock check reads them.
 
-After detailed routing, the lead stage (``flow/sram_leads.tcl``) measures
-every lead again at SS and FF, on the wires that the routed repair
-extracts. A tap whose error is over 6 ps at either corner moves to the node
-predicted best for both corners, or back to the node where it measured
-best. A tap that does not move tries each pin buffer listed in the settings
-(BUFx8 to BUFx24 in SLVT, and BUFx12f in LVT and RVT) on the present wires
-and keeps the best. Only the moved and resized tap cells are legalized, and
-only their nets are routed again. The rounds end when no tap changes. The
-stage runs ahead of the routed repair, so that the repair meets setup and
-hold at the SRAM pins on the final clocks, and the tap cells and nets are
-then kept from it.
+A lead stage on the routed design (``flow/sram_leads.tcl``, ``make
+leads``) measures every lead again at SS and FF, on the wires that the
+routed repair extracts, moves a tap whose error is over 6 ps to the node
+predicted best for both corners, or tries the pin buffers listed in the
+settings, and routes only the changed nets. It stands outside the stage
+chain. In run 13 it brought the pins off their lead from 17 to 12, but its
+tap moves loaded the tree, and the ACK/NAK walk lost 15 ps of routed setup
+(runs/13_port_hold.rst).
+
+The routed repair stage also delays a few flops, outside the SRAM groups.
+Where the repair ends short of setup, the capture register of a failing
+path takes a delay buffer on its clock pin, if the paths that it launches
+and the hold into it leave room for the buffer at SS and FF (doc/spec.rst,
+section 7). In run 14, 61 such buffers delay 161 clock pins, nearly all of
+them registers of the ACK/NAK unit that the walk's cursor feeds.
 
 The groups and their planned leads are listed below. The schedule that the
 flow and the clock check read is flow/sram_schedule.tsv, where the first
