@@ -74,19 +74,19 @@ The table lists every finding with its status in the design as it stands.
        the staging row.
      - Serious
      - Two stacks of three and two below pair 7, facing across one channel.
-     - Floorplan check script; run 11, routed, with the sign-off command's
-       macro and placement checks (both pass)
+     - Floorplan check script; run 14, routed, with the sign-off command's
+       macro and placement checks
    * - 7
      - Offsets made by delaying flops push them past the 380 ps insertion
        cap, and a buffer after the leaf makes the SRAM lag its flops and
        raises its hold need.
      - Serious
      - SRAM clocks are tapped upstream of their local leaves. No flop is
-       delayed for an offset.
+       delayed for an SRAM offset. The routed repair delays only capture
+       registers of failing setup paths that have room for it.
      - Insertion, offset and hold-fix checks of ``make signoff-scripts`` on
-       run 11 at SS and FF (doc/useful_skew.rst); hold-fix area passes
-       (6.06%), while insertion at SS (411.6 ps) and 14 of 35 leads miss
-       and stand in signoff/pending
+       run 14 at SS and FF (doc/useful_skew.rst); the misses stand in
+       signoff/pending with their figures
    * - 8
      - One-beat packets of even QPs need a QP record read and write every
        cycle, so ACKs and the timeout scan on that bank starve.
@@ -120,8 +120,10 @@ The table lists every finding with its status in the design as it stands.
      - The lock's cell ceiling exceeds what one sign-off run fits on the
        build machine.
      - Moderate
-     - ``BANK_PAIRS`` is set nearest 80,000 cells and never above 110,000.
-     - Cell count at each setting in runs/
+     - ``BANK_PAIRS`` stays 8 (the 28 macros are those of eight pairs) and
+       never gives over 110,000 cells; the specification gives the measured
+       count.
+     - Cell count at each setting in runs/; 105,939 cells in run 14
    * - 13
      - A 60 ps skew budget lets a port register sit 60 ps from its clock's
        mean, while sign-off holds port registers to 30 ps.
@@ -130,15 +132,13 @@ The table lists every finding with its status in the design as it stands.
        offset group.
      - Constraints; ``signoff run --early`` in both modes; the sign-off
        command's port-skew items of its clocks check in the full run on
-       run 9 (runs/09_both_modes.rst)
+       run 14 (runs/14_useful_skew.rst)
    * - 14
      - Functional outputs in shift and scan outputs in func have no delay.
      - Minor
      - Every port has a delay in both modes.
      - ``signoff run --early`` in both modes; the full sign-off run of
-       run 9, which times every port in both modes and finds every port
-       check met; in run 11 nine ACK input paths miss setup at SS by up to
-       5.2 ps and stand in signoff/pending
+       run 14, which times every port in both modes (runs/14_useful_skew.rst)
    * - 15
      - The plan misstated the macros' write masks and the derate, claimed
        that equal SRAM leads help SRAM-to-SRAM hops, and left clock OCV out

@@ -67,81 +67,80 @@ QP-table-to-descriptor hop gains nothing from skew.
 2. Arrivals
 ===========
 
-The arrivals are those of run 11 (runs/11_registered_retire.rst). They are
+The arrivals are those of run 14 (runs/14_useful_skew.rst). They are
 nominal (derates off), from the parasitics that the sign-off command
 extracted from the layout after the repair on extracted wires, which are
 the same at both corners on this kit. They were measured by
-``make signoff-scripts`` (build/signoff_checks/clock/leads.tsv). Times are
-in ps from the clock's source edge, and the last column gives the planned
-lead at SS and FF.
+``make signoff-scripts`` (build/signoff_checks/clock/leads.tsv), and the
+table is written from that file by ``scripts/leads_table.py``. Times are in
+ps from the clock's source edge. The last two columns give the planned
+lead at SS and FF and whether the lead lies within 15 ps of it at each
+corner.
 
-=============================================== ======= ======= ======= ======= ======= ======= =======
-SRAM clock pin                                  SS SRAM SS flop SS lead FF SRAM FF flop FF lead Planned
-=============================================== ======= ======= ======= ======= ======= ======= =======
-``u_desc_table.g_bank[0].u_ram.u_macro/clk``      386.5   392.3     5.8   269.7   268.5    -1.2   50/35
-``u_desc_table.g_bank[1].u_ram.u_macro/clk``      380.0   395.5    15.5   261.8   271.0     9.2   50/35
-``u_desc_table.g_bank[2].u_ram.u_macro/clk``      379.1   396.6    17.5   260.8   271.7    10.9   50/35
-``u_desc_table.g_bank[3].u_ram.u_macro/clk``      355.6   395.4    39.8   243.2   270.5    27.3   50/35
-``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   295.8   287.2    -8.5   213.3   207.3    -6.0   30/20
-``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   364.6   401.9    37.3   255.3   277.2    22.0   50/35
-``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   257.7   285.0    27.3   186.9   204.6    17.7   30/20
-``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   360.4   401.7    41.2   250.8   276.7    25.9   50/35
-``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   252.1   283.9    31.7   182.3   203.3    20.9   30/20
-``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   339.9   402.0    62.2   240.4   278.1    37.7   50/35
-``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   255.6   287.1    31.4   190.5   207.1    16.7   30/20
-``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   365.9   402.3    36.4   253.8   278.3    24.5   50/35
-``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   241.0   284.5    43.5   176.8   204.0    27.1   30/20
-``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   346.7   402.7    56.0   246.6   277.5    30.9   50/35
-``u_page_link.u_ram.u_macro/clk``                 368.8   390.4    21.6   251.4   268.7    17.3   50/35
-``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       366.1   387.5    21.4   251.2   265.9    14.7   50/35
-``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       353.4   387.5    34.1   246.3   265.9    19.6   50/35
-``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       351.2   389.3    38.1   238.8   267.1    28.4   50/35
-``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       326.4   389.3    62.8   224.1   267.1    43.0   50/35
-``u_store.g_pair[0].u_bank_hi.u_macro/clk``       369.9   388.6    18.7   260.3   266.6     6.3   50/35
-``u_store.g_pair[0].u_bank_lo.u_macro/clk``       377.3   388.6    11.3   271.3   266.7    -4.7   50/35
-``u_store.g_pair[1].u_bank_hi.u_macro/clk``       354.6   390.3    35.7   256.6   268.1    11.5   50/35
-``u_store.g_pair[1].u_bank_lo.u_macro/clk``       342.6   389.5    46.9   245.5   267.0    21.5   50/35
-``u_store.g_pair[2].u_bank_hi.u_macro/clk``       293.2   389.2    96.0   213.5   264.9    51.4   50/35
-``u_store.g_pair[2].u_bank_lo.u_macro/clk``       308.8   389.1    80.3   228.3   266.2    37.9   50/35
-``u_store.g_pair[3].u_bank_hi.u_macro/clk``       345.6   393.0    47.4   242.0   266.9    24.9   50/35
-``u_store.g_pair[3].u_bank_lo.u_macro/clk``       332.4   390.8    58.3   230.1   264.3    34.2   50/35
-``u_store.g_pair[4].u_bank_hi.u_macro/clk``       326.0   396.1    70.1   230.4   271.4    41.0   50/35
-``u_store.g_pair[4].u_bank_lo.u_macro/clk``       325.7   395.2    69.5   230.1   270.0    39.9   50/35
-``u_store.g_pair[5].u_bank_hi.u_macro/clk``       340.1   395.4    55.3   247.4   270.4    23.0   50/35
-``u_store.g_pair[5].u_bank_lo.u_macro/clk``       332.2   395.6    63.4   240.7   271.0    30.3   50/35
-``u_store.g_pair[6].u_bank_hi.u_macro/clk``       345.6   399.3    53.6   246.1   274.6    28.4   50/35
-``u_store.g_pair[6].u_bank_lo.u_macro/clk``       343.4   397.4    54.0   244.0   272.1    28.0   50/35
-``u_store.g_pair[7].u_bank_hi.u_macro/clk``       335.2   401.1    65.9   242.6   278.0    35.5   50/35
-``u_store.g_pair[7].u_bank_lo.u_macro/clk``       339.2   400.3    61.2   246.1   276.2    30.1   50/35
-=============================================== ======= ======= ======= ======= ======= ======= =======
+=============================================== ======= ======= ======= ======= ======= ======= ======= =======
+SRAM clock pin                                  SS SRAM SS flop SS lead FF SRAM FF flop FF lead Planned Within
+=============================================== ======= ======= ======= ======= ======= ======= ======= =======
+``u_desc_table.g_bank[0].u_ram.u_macro/clk``      352.8   373.3    20.5   245.2   259.4    14.3   50/35   no/no
+``u_desc_table.g_bank[1].u_ram.u_macro/clk``      354.4   374.2    19.8   246.5   260.1    13.6   50/35   no/no
+``u_desc_table.g_bank[2].u_ram.u_macro/clk``      357.4   374.2    16.8   248.8   257.9     9.1   50/35   no/no
+``u_desc_table.g_bank[3].u_ram.u_macro/clk``      333.4   374.1    40.7   233.2   257.0    23.8   50/35 yes/yes
+``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   271.7   293.6    21.9   194.4   208.4    14.0   30/20 yes/yes
+``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   369.9   383.4    13.5   255.9   264.2     8.3   50/35   no/no
+``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   244.8   290.4    45.6   175.4   206.0    30.6   30/20  no/yes
+``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   343.4   379.8    36.3   239.3   261.9    22.6   50/35 yes/yes
+``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   259.8   290.4    30.6   184.5   206.1    21.6   30/20 yes/yes
+``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   338.3   378.8    40.5   237.1   260.9    23.8   50/35 yes/yes
+``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   263.5   293.4    29.9   192.7   208.3    15.6   30/20 yes/yes
+``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   346.0   384.7    38.7   241.3   265.4    24.1   50/35 yes/yes
+``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   259.9   290.5    30.6   194.9   206.1    11.2   30/20 yes/yes
+``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   344.8   380.2    35.4   242.9   262.4    19.5   50/35  yes/no
+``u_page_link.u_ram.u_macro/clk``                 335.0   371.7    36.6   236.2   259.1    22.9   50/35 yes/yes
+``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       346.4   370.3    23.9   245.0   259.0    14.0   50/35   no/no
+``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       341.9   370.3    28.4   242.6   259.0    16.5   50/35   no/no
+``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       316.2   371.3    55.1   223.6   258.3    34.7   50/35 yes/yes
+``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       315.7   371.3    55.6   223.2   258.3    35.1   50/35 yes/yes
+``u_store.g_pair[0].u_bank_hi.u_macro/clk``       360.0   371.6    11.5   262.7   261.9    -0.8   50/35   no/no
+``u_store.g_pair[0].u_bank_lo.u_macro/clk``       368.8   372.6     3.9   270.7   262.9    -7.8   50/35   no/no
+``u_store.g_pair[1].u_bank_hi.u_macro/clk``       365.6   368.3     2.7   269.1   256.7   -12.4   50/35   no/no
+``u_store.g_pair[1].u_bank_lo.u_macro/clk``       353.4   370.3    16.9   258.1   259.8     1.7   50/35   no/no
+``u_store.g_pair[2].u_bank_hi.u_macro/clk``       323.9   370.7    46.8   239.9   257.1    17.2   50/35  yes/no
+``u_store.g_pair[2].u_bank_lo.u_macro/clk``       310.3   370.0    59.7   227.3   257.4    30.1   50/35 yes/yes
+``u_store.g_pair[3].u_bank_hi.u_macro/clk``       325.6   374.2    48.6   236.3   259.3    22.9   50/35 yes/yes
+``u_store.g_pair[3].u_bank_lo.u_macro/clk``       318.8   372.7    54.0   230.0   258.6    28.6   50/35 yes/yes
+``u_store.g_pair[4].u_bank_hi.u_macro/clk``       320.1   375.4    55.3   241.1   259.4    18.3   50/35  yes/no
+``u_store.g_pair[4].u_bank_lo.u_macro/clk``       311.7   375.2    63.5   233.1   259.0    25.9   50/35 yes/yes
+``u_store.g_pair[5].u_bank_hi.u_macro/clk``       319.9   376.2    56.3   225.7   259.5    33.8   50/35 yes/yes
+``u_store.g_pair[5].u_bank_lo.u_macro/clk``       317.2   374.0    56.8   223.3   258.7    35.4   50/35 yes/yes
+``u_store.g_pair[6].u_bank_hi.u_macro/clk``       320.5   382.2    61.7   231.2   264.3    33.1   50/35 yes/yes
+``u_store.g_pair[6].u_bank_lo.u_macro/clk``       310.2   381.3    71.1   221.7   263.5    41.9   50/35  no/yes
+``u_store.g_pair[7].u_bank_hi.u_macro/clk``       312.9   383.7    70.8   223.7   265.9    42.1   50/35  no/yes
+``u_store.g_pair[7].u_bank_lo.u_macro/clk``       336.0   384.3    48.2   245.8   265.9    20.1   50/35 yes/yes
+=============================================== ======= ======= ======= ======= ======= ======= ======= =======
 
 3. Status
 =========
 
-The schedule is not met. In run 11, 14 of 35 pins miss the 15 ps tolerance
-at SS and 11 of 35 at FF (19 and 14 in run 9, 30 and 22 in run 7). The taps
-are placed from tap delays measured on the placed design, before timing
-repair, hold buffers and routing move the tree's arrivals. They were also
-timed on the mean of the early and the late arrival, which the placement
-estimate puts 2 to 6 ps short of the late leads that the check reads. Two
-kinds of miss remain.
+The schedule is not met. In run 14, 13 of 35 pins miss the 15 ps tolerance
+at SS and 13 at FF (14 and 11 in run 11, 19 and 14 in run 9). The taps are
+timed on the late arrival with the derates off, as the check reads them,
+but they are placed on the tree stage's estimate, before timing repair,
+hold buffers and routing move the tree's arrivals. Two kinds of miss
+remain.
 
-* Leads too short (9 pins): store pair 0 (11.3 and 18.7 ps against 50 ps
-  at SS), descriptor banks 0 to 2 (5.8 to 17.5 ps), the page links
-  (21.6 ps), both clocks of QP table bank 0 (21.4 and 34.1 ps) and the read
-  clock of egress FIFO slice 0 (-8.5 ps against 30 ps). The early nodes
-  near them already carry two taps each, and the flow finds no other node
-  that promises a gain.
-* Leads too long (5 pins): the staging macros of pairs 2 and 4 and the
-  upper bank of pair 7 (65.9 to 96.0 ps). Their tap wires run for 100 um
-  and more on M6 and M7, which the placed estimate prices higher than
-  extraction finds, so the taps come out earlier than the flow measured
-  them.
+* Leads too short: both banks of store pairs 0 and 1 (2.7 to 16.9 ps
+  against 50 ps at SS), descriptor banks 0 to 2 (16.8 to 20.5 ps), both
+  clocks of QP table bank 0 (23.9 and 28.4 ps) and the write clock of
+  egress FIFO slice 0 (13.5 ps). The early nodes near them already carry
+  two taps each, and the flow finds no other node that promises a gain.
+* Leads too long: the read clock of egress FIFO slice 1 (45.6 ps against
+  30 ps) and the upper banks of pairs 6 and 7 (about 71 ps). Their tap
+  wires run for 100 um and more on M6 and M7.
 
-On a copy of run 11's routed database, the routed lead stage brings the
-misses to 9 at SS and 9 at FF (runs/13_sram_leads_trial.rst). Eight of those pins
-need an earlier clock than any node within reach gives, and on the staging
-macros the lead at FF is 0.45 to 0.6 of that at SS, against 0.7 in the
-schedule. The miss stands in signoff/pending (sram_offsets). Hold at every SRAM input
-is met at both corners in run 11 by the repair, with 6.06% of the cell area
-in hold buffers, so the misses cost area rather than timing.
+The routed lead stage (``make leads``) brought the misses from 17 to 12
+in run 13, but it stands outside the chain, because its tap moves cost
+the ACK/NAK walk 15 ps of setup. Eight of the pins it left need an earlier
+clock than any node within reach gives, and on the staging macros the
+lead at FF is 0.45 to 0.6 of that at SS, against 0.7 in the schedule. The
+miss stands in signoff/pending (sram_offsets). Hold at every SRAM input is
+met at both corners by the repair, so the misses cost area rather than
+timing.
