@@ -69,8 +69,8 @@ core_clk skew, SS / FF            44.9 / 41.2  32.3 / -     50.9 / 48.0  60.2 / 
 mac_clk skew, SS / FF             6.8 / 8.0                              5.9 / 5.0
 dma_clk skew, SS / FF             5.8 / 2.8                              8.2 / 4.3
 SRAM pins missing lead, SS / FF   14 / 11                                14 / 4
-Hold buffers (area share)         18,599 (6.06%)                         7,870 (2.70%)
-Routed setup WNS / TNS            +0.5 / 0                               -9.2 ps / -0.13 ns
+Hold buffers, area share          6.06%                                  2.70%
+Routed setup WNS                  +0.5 ps                                -9.2 ps
 Routed hold WNS                   +14.7 ps                               +12.8 ps
 ================================= ============ ============ ============ ============
 

@@ -120,12 +120,22 @@ placed repair uses), left them as routing made them. And ``in_tvalid``
 meets logic with no port buffer between: the placed repair of runs 12 to
 14 rebuilt the cone of logic behind it and took its port buffer in.
 
-The run was stopped for the release after 105 minutes of the func timing
-audit, alone on the machine; the shift audit had finished in about 96
-minutes. The checks behind it (clocks, sdc, constrained, exceptions, IR
-drop, routing, goals, faults and record) were not judged, so the run has
-no verdict line, and runs/signoff.csv still holds run 11's figures.
-Macros passed before the stop.
+The timing audits took about 96 minutes in shift and 170 in func, alone
+on the machine. The clocks check fails on one item, the port skew of
+core_clk in func at SS:
+
+::
+
+    fail port_skew/func/SS/core_clk: 0.041006 ns (at most 0.03546),
+      u_ingress.group_copy[4][9]$_DFF_P_/CLK at 0.4023, mean 0.3612;
+      12 of 1033 port registers over
+
+The ingress group registers were among the useful-skew step's capture
+registers, and the step does not leave port registers out. The sdc check
+passes. Macros and static IR drop pass (2.28% on VDD, 2.31% on VSS). The
+run was stopped for the release in its routing check, so constrained,
+exceptions, routing, goals, faults and record were not judged, the run
+has no verdict line, and runs/signoff.csv still holds run 11's figures.
 
 4. Own Checks
 -------------
@@ -160,7 +170,8 @@ of its gain from elsewhere.
 
 * The second routed repair asks hold repair only for the ends that miss
   (a trial: 56 hold buffers, 6.51%, setup and hold met).
-* The useful-skew step caps each delay at the tree's latest sink.
+* The useful-skew step caps each delay at the tree's latest sink and
+  leaves port registers out.
 * The routed repair's electrical pass takes the nets under case analysis.
 * A port buffer taken into a rebuilt cone is put back after the placed
   repair.
