@@ -115,7 +115,7 @@ size of the block and this budget, in either direction.
 The table gives the equivalence runs.
 
 =============================== ========== ======= ========= =============
-Patch                           Mutant     Threads eqcheck   Result
+Patch                           Mutant     Threads Time      Result
 =============================== ========== ======= ========= =============
 ``desc_alloc_reset``            98         2       890 s     no answer
 ``replay_cursor_reload``        99         1       888 s     no answer
