@@ -14,15 +14,15 @@ check-sources:
 # Flow at full size through detailed routing and its timing repair, the
 # floorplan check and its bad cases, early sign-off of the placed design
 # beside the layout after placement, the routed check and its bad cases,
-# and the equivalence proof of the routed netlist
+# and the equivalence proof of the routed netlist. The proof and the routed
+# summary both start from the repaired database, so they run side by side.
 check-flow:
 	$(MAKE) place
 	$(MAKE) test-check-floorplan
 	$(MAKE) check-floorplan
-	$(MAKE) -j2 early routed-report
+	$(MAKE) -j3 early routed-report equiv
 	$(MAKE) test-check-routed
 	$(MAKE) check-routed
-	$(MAKE) equiv
 
 # The two halves share no files, so they run side by side
 check:
