@@ -69,23 +69,6 @@ row along the north edge, the lookup cluster on the south edge, the egress
 FIFO stacks at the east edge. ``placed.png`` shows run 3 after detailed
 placement, with the pin channels kept free of logic.
 
-3. Bench and Mutant Records
----------------------------
-
-Records of testbench and mutant runs that decided something about the RTL
-or its tests are kept beside the flow runs.
-
-================================== ==============================================
-Record                             Subject
-================================== ==============================================
-``bench_pinned_four_pairs.rst``    test=pinned at four bank pairs, traced to
-                                   evictions in its round-robin step, and fixed
-``bench_notify.rst``               test=notify, new packets while the replay
-                                   engine serves their QP
-``mutant_survivors.rst``           The four survivors of run 11's draw, and
-                                   run 14's unsent clear survivor
-================================== ==============================================
-
 3. Trials and Other Records
 ---------------------------
 
@@ -106,4 +89,6 @@ Record                               Subject
                                      engine serves their QP
 ``mutant_survivors.rst``             The four survivors of run 11's draw, and
                                      run 14's unsent clear survivor
+``release_1.0.rst``                  ``make signoff`` from a clean checkout, which
+                                     rebuilt run 15 and gave its verdict
 ==================================== ==============================================
