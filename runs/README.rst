@@ -91,4 +91,6 @@ Record                               Subject
                                      run 14's unsent clear survivor
 ``release_1.0.rst``                  ``make signoff`` from a clean checkout, which
                                      rebuilt run 15 and gave its verdict
+``16_skew_step_trials.rst``          The useful-skew step's delay element and cap,
+                                     five trials on run 15's detailed route
 ==================================== ==============================================
