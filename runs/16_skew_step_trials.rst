@@ -58,10 +58,13 @@ T2  BUFx4_ASAP7_75t_R     45 ps          411.3 ps   0           -25.6 ps   +10.7
 T3  BUFx3_ASAP7_75t_SL    18, measured   426.2 ps   23 + 7      -8.6 ps    +10.4 ps
 T4  BUFx3_ASAP7_75t_SL    18, measured   411.3 ps   22          -9.1 ps    +10.4 ps
 T5  BUFx3_ASAP7_75t_SL    27, measured   426.2 ps   22 + 8 + 3  -14.2 ps   +10.7 ps
+T6  BUFx3_ASAP7_75t_SL    18             421.2 ps   23 + 8      -9.4 ps    +10.4 ps
+T7  BUFx3_ASAP7_75t_SL    18, measured   431.2 ps   23 + 8      -9.4 ps    +10.4 ps
 === ===================== ============== ========== =========== ========== =========
 
 The cap of T3 and T5 is the earliest flop plus the 60 ps skew limit less
-5 ps; the others cap at the tree's latest flop as run 15 does. Run 15 itself
+5 ps, that of T6 less 10 ps and that of T7 the limit itself; the others
+cap at the tree's latest flop as run 15 does. Run 15 itself
 (``BUFx4_ASAP7_75t_R``, 15 ps assumed, cap 411.3 ps) ended at +2.6 ps with
 34 buffers, its delayed registers reaching 436.3 ps.
 
@@ -80,6 +83,12 @@ The cap of T3 and T5 is the earliest flop plus the 60 ps skew limit less
   the first round's skew buffer. After round 2 the step offered no
   buffer: 7 failing ends were at the cap for the measured step, 18 were
   port registers and one lacked launch or hold room.
+* T6 and T7 give the same stage: setup stays at -9.0 ps through the second
+  round, which adds 8 buffers, and the second repair ends at -9.4 ps ("8
+  ends miss setup" in its last round). After round 2 the 25 failing ends
+  are port registers (18), ends at the cap (6) and one without launch or
+  hold room, so neither a wider cap nor the assumed step changes the
+  worst end.
 * Assuming the largest measured step from the start (T5, 27 ps) refuses
   six ends for launch or hold room in the first round, which then ends at
   -17.7 ps, and the stage at -14.2 ps after three rounds.
@@ -108,5 +117,5 @@ the step measured after each round, and with ``SKEW_MEASURED`` the
 measured step assumed in later rounds. With no setting it is run 15's
 stage. ``16_skew_buffers.tcl`` is the script of section 2, run in the
 flow's environment on run 15's repaired database and routed extraction.
-The figures of T1 to T5 come from the stage's own log lines ("useful
+The figures of T1 to T7 come from the stage's own log lines ("useful
 skew", "worst slack") and T3's routed summary (flow/routed_report.tcl).

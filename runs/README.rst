@@ -92,5 +92,5 @@ Record                               Subject
 ``release_1.0.rst``                  ``make signoff`` from a clean checkout, which
                                      rebuilt run 15 and gave its verdict
 ``16_skew_step_trials.rst``          The useful-skew step's delay element and cap,
-                                     five trials on run 15's detailed route
+                                     seven trials on run 15's detailed route
 ==================================== ==============================================
