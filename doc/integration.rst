@@ -163,6 +163,8 @@ reaches only the two-flop synchronizer of its domain and, through logic
 alone, the valid or ready of the ports that its domain serves, so that no
 transfer is taken while the logic behind the port is in reset
 (doc/spec.rst, section 5.2, which also gives each reset's minimum length).
+Each minimum holds only while every clock that the reset touches runs at
+its rated frequency.
 The bound to the port mask includes that port's output budget. The pins
 have no hold check.
 

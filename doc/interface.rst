@@ -69,7 +69,8 @@ packet, and the block recovers at its ``in_tlast``.
 
 The PSNs of one QP must follow one another (``psn + 1`` modulo 2^24) from
 packet to packet. The only exception is the packet that ends a rewind
-(section 4.2).
+(section 4.2). The first packet of a QP after a core reset may carry any
+PSN.
 
 A data packet is always stored. It is also passed straight to egress when
 the QP has nothing unsent, the QP is not in rewind, and the egress arbiter
@@ -82,8 +83,9 @@ its QP that is taken leaves after the packets that the NAK sends again.
 -------------------------
 
 A packet with ``in_cfg`` set on its first beat is a configuration request.
-It must be exactly one beat (``in_tlast`` set). It is not stored, and its
-response leaves on egress as a management frame.
+It must be exactly one beat (``in_tlast`` set). Its other sideband signals
+and ``in_tkeep`` are ignored, and a rewind never discards it. It is not
+stored, and its response leaves on egress as a management frame.
 
 =========== ========= =======================================================
 Bits        Field     Meaning
@@ -103,26 +105,29 @@ Bits        Field     Meaning
 [7:0]       OPCODE    Request opcode with bit 7 set (0x81, 0x82)
 [15:8]      ADDRESS   Request address
 [31:16]     TAG       Request tag
-[63:32]     DATA      Register value after the access
-[71:64]     STATUS    0 done, 1 unknown address, 2 unknown opcode,
-                      3 register is read-only
+[63:32]     DATA      Register value after the access, zero at an unknown
+                      address
+[71:64]     STATUS    0 done, 1 unknown address, 2 unknown opcode at any
+                      address, 3 register is read-only
 [127:72]              Zero
 =========== ========= =======================================================
 
 A write to a read-only register or an unknown address changes nothing.
-Responses leave in the order of their requests. A request is held
-(``in_tready`` low) while an earlier response has not yet been written into
-the egress FIFO.
+Responses leave in the order of their requests. A request waits in ingress
+while an earlier response has not yet been written into the egress FIFO.
 
 2.3 Ingress flow control
 ------------------------
 
-``in_tready`` is low while the core domain is in reset or clearing, while
-all 1,024 descriptors are in use, while no free page is ready, while the
-pages of unsent packets exceed ``BACKLOG_LIMIT``, while a passed packet
-waits for room in the egress FIFO and while a configuration response is
-waiting. A packet that has started is never refused at a later beat except
-by these conditions, so a packet may stall in the middle.
+``in_tready`` is low while the core domain is in reset or clearing. The
+other holds stop the beat at the head of a two-beat input buffer, and
+``in_tready`` falls once that buffer is full. Ingress is held while the age
+ring is full (a descriptor leaves it only after it and every older one are
+retired and hold no pages), while no free page is ready, while the pages of
+unsent packets exceed ``BACKLOG_LIMIT``, while a passed packet waits for room
+in the egress FIFO and while a configuration response is waiting. A packet
+that has started is never refused at a later beat except by these
+conditions, so a packet may stall in the middle.
 
 3. ACK Input
 ============
@@ -167,9 +172,9 @@ ACK retires it is finished with its original bytes.
 4.1 Eviction
 ------------
 
-When no page is free, the oldest descriptor that still holds pages loses
-them and is marked evicted. The packet being written and the packet being
-sent are never evicted.
+When the last free page is taken, the oldest descriptor that still holds
+pages loses them and is marked evicted, so a page is normally ready. The
+packet being written and the packet being sent are never evicted.
 
 4.2 Refetch requests
 --------------------
@@ -209,16 +214,17 @@ ninth waits with its request pending while other QPs go on.
 5. Timeouts and Flush
 =====================
 
-The block sweeps the QPs in turn, one round every ``ROUND_CYCLES`` cycles. A
-QP with packets outstanding that has had no ACK progress for
-``TIMEOUT_ROUNDS`` rounds times out. It is sent again from ``una``, and its
-retry count rises by one. When the retry count has reached
-``RETRY_LIMIT`` and the QP times out once more, it is flushed: every
-packet of the QP whose first beat was taken is retired, ``una`` moves past
-the newest of them, and an event frame goes to the management agent. A
-packet that ingress is still taking is retired with the others once its
-last beat is in, so its pages are freed as well. ACK progress clears the retry
-count.
+The block sweeps the QPs in turn, one round every ``ROUND_CYCLES`` cycles,
+rounded down to a multiple of 256. A QP with packets outstanding that has
+had no ACK progress for ``TIMEOUT_ROUNDS`` rounds times out. It is sent
+again from ``una``, and its retry count rises by one. When the retry count
+has reached ``RETRY_LIMIT`` and the QP times out once more, it is flushed:
+every packet of the QP whose first beat was taken is retired, ``una`` moves
+past the newest of them, and an event frame goes to the management agent. A
+packet that ingress is still taking is retired with the others once its last
+beat is in, so its pages are freed as well. ACK progress clears the retry
+count, and so does a flush. A timeout starts the count of idle rounds again.
+ACK progress is an ACK or a NAK that retires packets.
 
 A timeout never comes sooner than ``TIMEOUT_ROUNDS - 1`` rounds after the
 QP's last ACK progress, or after a packet of the QP taken with nothing of the
@@ -262,8 +268,10 @@ Address Name               Access Reset       Meaning
 0x01    BACKLOG_LIMIT      RW     192         Unsent pages above which ingress
                                               is held (9 bits used)
 0x02    ROUND_CYCLES       RW     1024        Cycles per timeout round, 256
-                                              to 65,535 (16 bits used; lower
-                                              values read back as 256)
+                                              to 65,535 (16 bits kept, used
+                                              rounded down to a multiple of
+                                              256; lower values read back as
+                                              256)
 0x03    TIMEOUT_ROUNDS     RW     4           Idle rounds to a timeout, 1 to
                                               7 (3 bits; 0 reads back as 1)
 0x04    RETRY_LIMIT        RW     3           Timeouts before a flush, 0 to 7
@@ -273,7 +281,7 @@ Address Name               Access Reset       Meaning
 0x08    REFETCHES          RO     0           Refetch requests issued
 0x09    FLUSHES            RO     0           QPs flushed
 0x0A    FREE_PAGES         RO     see below   Pages free now
-0x0B    LIVE_DESCRIPTORS   RO     0           Descriptors in use now
+0x0B    LIVE_DESCRIPTORS   RO     0           Descriptors not yet retired
 ======= ================== ====== =========== ==================================
 
 Counters wrap at 2^32. An event is counted two core cycles after it occurs,

@@ -251,13 +251,14 @@ priority over the replay engine's, except that the engine takes the bank
 after waiting three cycles. The timeout scan visits the QPs in pairs and
 takes the bank that the unit's chosen read leaves free. Its timer runs on
 while a visit waits, and up to 15 owed visits are counted, so the scan keeps
-one round every ``ROUND_CYCLES`` wherever the ports leave it room. With an
-ACK record in every cycle and no replay reads it still makes one visit a
-cycle while the records change bank at least every second cycle, because
-each visit takes the bank that the record leaves free. With replay reads on
-both banks as well it reaches about 0.6 visits a cycle, so a round of 256
-QPs then takes longer. Writes are queued per bank in a four-entry queue,
-ACK/NAK writes ahead of replay writes.
+one round every ``ROUND_CYCLES``, rounded down to a multiple of 256,
+wherever the ports leave it room. With an ACK record in every cycle and no
+replay reads it still makes one visit a cycle while the records change bank
+at least every second cycle, because each visit takes the bank that the
+record leaves free. With replay reads on both banks as well it reaches about
+0.6 visits a cycle, so a round of 256 QPs then takes longer. Writes are
+queued per bank in a four-entry queue, ACK/NAK writes ahead of replay
+writes.
 
 3.5 Page links
 --------------
@@ -337,10 +338,11 @@ the QP's tail. A retirement of a tail and a link behind it cannot happen in
 the same cycle. The retire walk waits one cycle when ingress is linking a
 descriptor of the same QP.
 
-``in_tready`` is low during core reset, while the ring is full, while no
-page is ready, while the unsent backlog exceeds the configured page limit,
-while a passed packet waits for room in the egress FIFO, and while a
-configuration response is still waiting.
+``in_tready`` is low during core reset and clearing. The other holds stop
+the beat at the head of the two-beat input buffer, and ``in_tready`` falls
+once that buffer is full. They are a full age ring, no page ready, an
+unsent backlog over the configured page limit, a passed packet waiting for
+room in the egress FIFO, and a configuration response still waiting.
 
 4.2 Page allocator
 ------------------
@@ -542,7 +544,8 @@ core_rst_n  Clears every core register, the free bitmap (all pages free),
             128 cycles after release, during which ``in_tready`` and
             ``ack_ready`` stay low. Both FIFOs' core sides clear. An egress
             frame in progress on the MAC side is ended with ``eg_tlast``
-            and ``eg_abort``, so the MAC discards it.
+            and ``eg_abort``, so the MAC discards it. Frames still in the
+            egress FIFO are dropped.
 mac_rst_n   Clears the egress FIFO, both sides, and the output register. The
             core side drops the rest of the packet that it is writing,
             then sees the FIFO as full until the MAC side is out of reset.
@@ -577,8 +580,9 @@ dma_rst_n   2 cycles of dma_clk to reach the DMA registers, then  6.00 ns
             4 more
 =========== ==================================================== ============
 
-The testbench holds each reset for exactly its minimum in the
-minimum-length runs.
+Each minimum holds only while every clock that the reset touches runs at
+its rated frequency. The testbench holds each reset for exactly its
+minimum in the minimum-length runs.
 
 5.3 Modes
 ---------
