@@ -715,6 +715,7 @@ module rpb_tb;
   int          flush_notices  = 0;
   bit          eg_logging     = 1'b0;
   int          eg_frame_log[$];       // QP of each data frame while logging
+  int unsigned eg_uid_log[$];         // and its packet number
 
   always @(posedge mac_clk) begin
     if (!mac_reset_live && mac_reset_edges < 2 && (!mac_judged || !core_judged)) begin
@@ -745,8 +746,10 @@ module rpb_tb;
           eg_frame_qp    = eg_tdata[31:24];
           eg_frame_psn   = eg_tdata[23:0];
           eg_frame_count++;
-          if (eg_logging)
+          if (eg_logging) begin
             eg_frame_log.push_back(int'(eg_tdata[31:24]));
+            eg_uid_log.push_back(eg_tdata[63:32]);
+          end
         end
         eg_in_frame = !eg_tlast;
         model.egress_beat(eg_tdata, eg_tkeep, eg_tlast, eg_mgmt, eg_abort);
@@ -1136,6 +1139,7 @@ module rpb_tb;
 
   `include "rpb_tb_runs.svh"
   `include "rpb_tb_notify.svh"
+  `include "rpb_tb_ingress.svh"
 
   initial begin
     model = new();
@@ -1159,7 +1163,7 @@ module rpb_tb;
     // At the core period mac_clk and dma_clk are the inverse of core_clk, to
     // the picosecond, so that their edges add no time steps to the simulation
     clocks_at_core = test == "throughput" || test == "ack_edges" || test == "pinned"
-                  || test == "config" || test == "notify";
+                  || test == "config" || test == "notify" || test == "ingress";
     if (clocks_at_core) begin
       mac_period = core_period;
       mac_phase  = high_half(core_period);
@@ -1194,6 +1198,7 @@ module rpb_tb;
       "reset_each": run_reset_each();
       "reset_min":  run_reset_min();
       "notify":     run_notify();
+      "ingress":    run_ingress();
       default:      finish($sformatf("unknown test %s", test));
     endcase
     check_backlog(8'd250);
