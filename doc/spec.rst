@@ -316,7 +316,10 @@ beat therefore start from flops rather than from a selection among 256 QPs.
 At the first beat of a data packet, ingress checks the rewind table. A QP in
 the table accepts only the packet whose PSN is the rewind PSN. That packet
 ends the rewind and is handled as below. Any other packet of that QP is
-discarded whole and counted.
+discarded whole and counted. A rewind can be entered while a first beat of
+its QP waits in the beat register, because that beat may wait for the
+backlog or a descriptor that only the rewind frees. The beat is compared
+with the new entry as the entry is written.
 
 A packet is accepted when a descriptor and a first page are available. Its
 beats are written to the store one a cycle, and a new page is taken at every

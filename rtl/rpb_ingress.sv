@@ -289,9 +289,9 @@ module rpb_ingress
   logic               rewind_busy_qp;
 
   // The compares with the table are made as a beat enters the beat
-  // register, against the table's next state, and kept with the beat. While
-  // a first beat waits there, no entry of its QP is added (see the busy
-  // check below), and only the beat itself removes one.
+  // register, against the table's next state, and kept with the beat. An
+  // entry added while a first beat waits there is compared with that beat
+  // as it is added, and only the beat itself removes one.
   assign rewind_valid_next = (rewind_entry_valid & ~rewind_clear)
                            | (rewind_accept ? rewind_free_slot : '0);
 
@@ -312,10 +312,24 @@ module rpb_ingress
     end
   end
 
-  always_ff @(posedge beat_clock) begin
-    rewind_hit   <= rewind_hit_next & rewind_valid_next;
-    rewind_match_high <= rewind_high_next;
-    rewind_match_low  <= rewind_low_next;
+  // A first beat can wait for a hold that only the rewind of its own QP
+  // releases, such as the backlog of the QP's queued packets or a ring full
+  // of its descriptors, so the rewind is taken while the beat waits, and
+  // the beat is then discarded unless it ends the rewind.
+  always_ff @(posedge clock) begin
+    if (!beat_valid || consume) begin
+      rewind_hit        <= rewind_hit_next & rewind_valid_next;
+      rewind_match_high <= rewind_high_next;
+      rewind_match_low  <= rewind_low_next;
+    end else if (rewind_accept) begin
+      for (int r = 0; r < REWINDS; r++) begin
+        if (rewind_free_slot[r]) begin
+          rewind_hit[r]        <= rewind_qp == beat.qp;
+          rewind_match_high[r] <= rewind_psn[23:12] == beat.psn[23:12];
+          rewind_match_low[r]  <= rewind_psn[11:0] == beat.psn[11:0];
+        end
+      end
+    end
   end
 
   assign rewind_blocked = |rewind_hit;
@@ -334,8 +348,7 @@ module rpb_ingress
   end
 
   // A rewind is entered only at a packet boundary of its QP
-  assign rewind_busy_qp = (in_packet && packet_qp == rewind_qp)
-                       || (beat_valid && !in_packet && beat.qp == rewind_qp);
+  assign rewind_busy_qp = in_packet && packet_qp == rewind_qp;
   assign rewind_accept  = rewind_valid && !(&rewind_entry_valid) && !rewind_busy_qp;
 
   // --------------------------------------------------------------------------
