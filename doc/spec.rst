@@ -54,7 +54,8 @@ A data packet arrives on the ingress stream with a sideband record (QP,
 of the age ring and a page from the allocator, and writes each beat into the
 staging store. On the last beat it writes the descriptor record, links the
 descriptor behind the QP's previous one and marks the QP as having unsent
-packets unless the packet was passed through.
+packets unless the packet was passed through and no replay of the QP was
+requested while it came in.
 
 A packet passes straight through to the egress FIFO when three things hold
 at its first beat: the QP has nothing unsent, the QP is not waiting for a
@@ -327,7 +328,11 @@ eighth beat. At the last beat, ingress writes the record and links the
 descriptor. If the QP's tail is valid, ``next`` of the tail is set to the
 new descriptor. Otherwise the ACK/NAK unit is told to make the descriptor
 the QP's head. If the packet was not passed through, the unsent flag is set
-and the replay engine is told the QP and the descriptor. Every stored packet
+and the replay engine is told the QP and the descriptor. The same is done
+for a passed packet when a replay request of its QP reaches the engine
+after the packet's first beat and before its last, since the replay can
+end the QP's chain before the packet is linked, and the packet must then
+leave again behind the replayed ones. Every stored packet
 is announced, also when the flag was already set, because the engine may be
 ending the QP's chain at the tail in the cycle that the new packet is linked
 behind it. The announcement then writes ``CURSOR`` and the QP's work bit

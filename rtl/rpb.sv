@@ -421,6 +421,8 @@ module rpb
     .retire_valid        (retire_valid),
     .retire_qp           (retire_qp),
     .retire_last         (retire_last),
+    .replay_valid        (request_valid),
+    .replay_qp           (request_qp),
     .notify_valid        (notify_valid),
     .notify_qp           (notify_qp),
     .notify_desc         (notify_desc),

@@ -72,7 +72,7 @@ module rpb_ingress
   output desc_t                 link_write_owner,
   input  logic                  link_write_ready,
 
-  // ACK/NAK unit: new heads and the retire interlock
+  // ACK/NAK unit: new heads, the retire interlock and replay requests
   output logic                  head_valid,
   output qp_t                   head_qp,
   output desc_t                 head_desc,
@@ -83,6 +83,8 @@ module rpb_ingress
   input  logic                  retire_valid,
   input  qp_t                   retire_qp,
   input  logic                  retire_last,
+  input  logic                  replay_valid,
+  input  qp_t                   replay_qp,
 
   // Replay engine: new unsent packets, sent reports, rewinds
   output logic                  notify_valid,
@@ -357,6 +359,7 @@ module rpb_ingress
 
   logic                  packet_discard;
   logic                  packet_pass;
+  logic                  packet_replayed;
   desc_t                 packet_desc;
   psn_t                  packet_psn;
   len_t                  packet_len;
@@ -433,11 +436,12 @@ module rpb_ingress
   // Last-beat actions of a stored packet
   assign tail_link       = lookup_tail_valid;
   assign head_new        = !lookup_tail_valid;
-  assign notify_needed   = !passing;
+  assign notify_needed   = !passing || packet_replayed;
   assign next_low_needed = passing || head_new;
 
   // Checked whether or not the packet passes, to keep the grant out of it.
-  // Every stored packet is announced to the replay engine.
+  // Every packet that is not passed is announced to the replay engine, and
+  // so is a passed one whose QP was asked to replay while it was coming in.
   assign last_resources = record_write_ready
                        && notify_ready
                        && pass_write_ready;
@@ -580,6 +584,20 @@ module rpb_ingress
   // --------------------------------------------------------------------------
   // State updates
   // --------------------------------------------------------------------------
+
+  // A replay request that meets a passed packet before its link can find
+  // the chain ended before the packet, so the packet is then announced and
+  // sent again after the replay. A request at the first beat stops the
+  // pass, and one after the link finds the packet in the chain.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      packet_replayed <= 1'b0;
+    end else if (consume && last) begin
+      packet_replayed <= 1'b0;
+    end else if (in_packet && replay_valid && replay_qp == packet_qp) begin
+      packet_replayed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -745,7 +763,7 @@ module rpb_ingress
   end
 
   always_ff @(posedge clock) begin
-    update_unsent    <= !passing;
+    update_unsent    <= notify_needed;
     update_qp        <= lookup_qp;
     update_desc      <= record_desc;
     retire_clear_qp  <= retire_qp;
