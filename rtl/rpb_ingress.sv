@@ -72,7 +72,7 @@ module rpb_ingress
   output desc_t                 link_write_owner,
   input  logic                  link_write_ready,
 
-  // ACK/NAK unit: new heads and the retire interlock
+  // ACK/NAK unit: new heads, the retire interlock and replay requests
   output logic                  head_valid,
   output qp_t                   head_qp,
   output desc_t                 head_desc,
@@ -83,6 +83,8 @@ module rpb_ingress
   input  logic                  retire_valid,
   input  qp_t                   retire_qp,
   input  logic                  retire_last,
+  input  logic                  replay_valid,
+  input  qp_t                   replay_qp,
 
   // Replay engine: new unsent packets, sent reports, rewinds
   output logic                  notify_valid,
@@ -289,9 +291,9 @@ module rpb_ingress
   logic               rewind_busy_qp;
 
   // The compares with the table are made as a beat enters the beat
-  // register, against the table's next state, and kept with the beat. While
-  // a first beat waits there, no entry of its QP is added (see the busy
-  // check below), and only the beat itself removes one.
+  // register, against the table's next state, and kept with the beat. An
+  // entry added while a first beat waits there is compared with that beat
+  // as it is added, and only the beat itself removes one.
   assign rewind_valid_next = (rewind_entry_valid & ~rewind_clear)
                            | (rewind_accept ? rewind_free_slot : '0);
 
@@ -312,10 +314,24 @@ module rpb_ingress
     end
   end
 
-  always_ff @(posedge beat_clock) begin
-    rewind_hit   <= rewind_hit_next & rewind_valid_next;
-    rewind_match_high <= rewind_high_next;
-    rewind_match_low  <= rewind_low_next;
+  // A first beat can wait for a hold that only the rewind of its own QP
+  // releases, such as the backlog of the QP's queued packets or a ring full
+  // of its descriptors, so the rewind is taken while the beat waits, and
+  // the beat is then discarded unless it ends the rewind.
+  always_ff @(posedge clock) begin
+    if (!beat_valid || consume) begin
+      rewind_hit        <= rewind_hit_next & rewind_valid_next;
+      rewind_match_high <= rewind_high_next;
+      rewind_match_low  <= rewind_low_next;
+    end else if (rewind_accept) begin
+      for (int r = 0; r < REWINDS; r++) begin
+        if (rewind_free_slot[r]) begin
+          rewind_hit[r]        <= rewind_qp == beat.qp;
+          rewind_match_high[r] <= rewind_psn[23:12] == beat.psn[23:12];
+          rewind_match_low[r]  <= rewind_psn[11:0] == beat.psn[11:0];
+        end
+      end
+    end
   end
 
   assign rewind_blocked = |rewind_hit;
@@ -334,8 +350,7 @@ module rpb_ingress
   end
 
   // A rewind is entered only at a packet boundary of its QP
-  assign rewind_busy_qp = (in_packet && packet_qp == rewind_qp)
-                       || (beat_valid && !in_packet && beat.qp == rewind_qp);
+  assign rewind_busy_qp = in_packet && packet_qp == rewind_qp;
   assign rewind_accept  = rewind_valid && !(&rewind_entry_valid) && !rewind_busy_qp;
 
   // --------------------------------------------------------------------------
@@ -344,6 +359,7 @@ module rpb_ingress
 
   logic                  packet_discard;
   logic                  packet_pass;
+  logic                  packet_replayed;
   desc_t                 packet_desc;
   psn_t                  packet_psn;
   len_t                  packet_len;
@@ -420,11 +436,12 @@ module rpb_ingress
   // Last-beat actions of a stored packet
   assign tail_link       = lookup_tail_valid;
   assign head_new        = !lookup_tail_valid;
-  assign notify_needed   = !passing;
+  assign notify_needed   = !passing || packet_replayed;
   assign next_low_needed = passing || head_new;
 
   // Checked whether or not the packet passes, to keep the grant out of it.
-  // Every stored packet is announced to the replay engine.
+  // Every packet that is not passed is announced to the replay engine, and
+  // so is a passed one whose QP was asked to replay while it was coming in.
   assign last_resources = record_write_ready
                        && notify_ready
                        && pass_write_ready;
@@ -567,6 +584,20 @@ module rpb_ingress
   // --------------------------------------------------------------------------
   // State updates
   // --------------------------------------------------------------------------
+
+  // A replay request that meets a passed packet before its link can find
+  // the chain ended before the packet, so the packet is then announced and
+  // sent again after the replay. A request at the first beat stops the
+  // pass, and one after the link finds the packet in the chain.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      packet_replayed <= 1'b0;
+    end else if (consume && last) begin
+      packet_replayed <= 1'b0;
+    end else if (in_packet && replay_valid && replay_qp == packet_qp) begin
+      packet_replayed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -732,7 +763,7 @@ module rpb_ingress
   end
 
   always_ff @(posedge clock) begin
-    update_unsent    <= !passing;
+    update_unsent    <= notify_needed;
     update_qp        <= lookup_qp;
     update_desc      <= record_desc;
     retire_clear_qp  <= retire_qp;
