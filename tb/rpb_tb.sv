@@ -1136,6 +1136,7 @@ module rpb_tb;
 
   `include "rpb_tb_runs.svh"
   `include "rpb_tb_notify.svh"
+  `include "rpb_tb_rewind.svh"
 
   initial begin
     model = new();
@@ -1194,6 +1195,7 @@ module rpb_tb;
       "reset_each": run_reset_each();
       "reset_min":  run_reset_min();
       "notify":     run_notify();
+      "rewind":     run_rewind();
       default:      finish($sformatf("unknown test %s", test));
     endcase
     check_backlog(8'd250);
