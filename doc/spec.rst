@@ -453,6 +453,8 @@ descriptor older than the evicted one may still be unacknowledged. The
 engine enters the QP with the head PSN in the ingress rewind table, waits
 until ingress is not in the middle of a packet of that QP, and then has the
 ACK/NAK unit retire every descriptor of the QP and set ``STATE`` to rewind.
+The commit waits until no operation of the QP is in the ACK/NAK unit,
+counting the record write that follows a walk by a cycle.
 The request then waits in a register beside the engine until the flush
 walk ends and the refetch FIFO has room, so a commit needs no FIFO entry
 and the request enters the FIFO as soon as one frees, without waiting for

@@ -1004,13 +1004,16 @@ module rpb_ack_nak
     end
   end
 
-  // The replay engine rewinds a QP only while no operation of it is queued.
-  // An ACK read in the cycle of the rewind request is dropped later by the
-  // rewind state, so the flag looks at registered stages alone.
+  // The replay engine rewinds a QP only while no operation of it is queued
+  // or still writing its record. A walk's write leaves a cycle after its
+  // job, and the engine sees it only a cycle later, so the write register
+  // counts here. An ACK read in the cycle of the rewind request is dropped
+  // later by the rewind state, so the flag looks at registered stages alone.
   always_comb begin
     quiet = !((f_valid && f_op.qp == quiet_qp)
            || (d1_valid && d1_op.qp == quiet_qp)
-           || (d2_valid && d2_op.qp == quiet_qp));
+           || (d2_valid && d2_op.qp == quiet_qp)
+           || (qp_write_valid && qp_write_qp == quiet_qp));
     for (int e = 0; e < JOBS; e++) begin
       if (job_valid[e] && job[e].qp == quiet_qp) begin
         quiet = 1'b0;
