@@ -460,7 +460,11 @@ walk ends and the refetch FIFO has room, so a commit needs no FIFO entry
 and the request enters the FIFO as soon as one frees, without waiting for
 the engine's next visit to the QP. While that register still holds a
 request, the DMA domain is in reset or the rewind table is full, the QP
-keeps its refetch pending and the engine serves other QPs. The head record
+keeps its refetch pending and the engine serves other QPs. A record write
+of the ACK/NAK unit for a QP with a pending refetch (a retire or a new
+head) turns the refetch into a replay request, so the QP is sent from its
+new head and is refetched only if that reaches an evicted packet again. A
+service that sees such a write does not commit. The head record
 and its check against the QP and ``UNA`` are registered a cycle before the
 commit. The commit's wide effects, the
 request load and the clearing of the QP's bits in every work bitmap, take
@@ -894,7 +898,8 @@ they differ, and each is checked in the models.
 * The engine does not register a refetch while the ACK/NAK unit is walking
   the QP, and pushes the refetch request into the FIFO only after the flush
   walk's last write. A pending refetch waits while other QPs are served,
-  and a replay request clears it.
+  and a replay request or a record write of the ACK/NAK unit for its QP
+  clears it.
 * Each refetch request carries a request number in ``rf_data[127:112]``,
   counted from 0 after a core reset as requests enter the refetch FIFO. A
   request offered again after a DMA reset keeps its number, so the host can

@@ -1213,8 +1213,9 @@ module rpb_replay
   end
 
   // ACK/NAK writes to the QP are taken a cycle late, and the one of the
-  // previous cycle stops a commit directly. The write seen in DECIDE was
-  // made in the cycle of the record read, which already returns it.
+  // previous cycle stops a commit directly. A write seen from DECIDE on
+  // turns the QP's pending refetch into a replay request, so the service
+  // that sees it must not commit, although its record may already hold it.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       ack_write_seen <= 1'b0;
@@ -1225,6 +1226,13 @@ module rpb_replay
   end
 
   assign ack_write_here = ack_write_seen && ack_write_qp_q == serving_qp_q;
+
+  logic [QPS-1:0] ack_written;
+
+  always_comb begin
+    ack_written = '0;
+    ack_written[ack_write_qp_q] = ack_write_seen;
+  end
 
   // Work bits
   always_comb begin
@@ -1246,6 +1254,11 @@ module rpb_replay
     if (notify_write && qp_write_ready) begin
       work_set[notify_qp_q] = 1'b1;
     end
+    // A retire or a new head of a QP with a pending refetch makes it a
+    // replay from the new head, which finds an evicted packet again if one
+    // is left
+    replay_set    = replay_set | (refetch & ack_written);
+    refetch_clear = refetch_clear | ack_written;
 
     if (ctl == CTL_DECIDE) begin
       if (serving_refetch && !reload) begin
@@ -1316,7 +1329,7 @@ module rpb_replay
       packets  <= 6'd0;
       last_qp  <= '1;
     end else begin
-      if (ack_write_here && ctl != CTL_DECIDE) begin
+      if (ack_write_here) begin
         dirty <= 1'b1;
       end
 
