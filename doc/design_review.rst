@@ -185,8 +185,8 @@ The table lists every finding with its status in the design as it stands.
    * - D3
      - A ring slot is reused while a walk still frees pages in its name.
      - Serious
-     - The ring head advances only past descriptors that are retired and
-       hold no pages.
+     - The ring head advances only past descriptors that hold no pages and
+       that no walk holds, and the tail steps over one that is still live.
      - Message model (ownership)
    * - D4
      - A refetch is issued while ingress is in the middle of a packet of the

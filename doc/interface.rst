@@ -118,11 +118,12 @@ the egress FIFO.
 ------------------------
 
 ``in_tready`` is low while the core domain is in reset or clearing, while
-all 1,024 descriptors are in use, while no free page is ready, while the
-pages of unsent packets exceed ``BACKLOG_LIMIT``, while a passed packet
-waits for room in the egress FIFO and while a configuration response is
-waiting. A packet that has started is never refused at a later beat except
-by these conditions, so a packet may stall in the middle.
+all 1,024 descriptors are in use, for one cycle whenever the descriptor
+next in line is evicted and still in use, while no free page is ready,
+while the pages of unsent packets exceed ``BACKLOG_LIMIT``, while a passed
+packet waits for room in the egress FIFO and while a configuration
+response is waiting. A packet that has started is never refused at a later
+beat except by these conditions, so a packet may stall in the middle.
 
 3. ACK Input
 ============

@@ -72,7 +72,7 @@ arbiter.
 
 Cumulative ACKs retire every descriptor of their QP up to the ACK's PSN. A
 retired descriptor is queued for reclaim, which frees its pages. The ring
-head moves past a descriptor once it is retired and its pages are free.
+head moves past a descriptor once its pages are free.
 
 2.2 Units
 ---------
@@ -199,10 +199,15 @@ pages), and ``next`` with its valid bit (the QP's following descriptor). A
 descriptor with ``live`` set and ``pages`` clear has been evicted.
 
 The ring is allocated at its tail at the first beat of each data packet.
-The head advances past a descriptor when both its ``live`` and ``pages``
-flags are clear, so no index is reused while a walk may still free pages in
-its name. When the tail would reach the head, the ring is full and ingress
-is held.
+The head advances past a descriptor when its ``pages`` flag is clear and no
+walk holds it, so no index is reused while a walk may still free pages in
+its name. An evicted descriptor is passed while it is still live, because
+its QP may keep it for long (a pending refetch keeps every evicted
+descriptor of its QP until the rewind). When the tail meets a live
+descriptor, it steps over it in one cycle without an allocation and holds
+ingress for that cycle, so a live descriptor is never reused and comes
+round to the head again. When the tail would reach the head, the ring is
+full and ingress is held.
 
 Each bank takes one access a cycle. Every record write is first held in a
 one-entry slot of its bank. Replay reads have priority, then the held write,

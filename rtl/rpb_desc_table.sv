@@ -124,12 +124,24 @@ module rpb_desc_table
 
   assign alloc_desc = alloc_q ? tail_plus_one[9:0] : tail[9:0];
 
+  // The head passes evicted descriptors that are still live, so the tail
+  // can meet one. It steps over it without an allocation, holding ingress
+  // for that cycle, and the descriptor comes round to the head again.
+  logic       tail_step;
+  logic       tail_skip;
+  logic       tail_stepped;
+  logic [2:0] tail_live;
+  logic       live_here;
+  logic       live_after;
+
+  assign tail_step = alloc_q || tail_skip;
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       tail          <= '0;
       tail_plus_one <= 11'd1;
       tail_plus_two <= 11'd2;
-    end else if (alloc_q) begin
+    end else if (tail_step) begin
       tail          <= tail_plus_one;
       tail_plus_one <= tail_plus_two;
       tail_plus_two <= tail_plus_two + 11'd1;
@@ -157,18 +169,27 @@ module rpb_desc_table
       used      <= '0;
       used_up   <= 11'd1;
       used_down <= '1;
-    end else if (alloc_q && !head_advance) begin
+    end else if (tail_step && !head_advance) begin
       used      <= used_up;
       used_up   <= used_up + 11'd1;
       used_down <= used;
-    end else if (!alloc_q && head_advance) begin
+    end else if (!tail_step && head_advance) begin
       used      <= used_down;
       used_up   <= used;
       used_down <= used_down - 11'd1;
     end
   end
 
-  assign ring_full = used[10] || (used == 11'd1023 && alloc_q);
+  // Live flags of the next three ring places, a cycle old, are read
+  // further down. A flag can only have been cleared since, and a place
+  // ahead of the tail is never allocated meanwhile, so an old flag at most
+  // costs a step.
+  assign live_here  = tail_stepped ? tail_live[1] : tail_live[0];
+  assign live_after = tail_stepped ? tail_live[2] : tail_live[1];
+  assign tail_skip  = !alloc_q && live_here && !used[10];
+
+  assign ring_full = used[10] || (used == 11'd1023 && alloc_q)
+                  || (alloc_q ? live_after : live_here);
 
   // Descriptors allocated and not yet retired
   always_ff @(posedge clock) begin
@@ -500,7 +521,10 @@ module rpb_desc_table
   logic [WORD-1:0]  holding_word [WORDS];
   logic [WORD-1:0]  unsent_word [WORDS];
 
-  assign settled = ~live & ~pages;
+  // The head passes a descriptor once its pages are gone. One that is
+  // evicted stays live while its QP may still read it, for a pending
+  // refetch among others, and the tail steps over it.
+  assign settled = ~pages;
   assign holding = live & pages;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
@@ -523,14 +547,24 @@ module rpb_desc_table
 
   assign walk_unsent = walk_word[walk_bit] && !walk_cleared;
 
+  // Live flags of the tail and the two places after it
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      tail_stepped <= 1'b0;
+    end else begin
+      tail_stepped <= tail_step;
+    end
+    tail_live <= {live[tail_plus_two[9:0]], live[tail_plus_one[9:0]], live[tail[9:0]]};
+  end
+
   // --------------------------------------------------------------------------
-  // Head advance over retired descriptors that hold no pages
+  // Head advance over descriptors that hold no pages
   // --------------------------------------------------------------------------
 
   // The head's word and the one after it are read into flops, and the
   // advance picks its flag from them in the next cycle. A flag that is a
-  // cycle old is safe, because a descriptor in the ring only ever becomes
-  // settled.
+  // cycle old is safe, because a descriptor in the ring only ever loses
+  // its pages.
   logic [WORD-1:0] head_word;
   logic [WORD-1:0] head_word_after;
   logic [WORD-1:0] head_entry;
