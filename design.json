@@ -86,7 +86,8 @@
       "+test=reset_each",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=notify",
-      "+test=ingress"
+      "+test=ingress",
+      "+test=rewind"
     ],
     "timescale": "1ns/1ps"
   },

@@ -122,12 +122,13 @@ while an earlier response has not yet been written into the egress FIFO.
 ``in_tready`` is low while the core domain is in reset or clearing. The
 other holds stop the beat at the head of a two-beat input buffer, and
 ``in_tready`` falls once that buffer is full. Ingress is held while the age
-ring is full (a descriptor leaves it only after it and every older one are
-retired and hold no pages), while no free page is ready, while the pages of
-unsent packets exceed ``BACKLOG_LIMIT``, while a passed packet waits for room
-in the egress FIFO and while a configuration response is waiting. A packet
-that has started is never refused at a later beat except by these
-conditions, so a packet may stall in the middle.
+ring is full (a descriptor leaves it only after it and every older one hold
+no pages and no walk holds them), for one cycle whenever the descriptor next
+in line is evicted and still in use, while no free page is ready, while the
+pages of unsent packets exceed ``BACKLOG_LIMIT``, while a passed packet
+waits for room in the egress FIFO and while a configuration response is
+waiting. A packet that has started is never refused at a later beat except
+by these conditions, so a packet may stall in the middle.
 
 3. ACK Input
 ============

@@ -73,7 +73,7 @@ arbiter.
 
 Cumulative ACKs retire every descriptor of their QP up to the ACK's PSN. A
 retired descriptor is queued for reclaim, which frees its pages. The ring
-head moves past a descriptor once it is retired and its pages are free.
+head moves past a descriptor once its pages are free.
 
 2.2 Units
 ---------
@@ -200,10 +200,15 @@ pages), and ``next`` with its valid bit (the QP's following descriptor). A
 descriptor with ``live`` set and ``pages`` clear has been evicted.
 
 The ring is allocated at its tail at the first beat of each data packet.
-The head advances past a descriptor when both its ``live`` and ``pages``
-flags are clear, so no index is reused while a walk may still free pages in
-its name. When the tail would reach the head, the ring is full and ingress
-is held.
+The head advances past a descriptor when its ``pages`` flag is clear and no
+walk holds it, so no index is reused while a walk may still free pages in
+its name. An evicted descriptor is passed while it is still live, because
+its QP may keep it for long (a pending refetch keeps every evicted
+descriptor of its QP until the rewind). When the tail meets a live
+descriptor, it steps over it in one cycle without an allocation and holds
+ingress for that cycle, so a live descriptor is never reused and comes
+round to the head again. When the tail would reach the head, the ring is
+full and ingress is held.
 
 Each bank takes one access a cycle. Every record write is first held in a
 one-entry slot of its bank. Replay reads have priority, then the held write,
@@ -463,12 +468,18 @@ descriptor older than the evicted one may still be unacknowledged. The
 engine enters the QP with the head PSN in the ingress rewind table, waits
 until ingress is not in the middle of a packet of that QP, and then has the
 ACK/NAK unit retire every descriptor of the QP and set ``STATE`` to rewind.
+The commit waits until no operation of the QP is in the ACK/NAK unit,
+counting the record write that follows a walk by a cycle.
 The request then waits in a register beside the engine until the flush
 walk ends and the refetch FIFO has room, so a commit needs no FIFO entry
 and the request enters the FIFO as soon as one frees, without waiting for
 the engine's next visit to the QP. While that register still holds a
 request, the DMA domain is in reset or the rewind table is full, the QP
-keeps its refetch pending and the engine serves other QPs. The head record
+keeps its refetch pending and the engine serves other QPs. A record write
+of the ACK/NAK unit for a QP with a pending refetch (a retire or a new
+head) turns the refetch into a replay request, so the QP is sent from its
+new head and is refetched only if that reaches an evicted packet again. A
+service that sees such a write does not commit. The head record
 and its check against the QP and ``UNA`` are registered a cycle before the
 commit. The commit's wide effects, the
 request load and the clearing of the QP's bits in every work bitmap, take
@@ -904,7 +915,8 @@ they differ, and each is checked in the models.
 * The engine does not register a refetch while the ACK/NAK unit is walking
   the QP, and pushes the refetch request into the FIFO only after the flush
   walk's last write. A pending refetch waits while other QPs are served,
-  and a replay request clears it.
+  and a replay request or a record write of the ACK/NAK unit for its QP
+  clears it.
 * Each refetch request carries a request number in ``rf_data[127:112]``,
   counted from 0 after a core reset as requests enter the refetch FIFO. A
   request offered again after a DMA reset keeps its number, so the host can

@@ -1140,6 +1140,7 @@ module rpb_tb;
   `include "rpb_tb_runs.svh"
   `include "rpb_tb_notify.svh"
   `include "rpb_tb_ingress.svh"
+  `include "rpb_tb_rewind.svh"
 
   initial begin
     model = new();
@@ -1199,6 +1200,7 @@ module rpb_tb;
       "reset_min":  run_reset_min();
       "notify":     run_notify();
       "ingress":    run_ingress();
+      "rewind":     run_rewind();
       default:      finish($sformatf("unknown test %s", test));
     endcase
     check_backlog(8'd250);
