@@ -85,7 +85,8 @@
       "+test=flush",
       "+test=reset_each",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=notify"
+      "+test=notify",
+      "+test=restart"
     ],
     "timescale": "1ns/1ps"
   },

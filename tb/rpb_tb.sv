@@ -1136,6 +1136,7 @@ module rpb_tb;
 
   `include "rpb_tb_runs.svh"
   `include "rpb_tb_notify.svh"
+  `include "rpb_tb_restart.svh"
 
   initial begin
     model = new();
@@ -1159,7 +1160,7 @@ module rpb_tb;
     // At the core period mac_clk and dma_clk are the inverse of core_clk, to
     // the picosecond, so that their edges add no time steps to the simulation
     clocks_at_core = test == "throughput" || test == "ack_edges" || test == "pinned"
-                  || test == "config" || test == "notify";
+                  || test == "config" || test == "notify" || test == "restart";
     if (clocks_at_core) begin
       mac_period = core_period;
       mac_phase  = high_half(core_period);
@@ -1194,6 +1195,7 @@ module rpb_tb;
       "reset_each": run_reset_each();
       "reset_min":  run_reset_min();
       "notify":     run_notify();
+      "restart":    run_restart();
       default:      finish($sformatf("unknown test %s", test));
     endcase
     check_backlog(8'd250);
