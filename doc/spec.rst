@@ -430,7 +430,9 @@ that ``CURSOR`` already names an older unsent packet, and is written to
 ``CURSOR`` otherwise, also for a QP that waits only for a replay or a
 refetch. The head write of a new packet can still wait in the ACK/NAK unit
 when its notification arrives, so a replay that finds ``HEAD_VALID`` clear
-starts from a valid ``CURSOR``.
+starts from a valid ``CURSOR``. At the end of a chain the engine drops its
+cursor, unless the chain's last packet is retired. The cursor can then name
+a new head announced during the service, and it is written back.
 
 Every staging read leaves the engine from a register, so the store macros,
 the farthest pair included, see only a flop and its wire at their address
@@ -442,10 +444,15 @@ read of a packet reaches the store a cycle after the packet's pin is
 released. No page can be reused that soon, because a walk takes several
 cycles from the release to the first page that it frees.
 
-At each packet boundary the engine checks three things. If a NAK or timeout
-of the same QP arrived, it restarts from the head. If the next descriptor is
-no longer live, an ACK moved the head past it, and the engine continues from
-the new head. If the next descriptor is evicted, it issues a refetch.
+At each packet boundary the engine checks four things. If a NAK or timeout
+of the same QP arrived, it restarts from the head. If one is still in the
+ACK/NAK unit, the engine stops as at a yield, because a packet taken after
+the NAK must leave after its replay. If the next descriptor is no longer
+live, an ACK moved the head past it, and the engine continues from the new
+head. If the next descriptor is evicted, it issues a refetch. A service that
+would start from ``CURSOR`` while a NAK or timeout of the QP is in the unit
+stops at once and keeps ``CURSOR``. A request that arrives as the stream
+stops, or before its restart has taken effect, sets the QP's replay bit.
 
 A refetch request is built from the QP's head descriptor (its PSN, host
 address and length), not from the evicted descriptor, because a pinned

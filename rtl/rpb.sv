@@ -333,6 +333,8 @@ module rpb
   logic                  serving_valid;
   qp_t                   serving_qp;
   logic [10:0]           serving_next_low;
+  qp_t                   ahead_qp;
+  logic                  replay_ahead;
   logic                  engine_idle;
   logic                  rewind_valid;
   qp_t                   rewind_qp;
@@ -681,6 +683,8 @@ module rpb
     .serving_valid       (serving_valid),
     .serving_qp          (serving_qp),
     .serving_next_low    (serving_next_low),
+    .ahead_qp            (ahead_qp),
+    .replay_ahead        (replay_ahead),
     .probe_valid         (probe_valid),
     .probe_qp            (probe_qp),
     .request_valid       (request_valid),
@@ -724,6 +728,8 @@ module rpb
     .serving_valid       (serving_valid),
     .serving_qp          (serving_qp),
     .serving_next_low    (serving_next_low),
+    .ahead_qp            (ahead_qp),
+    .replay_ahead        (replay_ahead),
     .notify_valid        (notify_valid),
     .notify_qp           (notify_qp),
     .notify_desc         (notify_desc),

@@ -84,6 +84,8 @@ module rpb_ack_nak
   input  logic        serving_valid,
   input  qp_t         serving_qp,
   input  logic [10:0] serving_next_low,
+  input  qp_t         ahead_qp,
+  output logic        replay_ahead,
   output logic        probe_valid,
   output qp_t         probe_qp,
   output logic        request_valid,
@@ -1000,6 +1002,29 @@ module rpb_ack_nak
     for (int e = 0; e < JOBS; e++) begin
       if (job_valid[e] && job[e].replay && job[e].qp == pending_qp) begin
         replay_pending = 1'b1;
+      end
+    end
+  end
+
+  // The same for the QP that the replay engine serves, up to the request.
+  // A NAK taken fast has sent its request from F already.
+  always_comb begin
+    replay_ahead = (ack_held && ack_head[33:32] == ACK_TYPE_NAK && ack_head[31:24] == ahead_qp)
+                || (ack_skid_valid && ack_skid[33:32] == ACK_TYPE_NAK
+                    && ack_skid[31:24] == ahead_qp)
+                || (f_valid && f_op.qp == ahead_qp && (f_op.kind == OP_NAK || f_op.kind == OP_TIMEOUT))
+                || (d1_valid && d1_op.qp == ahead_qp && !(d1_fast && !d1_walked)
+                    && (d1_op.kind == OP_NAK || d1_op.kind == OP_TIMEOUT))
+                || (d2_valid && d2_op.qp == ahead_qp && !d2_fast
+                    && (d2_op.kind == OP_NAK || d2_op.kind == OP_TIMEOUT));
+    for (int t = 0; t < TIMEOUTS; t++) begin
+      if (3'(t) < timeout_count && timeout_entry[t] == ahead_qp) begin
+        replay_ahead = 1'b1;
+      end
+    end
+    for (int e = 0; e < JOBS; e++) begin
+      if (job_valid[e] && job[e].replay && job[e].qp == ahead_qp) begin
+        replay_ahead = 1'b1;
       end
     end
   end

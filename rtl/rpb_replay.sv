@@ -37,6 +37,8 @@ module rpb_replay
   output logic                  serving_valid,
   output qp_t                   serving_qp,
   output logic [10:0]           serving_next_low,
+  output qp_t                   ahead_qp,
+  input  logic                  replay_ahead,
 
   // Ingress
   input  logic                  notify_valid,
@@ -157,6 +159,8 @@ module rpb_replay
   logic  request_held;
   desc_t f_start_desc;
   logic  f_start_valid;
+  logic  f_start_cursor;
+  logic  cursor_held;
   logic  serving_refetch;
   logic  serving_replay;
   logic  request_here;
@@ -404,6 +408,29 @@ module rpb_replay
   assign fast_start = idle && probed && request_valid && request_fast
                    && request_qp == probe_qp_q && credit;
 
+  // A NAK or timeout of the served QP is on its way through the ACK/NAK
+  // unit. No packet of the QP starts meanwhile, so a packet taken after the
+  // NAK leaves after the replay. The flag lags the NAK's handshake by two
+  // cycles, and a packet taken after it is linked no sooner.
+  qp_t  ahead_port;
+  logic ahead;
+
+  assign ahead_qp = ahead_port;
+
+  always_ff @(posedge clock) begin
+    if (idle) begin
+      ahead_port <= fast_start ? probe_qp_q : pick_qp;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      ahead <= 1'b0;
+    end else begin
+      ahead <= replay_ahead;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Fetch (F), prefetched record (P) and stream (S) stages
   // --------------------------------------------------------------------------
@@ -510,8 +537,9 @@ module rpb_replay
         stop = 1'b1;
       end else if (p_valid) begin
         // A yield waits a cycle for a record that is still arriving, so
-        // that its PSN compare starts from the saved copy
-        if (packets >= 6'(PACKET_QUOTA) && others_wanted) begin
+        // that its PSN compare starts from the saved copy. A NAK on its way
+        // stops the stream in the same way.
+        if ((packets >= 6'(PACKET_QUOTA) && others_wanted) || ahead) begin
           stop_yield   = !p_arriving;
           yield_replay = !first_send(p_saved.psn[10:0], next_low);
           stop         = !p_arriving;
@@ -576,7 +604,7 @@ module rpb_replay
   assign issue_base       = streaming && f_valid && !restart;
   assign issue_guess      = f_guess;
   assign issue_open       = !p_valid;
-  assign issue_start      = s_free && !(packets >= 6'(PACKET_QUOTA) && others_wanted) && credit
+  assign issue_start      = s_free && !(packets >= 6'(PACKET_QUOTA) && others_wanted) && !ahead && credit
                          && !(verify && verify_mismatch);
   assign issue_fast       = verify && verify_fast;
   assign issue_arriving   = p_arriving;
@@ -771,7 +799,7 @@ module rpb_replay
     f_tail_rest  = f_tail;
     f_guess_rest = 1'b0;
     if (ctl == CTL_DECIDE) begin
-      f_valid_rest = f_start_valid && !(serving_refetch && !reload);
+      f_valid_rest = f_start_valid && !(serving_refetch && !reload) && !cursor_held;
       f_tail_rest  = 1'b0;
     end else if (ctl != CTL_STREAM && !fast_start) begin
       f_valid_rest = 1'b0;
@@ -1051,17 +1079,23 @@ module rpb_replay
   // yet starts from the cursor, because the head write of a new packet can
   // still wait in the ACK/NAK unit when the packet's notification arrives.
   always_comb begin
-    f_start_valid = 1'b0;
-    f_start_desc  = qp_read_data.head;
+    f_start_valid  = 1'b0;
+    f_start_desc   = qp_read_data.head;
+    f_start_cursor = 1'b0;
     if (serving_refetch && !reload) begin
       f_start_valid = 1'b0;
     end else if (reload || (serving_replay && qp_read_data.head_valid)) begin
       f_start_valid = qp_read_data.head_valid;
     end else if (qp_read_data.cursor_valid) begin
-      f_start_valid = 1'b1;
-      f_start_desc  = qp_read_data.cursor;
+      f_start_valid  = 1'b1;
+      f_start_desc   = qp_read_data.cursor;
+      f_start_cursor = 1'b1;
     end
   end
+
+  // A start from CURSOR while a NAK is on its way stops with CURSOR kept.
+  // The NAK's request then finds the QP out of service and sets its bit.
+  assign cursor_held = f_start_cursor && ahead;
 
   // Notifications of new unsent packets write CURSOR unless the QP is served
   // A notification for the QP being served updates the engine's own copy,
@@ -1273,12 +1307,17 @@ module rpb_replay
     if (stop_yield && yield_replay) begin
       replay_set[serving_qp_q] = 1'b1;
     end
-    // A stop keeps the QP wanted while a cursor remains
+    // A stop keeps the QP wanted while a cursor remains, and a restart that
+    // the stream ended before it took effect becomes a replay request
     if (writeback && qp_write_ready) begin
       if (cursor_valid) begin
         work_set[serving_qp_q] = 1'b1;
       end else begin
         work_clear[serving_qp_q] = 1'b1;
+      end
+      if (restart) begin
+        replay_set[serving_qp_q]    = 1'b1;
+        refetch_clear[serving_qp_q] = 1'b1;
       end
     end
   end
@@ -1321,11 +1360,11 @@ module rpb_replay
       end
 
       // Replay requests for the QP being streamed restart it at a boundary
-      if (request_valid && !fast_start && streaming && serving_qp_q == request_qp) begin
-        restart <= 1'b1;
-      end
       if (restart_now) begin
         restart <= 1'b0;
+      end
+      if (request_valid && !fast_start && streaming && serving_qp_q == request_qp) begin
+        restart <= 1'b1;
       end
 
       // Packets are counted as they start, since a one-beat packet's check
@@ -1359,7 +1398,7 @@ module rpb_replay
           reload <= 1'b0;
           if (serving_refetch && !reload) begin
             ctl <= qp_read_data.head_valid ? CTL_HEAD : CTL_STOP;
-          end else if (f_start_valid) begin
+          end else if (f_start_valid && !cursor_held) begin
             ctl <= CTL_STREAM;
           end else begin
             ctl <= CTL_STOP;
@@ -1468,8 +1507,10 @@ module rpb_replay
       if (commit) begin
         next_low <= head_record.psn[10:0];
       end
-      // A stale cursor is dropped when the service restarts from the head
-      if (commit || (chain_done && !notify_held && !notify_now_local) || stop_reload
+      // A stale cursor is dropped when the service restarts from the head.
+      // At the end of a chain whose last packet is retired, CURSOR can name
+      // a new head announced during the service, so it is kept.
+      if (commit || (chain_done && flag_live && !notify_held && !notify_now_local) || stop_reload
           || (verify && verify_bad && !verify_evicted) || (restart_now && !restart_head_valid)) begin
         cursor_valid <= 1'b0;
       end
