@@ -87,7 +87,8 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=notify",
       "+test=ingress",
-      "+test=rewind"
+      "+test=rewind",
+      "+test=restart"
     ],
     "timescale": "1ns/1ps"
   },

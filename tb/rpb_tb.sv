@@ -1141,6 +1141,7 @@ module rpb_tb;
   `include "rpb_tb_notify.svh"
   `include "rpb_tb_ingress.svh"
   `include "rpb_tb_rewind.svh"
+  `include "rpb_tb_restart.svh"
 
   initial begin
     model = new();
@@ -1164,7 +1165,8 @@ module rpb_tb;
     // At the core period mac_clk and dma_clk are the inverse of core_clk, to
     // the picosecond, so that their edges add no time steps to the simulation
     clocks_at_core = test == "throughput" || test == "ack_edges" || test == "pinned"
-                  || test == "config" || test == "notify" || test == "ingress";
+                  || test == "config" || test == "notify" || test == "ingress"
+                  || test == "restart";
     if (clocks_at_core) begin
       mac_period = core_period;
       mac_phase  = high_half(core_period);
@@ -1201,6 +1203,7 @@ module rpb_tb;
       "notify":     run_notify();
       "ingress":    run_ingress();
       "rewind":     run_rewind();
+      "restart":    run_restart();
       default:      finish($sformatf("unknown test %s", test));
     endcase
     check_backlog(8'd250);
