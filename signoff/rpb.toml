@@ -66,23 +66,25 @@ from   = ["u_refetch_fifo.g_entry[*].value"]
 to     = ["u_refetch_fifo.rf_data"]
 reason = "refetch FIFO words, read on dma_clk only once the synchronized write pointer shows them"
 
-# The raw reset pins mask their domain's port handshakes from assertion on
-# (specification, section 5). Every register that the masked handshake
-# reaches is held by the domain's synchronized reset until two clock edges
-# after the pin rises, so the value that it takes across the release is
-# the reset value.
+# Each reset pin is taken by the first flop of its own domain's two-flop
+# synchronizer and reaches no other register (specification, section 5.2)
 [[crossing]]
 scheme = "other"
-from   = ["dma_rst_n"]
-to     = ["u_dma_reset_sync.stage1", "u_refetch_fifo.delivered", "u_refetch_fifo.delivered_gray",
-          "u_refetch_fifo.fetch_pointer", "u_refetch_fifo.offer_valid",
-          "u_refetch_fifo.u_output_gate.u_icg.ENA"]
-reason = "rf_valid masked by the raw pin; the registers behind rf_valid and rf_ready are held in reset past the release, and the output gate's enable, the offer load, is held low past it by reader_active, which the synchronized reset clears"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1"]
+reason = "first flop of the core domain's reset synchronizer, which feeds only the second flop"
 
 [[crossing]]
 scheme = "other"
-from   = ["core_rst_n", "mac_rst_n"]
-reason = "in_tready, ack_ready and eg_tvalid masked by the raw pins; the control registers behind them are held in reset past the release, and the data flops behind the ingress skid gate are read only once a valid is set after it"
+from   = ["mac_rst_n"]
+to     = ["u_mac_reset_sync.stage1"]
+reason = "first flop of the MAC domain's reset synchronizer, which feeds only the second flop"
+
+[[crossing]]
+scheme = "other"
+from   = ["dma_rst_n"]
+to     = ["u_dma_reset_sync.stage1"]
+reason = "first flop of the DMA domain's reset synchronizer, which feeds only the second flop"
 
 # ----------------------------------------------------------------------------
 # Macros: the kit's views, with the project's own models
