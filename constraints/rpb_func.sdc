@@ -120,14 +120,3 @@ set_false_path -hold -from [get_ports mac_rst_n]
 set_max_delay 600 -ignore_clock_latency -from [get_ports dma_rst_n] -to [get_cells u_dma_reset_sync.*]
 # Same reset, no hold check
 set_false_path -hold -from [get_ports dma_rst_n]
-
-# Each reset pin also masks its domain's port valid or ready through logic
-# alone, so that no transfer is taken before the registers see the reset.
-# The path has no clock. Each bound counts the port's output budget too and
-# leaves at least 345 ps inside the block. In shift the scan mode holds the
-# mask open, so it has no such path.
-set_max_delay 700 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {in_tready ack_ready}]
-# Reset mask of the egress port, 575 ps of output budget
-set_max_delay 1000 -ignore_clock_latency -from [get_ports mac_rst_n] -to [get_ports eg_tvalid]
-# Reset mask of the refetch port, 500 ps of output budget
-set_max_delay 900 -ignore_clock_latency -from [get_ports dma_rst_n] -to [get_ports rf_valid]

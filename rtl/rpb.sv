@@ -72,9 +72,6 @@ module rpb
   logic core_reset_n;
   logic mac_reset_n;
   logic dma_reset_n;
-  logic core_port_reset_n;
-  logic mac_port_reset_n;
-  logic dma_port_reset_n;
 
   rpb_clock_mux u_core_clock_mux (
     .clock      (core_clk),
@@ -101,24 +98,21 @@ module rpb
     .clock        (core_clock),
     .reset_in_n   (core_rst_n),
     .scan_mode    (scan_mode),
-    .reset_out_n  (core_reset_n),
-    .port_reset_n (core_port_reset_n)
+    .reset_out_n  (core_reset_n)
   );
 
   rpb_reset_sync u_mac_reset_sync (
     .clock        (mac_clock),
     .reset_in_n   (mac_rst_n),
     .scan_mode    (scan_mode),
-    .reset_out_n  (mac_reset_n),
-    .port_reset_n (mac_port_reset_n)
+    .reset_out_n  (mac_reset_n)
   );
 
   rpb_reset_sync u_dma_reset_sync (
     .clock        (dma_clock),
     .reset_in_n   (dma_rst_n),
     .scan_mode    (scan_mode),
-    .reset_out_n  (dma_reset_n),
-    .port_reset_n (dma_port_reset_n)
+    .reset_out_n  (dma_reset_n)
   );
 
   // --------------------------------------------------------------------------
@@ -361,7 +355,6 @@ module rpb
   ) u_ingress (
     .clock               (core_clock),
     .reset_n             (core_reset_n),
-    .port_reset_n        (core_port_reset_n),
     .scan_en             (scan_en),
     .clearing            (clearing),
     .in_tvalid           (in_tvalid),
@@ -618,7 +611,6 @@ module rpb
   rpb_ack_nak u_ack_nak (
     .clock               (core_clock),
     .reset_n             (core_reset_n),
-    .port_reset_n        (core_port_reset_n),
     .clearing            (clearing),
     .ack_valid           (ack_valid),
     .ack_ready           (ack_ready),
@@ -834,7 +826,6 @@ module rpb
     .mac_in_reset_core (mac_in_reset),
     .mac_clock         (mac_clock),
     .mac_reset_n       (mac_reset_n),
-    .mac_port_reset_n  (mac_port_reset_n),
     .eg_tvalid         (eg_tvalid),
     .eg_tready         (eg_tready),
     .eg_tdata          (eg_tdata),
@@ -854,7 +845,6 @@ module rpb
     .dma_in_reset     (dma_in_reset),
     .dma_clock        (dma_clock),
     .dma_reset_n      (dma_reset_n),
-    .dma_port_reset_n (dma_port_reset_n),
     .rf_valid         (rf_valid),
     .rf_ready         (rf_ready),
     .rf_data          (rf_data)

@@ -7,7 +7,6 @@ module rpb_ack_nak
 (
   input  logic        clock,
   input  logic        reset_n,
-  input  logic        port_reset_n,
   input  logic        clearing,
 
   // ACK records
@@ -151,7 +150,7 @@ module rpb_ack_nak
   logic        ack_accept;
   logic        ack_pop;
 
-  assign ack_ready  = !ack_skid_valid && !clearing && port_reset_n;
+  assign ack_ready  = !ack_skid_valid && !clearing && reset_n;
   assign ack_accept = ack_valid && ack_ready;
 
   always_ff @(posedge clock) begin

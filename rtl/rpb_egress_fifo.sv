@@ -17,7 +17,6 @@ module rpb_egress_fifo (
   // MAC side
   input  logic         mac_clock,
   input  logic         mac_reset_n,
-  input  logic         mac_port_reset_n,
   output logic         eg_tvalid,
   input  logic         eg_tready,
   output logic [255:0] eg_tdata,
@@ -201,10 +200,10 @@ module rpb_egress_fifo (
   assign core_in_reset_mac = !core_reset_n_mac;
   assign empty = (read_gray == write_gray_mac);
 
-  // Output register and frame state. The valid is masked from the moment
-  // the reset pin falls, so that no beat is taken before the register has
-  // cleared.
-  assign eg_tvalid        = output_valid && mac_port_reset_n;
+  // Output register and frame state. The valid is masked by the
+  // synchronized reset, so that no beat is taken at the edge where the
+  // register clears.
+  assign eg_tvalid        = output_valid && mac_reset_n;
   assign handshake        = eg_tvalid && eg_tready;
   assign output_free      = !eg_tvalid || eg_tready;
   assign frame_open_after = handshake ? !eg_tlast : frame_open;

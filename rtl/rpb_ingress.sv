@@ -9,7 +9,6 @@ module rpb_ingress
 ) (
   input  logic                  clock,
   input  logic                  reset_n,
-  input  logic                  port_reset_n,
   input  logic                  scan_en,
   input  logic                  clearing,
 
@@ -140,7 +139,7 @@ module rpb_ingress
 
   assign incoming  = '{data: in_tdata, keep: in_tkeep, last: in_tlast, qp: in_qp, psn: in_psn,
                        len: in_len, haddr: in_haddr, cfg: in_cfg};
-  assign in_tready = !skid_valid && !clearing && port_reset_n;
+  assign in_tready = !skid_valid && !clearing && reset_n;
   assign accept    = in_tvalid && in_tready;
 
   always_ff @(posedge clock) begin

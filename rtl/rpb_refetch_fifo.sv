@@ -15,7 +15,6 @@ module rpb_refetch_fifo (
   // DMA side
   input  logic         dma_clock,
   input  logic         dma_reset_n,
-  input  logic         dma_port_reset_n,
   output logic         rf_valid,
   input  logic         rf_ready,
   output logic [127:0] rf_data
@@ -166,9 +165,9 @@ module rpb_refetch_fifo (
 
   assign core_in_reset_dma = !core_reset_n_dma;
 
-  // The valid is masked from the moment the reset pin falls, so that no
-  // request is taken before the register has cleared.
-  assign rf_valid      = offer_valid && dma_port_reset_n;
+  // The valid is masked by the synchronized reset, so that no request is
+  // taken at the edge where the register clears.
+  assign rf_valid      = offer_valid && dma_reset_n;
 
   // A request presented across a core reset is stale: its handshake moves
   // no pointer, because the core side has restarted from entry 0.

@@ -1,22 +1,21 @@
 // ----------------------------------------------------------------------------
-// rpb_reset_sync.sv  Reset synchronizer for both edges, and port mask
+// rpb_reset_sync.sv  Reset synchronizer for both edges
 // ----------------------------------------------------------------------------
 
 module rpb_reset_sync (
   input  logic clock,
   input  logic reset_in_n,
   input  logic scan_mode,
-  output logic reset_out_n,
-  output logic port_reset_n
+  output logic reset_out_n
 );
 
   logic stage1;
   logic stage2;
 
   // Assertion and release both pass two flops, so every register with a
-  // synchronous reset sees the reset at the same edge, two edges after the
-  // pin. An asynchronous assertion would reach some of them inside the
-  // setup window of an edge and others a cycle later.
+  // synchronous reset, and every port mask, sees the reset at the same edge,
+  // two edges after the pin. An asynchronous assertion would reach some of
+  // them inside the setup window of an edge and others a cycle later.
   always_ff @(posedge clock) begin
     stage1 <= reset_in_n;
     stage2 <= stage1;
@@ -24,10 +23,6 @@ module rpb_reset_sync (
 
   // Held inactive in scan shift, where the synchronizers are off the chains
   assign reset_out_n = stage2 | scan_mode;
-
-  // Ports refuse transfers from the moment the pin falls, before the logic
-  // behind them has seen the reset, until the registers leave it
-  assign port_reset_n = (reset_in_n & stage2) | scan_mode;
 
   // --------------------------------------------------------------------------
   // Checks

@@ -15,9 +15,7 @@ module refetch_number #(
 );
 
   logic         core_reset_n;
-  logic         core_port_reset_n;
   logic         dma_reset_n;
-  logic         dma_port_reset_n;
   logic         request_ready;
   logic         dma_in_reset;
   logic         rf_valid;
@@ -28,16 +26,14 @@ module refetch_number #(
     .clock        (core_clock),
     .reset_in_n   (core_rst_n),
     .scan_mode    (1'b0),
-    .reset_out_n  (core_reset_n),
-    .port_reset_n (core_port_reset_n)
+    .reset_out_n  (core_reset_n)
   );
 
   rpb_reset_sync u_dma_reset_sync (
     .clock        (dma_clock),
     .reset_in_n   (dma_rst_n),
     .scan_mode    (1'b0),
-    .reset_out_n  (dma_reset_n),
-    .port_reset_n (dma_port_reset_n)
+    .reset_out_n  (dma_reset_n)
   );
 
   // Each request carries in its low 16 bits the count of requests taken
@@ -52,7 +48,6 @@ module refetch_number #(
     .dma_in_reset     (dma_in_reset),
     .dma_clock        (dma_clock),
     .dma_reset_n      (dma_reset_n),
-    .dma_port_reset_n (dma_port_reset_n),
     .rf_valid         (rf_valid),
     .rf_ready         (rf_ready),
     .rf_data          (rf_data)
