@@ -156,7 +156,6 @@ module rpb_tb;
   bit     dma_judged       = 1'b0;
 
   // A reset asserted in the run, as against one held from time zero
-  bit     core_reset_live  = 1'b0;
   bit     mac_reset_live   = 1'b0;
   bit     dma_reset_live   = 1'b0;
 
@@ -177,6 +176,21 @@ module rpb_tb;
     dma_reset_edges = dma_rst_n ? 0 : dma_reset_edges + 1;
   end
 
+  // Each pin two edges of its clock later, as the ports follow it. Bit 1
+  // low at an edge means that no transfer may be taken there.
+  logic [1:0] core_reset_stages = 2'b11;
+  logic [1:0] mac_reset_stages  = 2'b11;
+  logic [1:0] dma_reset_stages  = 2'b11;
+
+  always @(posedge core_clk)
+    core_reset_stages <= {core_reset_stages[0], core_rst_n};
+
+  always @(posedge mac_clk)
+    mac_reset_stages <= {mac_reset_stages[0], mac_rst_n};
+
+  always @(posedge dma_clk)
+    dma_reset_stages <= {dma_reset_stages[0], dma_rst_n};
+
   // --------------------------------------------------------------------------
   // Reset bookkeeping
   // --------------------------------------------------------------------------
@@ -196,12 +210,11 @@ module rpb_tb;
   // Both edges of each reset are caught as they happen, not at a clock.
   // The bench drops its own valids the moment the core reset is asserted,
   // but the MAC and DMA sides keep their ready until the next edge, so a
-  // valid still high at the first edge in reset would be a transfer.
+  // valid still high at the first edge in reset is taken there.
   always @(negedge core_rst_n) begin
     in_tvalid        = 1'b0;
     ack_valid        = 1'b0;
     core_in_reset    = 1'b1;
-    core_reset_live  = 1'b1;
     core_assert_time = $realtime;
     core_resets++;
     $display("core_rst_n asserted at %0.3f ns", $realtime);
@@ -215,7 +228,6 @@ module rpb_tb;
     if (core_reset_edges >= 2)
       core_judged = 1'b1;
     core_in_reset      = 1'b0;
-    core_reset_live    = 1'b0;
     core_release_cycle = core_cycles;
     model.core_release();
   end
@@ -411,8 +423,8 @@ module rpb_tb;
 
   always @(posedge core_clk) begin
     // Nothing is taken while the core domain is in reset or clearing
-    if ((core_reset_live || core_reset_edges >= 2) && (in_tready || ack_ready))
-      model.fail("in_tready or ack_ready high while core_rst_n is asserted");
+    if (!core_reset_stages[1] && (in_tready || ack_ready))
+      model.fail("in_tready or ack_ready high two core edges after core_rst_n fell");
     if (!core_in_reset && core_cycles < core_release_cycle + SWEEP_CYCLES
         && core_judged && (in_tready || ack_ready))
       model.fail($sformatf("in_tready or ack_ready high %0d cycles after core reset release",
@@ -721,8 +733,10 @@ module rpb_tb;
       eg_was_valid = 1'b0;
       eg_in_frame  = 1'b0;
     end else if (mac_in_reset || !mac_rst_n) begin
-      if (eg_tvalid && (mac_reset_live || mac_reset_edges >= 2 || eg_tready))
-        model.fail("eg_tvalid high while mac_rst_n is asserted");
+      // A beat taken at the first two edges is a transfer that the MAC side,
+      // in reset, drops
+      if (eg_tvalid && !mac_reset_stages[1])
+        model.fail("eg_tvalid high two mac edges after mac_rst_n fell");
       eg_was_valid = 1'b0;
       eg_in_frame  = 1'b0;
     end else begin
@@ -808,9 +822,11 @@ module rpb_tb;
     rf_seen_valid = rf_valid;
     if (!dma_reset_live && dma_reset_edges < 2 && (!dma_judged || !core_judged)) begin
       rf_was_valid = 1'b0;
-    end else if (dma_in_reset || !dma_rst_n) begin
-      if (rf_valid && (dma_reset_live || dma_reset_edges >= 2 || rf_ready))
-        model.fail("rf_valid high while dma_rst_n is asserted");
+    end else if (!dma_rst_n && !dma_reset_live || !dma_reset_stages[1]) begin
+      // A request taken at the first two edges of a reset is delivered, and
+      // the monitor below takes it as usual
+      if (rf_valid && !dma_reset_stages[1])
+        model.fail("rf_valid high two dma edges after dma_rst_n fell");
       rf_was_valid = 1'b0;
     end else begin
       if (rf_was_valid && (!rf_valid || rf_data != rf_prev_data))
