@@ -227,7 +227,8 @@ The table lists every finding with its status in the design as it stands.
        ``in_tready`` can stay high in a cycle in which ingress is cleared.
      - Moderate
      - Both edges of each reset pass two flops of the domain's clock before
-       any register. The ports are masked by the pin from its assertion.
+       any register. The ports are masked by the synchronized reset, which
+       changes at the same edge as the registers' reset.
        The minimum reset lengths grow by two cycles of the domain's own
        clock (6.54, 7.68 and 6.00 ns).
      - Assertion in ``rpb_reset_sync`` that the registers' reset falls only

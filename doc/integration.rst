@@ -159,25 +159,29 @@ scan_clk shift FF     31806 222.0         249.2     271.5       200.3 to 258.4
 =========
 
 The three resets are active low and asynchronous to every clock. Each pin
-reaches only the two-flop synchronizer of its domain and, through logic
-alone, the valid or ready of the ports that its domain serves, so that no
-transfer is taken while the logic behind the port is in reset
-(doc/spec.rst, section 5.2, which also gives each reset's minimum length).
-The bound to the port mask includes that port's output budget. The pins
-have no hold check.
+reaches only the two-flop synchronizer of its domain. The synchronizer's
+output masks the valid or ready of the ports that the domain serves
+(``in_tready`` and ``ack_ready`` on core_clk, ``eg_tvalid`` on mac_clk,
+``rf_valid`` on dma_clk) from the second edge of that clock after the pin
+falls (doc/spec.rst, section 5.2, which also gives each reset's minimum
+length). These outputs, like every other, change only at edges of their
+own clock, within the budgets of section 5. A transfer at the first two
+edges is taken as usual, so the DMA side must keep a request that it takes
+there, because the block may count it as delivered. The pins have no hold
+check.
 
 .. generated: resets
 
-The table gives each reset pin of run 15 with the func mode's bounds from the pin to
-its synchronizer and through the port mask.
+The table gives each reset pin of run 15 with the func mode's bound from the pin to
+its synchronizer.
 
-========== ======== ===== ===== =========== ==================== ============ ====================
-Reset      Domain   Side  Layer Centre (um) To synchronizer (ps) To mask (ps) Masked ports
-========== ======== ===== ===== =========== ==================== ============ ====================
-core_rst_n core_clk south M5    14.076      600                  700          ack_ready, in_tready
-dma_rst_n  dma_clk  south M5    13.980      600                  900          rf_valid
-mac_rst_n  mac_clk  south M5    13.884      600                  1000         eg_tvalid
-========== ======== ===== ===== =========== ==================== ============ ====================
+========== ======== ===== ===== =========== ====================
+Reset      Domain   Side  Layer Centre (um) To synchronizer (ps)
+========== ======== ===== ===== =========== ====================
+core_rst_n core_clk south M5    14.076      600
+dma_rst_n  dma_clk  south M5    13.980      600
+mac_rst_n  mac_clk  south M5    13.884      600
+========== ======== ===== ===== =========== ====================
 
 .. end generated: resets
 

@@ -203,7 +203,8 @@ timeouts, are ignored while the rewind lasts.
 A request stays in the block until its ``rf_`` handshake. A reset of the
 DMA side alone does not lose it: after that reset, every request not yet
 delivered is offered again, so a request whose handshake meets the reset
-may be delivered twice. At most eight QPs can be in rewind at once. A
+(up to the second dma_clk edge after ``dma_rst_n`` falls) may be delivered
+twice. At most eight QPs can be in rewind at once. A
 ninth waits with its request pending while other QPs go on.
 
 5. Timeouts and Flush

@@ -486,9 +486,9 @@ synchronized DMA read pointer has passed it, which happens after its
 ``rf_valid`` and ``rf_ready`` handshake. After a reset of the DMA domain
 alone, the DMA read pointer restarts from the core side's last freed entry,
 so every request that was not delivered is sent again. A request whose
-handshake comes less than about three core cycles and two DMA cycles before
-the DMA reset can be delivered twice, because the core side has not yet
-seen its read pointer move. A repeated rewind to
+handshake comes less than about three core cycles before the DMA side's
+synchronized reset (two dma_clk edges after the pin falls) can be delivered
+twice, because the core side has not yet seen its read pointer move. A repeated rewind to
 the same PSN is harmless, because the host resends the same packets.
 
 5. Clocks, Resets and Modes
@@ -554,10 +554,13 @@ dma_rst_n   Clears the refetch FIFO read side. The core side keeps every
 No port accepts a transfer while the logic behind it is in reset, and no
 read side drops ``eg_tvalid`` or ``rf_valid`` before its handshake except by
 its own reset. ``in_tready``, ``ack_ready``, ``eg_tvalid`` and ``rf_valid``
-are masked by the reset pin itself, combined with the synchronizer's
-output, so no transfer happens from the moment the pin falls until the
-registers behind the port have left reset. The ports are undefined until the first reset of their domain and of
-the core domain has ended.
+are masked by the synchronizer's output, which changes at the second edge of
+the domain's clock after the pin falls, together with the reset of the
+registers behind the port. A transfer can still be taken at the first two
+edges, and none is taken at a later edge until those registers have left
+reset. Every port output changes only at an edge of its own clock. The
+ports are undefined until the first reset of their domain and of the core
+domain has ended.
 
 The minimum length of each reset follows from the slowest clock of each
 crossing that it must clear. A reset must first pass the two flops of its

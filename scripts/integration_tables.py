@@ -273,25 +273,17 @@ def reset_section(run, width, height, pins, max_delays):
         if interface_of(name) != "Resets":
             continue
         side, layer, position = pin_place(pin["shapes"][0], width, height)
-        synchronizer = mask = None
-        masked = []
+        synchronizer = None
         for port, targets, value in max_delays:
-            if port != name:
-                continue
-            if any(kind == "cells" for kind, _ in targets):
+            if port == name and any(kind == "cells" for kind, _ in targets):
                 synchronizer = value
                 domain = re.match(r"u_(\w+)_reset_sync", [t for k, t in targets if k == "cells"][0]).group(1)
-            else:
-                mask = value
-                masked = [target for kind, target in targets]
         if synchronizer is None:
             raise CannotRun(f"{name} has no bound to its synchronizer")
-        rows.append([name, f"{domain}_clk", side, layer, f"{position:.3f}", f"{synchronizer:g}",
-                     f"{mask:g}" if mask is not None else "none", ", ".join(masked) or "none"])
-    table = rst_table(["Reset", "Domain", "Side", "Layer", "Centre (um)", "To synchronizer (ps)",
-                       "To mask (ps)", "Masked ports"], rows)
-    return (f"The table gives each reset pin of run {run} with the func mode's bounds from the pin to\n"
-            f"its synchronizer and through the port mask.\n\n{table}")
+        rows.append([name, f"{domain}_clk", side, layer, f"{position:.3f}", f"{synchronizer:g}"])
+    table = rst_table(["Reset", "Domain", "Side", "Layer", "Centre (um)", "To synchronizer (ps)"], rows)
+    return (f"The table gives each reset pin of run {run} with the func mode's bound from the pin to\n"
+            f"its synchronizer.\n\n{table}")
 
 
 # ----------------------------------------------------------------------------
