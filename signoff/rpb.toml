@@ -69,22 +69,19 @@ reason = "refetch FIFO words, read on dma_clk only once the synchronized write p
 # Each reset pin is taken by the first flop of its own domain's two-flop
 # synchronizer and reaches no other register (specification, section 5.2)
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.stage1"]
-reason = "first flop of the core domain's reset synchronizer, which feeds only the second flop"
+reason = "core reset pin, taken by the core domain's two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from   = ["mac_rst_n"]
-to     = ["u_mac_reset_sync.stage1"]
-reason = "first flop of the MAC domain's reset synchronizer, which feeds only the second flop"
+reason = "MAC reset pin, taken by the MAC domain's two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from   = ["dma_rst_n"]
-to     = ["u_dma_reset_sync.stage1"]
-reason = "first flop of the DMA domain's reset synchronizer, which feeds only the second flop"
+reason = "DMA reset pin, taken by the DMA domain's two-flop synchronizer"
 
 # ----------------------------------------------------------------------------
 # Macros: the kit's views, with the project's own models
