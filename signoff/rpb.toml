@@ -66,23 +66,22 @@ from   = ["u_refetch_fifo.g_entry[*].value"]
 to     = ["u_refetch_fifo.rf_data"]
 reason = "refetch FIFO words, read on dma_clk only once the synchronized write pointer shows them"
 
-# The raw reset pins mask their domain's port handshakes from assertion on
-# (specification, section 5). Every register that the masked handshake
-# reaches is held by the domain's synchronized reset until two clock edges
-# after the pin rises, so the value that it takes across the release is
-# the reset value.
+# Each reset pin is taken by the first flop of its own domain's two-flop
+# synchronizer and reaches no other register (specification, section 5.2)
 [[crossing]]
-scheme = "other"
-from   = ["dma_rst_n"]
-to     = ["u_dma_reset_sync.stage1", "u_refetch_fifo.delivered", "u_refetch_fifo.delivered_gray",
-          "u_refetch_fifo.fetch_pointer", "u_refetch_fifo.offer_valid",
-          "u_refetch_fifo.u_output_gate.u_icg.ENA"]
-reason = "rf_valid masked by the raw pin; the registers behind rf_valid and rf_ready are held in reset past the release, and the output gate's enable, the offer load, is held low past it by reader_active, which the synchronized reset clears"
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "core reset pin, taken by the core domain's two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "mac_rst_n"]
-reason = "in_tready, ack_ready and eg_tvalid masked by the raw pins; the control registers behind them are held in reset past the release, and the data flops behind the ingress skid gate are read only once a valid is set after it"
+scheme = "reset"
+from   = ["mac_rst_n"]
+reason = "MAC reset pin, taken by the MAC domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["dma_rst_n"]
+reason = "DMA reset pin, taken by the DMA domain's two-flop synchronizer"
 
 # ----------------------------------------------------------------------------
 # Macros: the kit's views, with the project's own models
