@@ -183,6 +183,37 @@
     wait_quiet(8);
   endtask
 
+  // As above with a sent packet p1 behind p0, so that the engine finds p1
+  // retired at the end of p0 and reloads the QP record. Two packets taken
+  // new_offset cycles after the ACK become the new head and its successor,
+  // and over the sweep the head write of the first meets the reload.
+  task automatic reload_trial(logic [7:0] qp, int new_offset, int stall);
+    rpb_packet head;
+    rpb_packet behind;
+    rpb_packet first;
+    rpb_packet second;
+    head   = queue_packet(qp, 1969);
+    behind = queue_packet(qp, 32);
+    wait_quiet(8);
+    eg_stall = stall;
+    nak_taken(qp);
+    cycles(8);
+    ack_newest(qp);
+    cycles(new_offset);
+    first  = queue_packet(qp, 21);
+    second = queue_packet(qp, 64);
+    for (int i = 0; i < 6000 && second.sends == 0; i++)
+      @(posedge core_clk);
+    eg_stall = 0;
+    wait_quiet(8);
+    require(first.sends == 1 && second.sends == 1,
+            $sformatf("QP %0d, ACK of %h 8 cycles into the replay of %h, packets %h and %h taken %0d cycles later: sent %0d and %0d times, expected 1 and 1",
+                      qp, behind.psn, head.psn, first.psn, second.psn, new_offset, first.sends,
+                      second.sends));
+    ack_newest(qp);
+    wait_quiet(8);
+  endtask
+
   task automatic run_restart();
     int walk_lengths[3] = '{1, 4, 16};
     int ack_offsets[4]  = '{4, 8, 16, 32};
@@ -195,6 +226,14 @@
       retired_chain_trial(8'd82, ack_offsets[k], 6, 0);
     retired_chain_trial(8'd82, 8, 6, 850);
     peer_silent[82] = 1'b0;
+
+    // New packets announced while the replay reloads a retired chain
+    peer_silent[84] = 1'b1;
+    for (int offset = 0; offset < 72; offset++)
+      reload_trial(8'd84, offset, 0);
+    for (int offset = 0; offset < 600; offset += 8)
+      reload_trial(8'd84, offset, 850);
+    peer_silent[84] = 1'b0;
 
     // Packets taken while a NAK walks its retired packets
     peer_silent[33] = 1'b1;
