@@ -446,8 +446,10 @@ that ``CURSOR`` already names an older unsent packet, and is written to
 refetch. The head write of a new packet can still wait in the ACK/NAK unit
 when its notification arrives, so a replay that finds ``HEAD_VALID`` clear
 starts from a valid ``CURSOR``. At the end of a chain the engine drops its
-cursor, unless the chain's last packet is retired. The cursor can then name
-a new head announced during the service, and it is written back.
+cursor, unless the chain's last packet is retired. When it reloads the
+record past a retired packet, it drops the cursor only if the cursor names
+that packet. The cursor can otherwise name a new head announced during the
+service, and it is kept and written back.
 
 Every staging read leaves the engine from a register, so the store macros,
 the farthest pair included, see only a flop and its wire at their address

@@ -1490,8 +1490,10 @@ module rpb_replay
       end else if (!reload) begin
         next_low <= qp_read_data.next_low;
       end
-      cursor       <= qp_read_data.cursor;
-      cursor_valid <= qp_read_data.cursor_valid && !reload && f_start_valid;
+      if (!reload) begin
+        cursor       <= qp_read_data.cursor;
+        cursor_valid <= qp_read_data.cursor_valid && f_start_valid;
+      end
     end else begin
       if (committed && verify_unsent) begin
         next_low <= verify_psn + 11'd1;
@@ -1521,9 +1523,11 @@ module rpb_replay
         next_low <= head_record.psn[10:0];
       end
       // A stale cursor is dropped when the service restarts from the head.
-      // At the end of a chain whose last packet is retired, CURSOR can name
-      // a new head announced during the service, so it is kept.
-      if (commit || (chain_done && flag_live && !notify_held && !notify_now_local) || stop_reload
+      // At the end of a chain whose last packet is retired, or at a reload
+      // past a retired packet other than the cursor's own, CURSOR can name a
+      // new head announced during the service, so it is kept.
+      if (commit || (chain_done && flag_live && !notify_held && !notify_now_local)
+          || (stop_reload && cursor == p_desc)
           || (verify && verify_bad && !verify_evicted) || (restart_now && !restart_head_valid)) begin
         cursor_valid <= 1'b0;
       end
