@@ -86,7 +86,6 @@
       "+test=reset_each",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=notify",
-      "+test=ingress",
       "+test=rewind",
       "+test=restart"
     ],

@@ -33,7 +33,7 @@ $(SIM_TOP): rtl/rpb.sv
 endif
 
 # Runs, named by their plusargs as the sign-off bench check names them
-SIM_TESTS := workload throughput config ack_edges refetch pinned flush reset_each reset_min notify ingress rewind restart
+SIM_TESTS := workload throughput config ack_edges refetch pinned flush reset_each reset_min notify rewind restart
 SIM_ARGS_reset_min := +verilator+rand+reset+2 +verilator+seed+7
 TEST ?= $(SIM_TESTS)
 

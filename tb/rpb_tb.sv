@@ -1181,8 +1181,7 @@ module rpb_tb;
     // At the core period mac_clk and dma_clk are the inverse of core_clk, to
     // the picosecond, so that their edges add no time steps to the simulation
     clocks_at_core = test == "throughput" || test == "ack_edges" || test == "pinned"
-                  || test == "config" || test == "notify" || test == "ingress"
-                  || test == "restart";
+                  || test == "config" || test == "notify" || test == "restart";
     if (clocks_at_core) begin
       mac_period = core_period;
       mac_phase  = high_half(core_period);
@@ -1216,8 +1215,10 @@ module rpb_tb;
       "flush":      run_flush();
       "reset_each": run_reset_each();
       "reset_min":  run_reset_min();
-      "notify":     run_notify();
-      "ingress":    run_ingress();
+      "notify": begin
+        run_notify();
+        ingress_cases();
+      end
       "rewind":     run_rewind();
       "restart":    run_restart();
       default:      finish($sformatf("unknown test %s", test));

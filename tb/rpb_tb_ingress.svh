@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
   // --------------------------------------------------------------------------
-  // test=ingress
+  // Ingress cases of test=notify
   // --------------------------------------------------------------------------
 
   // One trial of a packet x of 424 bytes (14 beats) taken while a NAK at
@@ -160,10 +160,7 @@
     rewind_behind_hold(8'd20, "the ring");
   endtask
 
-  task automatic run_ingress();
-    start_up();
-    slow_timeouts();
-
+  task automatic ingress_cases();
     // Packet passed while a NAK at una replays its QP
     pass_during_nak_sweep(8'd34);
     drain();
