@@ -209,3 +209,88 @@ All modules, caught         27 of 30           28 of 30
 Control logic, caught       18 of 20           18 of 20
 Survivors                   2, 3, 10, 98, 99   3, 10, 98, 99
 =========================== ================== ==================
+
+7. Survivors of Run 17's Draw
+-----------------------------
+
+The mutants check of run 17's sign-off drew new mutants from the mended
+RTL. Three survivors are changes of section 2 (numbers 3 and 10, and 97
+for the lost reset of ``alloc_q``, which was 98). Two are new, and both
+are shown below to give no difference at the ports with legal inputs, so
+neither gets a test.
+
+The table gives the figures of the draw, with hung runs counted as caught.
+
+=========================== ==================
+Figure                      Run 17
+=========================== ==================
+All modules, caught         27 of 30
+Control logic, caught       18 of 20
+Survivors                   2, 3, 10, 97, 101
+=========================== ==================
+
+7.1 Rewind compare of a waiting first beat, high half (number 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant holds ``rewind_match_high`` at 1 for an entry that is written
+while a beat waits in the beat register (rtl/rpb_ingress.sv, the branch
+of ``rewind_accept`` without a load). The flag is read only through
+``rewind_hit & rewind_match`` and only at a first data beat, and the next
+load replaces it. A change therefore needs a first data beat of QP Q that
+waits while the rewind of Q is taken, with the low 12 bits of the two PSNs
+equal and the high 12 bits different. The replay engine offers a rewind
+only from its commit state, with the PSN of Q's head record, after the
+check that the record belongs to Q and holds ``UNA``, and only when no
+record write of Q came in between. The head is then a live descriptor of
+Q. Ingress takes no beat while the first beat waits, and every packet of
+Q from the head to the newest one taken has a descriptor in the age ring,
+with consecutive PSNs. A packet that ends a rewind is always the head,
+because a rewind retires every descriptor of its QP. The waiting beat's
+PSN is thus 1 to 1,024 past the rewind PSN, the low halves differ, and the
+match is 0 with or without the change.
+
+7.2 Replay read decision, flags term of a fast start (number 101)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor table makes the replay engine's read decision again for the
+macro enables (``replay_issue``), and ``replay_taken`` is looked at only
+while the engine's P stage is valid (``issue_open`` low). The mutant
+changes the term only in the check cycle after a fast start
+(``issue_fast``). A fast start is made in IDLE, a cycle after a probe in
+IDLE without a fast start, and P is cleared in every such cycle. F reads
+only while streaming, so nothing fills P in the fast start's cycle, and P
+is empty in the check cycle. The read decision is then set by
+``issue_open`` alone, and ``replay_issue`` equals the original in every
+cycle, not only at the ports.
+
+This invariant was proved on a copy of the replay engine under ``build/``
+with all its inputs free (``verify && verify_fast`` implies ``!p_valid``,
+abc pdr, 9 s). Bounded runs of the same copy reach the check cycle of a
+fast start at step 3 and a valid P at step 4, so the proof is not
+vacuous.
+
+7.3 Bench Runs on the Mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mutation was applied to a copy of the RTL under ``build/`` with
+counters added, and the twelve runs were made at eight bank pairs with the
+RTL's own checks on. These include the compare of the rewind flags with a
+full lookup in ingress and the compare of ``replay_issue`` with the
+engine's decision. Every run ended in ``BENCH PASS`` with no check failed
+on either mutant.
+
+The table gives the cases that reach each change.
+
+=========== ============================================= ==================
+Mutant      Case counted                                  Runs, count
+=========== ============================================= ==================
+2           Rewind taken while a first beat of its QP      notify, 2
+            waits
+2           PSN distance in those cases                   13 and 1,023
+101         Check cycle of a fast start                   9 runs, 581
+101         The same, with ``issue_start`` high           3 runs, 250
+101         The same, with P valid                        none
+=========== ============================================= ==================
+
+Only test=notify's ingress cases take a rewind while a first beat of its
+QP waits.
