@@ -131,9 +131,73 @@ at both sizes on bench copies that run them alone.
 5. Sign-off
 -----------
 
-SIGNOFF_SECTION
+The sign-off command ran in full on run 17 (``signoff run signoff/rpb.toml
+-j 10 --record`` on commit 40eab3b, from 06:37 to 09:06), with bench builds
+and the project's own checks beside it. The table gives the worst slack of
+each mode and corner from its timing reports.
 
-6. Not Run or Not Shown
+====== ====== ============== ============
+Mode   Corner Setup WNS      Hold WNS
+====== ====== ============== ============
+func   SS     -14.0 ps       +30.3 ps
+func   TT     +97.7 ps       +17.8 ps
+func   FF     +146.9 ps      +9.5 ps
+shift  SS     +544.5 ps      +30.3 ps
+shift  TT     +562.2 ps      +17.8 ps
+shift  FF     +572.8 ps      +9.5 ps
+====== ====== ============== ============
+
+The run gives SIGNOFF FAIL: 28 checks pass, slack is open on the listed
+setup miss, and design fails on the bench's run count::
+
+    FAIL  design       13 of 14 items passed, 131 s
+            fail bench/runs: 13 runs (at most 12)
+    PASS  crossings    8 of 8 items passed, 477 s
+    PASS  mutants      2 of 2 items passed, 1952 s
+    OPEN  slack        35 of 36 items passed, 3303 s
+            fail setup/func/SS: -0.01404 ns (at least 0), u_ack_nak.cursor[1]$_DFFE_PP_/QN
+            to u_ack_nak.cursor[5]$_DFFE_PP_/D; 7 of 68302 endpoints miss, by 0.05511 ns in all
+    PASS  electrical   13 of 13 items passed, 3288 s
+    PASS  clocks       16 of 16 items passed, 7831 s
+    PASS  routing      6 of 6 items passed, 8638 s
+    PASS  faults       3 of 3 items passed, 257 s
+    SIGNOFF FAIL rpb (not signed off): 28 passed; failed: design; open: slack;
+            not applicable: frozen, antenna, levels, record
+
+The design check allows twelve bench runs. With the ingress cases folded
+into test=notify (commit 474d39c), ``signoff run signoff/rpb.toml --only
+lock,design,bench`` passes 2, 14 and 18 items; no whole run has been made
+with that bench. Static IR drop is 1.63% on VDD and 2.16% on VSS. The
+mutant draw catches 27 of 30 over all modules and 18 of 20 in control
+logic; of its five survivors, two are new with this RTL and give no port
+difference with legal inputs (runs/mutant_survivors.rst, section 7).
+
+6. Own Checks
+-------------
+
+``make signoff-scripts`` ran its checks on run 17, the clock check with the
+sign-off command's parasitics (beside the sign-off run's timing audits).
+
+================================ ==================== ====================
+Check                            Run 15               Run 17
+================================ ==================== ====================
+core_clk insertion, SS / FF      415.0 / 280.8 ps     412.9 / 284.2 ps
+core_clk skew, SS / FF           61.5 / 45.2 ps       60.7 / 42.3 ps
+mac_clk / dma_clk skew, SS       20.8 / 10.3 ps       12.3 / 6.8 ps
+SRAM pins off lead, SS / FF      13 / 14 of 35        30 / 25 of 35
+Hold-fix area                    6.50%                5.81%
+SLVT share                       16.4%                22.7%
+Utilization at the floorplan     63.2%                63.5%
+Scan shift, 16 chains            pass                 pass
+Control outputs after reset      pass                 pass
+================================ ==================== ====================
+
+The SRAM leads are much worse than in run 15. The tree stage's tap report
+gave leads of 44 to 76 ps on its own estimates, where the sign-off
+parasitics give most pins 8 to 25 ps against 50. The cause is not yet
+traced.
+
+7. Not Run or Not Shown
 -----------------------
 
 * A rewind accepted in the very cycle in which a waiting first beat of its
