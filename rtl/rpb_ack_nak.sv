@@ -751,7 +751,10 @@ module rpb_ack_nak
   assign retire_pages  = retire_next_pages && !(clear_seen && clear_seen_desc == cursor);
 
   // Retiring the tail waits while ingress may link a packet behind it
-  assign walk_stall = linking_valid && linking_qp == current.qp && !next_valid;
+  logic linking_here;
+
+  assign linking_here = linking_valid && linking_qp == current.qp;
+  assign walk_stall   = linking_here && !next_valid;
 
   // A flush waits until the event register is free, so it never stops halfway
   logic event_blocked;
@@ -764,23 +767,30 @@ module rpb_ack_nak
   logic receiving_blocked;
 
   assign receiving_blocked = current.walk_all && receiving_valid && receiving_qp == current.qp;
-  assign retire_now    = active && cursor_valid && !cursor_linked && !walk_stall && reclaim_ready
-                      && !event_blocked && !receiving_blocked
-                      && (current.walk_all || remaining != 11'd0);
+  // The next flag and the next descriptor come out of the 1,024-way
+  // selection last. Each decision of the step is formed from flops for
+  // both values of the flag, and the flag picks one at the end, so that
+  // the loop from the cursor back to the cursor passes the selection and
+  // two multiplexers. The kept nets hold that structure through synthesis.
+  logic retire_base;
+  logic idle_end;
+  (* keep *) logic retire_if_next;
+  (* keep *) logic retire_if_last;
+  (* keep *) logic end_if_next;
+  (* keep *) logic end_if_last;
+
+  assign retire_base    = active && cursor_valid && !cursor_linked && reclaim_ready
+                       && !event_blocked && !receiving_blocked
+                       && (current.walk_all || remaining != 11'd0);
+  assign retire_if_next = retire_base;
+  assign retire_if_last = retire_base && !linking_here;
+  assign retire_now     = next_valid ? retire_if_next : retire_if_last;
 
   // A job ends when nothing is left to retire, or at the end of the chain
-  always_comb begin
-    walk_end = 1'b0;
-    if (active) begin
-      if (!cursor_valid) begin
-        walk_end = 1'b1;
-      end else if (retire_now) begin
-        walk_end = current.walk_all ? !next_valid : remaining == 11'd1;
-      end else if (!current.walk_all && remaining == 11'd0) begin
-        walk_end = 1'b1;
-      end
-    end
-  end
+  assign idle_end    = active && (!cursor_valid || (!current.walk_all && remaining == 11'd0));
+  assign end_if_next = retire_if_next ? !current.walk_all && remaining == 11'd1 : idle_end;
+  assign end_if_last = retire_if_last ? current.walk_all || remaining == 11'd1 : idle_end;
+  assign walk_end    = next_valid ? end_if_next : end_if_last;
 
   assign job_pop        = walk_end && !event_blocked;
   assign walker_request = job_pop && current.replay;
@@ -809,6 +819,7 @@ module rpb_ack_nak
   assign start_load      = loaded ? job_pop && job_count >= 3'd2 : job_count != 3'd0 || rewind_first;
   assign start_continues = loaded && start_job.qp == current.qp && !start_job.head_given;
 
+  // The head of a job that does not continue the walk
   always_comb begin
     start_head       = start_job.head;
     start_head_valid = start_job.head_valid;
@@ -816,9 +827,48 @@ module rpb_ack_nak
       start_head       = qp_write_data.head;
       start_head_valid = qp_write_data.head_valid;
     end
-    if (start_continues) begin
-      start_head       = end_head;
-      start_head_valid = end_head_valid;
+  end
+
+  // The cursor takes the next descriptor when the step retires, unless a
+  // job that starts afresh replaces it. A job that continues the walk
+  // starts where the step leaves the cursor. Both choices are formed for
+  // each value of the next flag, as above.
+  logic      load_if_next;
+  logic      load_if_last;
+  logic      fresh_if_next;
+  logic      fresh_if_last;
+  (* keep *) logic take_if_next;
+  (* keep *) logic take_if_last;
+  (* keep *) logic other_valid_if_next;
+  (* keep *) logic other_valid_if_last;
+  logic      take_next;
+  logic      other_valid;
+  desc_t     cursor_after;
+  logic      cursor_valid_after;
+
+  assign load_if_next  = loaded ? end_if_next && !event_blocked && job_count >= 3'd2
+                                : job_count != 3'd0 || rewind_first;
+  assign load_if_last  = loaded ? end_if_last && !event_blocked && job_count >= 3'd2
+                                : job_count != 3'd0 || rewind_first;
+  assign fresh_if_next = load_if_next && !start_continues;
+  assign fresh_if_last = load_if_last && !start_continues;
+  assign take_if_next  = retire_if_next && !fresh_if_next;
+  assign take_if_last  = retire_if_last && !fresh_if_last;
+  assign other_valid_if_next = fresh_if_next ? start_head_valid : cursor_valid;
+  assign other_valid_if_last = fresh_if_last ? start_head_valid : cursor_valid;
+
+  assign take_next   = next_valid ? take_if_next : take_if_last;
+  assign other_valid = next_valid ? other_valid_if_next : other_valid_if_last;
+
+  always_comb begin
+    cursor_after       = cursor;
+    cursor_valid_after = other_valid;
+    if (next_valid ? fresh_if_next : fresh_if_last) begin
+      cursor_after = start_head;
+    end
+    if (take_next) begin
+      cursor_after       = next_desc;
+      cursor_valid_after = next_valid;
     end
   end
 
@@ -839,14 +889,12 @@ module rpb_ack_nak
   end
 
   always_ff @(posedge clock) begin
+    cursor       <= cursor_after;
+    cursor_valid <= cursor_valid_after;
     if (start_load) begin
-      cursor       <= start_head;
-      cursor_valid <= start_head_valid;
       remaining    <= start_job.count;
       una_walked   <= start_job.una;
     end else if (retire_now) begin
-      cursor       <= next_desc;
-      cursor_valid <= next_valid;
       remaining    <= remaining - 11'd1;
       una_walked   <= una_walked + 24'd1;
     end
