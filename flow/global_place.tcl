@@ -33,6 +33,29 @@ foreach inst [$block getInsts] {
     if {[string match u_ack_nak.ack_skid* [$inst getName]]} { $group addInst $inst }
 }
 
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+# The units' registers start at their planned points, fixed while the
+# quadratic placement puts the other cells among them, and then move
+# freely. From the quadratic placement alone the placer can settle ingress
+# at the east edge as well as the west, since ingress feeds the egress FIFO
+# and the store as well as taking the in_* ports; at the east edge its port
+# paths miss by far.
+set seeded {}
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    set name [$inst getName]
+    foreach {unit x y} $unit_plan {
+        if {[string match $unit.* $name]} {
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus FIRM
+            lappend seeded $inst
+            break
+        }
+    }
+}
+puts "unit plan: [llength $seeded] registers start at their unit's point"
+global_placement -skip_nesterov_place
+foreach inst $seeded { $inst setPlacementStatus PLACED }
+
+global_placement -initial_place_max_iter 0 -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 save_stage 4_global_place

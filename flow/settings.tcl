@@ -121,6 +121,27 @@ set place_seed        1
 # Depth of the band by the ACK pins that holds the ACK skid register
 set skid_band         4.32
 
+# Unit plan: where global placement starts each unit's registers, in um
+# from the die's lower left corner. Ingress lies along the west edge by the
+# in_* pins, the ACK/NAK unit, QP table, page allocator and page links in
+# the lookup cluster's west half, the replay engine and configuration
+# below the store's west half, the descriptor table east of the cluster
+# and the egress FIFO's registers by the egress pins. The points are these
+# units' centres in the placement of run 17. The store's write-hold queues
+# and the refetch FIFO spread along the bank row and the south edge, and
+# start where the placer puts them.
+set unit_plan {
+    u_ingress      37  96
+    u_ack_nak      57  50
+    u_qp_table     98  43
+    u_page_alloc   53  20
+    u_page_link   122  86
+    u_replay       99  84
+    u_config      108 116
+    u_desc_table  271  67
+    u_egress_fifo 339  99
+}
+
 # Area that setup repair may give for 1% of the period, in percent. At the
 # stock 1.2 the placed repair stopped 236 ps short; at 10 it came within
 # 10 ps for 1.4% more cell area.
