@@ -321,6 +321,90 @@ if {[worst_slack -max -scene func_slow] < 0} {
 }
 unset_dont_touch [pin_nets]
 
+# ----------------------------------------------------------------------------
+# Vt swap on the paths that still miss
+# ----------------------------------------------------------------------------
+
+# The repair sizes logic but leaves the registers' flavour, and a regular-Vt
+# scan flop takes about 40 ps of setup at SS against 15 to 25 ps for its
+# SLVT twin. Every register and cell on the worst path of each end with
+# less than the margin in hand takes its SLVT twin, which has the same
+# footprint and pins, so no wire changes. A swap on a path that then holds
+# less than the floor, at either corner of either mode, goes back and is
+# not tried again. The floor is the hold margin's half, or the hold slack
+# before the swaps where that is less.
+set vt_margin 5.0
+set vt_rounds 4
+
+proc vt_twin {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} { return "" }
+    return ${base}_ASAP7_75t_SL
+}
+
+proc scene_worst {kind scenes} {
+    set worst 1e9
+    foreach scene $scenes { set worst [expr {min($worst, [worst_slack $kind -scene $scene])}] }
+    return $worst
+}
+
+# Instance names on a path end: the end's register and each pin's cell
+proc path_instances {end} {
+    set names {}
+    set pins [list [get_property $end endpoint]]
+    foreach point [get_property $end points] { lappend pins [get_property $point pin] }
+    foreach pin $pins {
+        if {[regexp {^(.*)/[^/]+$} [get_full_name $pin] -> inst]} { lappend names $inst }
+    }
+    return $names
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/10_eco_vt.spef
+read_spef $build_dir/10_eco_vt.spef
+read_constraints
+read_spef $build_dir/10_eco_vt.spef
+
+set db          [ord::get_db]
+set late_scenes {func_slow shift_slow}
+set all_scenes  {func_slow func_fast shift_slow shift_fast}
+set vt_floor    [expr {min($hold_margin / 2.0, [scene_worst -min $all_scenes])}]
+set vt_tried    {}
+puts [format "vt swap: setup %.1f ps, hold %.1f ps before" [scene_worst -max $late_scenes] [scene_worst -min $all_scenes]]
+for {set round 1} {$round <= $vt_rounds} {incr round} {
+    set swaps {}
+    set ends [find_timing_paths -path_delay max -scenes $late_scenes -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $vt_margin]
+    foreach end $ends {
+        foreach name [path_instances $end] {
+            if {[dict exists $swaps $name] || [lsearch -exact $vt_tried $name] >= 0} continue
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            set from [[$inst getMaster] getName]
+            set twin [vt_twin $from]
+            if {$twin eq "" || [$db findMaster $twin] eq "NULL"} continue
+            dict set swaps $name [list $inst $from]
+            lappend vt_tried $name
+            $inst swapMaster [$db findMaster $twin]
+        }
+    }
+    if {![dict size $swaps]} break
+    set back 0
+    foreach end [find_timing_paths -path_delay min -scenes $all_scenes -group_path_count 5000 \
+            -endpoint_path_count 1 -slack_max $vt_floor] {
+        foreach name [path_instances $end] {
+            if {![dict exists $swaps $name]} continue
+            lassign [dict get $swaps $name] inst from
+            if {[[$inst getMaster] getName] ne $from} {
+                $inst swapMaster [$db findMaster $from]
+                incr back
+            }
+        }
+    }
+    puts [format "vt swap round %d: %d ends under %.1f ps, %d cells swapped, %d back for hold; setup %.1f ps, hold %.1f ps" \
+        $round [llength $ends] $vt_margin [dict size $swaps] $back \
+        [scene_worst -max $late_scenes] [scene_worst -min $all_scenes]]
+}
+
 filler_placement $eco_filler_cells
 global_connect
 check_placement -verbose
