@@ -418,6 +418,13 @@ own descriptor beside that read. A link that ingress writes behind the
 descriptor about to be retired therefore holds the walk for one more cycle,
 until the link is in the array.
 
+The walk is a one-cycle loop from its cursor through the 1,024-way
+selection of ``next`` back to the cursor. Each step forms its decisions
+(retire, end of the job, start of the next job and the cursor's next
+value) for both values of the selected next flag, and the flag picks one
+at the end, so that the selection's outputs pass two multiplexers to the
+cursor.
+
 The timeout scan visits the QPs in turn. A QP with sent packets outstanding
 and no ACK progress since the previous visit counts one idle round. When the
 count reaches the configured number of rounds the QP times out. A timeout
@@ -668,7 +675,9 @@ the refetch pins east of it. The egress FIFO macros stand at the east edge
 below pair 7 in two stacks of three and two, facing each other across one
 channel, beside the egress pins. Ingress logic lies along the west edge, the
 write-hold queues under each pair, the replay datapath along the band below
-the store, and the refetch FIFO near its pins.
+the store, and the refetch FIFO near its pins. Global placement starts the
+registers of each unit with a place in this plan at the unit's point, and
+moves them freely from there.
 
 Signal routing uses M2 to M7, because M1 holds the cells' pins and the
 rails. M8 and M9 carry power only. Every layer of the grid joins the next
@@ -770,7 +779,9 @@ delayed past the latest core_clk flop that the tree gave, or past the
 earliest by more than 60 ps, and port registers are never delayed. The
 ACK/NAK retire walk needs the step, because the registers that the cursor
 feeds lie in a subtree 41 ps earlier than the cursor's
-(runs/13_port_hold.rst).
+(runs/13_port_hold.rst). On the paths that still miss setup after that
+repair, registers and cells take their SLVT twins, which have the same
+footprint, unless a hold path then keeps less than half its margin.
 
 In shift, scan_clk reaches the three trees through their muxes, and the
 core_clk tree is about 100 ps longer than the mac_clk and dma_clk trees. The
