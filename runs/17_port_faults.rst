@@ -192,10 +192,11 @@ Scan shift, 16 chains            pass                 pass
 Control outputs after reset      pass                 pass
 ================================ ==================== ====================
 
-The SRAM leads are much worse than in run 15. The tree stage's tap report
-gave leads of 44 to 76 ps on its own estimates, where the sign-off
-parasitics give most pins 8 to 25 ps against 50. The cause is not yet
-traced.
+The SRAM leads are much worse than in run 15. The tree stage's own tap
+report already gave them (leads of -14.6 to 102.8 ps, 29 of 35 pins off by
+more than 15 ps), and routing moved them by a few picoseconds only. The
+cause, the limit of two taps on each early tree net, is traced in
+runs/18_walk_split.rst, section 6.
 
 7. Not Run or Not Shown
 -----------------------
