@@ -37,11 +37,11 @@ path takes a delay buffer on its clock pin, if the paths that it launches
 and the hold into it leave room for the buffer at SS and FF (doc/spec.rst,
 section 7). No register is delayed past the latest core_clk flop that the
 tree gave, and no port register is delayed, since the port budgets count
-from the clock's mean. In run 15, 34 such buffers delay 105 clock pins,
-most of them registers of the ACK/NAK unit and the descriptor table that
-the walk's cursor feeds. Each buffer adds 35 to 51 ps at SS, more than the
-15 ps that the cap assumes, so the delayed registers end up to 24 ps past
-the latest undelayed flop (runs/15_capped_skew.rst).
+from the clock's mean. In run 18, 48 such buffers delay 124 clock pins.
+Each buffer adds 35 to 51 ps at SS (run 15), more than the 15 ps that the
+cap assumes, so a delayed register can end up past the latest undelayed
+flop (runs/15_capped_skew.rst). In run 18 the latest is
+``u_ack_nak.una_walked[21]``, behind such a buffer, at 438.8 ps at SS.
 
 The groups and their planned leads are listed below. The schedule that the
 flow and the clock check read is flow/sram_schedule.tsv, where the first
@@ -72,7 +72,7 @@ QP-table-to-descriptor hop gains nothing from skew.
 2. Arrivals
 ===========
 
-The arrivals are those of run 15 (runs/15_capped_skew.rst). They are
+The arrivals are those of run 18 (runs/18_walk_split.rst). They are
 nominal (derates off), from the parasitics that the sign-off command
 extracted from the layout after the repair on extracted wires, which are
 the same at both corners on this kit. They were measured by
@@ -85,68 +85,63 @@ corner.
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
 SRAM clock pin                                  SS SRAM SS flop SS lead FF SRAM FF flop FF lead Planned Within
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
-``u_desc_table.g_bank[0].u_ram.u_macro/clk``      352.7   373.2    20.5   245.1   259.4    14.3   50/35   no/no
-``u_desc_table.g_bank[1].u_ram.u_macro/clk``      354.3   374.1    19.8   246.4   260.1    13.6   50/35   no/no
-``u_desc_table.g_bank[2].u_ram.u_macro/clk``      357.3   374.2    16.8   248.8   257.9     9.1   50/35   no/no
-``u_desc_table.g_bank[3].u_ram.u_macro/clk``      333.4   374.0    40.6   233.2   257.0    23.8   50/35 yes/yes
-``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   271.7   293.6    21.9   194.4   208.4    14.0   30/20 yes/yes
-``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   369.9   383.1    13.2   255.9   264.0     8.2   50/35   no/no
-``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   244.8   290.3    45.5   175.4   206.0    30.6   30/20  no/yes
-``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   343.4   379.7    36.3   239.3   261.8    22.6   50/35 yes/yes
-``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   259.8   290.3    30.5   184.5   206.0    21.6   30/20 yes/yes
-``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   338.3   378.7    40.5   237.1   260.9    23.8   50/35 yes/yes
-``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   263.5   293.4    29.9   192.7   208.3    15.6   30/20 yes/yes
-``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   346.0   384.7    38.7   241.3   265.4    24.1   50/35 yes/yes
-``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   259.7   290.4    30.7   194.8   206.1    11.3   30/20 yes/yes
-``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   344.8   380.2    35.3   243.0   262.4    19.4   50/35  yes/no
-``u_page_link.u_ram.u_macro/clk``                 335.0   371.6    36.6   236.1   259.1    22.9   50/35 yes/yes
-``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       346.4   370.3    23.9   244.9   259.0    14.0   50/35   no/no
-``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       341.9   370.3    28.4   242.5   259.0    16.4   50/35   no/no
-``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       316.2   371.2    55.0   223.6   258.2    34.6   50/35 yes/yes
-``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       315.7   371.2    55.6   223.2   258.2    35.0   50/35 yes/yes
-``u_store.g_pair[0].u_bank_hi.u_macro/clk``       360.0   371.5    11.5   262.6   261.8    -0.8   50/35   no/no
-``u_store.g_pair[0].u_bank_lo.u_macro/clk``       368.7   372.5     3.8   270.7   262.9    -7.8   50/35   no/no
-``u_store.g_pair[1].u_bank_hi.u_macro/clk``       365.5   368.2     2.7   269.1   256.6   -12.4   50/35   no/no
-``u_store.g_pair[1].u_bank_lo.u_macro/clk``       353.4   370.2    16.9   258.0   259.7     1.7   50/35   no/no
-``u_store.g_pair[2].u_bank_hi.u_macro/clk``       323.9   370.7    46.8   239.8   257.1    17.2   50/35  yes/no
-``u_store.g_pair[2].u_bank_lo.u_macro/clk``       310.3   370.0    59.7   227.3   257.4    30.1   50/35 yes/yes
-``u_store.g_pair[3].u_bank_hi.u_macro/clk``       325.6   374.1    48.6   236.3   259.2    22.9   50/35 yes/yes
-``u_store.g_pair[3].u_bank_lo.u_macro/clk``       318.7   372.7    54.0   230.0   258.5    28.5   50/35 yes/yes
-``u_store.g_pair[4].u_bank_hi.u_macro/clk``       320.0   375.3    55.3   241.1   259.4    18.4   50/35  yes/no
-``u_store.g_pair[4].u_bank_lo.u_macro/clk``       311.6   375.1    63.5   233.1   259.0    25.9   50/35 yes/yes
-``u_store.g_pair[5].u_bank_hi.u_macro/clk``       319.9   376.0    56.1   225.6   259.4    33.8   50/35 yes/yes
-``u_store.g_pair[5].u_bank_lo.u_macro/clk``       317.2   374.0    56.8   223.3   258.7    35.4   50/35 yes/yes
-``u_store.g_pair[6].u_bank_hi.u_macro/clk``       320.5   381.8    61.4   231.2   264.1    32.9   50/35 yes/yes
-``u_store.g_pair[6].u_bank_lo.u_macro/clk``       310.1   380.9    70.8   221.7   263.3    41.7   50/35  no/yes
-``u_store.g_pair[7].u_bank_hi.u_macro/clk``       312.9   383.6    70.8   223.7   265.8    42.1   50/35  no/yes
-``u_store.g_pair[7].u_bank_lo.u_macro/clk``       336.0   383.9    47.9   245.8   265.7    19.9   50/35  yes/no
+``u_desc_table.g_bank[0].u_ram.u_macro/clk``      376.3   390.0    13.7   267.5   275.2     7.7   50/35   no/no
+``u_desc_table.g_bank[1].u_ram.u_macro/clk``      375.7   394.5    18.8   267.0   279.2    12.2   50/35   no/no
+``u_desc_table.g_bank[2].u_ram.u_macro/clk``      374.7   392.5    17.8   266.8   278.7    11.9   50/35   no/no
+``u_desc_table.g_bank[3].u_ram.u_macro/clk``      378.5   386.7     8.2   267.1   273.8     6.7   50/35   no/no
+``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   322.6   316.8    -5.9   229.6   226.2    -3.4   30/20   no/no
+``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   369.5   389.2    19.8   257.5   270.3    12.8   50/35   no/no
+``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   256.3   315.7    59.4   183.9   224.9    41.1   30/20   no/no
+``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   368.0   388.6    20.6   256.2   270.0    13.9   50/35   no/no
+``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   288.1   315.6    27.6   205.5   224.9    19.4   30/20 yes/yes
+``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   365.4   386.8    21.5   256.2   269.8    13.6   50/35   no/no
+``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   268.4   316.6    48.2   195.0   226.1    31.1   30/20  no/yes
+``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   370.8   389.5    18.7   258.6   271.2    12.6   50/35   no/no
+``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   287.9   315.7    27.9   205.6   225.0    19.4   30/20 yes/yes
+``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   341.7   387.9    46.2   240.6   270.0    29.5   50/35 yes/yes
+``u_page_link.u_ram.u_macro/clk``                 371.0   389.6    18.6   267.6   273.9     6.3   50/35   no/no
+``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       382.7   388.7     6.1   278.4   272.6    -5.8   50/35   no/no
+``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       368.4   388.7    20.3   256.6   272.6    16.0   50/35   no/no
+``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       368.6   388.0    19.3   257.3   272.4    15.0   50/35   no/no
+``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       360.6   388.0    27.4   259.5   272.4    12.9   50/35   no/no
+``u_store.g_pair[0].u_bank_hi.u_macro/clk``       393.2   388.7    -4.5   281.0   274.3    -6.7   50/35   no/no
+``u_store.g_pair[0].u_bank_lo.u_macro/clk``       396.6   388.9    -7.7   284.1   274.6    -9.5   50/35   no/no
+``u_store.g_pair[1].u_bank_hi.u_macro/clk``       375.2   387.8    12.6   271.7   274.5     2.8   50/35   no/no
+``u_store.g_pair[1].u_bank_lo.u_macro/clk``       387.5   388.4     0.9   283.1   274.4    -8.7   50/35   no/no
+``u_store.g_pair[2].u_bank_hi.u_macro/clk``       387.5   388.5     1.0   282.6   274.7    -7.9   50/35   no/no
+``u_store.g_pair[2].u_bank_lo.u_macro/clk``       372.8   389.0    16.2   269.0   274.8     5.8   50/35   no/no
+``u_store.g_pair[3].u_bank_hi.u_macro/clk``       364.6   394.4    29.8   264.6   280.7    16.2   50/35   no/no
+``u_store.g_pair[3].u_bank_lo.u_macro/clk``       380.4   391.1    10.8   278.8   277.7    -1.0   50/35   no/no
+``u_store.g_pair[4].u_bank_hi.u_macro/clk``       324.6   394.6    70.0   245.0   281.5    36.5   50/35  no/yes
+``u_store.g_pair[4].u_bank_lo.u_macro/clk``       305.7   394.9    89.2   227.6   281.8    54.3   50/35   no/no
+``u_store.g_pair[5].u_bank_hi.u_macro/clk``       370.0   388.4    18.5   268.2   274.1     5.9   50/35   no/no
+``u_store.g_pair[5].u_bank_lo.u_macro/clk``       341.6   389.4    47.8   251.0   276.3    25.3   50/35 yes/yes
+``u_store.g_pair[6].u_bank_hi.u_macro/clk``       358.1   388.2    30.1   256.1   270.8    14.7   50/35   no/no
+``u_store.g_pair[6].u_bank_lo.u_macro/clk``       360.8   387.7    26.9   269.1   271.4     2.3   50/35   no/no
+``u_store.g_pair[7].u_bank_hi.u_macro/clk``       325.2   388.7    63.5   235.3   272.7    37.4   50/35 yes/yes
+``u_store.g_pair[7].u_bank_lo.u_macro/clk``       342.3   389.2    46.9   250.9   271.8    20.9   50/35 yes/yes
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
 
 3. Status
 =========
 
-The schedule is not met. In run 15, 13 of 35 pins miss the 15 ps tolerance
-at SS and 14 at FF (13 and 13 in run 14, 14 and 11 in run 11, 19 and 14 in
-run 9). The taps are
-timed on the late arrival with the derates off, as the check reads them,
-but they are placed on the tree stage's estimate, before timing repair,
-hold buffers and routing move the tree's arrivals. Two kinds of miss
-remain.
-
-* Leads too short: both banks of store pairs 0 and 1 (2.7 to 16.9 ps
-  against 50 ps at SS), descriptor banks 0 to 2 (16.8 to 20.5 ps), both
-  clocks of QP table bank 0 (23.9 and 28.4 ps) and the write clock of
-  egress FIFO slice 0 (13.2 ps). The early nodes near them already carry
-  two taps each, and the flow finds no other node that promises a gain.
-* Leads too long: the read clock of egress FIFO slice 1 (45.5 ps against
-  30 ps) and the upper banks of pairs 6 and 7 (about 71 ps). Their tap
-  wires run for 100 um and more on M6 and M7.
+The schedule is not met. In run 18, 29 of 35 pins miss the 15 ps tolerance
+at SS and 27 at FF (30 and 25 in run 17, 13 and 14 in run 15, 13 and 13 in
+run 14, 14 and 11 in run 11, 19 and 14 in run 9). The misses are made where
+the taps are placed: the clock-tree stage's own estimate already misses 28
+pins at SS in run 18, and routing moves the leads by -4.3 to +13.0 ps.
+Only a few tree nets arrive early enough for a 50 ps lead within reach of
+the banks, and each carries two taps at most, taken by the pins that
+choose first, so most pins keep a node that arrives too late. The limit
+came in because five tap drivers on one mac_clk net slowed its edge to
+490 ps. Run alone on run 18's placement, the tap section misses 10 pins
+with four taps a net and 2 with eight (runs/18_walk_split.rst, section 6).
+What a higher limit costs in slew, insertion and setup after routing is
+not yet known.
 
 The routed lead stage (``make leads``) brought the misses from 17 to 12
 in run 13, but it stands outside the chain, because its tap moves cost
-the ACK/NAK walk 15 ps of setup. Eight of the pins it left need an earlier
-clock than any node within reach gives, and on the staging macros the
-lead at FF is 0.45 to 0.6 of that at SS, against 0.7 in the schedule. The
-miss stands in signoff/pending (sram_offsets). Hold at every SRAM input is
-met at both corners by the repair, so the misses cost area rather than
-timing.
+the ACK/NAK walk 15 ps of setup. On the staging macros the lead at FF is
+0.5 to 0.6 of that at SS, against 0.7 in the schedule. The miss stands in
+signoff/pending (sram_offsets). Hold at every SRAM input is met at both
+corners by the repair, so the misses cost area rather than timing.
