@@ -32,6 +32,7 @@ Run Stage reached      WNS (ps)   TNS (ns)     Hold (ps)  Overflow DRC   Area (u
 14  GDS, full sign-off +2.2       0            +10.0      0 short  0     21,603       126,433 ``14_useful_skew.rst``
 15  GDS, full sign-off +2.6       0            +10.2      0 short  0     21,603       126,433 ``15_capped_skew.rst``
 17  GDS, full sign-off -18.4      -0.11        +10.2      0 short  0     21,910       129,909 ``17_port_faults.rst``
+18  GDS, full sign-off +1.2       0            +6.3       0 short  0     21,871       130,013 ``18_walk_split.rst``
 === ================== ========== ============ ========== ======== ===== ============ ======= ==========================
 
 Area and cells are the placed standard cells, taps and macros left out. WNS
@@ -56,11 +57,15 @@ with that step capped at the tree's latest flop and kept off port
 registers, a port buffer put back, the test-control nets repaired and hold
 repair of missed ends only (flow of 6d5c2d2). Run 17 took the RTL of 6aab2af, which
 mends nine faults at the ports, through the flow of run 15 with the func
-constraints of 973df6a (no bound from a reset pin to a port). The synthesized counts are
+constraints of 973df6a (no bound from a reset pin to a port). Run 18 took
+the RTL of 7f4d2b4, whose ACK/NAK walk forms each step's decisions for both
+values of the next flag, through the flow of c133d67, which starts global
+placement from the unit plan and gives the paths that still miss after the
+routed repair SLVT twins of their cells. The synthesized counts are
 124,221 cells (run 1, eight pairs), 114,577 (run 1, four), 99,908 and
 103,415 (run 2), 107,299 (runs 3 and 4), 113,627 (run 5), 113,266 (run 6),
-105,980 (runs 7 to 9), 105,254 (run 10), 105,939 (runs 11 to 15) and
-108,767 (run 17). From run 4 on,
+105,980 (runs 7 to 9), 105,254 (run 10), 105,939 (runs 11 to 15),
+108,767 (run 17) and 107,052 (run 18). From run 4 on,
 the figures of the last stage are the flow's own estimate after the repair
 on extracted wires, hold over SS and FF (from run 9 over both modes too),
 and DRC counts the router's markers after detailed routing.
@@ -68,7 +73,7 @@ and DRC counts the router's markers after detailed routing.
 2. Layout
 ---------
 
-``routed.png`` shows run 17 after the repair on extracted wires: the staging
+``routed.png`` shows run 18 after the repair on extracted wires: the staging
 row along the north edge, the lookup cluster on the south edge, the egress
 FIFO stacks at the east edge. ``placed.png`` shows run 3 after detailed
 placement, with the pin channels kept free of logic.
@@ -98,4 +103,7 @@ Record                               Subject
 ``16_skew_step_trials.rst``          The useful-skew step's delay element and cap,
                                      seven trials on run 15's detailed route; its
                                      script and patch run at commit a17364a
+``18_walk_split.rst``, sections 6    The SRAM taps' net limit, traced and tried on
+and 7                                run 18's placement; its two patches run at
+                                     commit c133d67
 ==================================== ==============================================
