@@ -59,7 +59,7 @@ its port paths from ``in_qp`` to the lookup group copies missed by
 die. Ingress feeds the egress FIFO and the store as well as taking the
 in_* ports, and from the quadratic placement alone the placer can settle
 it at either edge. A band for ingress as a placement region (18b) stopped
-detailed placement (DPL-0036 on 57 cells), since it overlapped the ACK
+detailed placement (57 cells found no place), since it overlapped the ACK
 skid's band. Kept above that band and 90 um wide (18c), it held the
 ingress registers against its east edge, the other units moved east (the
 ACK/NAK unit's centre from 57 to 173 um), and the placed repair stopped
