@@ -211,7 +211,9 @@ DMA side alone does not lose it: after that reset, every request not yet
 delivered is offered again, so a request whose handshake meets the reset
 (up to the second dma_clk edge after ``dma_rst_n`` falls) may be delivered
 twice. At most eight QPs can be in rewind at once. A
-ninth waits with its request pending while other QPs go on.
+ninth waits with its request pending while other QPs go on. An ACK that
+retires packets of a QP whose request is pending turns it into a replay
+from the new ``una``.
 
 5. Timeouts and Flush
 =====================
