@@ -123,8 +123,9 @@ while an earlier response has not yet been written into the egress FIFO.
 other holds stop the beat at the head of a two-beat input buffer, and
 ``in_tready`` falls once that buffer is full. Ingress is held while the age
 ring is full (a descriptor leaves it only after it and every older one hold
-no pages and no walk holds them), for one cycle whenever the descriptor next
-in line is evicted and still in use, while no free page is ready, while the
+no pages and no walk holds them), while the descriptor next in line is
+evicted and still in use (for one cycle only where a free place lies beyond
+it), while no free page is ready, while the
 pages of unsent packets exceed ``BACKLOG_LIMIT``, while a passed packet
 waits for room in the egress FIFO and while a configuration response is
 waiting. A packet that has started is never refused at a later beat except
@@ -175,7 +176,9 @@ ACK retires it is finished with its original bytes.
 
 When the last free page is taken, the oldest descriptor that still holds
 pages loses them and is marked evicted, so a page is normally ready. The
-packet being written and the packet being sent are never evicted.
+same happens, one descriptor at a time, while the age ring holds ingress,
+free places lie behind its oldest descriptor and eight QPs are in rewind.
+The packet being written and the packet being sent are never evicted.
 
 4.2 Refetch requests
 --------------------

@@ -205,10 +205,18 @@ walk holds it, so no index is reused while a walk may still free pages in
 its name. An evicted descriptor is passed while it is still live, because
 its QP may keep it for long (a pending refetch keeps every evicted
 descriptor of its QP until the rewind). When the tail meets a live
-descriptor, it steps over it in one cycle without an allocation and holds
-ingress for that cycle, so a live descriptor is never reused and comes
-round to the head again. When the tail would reach the head, the ring is
-full and ingress is held.
+descriptor and a free place lies ahead before the head's lap, it steps over
+it in one cycle without an allocation and holds ingress for that cycle, so
+a live descriptor is never reused and comes round to the head again.
+Without a free place ahead, the tail waits until the descriptor is retired,
+because one that it stepped over would stay inside the ring after its
+retirement. The table counts the free places ahead of the tail exactly.
+When the tail would reach the head, the ring is full and ingress is held.
+While the tail is held, free places lie inside the ring behind a head that
+holds pages, and every rewind entry of ingress is in use, the table asks
+for an eviction (4.3), one at a time. Otherwise a descriptor of a QP whose
+refetch waits for a rewind entry could hold ingress for good, since the
+entries free only with packets from ingress.
 
 Each bank takes one access a cycle. Every record write is first held in a
 one-entry slot of its bank. Replay reads have priority, then the held write,
@@ -326,7 +334,9 @@ ends the rewind and is handled as below. Any other packet of that QP is
 discarded whole and counted. A rewind can be entered while a first beat of
 its QP waits in the beat register, because that beat may wait for the
 backlog or a descriptor that only the rewind frees. The beat is compared
-with the new entry as the entry is written.
+with the new entry as the entry is written. A rewind is not entered while
+a packet of its QP is coming in, nor in the cycle in which a first beat of
+its QP leaves the beat register, since that beat keeps its earlier compare.
 
 A packet is accepted when a descriptor and a first page are available. Its
 beats are written to the store one a cycle, and a new page is taken at every
@@ -376,7 +386,8 @@ A reclaim walk takes a retired descriptor from the reclaim queue (eight
 entries), reads its record for the first page and length, and frees its
 pages. An eviction walk takes the oldest descriptor that is live and still
 holds pages, skipping the two pinned descriptors, frees its pages and
-clears its ``pages`` flag.
+clears its ``pages`` flag. It starts when the page allocator or the
+descriptor table (3.3) asks for it.
 
 Two descriptors are pinned: the one that ingress is writing and the one
 that the replay engine is streaming. A reclaim walk of a pinned descriptor

@@ -250,6 +250,8 @@ module rpb
   logic                  evict_valid;
   desc_t                 evict_desc;
   logic                  evict_take;
+  logic                  ring_evict;
+  logic                  evict_wanted;
   logic                  free_valid;
   page_t                 free_page;
   logic                  walk_pages_valid;
@@ -334,6 +336,7 @@ module rpb
   qp_t                   rewind_qp;
   psn_t                  rewind_psn;
   logic                  rewind_accept;
+  logic                  rewind_full;
   logic                  sent_pages_valid;
   logic [4:0]            sent_pages;
   logic                  probe_valid;
@@ -431,6 +434,7 @@ module rpb
     .rewind_qp           (rewind_qp),
     .rewind_psn          (rewind_psn),
     .rewind_accept       (rewind_accept),
+    .rewind_full         (rewind_full),
     .pass_write_valid    (qp_pass_write_valid),
     .pass_write_qp       (qp_pass_write_qp),
     .pass_write_next_low (qp_pass_write_next_low),
@@ -533,6 +537,8 @@ module rpb
     .evict_valid         (evict_valid),
     .evict_desc          (evict_desc),
     .evict_take          (evict_take),
+    .ring_evict          (ring_evict),
+    .rewind_full         (rewind_full),
     .pin_ingress_valid   (pin_ingress_valid),
     .pin_ingress_desc    (pin_ingress_desc),
     .pin_replay_valid    (pin_replay_valid),
@@ -575,6 +581,10 @@ module rpb
     .pass_push_next_low  (qp_pass_push_next_low)
   );
 
+  // The store asks for an eviction when it has no page left, the age ring
+  // when its tail is blocked behind a head that holds pages
+  assign evict_wanted = evict_request || ring_evict;
+
   rpb_page_link u_page_link (
     .clock              (core_clock),
     .reset_n            (core_reset_n),
@@ -602,7 +612,7 @@ module rpb
     .pages_clear_desc   (pages_clear_desc),
     .walk_busy_valid    (walk_busy_valid),
     .walk_busy_desc     (walk_busy_desc),
-    .evict_request      (evict_request),
+    .evict_request      (evict_wanted),
     .evict_valid        (evict_valid),
     .evict_desc         (evict_desc),
     .evict_take         (evict_take),

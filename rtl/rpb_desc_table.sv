@@ -77,6 +77,8 @@ module rpb_desc_table
   output logic          evict_valid,
   output desc_t         evict_desc,
   input  logic          evict_take,
+  output logic          ring_evict,
+  input  logic          rewind_full,
 
   // Pinned descriptors and walks in progress
   input  logic          pin_ingress_valid,
@@ -126,13 +128,17 @@ module rpb_desc_table
 
   // The head passes evicted descriptors that are still live, so the tail
   // can meet one. It steps over it without an allocation, holding ingress
-  // for that cycle, and the descriptor comes round to the head again.
+  // for that cycle, and the descriptor comes round to the head again. It
+  // steps only while a free place lies ahead before the head's lap, since a
+  // stepped-over descriptor that is retired later stays inside the ring
+  // until the head reaches it.
   logic       tail_step;
   logic       tail_skip;
   logic       tail_stepped;
   logic [2:0] tail_live;
   logic       live_here;
   logic       live_after;
+  logic       free_ahead_any;
 
   assign tail_step = alloc_q || tail_skip;
 
@@ -186,7 +192,7 @@ module rpb_desc_table
   // costs a step.
   assign live_here  = tail_stepped ? tail_live[1] : tail_live[0];
   assign live_after = tail_stepped ? tail_live[2] : tail_live[1];
-  assign tail_skip  = !alloc_q && live_here && !used[10];
+  assign tail_skip  = !alloc_q && live_here && !used[10] && free_ahead_any;
 
   assign ring_full = used[10] || (used == 11'd1023 && alloc_q)
                   || (alloc_q ? live_after : live_here);
@@ -204,6 +210,19 @@ module rpb_desc_table
 
   always_ff @(posedge clock) begin
     retire_q_desc <= retire_desc;
+  end
+
+  // The same retire a cycle later, for flags read a cycle before
+  logic  retire_qq;
+  desc_t retire_qq_desc;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      retire_qq <= 1'b0;
+    end else begin
+      retire_qq <= retire_q;
+    end
+    retire_qq_desc <= retire_q_desc;
   end
 
   // --------------------------------------------------------------------------
@@ -520,6 +539,7 @@ module rpb_desc_table
   logic [WORD-1:0]  settled_word [WORDS];
   logic [WORD-1:0]  holding_word [WORDS];
   logic [WORD-1:0]  unsent_word [WORDS];
+  logic [WORD-1:0]  live_word [WORDS];
 
   // The head passes a descriptor once its pages are gone. One that is
   // evicted stays live while its QP may still read it, for a pending
@@ -531,6 +551,7 @@ module rpb_desc_table
     assign settled_word[w] = settled[w*WORD +: WORD];
     assign holding_word[w] = holding[w*WORD +: WORD];
     assign unsent_word[w]  = unsent[w*WORD +: WORD];
+    assign live_word[w]    = live[w*WORD +: WORD];
   end
 
   // The walk's unsent flag, in the cycle after its index, from the word read
@@ -579,6 +600,16 @@ module rpb_desc_table
     head_word_after <= settled_word[head_word_index + 5'd1];
   end
 
+  // Live flags of the same words, for the count of free places ahead of
+  // the tail
+  logic [WORD-1:0] head_live_word;
+  logic [WORD-1:0] head_live_word_after;
+
+  always_ff @(posedge clock) begin
+    head_live_word       <= live_word[head_word_index];
+    head_live_word_after <= live_word[head_word_index + 5'd1];
+  end
+
   // The head's entry is a one-hot register that turns with every advance
   assign head_flag = head_crossed ? |(head_word_after & head_entry) : |(head_word & head_entry);
 
@@ -612,6 +643,91 @@ module rpb_desc_table
   end
 
   // --------------------------------------------------------------------------
+  // Free places ahead of the tail
+  // --------------------------------------------------------------------------
+
+  // The places from the tail up to the head's lap have all been passed by
+  // the head, so each is free or holds an evicted descriptor that is still
+  // live. The count of free ones is kept exactly. The live flags of the
+  // head and the tail are a cycle old, so the retires of this cycle and the
+  // one before are taken off them.
+  logic [10:0] free_ahead;
+  logic        head_live;
+  logic        tail_free;
+  logic [9:0]  retire_offset;
+  logic        retire_ahead;
+
+  assign head_live = (head_crossed ? |(head_live_word_after & head_entry) : |(head_live_word & head_entry))
+                  && !hit(retire_qq, retire_qq_desc, head[9:0])
+                  && !hit(retire_q, retire_q_desc, head[9:0]);
+  assign tail_free = !live_here
+                  || hit(retire_qq, retire_qq_desc, tail[9:0])
+                  || hit(retire_q, retire_q_desc, tail[9:0]);
+
+  assign retire_offset = retire_q_desc - tail[9:0];
+  assign retire_ahead  = retire_q && {1'b0, retire_offset} + used < 11'd1024;
+
+  always_ff @(posedge clock) begin
+    logic [10:0] count;
+    if (!reset_n) begin
+      free_ahead     <= 11'd1024;
+      free_ahead_any <= 1'b1;
+    end else begin
+      count = free_ahead
+            + 11'(head_advance && !head_live) + 11'(retire_ahead)
+            - 11'(alloc_q || (tail_skip && tail_free));
+      free_ahead     <= count;
+      free_ahead_any <= count != 11'd0;
+    end
+  end
+
+  // A tail that cannot move while free places lie inside the ring, behind a
+  // head that holds pages, and while every rewind entry is in use, asks for
+  // the head's eviction, one at a time. Otherwise a descriptor of a QP whose
+  // refetch waits for a rewind entry would hold ingress for good, since the
+  // entries free only with packets from ingress.
+  logic        ring_blocked;
+  logic        ring_holes;
+  logic        ring_evict_pending;
+  desc_t       ring_evict_desc;
+  logic        ring_evict_walked;
+  logic [11:0] ring_places;
+
+  assign ring_blocked = used[10] || (live_here && !alloc_q && !free_ahead_any);
+  assign ring_places  = 12'(live_count) + 12'(free_ahead);
+  assign ring_holes   = ring_places < 12'd1024;
+
+  always_comb begin
+    ring_evict_walked = 1'b0;
+    for (int w = 0; w < 6; w++) begin
+      if (walk_busy_valid[w] && walk_busy_desc[w] == ring_evict_desc) begin
+        ring_evict_walked = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      ring_evict         <= 1'b0;
+      ring_evict_pending <= 1'b0;
+    end else begin
+      if (evict_take && ring_evict) begin
+        ring_evict_pending <= 1'b1;
+      end else if (head_advance || (ring_evict_desc != head[9:0] && !ring_evict_walked)) begin
+        ring_evict_pending <= 1'b0;
+      end
+      ring_evict <= ring_blocked && ring_holes && !head_flag && rewind_full && !ring_evict_pending
+                 && !(evict_take && ring_evict);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (evict_take) begin
+      ring_evict_desc <= evict_desc;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Eviction search from the oldest descriptor that still holds pages
   // --------------------------------------------------------------------------
 
@@ -630,6 +746,9 @@ module rpb_desc_table
   logic             search_step;
   logic             offer_valid;
   desc_t            offer_desc;
+  logic             evict_wanted;
+
+  assign evict_wanted = evict_request || ring_evict;
 
   // Pinned by ingress or by the replay engine
   function automatic logic pinned(input logic ingress_valid, input desc_t ingress_desc,
@@ -651,7 +770,7 @@ module rpb_desc_table
                                     pin_replay_desc, search[9:0]);
   assign search_in_ring    = search != tail;
   assign search_step       = search_in_ring
-                          && ((search_flag_valid && (!search_flag || (evict_request && search_pinned)))
+                          && ((search_flag_valid && (!search_flag || (evict_wanted && search_pinned)))
                            || (evict_take && offer_desc == search[9:0]));
 
   // Registered a cycle late: the search only falls behind the head over
@@ -690,7 +809,7 @@ module rpb_desc_table
         search            <= search + 11'd1;
         search_word_valid <= search[4:0] != 5'd31;
       end else begin
-        offer_valid <= search_in_ring && search_flag_valid && search_flag && evict_request
+        offer_valid <= search_in_ring && search_flag_valid && search_flag && evict_wanted
                     && !search_pinned;
       end
     end

@@ -99,6 +99,7 @@ module rpb_ingress
   input  qp_t                   rewind_qp,
   input  psn_t                  rewind_psn,
   output logic                  rewind_accept,
+  output logic                  rewind_full,
 
   // NEXT_LOW of passed packets and new heads
   output logic                  pass_write_valid,
@@ -348,9 +349,13 @@ module rpb_ingress
     end
   end
 
-  // A rewind is entered only at a packet boundary of its QP
-  assign rewind_busy_qp = in_packet && packet_qp == rewind_qp;
+  // A rewind is entered only at a packet boundary of its QP. It also waits
+  // while a first beat of its QP is taken, because that beat keeps the
+  // compare made before the entry existed and would be stored.
+  assign rewind_busy_qp = in_packet ? packet_qp == rewind_qp
+                                    : consume && !beat.cfg && beat.qp == rewind_qp;
   assign rewind_accept  = rewind_valid && !(&rewind_entry_valid) && !rewind_busy_qp;
+  assign rewind_full    = &rewind_entry_valid;
 
   // --------------------------------------------------------------------------
   // Packet state
