@@ -186,16 +186,21 @@ The table lists every finding with its status in the design as it stands.
      - A ring slot is reused while a walk still frees pages in its name.
      - Serious
      - The ring head advances only past descriptors that hold no pages and
-       that no walk holds, and the tail steps over one that is still live.
-     - Message model (ownership)
+       that no walk holds. The tail steps over one that is still live only
+       while a free place lies ahead, and waits for its retirement
+       otherwise. While the tail is held, free places lie inside the ring
+       and every rewind entry is in use, the head's descriptor is evicted.
+     - Message model (ownership); bench runs ``test=ring_retire`` and
+       ``test=pending_ring``
    * - D4
      - A refetch is issued while ingress is in the middle of a packet of the
        same QP, and that packet is linked after the flush walk, behind the
        rewind.
      - Moderate
      - The rewind is entered only at an ingress packet boundary of the QP,
-       before the flush walk.
-     - Pipeline model
+       before the flush walk, and not in the cycle in which a first beat of
+       the QP leaves the beat register.
+     - Pipeline model; bench run ``test=rewind_race``
    * - R4
      - A QP is flushed at its retry limit while ingress is still taking a
        4 KB packet of it. The packet's descriptor is not linked yet, so the

@@ -539,6 +539,7 @@ module rpb_desc_table
   logic [WORD-1:0]  settled_word [WORDS];
   logic [WORD-1:0]  holding_word [WORDS];
   logic [WORD-1:0]  unsent_word [WORDS];
+  logic [WORD-1:0]  live_word [WORDS];
 
   // The head passes a descriptor once its pages are gone. One that is
   // evicted stays live while its QP may still read it, for a pending
@@ -550,6 +551,7 @@ module rpb_desc_table
     assign settled_word[w] = settled[w*WORD +: WORD];
     assign holding_word[w] = holding[w*WORD +: WORD];
     assign unsent_word[w]  = unsent[w*WORD +: WORD];
+    assign live_word[w]    = live[w*WORD +: WORD];
   end
 
   // The walk's unsent flag, in the cycle after its index, from the word read
@@ -598,6 +600,16 @@ module rpb_desc_table
     head_word_after <= settled_word[head_word_index + 5'd1];
   end
 
+  // Live flags of the same words, for the count of free places ahead of
+  // the tail
+  logic [WORD-1:0] head_live_word;
+  logic [WORD-1:0] head_live_word_after;
+
+  always_ff @(posedge clock) begin
+    head_live_word       <= live_word[head_word_index];
+    head_live_word_after <= live_word[head_word_index + 5'd1];
+  end
+
   // The head's entry is a one-hot register that turns with every advance
   assign head_flag = head_crossed ? |(head_word_after & head_entry) : |(head_word & head_entry);
 
@@ -636,16 +648,33 @@ module rpb_desc_table
 
   // The places from the tail up to the head's lap have all been passed by
   // the head, so each is free or holds an evicted descriptor that is still
-  // live. The count of free ones is kept exactly. The head's live flag is
-  // read from the array, less the retire of this cycle. The tail's flags
-  // are a cycle old, so the retire of the cycle before is taken off too.
+  // live. The count of free ones is kept exactly. The live flags of the
+  // head and the tail are a cycle old, so the retires of this cycle and the
+  // one before are taken off them. A place that the head passes is counted
+  // a cycle later, from a flop.
   logic [10:0] free_ahead;
   logic        head_live;
+  logic        head_passed;
+  logic        head_passed_live;
+  logic        head_passed_free;
   logic        tail_free;
   logic [9:0]  retire_offset;
   logic        retire_ahead;
 
-  assign head_live = live[head[9:0]] && !hit(retire_q, retire_q_desc, head[9:0]);
+  assign head_live = (head_crossed ? |(head_live_word_after & head_entry) : |(head_live_word & head_entry))
+                  && !hit(retire_qq, retire_qq_desc, head[9:0])
+                  && !hit(retire_q, retire_q_desc, head[9:0]);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      head_passed <= 1'b0;
+    end else begin
+      head_passed <= head_advance;
+    end
+    head_passed_live <= head_live;
+  end
+
+  assign head_passed_free = head_passed && !head_passed_live;
   assign tail_free = !live_here
                   || hit(retire_qq, retire_qq_desc, tail[9:0])
                   || hit(retire_q, retire_q_desc, tail[9:0]);
@@ -660,7 +689,7 @@ module rpb_desc_table
       free_ahead_any <= 1'b1;
     end else begin
       count = free_ahead
-            + 11'(head_advance && !head_live) + 11'(retire_ahead)
+            + 11'(head_passed_free) + 11'(retire_ahead)
             - 11'(alloc_q || (tail_skip && tail_free));
       free_ahead     <= count;
       free_ahead_any <= count != 11'd0;
