@@ -8,7 +8,8 @@ SIM_PERIOD  := 0.7092
 SIM_JOBS    := 3
 SIM_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_BENCH   := model/rpb_model_pkg.sv tb/rpb_tb.sv
-SIM_INCLUDE := tb/rpb_tb_runs.svh tb/rpb_tb_notify.svh tb/rpb_tb_ingress.svh tb/rpb_tb_rewind.svh tb/rpb_tb_restart.svh
+SIM_INCLUDE := tb/rpb_tb_runs.svh tb/rpb_tb_notify.svh tb/rpb_tb_ingress.svh tb/rpb_tb_rewind.svh tb/rpb_tb_restart.svh \
+               tb/rpb_tb_race.svh
 
 # Design files in the order that design.json gives, or without it the
 # package first and then every other RTL file, and the macro models
@@ -33,7 +34,8 @@ $(SIM_TOP): rtl/rpb.sv
 endif
 
 # Runs, named by their plusargs as the sign-off bench check names them
-SIM_TESTS := workload throughput config ack_edges refetch pinned flush reset_each reset_min notify rewind restart
+SIM_TESTS := workload throughput config ack_edges refetch pinned flush reset_each reset_min notify rewind restart \
+             rewind_race
 SIM_ARGS_reset_min := +verilator+rand+reset+2 +verilator+seed+7
 TEST ?= $(SIM_TESTS)
 

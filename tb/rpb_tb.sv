@@ -1158,6 +1158,7 @@ module rpb_tb;
   `include "rpb_tb_ingress.svh"
   `include "rpb_tb_rewind.svh"
   `include "rpb_tb_restart.svh"
+  `include "rpb_tb_race.svh"
 
   initial begin
     model = new();
@@ -1221,6 +1222,7 @@ module rpb_tb;
       end
       "rewind":     run_rewind();
       "restart":    run_restart();
+      "rewind_race":  run_rewind_race();
       default:      finish($sformatf("unknown test %s", test));
     endcase
     check_backlog(8'd250);
