@@ -1159,6 +1159,7 @@ module rpb_tb;
   `include "rpb_tb_rewind.svh"
   `include "rpb_tb_restart.svh"
   `include "rpb_tb_race.svh"
+  `include "rpb_tb_held.svh"
 
   initial begin
     model = new();
@@ -1223,6 +1224,7 @@ module rpb_tb;
       "rewind":     run_rewind();
       "restart":    run_restart();
       "rewind_race":  run_rewind_race();
+      "pending_ring": run_pending_ring();
       default:      finish($sformatf("unknown test %s", test));
     endcase
     check_backlog(8'd250);
