@@ -1160,6 +1160,7 @@ module rpb_tb;
   `include "rpb_tb_restart.svh"
   `include "rpb_tb_race.svh"
   `include "rpb_tb_held.svh"
+  `include "rpb_tb_ring.svh"
 
   initial begin
     model = new();
@@ -1225,6 +1226,7 @@ module rpb_tb;
       "restart":    run_restart();
       "rewind_race":  run_rewind_race();
       "pending_ring": run_pending_ring();
+      "ring_retire":  run_ring_retire();
       default:      finish($sformatf("unknown test %s", test));
     endcase
     check_backlog(8'd250);
