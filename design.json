@@ -87,7 +87,10 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=notify",
       "+test=rewind",
-      "+test=restart"
+      "+test=restart",
+      "+test=rewind_race",
+      "+test=pending_ring",
+      "+test=ring_retire"
     ],
     "timescale": "1ns/1ps"
   },
