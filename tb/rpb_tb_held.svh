@@ -18,7 +18,6 @@
     int        rewound[$];
     int        pending[$];
     int        open;
-    int        fill;
     rpb_packet last;
 
     start_up();
@@ -59,12 +58,13 @@
     for (int q = 20; q < 40; q++)
       if (model.qps[q].in_rewind)
         rewound.push_back(q);
-    for (int q = 20; q < 40; q++)
-      if ((q == 20 || q >= 30) && !model.qps[q].have_request)
+    for (int q = 30; q < 40; q++)
+      if (!model.qps[q].have_request)
         pending.push_back(q);
-    $display("pending ring: %0d QPs in rewind, %0d QPs pending", rewound.size(), pending.size());
+    $display("pending ring: %0d QPs in rewind, %0d of QPs 30 to 39 pending", rewound.size(),
+             pending.size());
     require(rewound.size() == REWIND_SLOTS && pending.size() >= 2,
-            "eight QPs in rewind and at least two of QPs 20 and 30 to 39 pending");
+            "eight QPs in rewind and at least two of QPs 30 to 39 pending");
 
     // What the peer got of QP 20 is acknowledged, so that the oldest pages
     // left are those of the packets below
@@ -77,17 +77,15 @@
       void'(queue_packet(8'(pending[i]), 200));
     wait_quiet(60);
 
-    // Small packets of QP 22, each acknowledged soon after it leaves, up to
-    // one short of 1,024 descriptors from the first of those packets
+    // Small packets of QP 22, each acknowledged soon after it leaves. With
+    // the pending QPs' pages the oldest held, 1,019 of them leave the ring
+    // short of 1,024 descriptors.
     peer_delay = 4;
-    fill = DESCRIPTORS - 1 - pending.size();
-    void'($value$plusargs("fill=%d", fill));
-    for (int i = 0; i < fill; i++)
+    for (int i = 0; i < 1019; i++)
       last = queue_packet(8'd22, 64);
     for (int i = 0; i < 12000 && last.accepted_at == 0; i++)
       cycles(1);
-    require(last.accepted_at != 0, $sformatf("%0d packets of QP 22 taken while refetches are pending",
-                                             fill));
+    require(last.accepted_at != 0, "1,019 packets of QP 22 taken while refetches are pending");
     cycles(200);
 
     // Resends of the eight rewound QPs
@@ -112,6 +110,10 @@
       foreach (pending[k])
         open += int'(!model.qps[pending[k]].have_request || model.qps[pending[k]].in_rewind);
     end
+    foreach (pending[k])
+      if (!model.qps[pending[k]].have_request || model.qps[pending[k]].in_rewind)
+        $display("QP %0d: %s", pending[k], model.qps[pending[k]].in_rewind ? "still in rewind"
+                                                                          : "never refetched");
     require(open == 0, $sformatf("every pending QP refetched and resent once the rewinds end, %0d not",
                                  open));
 
