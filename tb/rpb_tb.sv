@@ -1158,6 +1158,9 @@ module rpb_tb;
   `include "rpb_tb_ingress.svh"
   `include "rpb_tb_rewind.svh"
   `include "rpb_tb_restart.svh"
+  `include "rpb_tb_race.svh"
+  `include "rpb_tb_held.svh"
+  `include "rpb_tb_ring.svh"
 
   initial begin
     model = new();
@@ -1221,6 +1224,9 @@ module rpb_tb;
       end
       "rewind":     run_rewind();
       "restart":    run_restart();
+      "rewind_race":  run_rewind_race();
+      "pending_ring": run_pending_ring();
+      "ring_retire":  run_ring_retire();
       default:      finish($sformatf("unknown test %s", test));
     endcase
     check_backlog(8'd250);
