@@ -138,6 +138,7 @@ module rpb_desc_table
   logic [2:0] tail_live;
   logic       live_here;
   logic       live_after;
+  logic       live_now;
   logic       free_ahead_any;
 
   assign tail_step = alloc_q || tail_skip;
@@ -189,10 +190,12 @@ module rpb_desc_table
   // Live flags of the next three ring places, a cycle old, are read
   // further down. A flag can only have been cleared since, and a place
   // ahead of the tail is never allocated meanwhile, so an old flag at most
-  // costs a step.
+  // costs a cycle of hold. The step takes the retires of the last two
+  // cycles off the flag, or the tail would step over each descriptor of a
+  // retire walk just before its retire.
   assign live_here  = tail_stepped ? tail_live[1] : tail_live[0];
   assign live_after = tail_stepped ? tail_live[2] : tail_live[1];
-  assign tail_skip  = !alloc_q && live_here && !used[10] && free_ahead_any;
+  assign tail_skip  = !alloc_q && live_now && !used[10] && free_ahead_any;
 
   assign ring_full = used[10] || (used == 11'd1023 && alloc_q)
                   || (alloc_q ? live_after : live_here);
@@ -657,7 +660,6 @@ module rpb_desc_table
   logic        head_passed;
   logic        head_passed_live;
   logic        head_passed_free;
-  logic        tail_free;
   logic [9:0]  retire_offset;
   logic        retire_ahead;
 
@@ -675,9 +677,9 @@ module rpb_desc_table
   end
 
   assign head_passed_free = head_passed && !head_passed_live;
-  assign tail_free = !live_here
-                  || hit(retire_qq, retire_qq_desc, tail[9:0])
-                  || hit(retire_q, retire_q_desc, tail[9:0]);
+  assign live_now = live_here
+                 && !hit(retire_qq, retire_qq_desc, tail[9:0])
+                 && !hit(retire_q, retire_q_desc, tail[9:0]);
 
   assign retire_offset = retire_q_desc - tail[9:0];
   assign retire_ahead  = retire_q && {1'b0, retire_offset} + used < 11'd1024;
@@ -690,7 +692,7 @@ module rpb_desc_table
     end else begin
       count = free_ahead
             + 11'(head_passed_free) + 11'(retire_ahead)
-            - 11'(alloc_q || (tail_skip && tail_free));
+            - 11'(alloc_q);
       free_ahead     <= count;
       free_ahead_any <= count != 11'd0;
     end
@@ -708,7 +710,7 @@ module rpb_desc_table
   logic        ring_evict_walked;
   logic [11:0] ring_places;
 
-  assign ring_blocked = used[10] || (live_here && !alloc_q && !free_ahead_any);
+  assign ring_blocked = used[10] || (live_now && !alloc_q && !free_ahead_any);
   assign ring_places  = 12'(live_count) + 12'(free_ahead);
   assign ring_holes   = ring_places < 12'd1024;
 

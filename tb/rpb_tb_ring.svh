@@ -64,10 +64,12 @@
                        ack_point, sent[ack_point - 1].psn, expected, taken, sent.size()));
     end
 
-    // Every descriptor past the ACK still live, evicted or not
+    // Every descriptor past the ACK still live, evicted or not, once the
+    // retire walk has ended, which can be well after the last packet is
+    // taken
     config_read(REG_LIVE_DESCRIPTORS, 1'b1);
     live_seen = model.last_value(REG_LIVE_DESCRIPTORS);
-    for (int i = 0; i < 16 && live_seen != 32'(expected); i++) begin
+    for (int i = 0; i < 128 && live_seen != 32'(expected); i++) begin
       cycles(32);
       config_read(REG_LIVE_DESCRIPTORS, 1'b1);
       live_seen = model.last_value(REG_LIVE_DESCRIPTORS);
