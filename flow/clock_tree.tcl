@@ -238,10 +238,14 @@ proc connect_tap {driver tree_inst} {
 # A tap keeps the best node it has stood on. It tries the untried node that
 # is predicted best from the delay measured there, scaled by distance, and
 # stops once its lead is within a few ps or no node promises a gain. No net
-# carries more than two taps, since five tap drivers on one net of the
-# mac_clk tree slowed its edge to 490 ps at global route. The staging macros,
-# farthest from the early nodes, choose first.
+# of mac_clk or dma_clk carries more than two taps, since five tap drivers
+# on one net of the mac_clk tree slowed its edge to 490 ps at global route.
+# A core_clk net takes six. Only a few of its nets arrive early enough for a
+# 50 ps lead within reach of the banks, and at two a net 28 of 35 pins
+# missed their leads in run 18. The staging macros, farthest from the early
+# nodes, choose first.
 proc node_net {tree_inst} { [[$tree_inst findITerm A] getNet] getName }
+set tap_net_limit_core 6
 
 proc choose_nodes {} {
     set moved 0
@@ -271,7 +275,8 @@ proc choose_nodes {} {
                 if {[lsearch -exact $tried $tree_inst] >= 0} continue
                 set net [node_net $tree_inst]
                 set taken [expr {[dict exists $load $net] ? [dict get $load $net] : 0}]
-                if {$taken - ($net eq $own) >= $::tap_net_limit} continue
+                set limit [expr {$clock eq "core_clk" ? $::tap_net_limit_core : $::tap_net_limit}]
+                if {$taken - ($net eq $own) >= $limit} continue
                 set predicted [expr {[lindex [late_arrival [$tree_inst getName]/A] 1] + $best_delay \
                     + $::tap_wire_delay * ($gap - $best_gap)}]
                 set cost [expr {abs($predicted - $target) + 0.02 * $gap}]

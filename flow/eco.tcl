@@ -232,13 +232,12 @@ proc skew_candidates {} {
     set refused 0
     set capped 0
     set ports 0
-    set ceiling [expr {min($::skew_latest, $::skew_earliest + $::skew_limit)}]
     foreach end $ends {
         set name [get_full_name [get_property $end endpoint]]
         if {![regexp {^(.*)/(D|SI)$} $name -> inst]} continue
         set clock_pin [get_pins -quiet $inst/CLK]
         if {$clock_pin eq ""} continue
-        if {[get_property $clock_pin arrival_max_rise] + $::skew_step_slow > $ceiling} {
+        if {[get_property $clock_pin arrival_max_rise] + $::skew_step_slow > $::skew_ceiling} {
             incr capped
             continue
         }
@@ -266,15 +265,25 @@ proc skew_candidates {} {
 }
 
 set skew_count 0
+set skew_refused {}
 set_mode func
 extract_for_skew
 lassign [tree_span] skew_earliest skew_latest
+set skew_ceiling [expr {min($skew_latest, $skew_earliest + $skew_limit)}]
 puts [format "useful skew: core_clk flops from %.1f to %.1f ps before the step" $skew_earliest $skew_latest]
 if {[worst_slack -max -scene func_slow] < 0} {
     for {set round 1} {$round <= $skew_rounds} {incr round} {
         set nets [skew_candidates]
+        foreach net $skew_refused { dict unset nets $net }
         if {![dict size $nets]} break
 
+        set before [dict create]
+        dict for {net pins} $nets {
+            foreach pin $pins { dict set before $pin [get_property $pin arrival_max_rise] }
+        }
+
+        # Each round is a trial, taken back if a register ends past the cap
+        begin_trial
         global_route -start_incremental
         set added {}
         set touched {}
@@ -308,9 +317,38 @@ if {[worst_slack -max -scene func_slow] < 0} {
         detailed_route -output_drc $build_dir/reports/route_drc_skew.rpt -or_seed $route_seed \
             -droute_end_iter $route_iterations -verbose 1
         extract_for_skew
-        puts [format "useful skew round %d: %d buffers, setup WNS %.1f ps" $round [llength $added] \
-            [worst_slack -max -scene func_slow]]
+
+        # A buffer with its new wire delays its registers by up to three
+        # times the step (48 ps in a trial on run 18's placement), so the
+        # later rounds take the largest step measured. A round that puts a
+        # register past the cap is taken back and tried again without the
+        # nets of such registers.
+        set measured 0
+        set late {}
+        dict for {net pins} $nets {
+            foreach pin $pins {
+                set arrival [get_property $pin arrival_max_rise]
+                set measured [expr {max($measured, $arrival - [dict get $before $pin])}]
+                if {$arrival > $skew_ceiling && $net ni $late} { lappend late $net }
+            }
+        }
+        if {$measured > $skew_step_slow} {
+            set skew_step_fast [expr {$skew_step_fast * $measured / $skew_step_slow}]
+            set skew_step_slow $measured
+        }
+        if {[llength $late]} {
+            end_trial -undo
+            lappend skew_refused {*}$late
+            puts [format "useful skew round %d: %d of %d buffers put registers past %.1f ps (up to %.1f ps later), round taken back" \
+                $round [llength $late] [llength $added] $skew_ceiling $measured]
+            continue
+        }
+        end_trial -keep
+        puts [format "useful skew round %d: %d buffers, registers up to %.1f ps later, setup WNS %.1f ps" \
+            $round [llength $added] $measured [worst_slack -max -scene func_slow]]
     }
+    lassign [tree_span] earliest latest
+    puts [format "useful skew: core_clk flops from %.1f to %.1f ps after the step" $earliest $latest]
 
     # The repair again, for hold and what the buffers left. Hold repair
     # takes only the ends that miss: asked to keep the margin everywhere, it
