@@ -80,17 +80,14 @@
       "+test=throughput",
       "+test=config",
       "+test=ack_edges",
-      "+test=refetch",
+      "+test=refetch +then=rewind_race",
       "+test=pinned",
-      "+test=flush",
+      "+test=flush +then=ring_retire",
       "+test=reset_each",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=notify",
-      "+test=rewind",
-      "+test=restart",
-      "+test=rewind_race",
-      "+test=pending_ring",
-      "+test=ring_retire"
+      "+test=rewind +then=pending_ring",
+      "+test=restart"
     ],
     "timescale": "1ns/1ps"
   },

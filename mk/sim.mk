@@ -44,7 +44,7 @@ SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-sty
              -Wno-ZERODLY -Wno-SYMRSVDWORD --top-module rpb_tb -Itb -j $(SIM_JOBS) \
              --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: sim sim-build
+.PHONY: sim sim-build sim-entries
 
 $(SIM_BIN): $(SIM_DESIGN) $(SIM_BENCH) $(SIM_INCLUDE)
 	@mkdir -p $(SIM_DIR)
@@ -56,19 +56,42 @@ sim-build: $(SIM_BIN)
 
 # Each run's last line must be BENCH PASS, with no failed assertion or
 # error on the way; all runs go, then any failure fails the target.
+SIM_VERDICT = last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	        verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi
+
 sim: $(SIM_BIN)
 	@failed=0; start=$$(date +%s.%N); \
 	for test in $(TEST); do \
 	    args="+test=$$test"; \
 	    case $$test in reset_min) args="$$args $(SIM_ARGS_reset_min)";; esac; \
+	    log=$(SIM_DIR)/$$test.log; \
 	    t0=$$(date +%s.%N); \
-	    $(SIM_BIN) $$args +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/$$test.log 2>&1; \
+	    $(SIM_BIN) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	    t1=$$(date +%s.%N); \
-	    last=$$(grep -v '^- ' $(SIM_DIR)/$$test.log | tail -1); \
-	    if [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(SIM_DIR)/$$test.log; then \
-	        verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    $(SIM_VERDICT); \
 	    printf '%-12s %-5s %6.2f s  %s\n' $$test $$verdict $$(awk "BEGIN{print $$t1 - $$t0}") \
-	        "$$(grep -h '^FIGURE' $(SIM_DIR)/$$test.log | tr '\n' ' ')"; \
+	        "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	printf 'all runs %.2f s\n' $$(awk "BEGIN{print $$(date +%s.%N) - $$start}"); \
+	test $$failed -eq 0
+
+# The bench entries of design.json, run as the sign-off runs them and named
+# after their plusargs. ENTRY picks those whose plusargs contain it.
+ENTRY ?=
+
+sim-entries: $(SIM_BIN)
+	@python3 -c 'import json; print("\n".join(a for a in json.load(open("design.json"))["bench"]["plusargs"] if "$(ENTRY)" in a))' \
+	    > $(SIM_DIR)/entries.txt
+	@failed=0; start=$$(date +%s.%N); \
+	while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	    log=$(SIM_DIR)/entry_$$(echo "$$name" | tr '=,+' '-_.').log; \
+	    t0=$$(date +%s.%N); \
+	    $(SIM_BIN) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    t1=$$(date +%s.%N); \
+	    $(SIM_VERDICT); \
+	    printf '%-28s %-5s %6.2f s\n' $$name $$verdict $$(awk "BEGIN{print $$t1 - $$t0}"); \
+	done < $(SIM_DIR)/entries.txt; \
+	printf 'all entries %.2f s\n' $$(awk "BEGIN{print $$(date +%s.%N) - $$start}"); \
 	test $$failed -eq 0

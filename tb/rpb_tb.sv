@@ -95,11 +95,14 @@ module rpb_tb;
   rpb_model model;
 
   string    test           = "workload";
+  string    then_test      = "";
+  string    scenario       = "workload";
   int       seed           = 1;
   real      core_period    = 0.7092;
   real      mac_period     = 1.28;
   real      dma_period     = 1.0;
   real      mac_phase      = 0.0;
+  real      dma_phase      = 0.41;
   bit       clocks_at_core = 1'b0;
   longint   watchdog       = 200000;
   bit       trace          = 1'b0;
@@ -1119,29 +1122,36 @@ module rpb_tb;
     config_wait();
   endtask
 
-  task automatic finish(string reason = "");
+  function automatic void report_run();
     model.report();
     $display("ports: %0d ingress data beats, %0d egress beats, %0d ACK records, %0d refetch handshakes",
              in_data_beats, eg_beats, ack_handshakes, rf_handshakes);
     $display("run: %0d core cycles", core_cycles);
     $display("resets: %0d core, %0d mac, %0d dma; %0d peer NAKs, %0d peer losses",
              core_resets, mac_resets, dma_resets, peer_naks, peer_losses);
+  endfunction
+
+  task automatic finish(string reason = "");
+    report_run();
     if (reason != "")
       model.fail(reason);
     if (model.errors == 0) begin
       $display("BENCH PASS");
       $finish;
     end else begin
-      $display("BENCH FAIL: %0d errors in test=%s", model.errors, test);
+      $display("BENCH FAIL: %0d errors in test=%s", model.errors, scenario);
       $fatal(1, "BENCH FAIL");
     end
   endtask
 
-  // Watchdog, from the first core edge on
+  // Watchdog, from the first core edge on. A second scenario clears
+  // core_cycles, and the watchdog then counts on from there.
   initial begin
     @(posedge core_clk);
     cycles(int'(watchdog));
-    finish($sformatf("watchdog: test=%s still running after %0d core cycles", test, watchdog));
+    while (core_cycles < watchdog)
+      cycles(int'(watchdog - core_cycles));
+    finish($sformatf("watchdog: test=%s still running after %0d core cycles", scenario, watchdog));
   end
 
   // Stops the run early once errors pile up
@@ -1162,53 +1172,18 @@ module rpb_tb;
   `include "rpb_tb_held.svh"
   `include "rpb_tb_ring.svh"
 
-  initial begin
-    model = new();
-    for (int q = 0; q < QPS; q++) begin
-      gen_next[q]     = '0;
-      gen_skip[q]     = 1'b0;
-      host_pending[q] = 1'b0;
-      host_from[q]    = '0;
-      host_to[q]      = '0;
-      host_due[q]     = 0;
-      peer_silent[q]  = 1'b0;
-    end
-    peer_clear();
+  // --------------------------------------------------------------------------
+  // Scenarios and the restart between two of them
+  // --------------------------------------------------------------------------
 
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    trace = $test$plusargs("trace");
-    void'($value$plusargs("period_ns=%f", core_period));
-    void'($urandom(seed));
+  // Runs whose mac_clk and dma_clk follow core_clk
+  function automatic bit at_core_clock(string name);
+    return name == "throughput" || name == "ack_edges" || name == "pinned"
+        || name == "config" || name == "notify" || name == "restart";
+  endfunction
 
-    // At the core period mac_clk and dma_clk are the inverse of core_clk, to
-    // the picosecond, so that their edges add no time steps to the simulation
-    clocks_at_core = test == "throughput" || test == "ack_edges" || test == "pinned"
-                  || test == "config" || test == "notify" || test == "restart";
-    if (clocks_at_core) begin
-      mac_period = core_period;
-      mac_phase  = high_half(core_period);
-      dma_period = core_period;
-    end else begin
-      mac_phase  = 0.3;
-    end
-    $display("test=%s seed=%0d core %.4f ns, mac %.4f ns, dma %.4f ns", test, seed, core_period,
-             mac_period, dma_period);
-
-    fork
-      run_clock(core_clk, high_half(core_period), low_half(core_period), 0.0);
-      // Each branch of the fork is one clock
-      if (clocks_at_core)
-        run_clock(mac_clk, low_half(core_period), high_half(core_period), mac_phase);
-      else
-        run_clock(mac_clk, high_half(mac_period), low_half(mac_period), mac_phase);
-      if (clocks_at_core)
-        run_clock(dma_clk, low_half(core_period), high_half(core_period), mac_phase);
-      else
-        run_clock(dma_clk, high_half(dma_period), low_half(dma_period), 0.41);
-    join_none
-
-    case (test)
+  task automatic run_scenario(string name);
+    case (name)
       "workload":   run_workload();
       "throughput": run_throughput();
       "config":     run_config();
@@ -1227,9 +1202,245 @@ module rpb_tb;
       "rewind_race":  run_rewind_race();
       "pending_ring": run_pending_ring();
       "ring_retire":  run_ring_retire();
-      default:      finish($sformatf("unknown test %s", test));
+      default:      finish($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Core-side state of the bench, as at time zero
+  function automatic void clear_core_side();
+    core_cycles        = 0;
+    model.cycle        = 0;
+    core_release_cycle = 0;
+    core_assert_time   = 0;
+    core_resets        = 0;
+    mac_resets         = 0;
+    dma_resets         = 0;
+    rf_stale           = 1'b0;
+
+    in_queue.delete();
+    in_current            = null;
+    in_beat               = 0;
+    in_settled            = 1'b0;
+    in_gap                = 0;
+    in_data_beats         = 0;
+    in_ring_packets       = 0;
+    in_last_accept        = 0;
+    in_access_after_reset = 1'b0;
+    in_first_after_reset  = 1'b0;
+    in_first_after_cycle  = 0;
+
+    gen_on       = 1'b0;
+    gen_first_qp = 0;
+    gen_qps      = 1;
+    gen_len_min  = 32;
+    gen_len_max  = 32;
+    gen_long     = 0;
+    gen_short    = 0;
+    gen_depth    = 4;
+    gen_cfg      = 0;
+    gen_settled  = 1'b0;
+    len_mem.delete();
+    host_auto      = 1'b1;
+    host_delay     = 20;
+    refetches_seen = 0;
+    for (int q = 0; q < QPS; q++) begin
+      gen_next[q]     = '0;
+      gen_skip[q]     = 1'b0;
+      host_pending[q] = 1'b0;
+      host_from[q]    = '0;
+      host_to[q]      = '0;
+      host_due[q]     = 0;
+      peer_silent[q]  = 1'b0;
+      reached[q]      = 1'b0;
+      scan_packet[q]  = null;
+    end
+
+    ack_queue_clear();
+    ack_every_cycle = 1'b0;
+    ack_filler_qp   = 0;
+    ack_gap         = 0;
+    ack_handshakes  = 0;
+    ack_last_time   = 0;
+    ack_last_record = '0;
+    peer_on         = 1'b1;
+    peer_delay      = 40;
+    peer_ack_every  = 1;
+    peer_loss       = 0;
+    peer_nak_retry  = 3000;
+    peer_naks       = 0;
+    peer_losses     = 0;
+    peer_loss_sum   = 0;
+    peer_clear();
+
+    checks_failed = 0;
+    expect_fails  = 0;
+    pages         = MAX_PAGES;
+    config_prior  = 0;
+    config_count  = 0;
+    race_tries    = 0;
+    race_covered  = 0;
+    race_escaped  = 0;
+    bound_checks  = 0;
+    bound_worst   = 0.0;
+    phase_writes  = '{0, 0};
+    phase_reads   = '{0, 0};
+  endfunction
+
+  function automatic void clear_mac_side();
+    mac_cycles     = 0;
+    eg_stall       = 0;
+    eg_hold_low    = 1'b0;
+    eg_data_beats  = 0;
+    eg_beats       = 0;
+    eg_frame_time  = 0;
+    eg_frame_qp    = '0;
+    eg_frame_psn   = '0;
+    eg_frame_count = 0;
+    eg_was_valid   = 1'b0;
+    eg_prev_data   = '0;
+    eg_prev_keep   = '0;
+    eg_prev_flags  = '0;
+    eg_in_frame    = 1'b0;
+    flush_notices  = 0;
+    eg_logging     = 1'b0;
+    eg_frame_log.delete();
+    eg_uid_log.delete();
+    frame_qp       = '0;
+    frame_psns.delete();
+    frame_open     = 1'b0;
+  endfunction
+
+  function automatic void clear_dma_side();
+    dma_cycles        = 0;
+    dma_release_cycle = 0;
+    rf_stale          = 1'b0;
+    rf_rise_time      = 0;
+    rf_stall          = 0;
+    rf_hold_low       = 1'b0;
+    rf_take_one       = 1'b0;
+    rf_was_valid      = 1'b0;
+    rf_prev_data      = '0;
+    rf_handshakes     = 0;
+    rf_reoffer_due    = 1'b0;
+    rf_reoffer        = '0;
+    rf_reoffers       = 0;
+    rf_last_time      = 0;
+    rf_seen_valid     = 1'b0;
+  endfunction
+
+  function automatic bit near_edge(longint at_ps, real period, real phase);
+    longint period_ps;
+    longint offset;
+    period_ps = longint'(int'(period * 1000.0));
+    offset = (at_ps - longint'(int'(phase * 1000.0))) % period_ps;
+    if (offset < 0)
+      offset += period_ps;
+    return offset < 40 || offset > period_ps - 40;
+  endfunction
+
+  // The first scenario has passed its checks. Once egress is quiet, all
+  // three resets are asserted together off the clock edges, as the reset
+  // runs assert them, and each domain's bench state is cleared at a falling
+  // edge of its own clock, so that no counter update of that edge is lost.
+  // The model starts afresh, keeping only its error count. The block's data
+  // and sideband inputs are left alone, because a write to them here moves
+  // the simulator's order of their drivers and with it every run alone. The
+  // second scenario's start_up releases the resets 25 ns later, clear of
+  // every edge.
+  task automatic restart_scenario(string name);
+    int     errors;
+    longint now_ps;
+    longint release_ps;
+
+    wait_quiet(40);
+    report_run();
+    $display("test=%s passed, test=%s follows a reset of all three domains", scenario, name);
+    #(0.2);
+    core_rst_n = 1'b0;
+    mac_rst_n  = 1'b0;
+    dma_rst_n  = 1'b0;
+    cycles(16);
+
+    @(negedge core_clk);
+    errors = model.errors;
+    model = new();
+    model.errors = errors;
+    clear_core_side();
+    @(negedge mac_clk);
+    clear_mac_side();
+    @(negedge dma_clk);
+    clear_dma_side();
+
+    now_ps = longint'($realtime * 1000.0);
+    release_ps = now_ps + 25000;
+    while (near_edge(release_ps, core_period, 0.0) || near_edge(release_ps, mac_period, mac_phase)
+           || near_edge(release_ps, dma_period, dma_phase))
+      release_ps += 7;
+    if (release_ps > now_ps + 25000)
+      #(real'(release_ps - now_ps - 25000) / 1000.0);
+    scenario = name;
+    void'($urandom(seed));
+  endtask
+
+  initial begin
+    model = new();
+    for (int q = 0; q < QPS; q++) begin
+      gen_next[q]     = '0;
+      gen_skip[q]     = 1'b0;
+      host_pending[q] = 1'b0;
+      host_from[q]    = '0;
+      host_to[q]      = '0;
+      host_due[q]     = 0;
+      peer_silent[q]  = 1'b0;
+    end
+    peer_clear();
+
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("then=%s", then_test));
+    scenario = test;
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+
+    // At the core period mac_clk and dma_clk are the inverse of core_clk, to
+    // the picosecond, so that their edges add no time steps to the simulation
+    clocks_at_core = at_core_clock(test);
+    if (clocks_at_core) begin
+      mac_period = core_period;
+      mac_phase  = high_half(core_period);
+      dma_period = core_period;
+      dma_phase  = mac_phase;
+    end else begin
+      mac_phase  = 0.3;
+    end
+    $display("test=%s seed=%0d core %.4f ns, mac %.4f ns, dma %.4f ns", test, seed, core_period,
+             mac_period, dma_period);
+
+    fork
+      run_clock(core_clk, high_half(core_period), low_half(core_period), 0.0);
+      // Each branch of the fork is one clock
+      if (clocks_at_core)
+        run_clock(mac_clk, low_half(core_period), high_half(core_period), mac_phase);
+      else
+        run_clock(mac_clk, high_half(mac_period), low_half(mac_period), mac_phase);
+      if (clocks_at_core)
+        run_clock(dma_clk, low_half(core_period), high_half(core_period), dma_phase);
+      else
+        run_clock(dma_clk, high_half(dma_period), low_half(dma_period), dma_phase);
+    join_none
+
+    run_scenario(test);
     check_backlog(8'd250);
+    if (then_test != "") begin
+      if (model.errors > 0)
+        finish();
+      if (at_core_clock(then_test) != clocks_at_core)
+        finish($sformatf("test=%s and then=%s need different clocks", test, then_test));
+      restart_scenario(then_test);
+      run_scenario(then_test);
+      check_backlog(8'd250);
+    end
     finish();
   end
 
