@@ -66,7 +66,7 @@ Every pin is 0.084 um deep from the die's edge.
 
 .. generated: pins
 
-The table gives each signal port's side, layer and pin centres in run 18. A centre on the
+The table gives each signal port's side, layer and pin centres in run 19. A centre on the
 south or north edge is its x, and one on the west or east edge its y, in um from the
 southwest corner of the 354.780 x 222.480 um die.
 
@@ -80,36 +80,36 @@ Clocks    scan_clk        input  south M5    13.836
 Resets    core_rst_n      input  south M5    14.076
 Resets    dma_rst_n       input  south M5    13.980
 Resets    mac_rst_n       input  south M5    13.884
-Ingress   in_cfg          input  west  M4    73.980
-Ingress   in_haddr[63:0]  input  west  M4    41.436 to 64.716
-Ingress   in_len[15:0]    input  west  M4    36.156 to 67.116
-Ingress   in_psn[23:0]    input  west  M4    17.820 to 26.892
-Ingress   in_qp[7:0]      input  west  M4    34.476 to 101.916
-Ingress   in_tdata[255:0] input  west  M4    116.124 to 135.756
-Ingress   in_tkeep[31:0]  input  west  M4    94.380 to 102.012
-Ingress   in_tlast        input  west  M4    80.940
-Ingress   in_tready       output west  M4    43.644
-Ingress   in_tvalid       input  west  M4    51.420
+Ingress   in_cfg          input  west  M4    72.732
+Ingress   in_haddr[63:0]  input  west  M4    29.964 to 66.204
+Ingress   in_len[15:0]    input  west  M4    66.684 to 72.828
+Ingress   in_psn[23:0]    input  west  M4    24.636 to 29.292
+Ingress   in_qp[7:0]      input  west  M4    72.348 to 85.596
+Ingress   in_tdata[255:0] input  west  M4    114.348 to 135.756
+Ingress   in_tkeep[31:0]  input  west  M4    94.140 to 103.788
+Ingress   in_tlast        input  west  M4    72.924
+Ingress   in_tready       output west  M4    51.276
+Ingress   in_tvalid       input  west  M4    68.652
 ACK       ack_data[63:0]  input  south M5    38.172 to 110.988
-ACK       ack_ready       output south M5    77.580
-ACK       ack_valid       input  south M5    82.332
+ACK       ack_ready       output south M5    79.692
+ACK       ack_valid       input  south M5    82.428
 Refetch   rf_data[127:0]  output south M5    219.516 to 234.156
-Refetch   rf_ready        input  south M5    221.868
-Refetch   rf_valid        output south M5    221.916
-Egress    eg_abort        output east  M4    70.044
-Egress    eg_mgmt         output east  M4    70.524
-Egress    eg_tdata[255:0] output east  M4    48.156 to 122.460
-Egress    eg_tkeep[31:0]  output east  M4    71.196 to 76.956
-Egress    eg_tlast        output east  M4    69.852
-Egress    eg_tready       input  east  M4    69.900
-Egress    eg_tvalid       output east  M4    69.804
-Scan      scan_en         input  south M5    36.780
+Refetch   rf_ready        input  south M5    221.964
+Refetch   rf_valid        output south M5    222.012
+Egress    eg_abort        output east  M4    70.428
+Egress    eg_mgmt         output east  M4    71.052
+Egress    eg_tdata[255:0] output east  M4    48.108 to 123.132
+Egress    eg_tkeep[31:0]  output east  M4    71.196 to 77.004
+Egress    eg_tlast        output east  M4    70.188
+Egress    eg_tready       input  east  M4    70.140
+Egress    eg_tvalid       output east  M4    70.092
+Scan      scan_en         input  south M5    24.492
 Scan      scan_in[15:0]   input  south M5    14.172 to 37.980
-Scan      scan_mode       input  south M5    36.732
+Scan      scan_mode       input  south M5    30.636
 Scan      scan_out[15:0]  output south M5    37.116 to 38.124
 ========= =============== ====== ===== ===== ==================
 
-The supply pins of run 18 are upright straps over the die's height, as the table gives.
+The supply pins of run 19 are upright straps over the die's height, as the table gives.
 
 === ====== ===== ====== ========== ========== ===============
 Net Use    Layer Straps Width (um) Pitch (um) First at x (um)
@@ -138,19 +138,19 @@ exceeds it, signoff/pending lists the miss.
 .. generated: insertion
 
 The table gives the insertion delay of each clock from its port to the clock pins of
-run 18, on the views' own parasitics and without derates.
+run 19, on the views' own parasitics and without derates.
 
 ======== ===== ====== ===== ============= ========= =========== ====================
 Clock    Mode  Corner Flops Earliest (ps) Mean (ps) Latest (ps) SRAM clock pins (ps)
 ======== ===== ====== ===== ============= ========= =========== ====================
-core_clk func  SS     31331 363.6         388.2     440.1       303.7 to 394.1
-core_clk func  FF     31331 253.9         271.7     303.0       225.3 to 281.2
-mac_clk  func  SS     327   310.2         316.8     321.6       253.3 to 322.8
-mac_clk  func  FF     327   217.8         224.6     230.0       180.2 to 228.4
-dma_clk  func  SS     162   230.6         239.6     246.5       none
-dma_clk  func  FF     162   155.8         164.2     171.2       none
-scan_clk shift SS     31820 350.6         375.2     427.1       290.7 to 386.2
-scan_clk shift FF     31820 219.7         262.3     293.8       209.1 to 272.0
+core_clk func  SS     31432 341.2         367.3     440.0       289.5 to 342.4
+core_clk func  FF     31432 231.9         253.9     332.2       213.3 to 249.2
+mac_clk  func  SS     327   299.0         312.9     317.7       263.8 to 300.8
+mac_clk  func  FF     327   210.9         218.1     222.8       183.2 to 208.1
+dma_clk  func  SS     162   229.1         239.5     251.0       none
+dma_clk  func  FF     162   154.1         162.5     171.6       none
+scan_clk shift SS     31921 328.4         354.4     427.1       276.6 to 339.9
+scan_clk shift FF     31921 205.4         244.5     323.0       199.9 to 240.0
 ======== ===== ====== ===== ============= ========= =========== ====================
 
 .. end generated: insertion
@@ -173,7 +173,7 @@ no hold check.
 
 .. generated: resets
 
-The table gives each reset pin of run 18 with the func mode's bound from the pin to
+The table gives each reset pin of run 19 with the func mode's bound from the pin to
 its synchronizer.
 
 ========== ======== ===== ===== =========== ====================
@@ -202,7 +202,7 @@ neighbour that changes its data at the edge.
 .. generated: budgets-func
 
 The table gives the port budgets of the func mode in the hand-off constraints of
-run 18. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+run 19. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
 
 =============== ====== ======== ======== ========
 Port            Delay  Clock    Max (ps) Min (ps)
@@ -239,15 +239,15 @@ scan_out[15]    output dma_clk  400      0
 =============== ====== ======== ======== ========
 
 Each budget counts from the clock's arrival at one register, near the clock's mean
-arrival at SS and FF alike, which the table names for run 18.
+arrival at SS and FF alike, which the table names for run 19.
 
-======== ==========================================================
+======== =======================================================
 Clock    Reference pin
-======== ==========================================================
-core_clk ``u_desc_table.next_valid_inverted[1016]$_DFF_P_/CLK``
-mac_clk  ``u_egress_fifo.read_gray[1]$_DFFE_PP_/CLK``
-dma_clk  ``u_refetch_fifo.u_core_state_sync.stage1$_SDFF_PP1_/CLK``
-======== ==========================================================
+======== =======================================================
+core_clk ``u_store.g_pair[5].slot_data_inverted[0]$_DFF_P_/CLK``
+mac_clk  ``u_egress_fifo.eg_tdata[104]$_DFFE_PP_/CLK``
+dma_clk  ``u_refetch_fifo.rf_data[103]$_DFF_P_/CLK``
+======== =======================================================
 
 .. end generated: budgets-func
 
@@ -262,7 +262,7 @@ period.
 .. generated: budgets-shift
 
 The table gives the port budgets of the shift mode in the hand-off constraints of
-run 18. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+run 19. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
 
 =============== ====== ======== ======== ========
 Port            Delay  Clock    Max (ps) Min (ps)
@@ -295,13 +295,13 @@ scan_out[15:0]  output scan_clk 2000     0
 =============== ====== ======== ======== ========
 
 Each budget counts from the clock's arrival at one register, near the clock's mean
-arrival at SS and FF alike, which the table names for run 18.
+arrival at SS and FF alike, which the table names for run 19.
 
-======== ========================================================
+======== =============================================
 Clock    Reference pin
-======== ========================================================
-scan_clk ``u_desc_table.g_next[1].value_inverted[0]$_DFF_P_/CLK``
-======== ========================================================
+======== =============================================
+scan_clk ``u_ingress.sent_group_q[11][0]$_DFF_P_/CLK``
+======== =============================================
 
 .. end generated: budgets-shift
 
