@@ -33,6 +33,7 @@ Run Stage reached      WNS (ps)   TNS (ns)     Hold (ps)  Overflow DRC   Area (u
 15  GDS, full sign-off +2.6       0            +10.2      0 short  0     21,603       126,433 ``15_capped_skew.rst``
 17  GDS, full sign-off -18.4      -0.11        +10.2      0 short  0     21,910       129,909 ``17_port_faults.rst``
 18  GDS, full sign-off +1.2       0            +6.3       0 short  0     21,871       130,013 ``18_walk_split.rst``
+19  GDS, full sign-off -6.4       -0.04        +7.9       0 short  0     22,450       135,639 ``19_ring_mends.rst``
 === ================== ========== ============ ========== ======== ===== ============ ======= ==========================
 
 Area and cells are the placed standard cells, taps and macros left out. WNS
@@ -61,11 +62,15 @@ constraints of 973df6a (no bound from a reset pin to a port). Run 18 took
 the RTL of 7f4d2b4, whose ACK/NAK walk forms each step's decisions for both
 values of the next flag, through the flow of c133d67, which starts global
 placement from the unit plan and gives the paths that still miss after the
-routed repair SLVT twins of their cells. The synthesized counts are
+routed repair SLVT twins of their cells. Run 19 took the RTL of 8402f70,
+which mends three more faults at the ports in ingress's rewind entry and
+the descriptor ring, through the flow of 12a495d, which allows six SRAM
+taps on a core_clk tree net and takes back a useful-skew round that puts
+a register past its cap. The synthesized counts are
 124,221 cells (run 1, eight pairs), 114,577 (run 1, four), 99,908 and
 103,415 (run 2), 107,299 (runs 3 and 4), 113,627 (run 5), 113,266 (run 6),
 105,980 (runs 7 to 9), 105,254 (run 10), 105,939 (runs 11 to 15),
-108,767 (run 17) and 107,052 (run 18). From run 4 on,
+108,767 (run 17), 107,052 (run 18) and 110,654 (run 19). From run 4 on,
 the figures of the last stage are the flow's own estimate after the repair
 on extracted wires, hold over SS and FF (from run 9 over both modes too),
 and DRC counts the router's markers after detailed routing.
@@ -73,7 +78,7 @@ and DRC counts the router's markers after detailed routing.
 2. Layout
 ---------
 
-``routed.png`` shows run 18 after the repair on extracted wires: the staging
+``routed.png`` shows run 19 after the repair on extracted wires: the staging
 row along the north edge, the lookup cluster on the south edge, the egress
 FIFO stacks at the east edge. ``placed.png`` shows run 3 after detailed
 placement, with the pin channels kept free of logic.
@@ -106,4 +111,6 @@ Record                               Subject
 ``18_walk_split.rst``, sections 6    The SRAM taps' net limit, traced and tried on
 and 7                                run 18's placement; its two patches run at
                                      commit c133d67
+``19_ring_mends.rst``, section 3     A repair of long clock nets after the tree;
+                                     its patch runs at commit 12a495d
 ==================================== ==============================================
