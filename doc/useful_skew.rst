@@ -37,11 +37,13 @@ path takes a delay buffer on its clock pin, if the paths that it launches
 and the hold into it leave room for the buffer at SS and FF (doc/spec.rst,
 section 7). No register is delayed past the latest core_clk flop that the
 tree gave, and no port register is delayed, since the port budgets count
-from the clock's mean. In run 18, 48 such buffers delay 124 clock pins.
-Each buffer adds 35 to 51 ps at SS (run 15), more than the 15 ps that the
-cap assumes, so a delayed register can end up past the latest undelayed
-flop (runs/15_capped_skew.rst). In run 18 the latest is
-``u_ack_nak.una_walked[21]``, behind such a buffer, at 438.8 ps at SS.
+from the clock's mean. Each buffer adds 35 to 53 ps at SS with its wire,
+so each round is a trial: a round that puts a register past the cap is
+taken back, its registers' nets are left out of later rounds, and those
+rounds assume the largest delay measured. In run 18, before that rule,
+48 buffers delayed 124 clock pins, and the latest register,
+``u_ack_nak.una_walked[21]``, arrived behind one at 438.8 ps at SS. In
+run 19 the only round was taken back and no buffer is kept.
 
 The groups and their planned leads are listed below. The schedule that the
 flow and the clock check read is flow/sram_schedule.tsv, where the first
@@ -72,7 +74,7 @@ QP-table-to-descriptor hop gains nothing from skew.
 2. Arrivals
 ===========
 
-The arrivals are those of run 18 (runs/18_walk_split.rst). They are
+The arrivals are those of run 19 (runs/19_ring_mends.rst). They are
 nominal (derates off), from the parasitics that the sign-off command
 extracted from the layout after the repair on extracted wires, which are
 the same at both corners on this kit. They were measured by
@@ -85,59 +87,57 @@ corner.
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
 SRAM clock pin                                  SS SRAM SS flop SS lead FF SRAM FF flop FF lead Planned Within
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
-``u_desc_table.g_bank[0].u_ram.u_macro/clk``      376.3   390.0    13.7   267.5   275.2     7.7   50/35   no/no
-``u_desc_table.g_bank[1].u_ram.u_macro/clk``      375.7   394.5    18.8   267.0   279.2    12.2   50/35   no/no
-``u_desc_table.g_bank[2].u_ram.u_macro/clk``      374.7   392.5    17.8   266.8   278.7    11.9   50/35   no/no
-``u_desc_table.g_bank[3].u_ram.u_macro/clk``      378.5   386.7     8.2   267.1   273.8     6.7   50/35   no/no
-``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   322.6   316.8    -5.9   229.6   226.2    -3.4   30/20   no/no
-``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   369.5   389.2    19.8   257.5   270.3    12.8   50/35   no/no
-``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   256.3   315.7    59.4   183.9   224.9    41.1   30/20   no/no
-``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   368.0   388.6    20.6   256.2   270.0    13.9   50/35   no/no
-``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   288.1   315.6    27.6   205.5   224.9    19.4   30/20 yes/yes
-``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   365.4   386.8    21.5   256.2   269.8    13.6   50/35   no/no
-``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   268.4   316.6    48.2   195.0   226.1    31.1   30/20  no/yes
-``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   370.8   389.5    18.7   258.6   271.2    12.6   50/35   no/no
-``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   287.9   315.7    27.9   205.6   225.0    19.4   30/20 yes/yes
-``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   341.7   387.9    46.2   240.6   270.0    29.5   50/35 yes/yes
-``u_page_link.u_ram.u_macro/clk``                 371.0   389.6    18.6   267.6   273.9     6.3   50/35   no/no
-``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       382.7   388.7     6.1   278.4   272.6    -5.8   50/35   no/no
-``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       368.4   388.7    20.3   256.6   272.6    16.0   50/35   no/no
-``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       368.6   388.0    19.3   257.3   272.4    15.0   50/35   no/no
-``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       360.6   388.0    27.4   259.5   272.4    12.9   50/35   no/no
-``u_store.g_pair[0].u_bank_hi.u_macro/clk``       393.2   388.7    -4.5   281.0   274.3    -6.7   50/35   no/no
-``u_store.g_pair[0].u_bank_lo.u_macro/clk``       396.6   388.9    -7.7   284.1   274.6    -9.5   50/35   no/no
-``u_store.g_pair[1].u_bank_hi.u_macro/clk``       375.2   387.8    12.6   271.7   274.5     2.8   50/35   no/no
-``u_store.g_pair[1].u_bank_lo.u_macro/clk``       387.5   388.4     0.9   283.1   274.4    -8.7   50/35   no/no
-``u_store.g_pair[2].u_bank_hi.u_macro/clk``       387.5   388.5     1.0   282.6   274.7    -7.9   50/35   no/no
-``u_store.g_pair[2].u_bank_lo.u_macro/clk``       372.8   389.0    16.2   269.0   274.8     5.8   50/35   no/no
-``u_store.g_pair[3].u_bank_hi.u_macro/clk``       364.6   394.4    29.8   264.6   280.7    16.2   50/35   no/no
-``u_store.g_pair[3].u_bank_lo.u_macro/clk``       380.4   391.1    10.8   278.8   277.7    -1.0   50/35   no/no
-``u_store.g_pair[4].u_bank_hi.u_macro/clk``       324.6   394.6    70.0   245.0   281.5    36.5   50/35  no/yes
-``u_store.g_pair[4].u_bank_lo.u_macro/clk``       305.7   394.9    89.2   227.6   281.8    54.3   50/35   no/no
-``u_store.g_pair[5].u_bank_hi.u_macro/clk``       370.0   388.4    18.5   268.2   274.1     5.9   50/35   no/no
-``u_store.g_pair[5].u_bank_lo.u_macro/clk``       341.6   389.4    47.8   251.0   276.3    25.3   50/35 yes/yes
-``u_store.g_pair[6].u_bank_hi.u_macro/clk``       358.1   388.2    30.1   256.1   270.8    14.7   50/35   no/no
-``u_store.g_pair[6].u_bank_lo.u_macro/clk``       360.8   387.7    26.9   269.1   271.4     2.3   50/35   no/no
-``u_store.g_pair[7].u_bank_hi.u_macro/clk``       325.2   388.7    63.5   235.3   272.7    37.4   50/35 yes/yes
-``u_store.g_pair[7].u_bank_lo.u_macro/clk``       342.3   389.2    46.9   250.9   271.8    20.9   50/35 yes/yes
+``u_desc_table.g_bank[0].u_ram.u_macro/clk``      341.5   377.3    35.8   240.3   267.4    27.1   50/35 yes/yes
+``u_desc_table.g_bank[1].u_ram.u_macro/clk``      340.2   379.0    38.7   243.4   268.6    25.2   50/35 yes/yes
+``u_desc_table.g_bank[2].u_ram.u_macro/clk``      342.1   377.6    35.5   246.2   266.9    20.7   50/35 yes/yes
+``u_desc_table.g_bank[3].u_ram.u_macro/clk``      343.5   370.1    26.6   247.3   258.6    11.3   50/35   no/no
+``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   303.9   315.9    12.0   211.8   221.1     9.3   30/20  no/yes
+``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   344.0   375.2    31.2   242.9   259.7    16.8   50/35   no/no
+``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   286.2   315.1    28.9   204.2   221.1    16.9   30/20 yes/yes
+``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   336.4   373.8    37.5   249.9   257.9     8.0   50/35  yes/no
+``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   273.2   314.4    41.2   189.0   220.6    31.7   30/20 yes/yes
+``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   332.8   374.7    41.9   231.5   259.4    27.9   50/35 yes/yes
+``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   266.7   316.4    49.8   186.6   221.8    35.2   30/20   no/no
+``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   345.6   375.5    30.0   244.3   260.2    15.9   50/35   no/no
+``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   277.0   314.5    37.5   192.5   220.6    28.1   30/20 yes/yes
+``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   337.7   373.7    36.0   251.0   258.1     7.1   50/35  yes/no
+``u_page_link.u_ram.u_macro/clk``                 337.5   375.0    37.5   241.6   265.3    23.7   50/35 yes/yes
+``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       319.1   369.4    50.3   230.4   259.1    28.7   50/35 yes/yes
+``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       321.3   369.4    48.1   232.2   259.1    26.9   50/35 yes/yes
+``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       335.8   370.8    35.0   239.7   261.2    21.5   50/35 yes/yes
+``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       336.1   370.8    34.8   240.0   261.2    21.2   50/35  no/yes
+``u_store.g_pair[0].u_bank_hi.u_macro/clk``       312.4   362.6    50.1   224.6   250.4    25.9   50/35 yes/yes
+``u_store.g_pair[0].u_bank_lo.u_macro/clk``       315.9   361.8    46.0   227.5   249.9    22.4   50/35 yes/yes
+``u_store.g_pair[1].u_bank_hi.u_macro/clk``       319.5   367.2    47.6   230.7   256.6    25.9   50/35 yes/yes
+``u_store.g_pair[1].u_bank_lo.u_macro/clk``       312.9   363.8    50.9   224.8   251.9    27.1   50/35 yes/yes
+``u_store.g_pair[2].u_bank_hi.u_macro/clk``       315.8   372.9    57.1   226.3   261.8    35.5   50/35 yes/yes
+``u_store.g_pair[2].u_bank_lo.u_macro/clk``       310.6   371.3    60.6   221.6   260.4    38.8   50/35 yes/yes
+``u_store.g_pair[3].u_bank_hi.u_macro/clk``       311.3   378.3    67.0   226.9   267.4    40.5   50/35  no/yes
+``u_store.g_pair[3].u_bank_lo.u_macro/clk``       299.3   377.0    77.7   215.8   266.0    50.3   50/35   no/no
+``u_store.g_pair[4].u_bank_hi.u_macro/clk``       338.2   382.1    43.9   251.5   271.5    20.0   50/35 yes/yes
+``u_store.g_pair[4].u_bank_lo.u_macro/clk``       314.8   381.9    67.1   230.0   271.2    41.2   50/35  no/yes
+``u_store.g_pair[5].u_bank_hi.u_macro/clk``       323.2   378.1    54.9   236.4   267.3    30.9   50/35 yes/yes
+``u_store.g_pair[5].u_bank_lo.u_macro/clk``       331.0   380.5    49.5   243.2   270.0    26.8   50/35 yes/yes
+``u_store.g_pair[6].u_bank_hi.u_macro/clk``       330.6   375.2    44.5   243.0   261.9    18.9   50/35  yes/no
+``u_store.g_pair[6].u_bank_lo.u_macro/clk``       323.5   375.0    51.5   236.7   262.9    26.2   50/35 yes/yes
+``u_store.g_pair[7].u_bank_hi.u_macro/clk``       303.0   378.0    75.0   226.3   265.4    39.1   50/35  no/yes
+``u_store.g_pair[7].u_bank_lo.u_macro/clk``       297.8   376.5    78.7   221.4   262.8    41.3   50/35  no/yes
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
 
 3. Status
 =========
 
-The schedule is not met. In run 18, 29 of 35 pins miss the 15 ps tolerance
-at SS and 27 at FF (30 and 25 in run 17, 13 and 14 in run 15, 13 and 13 in
-run 14, 14 and 11 in run 11, 19 and 14 in run 9). The misses are made where
-the taps are placed: the clock-tree stage's own estimate already misses 28
-pins at SS in run 18, and routing moves the leads by -4.3 to +13.0 ps.
-Only a few tree nets arrive early enough for a 50 ps lead within reach of
-the banks, and each carries two taps at most, taken by the pins that
-choose first, so most pins keep a node that arrives too late. The limit
-came in because five tap drivers on one mac_clk net slowed its edge to
-490 ps. Run alone on run 18's placement, the tap section misses 10 pins
-with four taps a net and 2 with eight (runs/18_walk_split.rst, section 6).
-What a higher limit costs in slew, insertion and setup after routing is
-not yet known.
+The schedule is not met. In run 19, 11 of 35 pins miss the 15 ps tolerance
+at SS and 9 at FF (29 and 27 in run 18, 30 and 25 in run 17, 13 and 14 in
+run 15, 13 and 13 in run 14, 14 and 11 in run 11, 19 and 14 in run 9).
+The misses are made where the taps are placed. Only a few tree nets
+arrive early enough for a 50 ps lead within reach of the banks. Up to run
+18 each net carried two taps, taken by the pins that chose first, and
+the stage's own estimate missed 28 pins at SS. From run 19 a core_clk net
+takes six, and mac_clk and dma_clk nets two, since five tap drivers on one
+mac_clk net slowed its edge to 490 ps. The worst pin of run 19, store
+pair 7's low bank, takes its tap from a level-4 net and leads by 78.7 ps
+at SS.
 
 The routed lead stage (``make leads``) brought the misses from 17 to 12
 in run 13, but it stands outside the chain, because its tap moves cost
