@@ -198,6 +198,13 @@ and the own misses stand in signoff/pending.
 8. Not Run or Not Shown
 -----------------------
 
-* The limit of four taps on a net was not taken through the routed repair
-  without the clock-net repair; its first run was stopped there.
+* Two trials from the clock-tree stage on run 19's placement were stopped
+  in the routed repair after the sign-off run, so neither has routed or
+  sign-off figures: four taps on a core_clk net, whose repair stood at
+  -35.1 ps before its useful-skew step and took that step's only round
+  back, and the builder's option to copy clock gates, which built the
+  same tree as run 19 (the same latencies, -6.9 ps at the tree stage), so
+  the gate of descriptor bank 3 was not copied.
+* IR drop was not measured on any layout with fewer taps on a node than
+  six since run 18.
 * ``make signoff`` from a clean checkout was not run on this state.
