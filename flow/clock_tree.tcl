@@ -75,6 +75,83 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates resized: $gates to $clock_gate_cell"
 
+# A gate whose registers lie in two groups far apart takes a copy for one of
+# them, and each gate stands at its group's centre. The builder keeps one
+# tree below a gate: in run 19 the 136 hold registers of descriptor bank 3
+# lay 99 west and 37 east of the table, the gate's tree reached leaves 94
+# and 126 um from its root with a 276 ps edge, and they were the latest
+# core_clk sinks by 50 ps. The groups are two means, seeded at the two ends
+# of the wider side of the registers' box.
+proc centre {points} {
+    set n [llength $points]
+    list [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / double($n)}] \
+         [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / double($n)}]
+}
+proc two_groups {points} {
+    set xs [lmap p $points { lindex $p 0 }]
+    set ys [lmap p $points { lindex $p 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $points]
+    set a [lrange [lindex $sorted 0] 0 1]
+    set b [lrange [lindex $sorted end] 0 1]
+    for {set round 0} {$round < 10} {incr round} {
+        set group_a {}
+        set group_b {}
+        foreach point $points {
+            lassign $point x y
+            set to_a [expr {abs($x - [lindex $a 0]) + abs($y - [lindex $a 1])}]
+            set to_b [expr {abs($x - [lindex $b 0]) + abs($y - [lindex $b 1])}]
+            if {$to_a <= $to_b} { lappend group_a $point } else { lappend group_b $point }
+        }
+        if {![llength $group_a] || ![llength $group_b]} break
+        set a [centre $group_a]
+        set b [centre $group_b]
+    }
+    list $group_a $group_b $a $b
+}
+
+set copies 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $gate_master} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set points {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+    }
+    if {[llength $points] < 2 * $gate_copy_least} continue
+    lassign [two_groups $points] group_a group_b a b
+    if {[llength $group_a] < $gate_copy_least || [llength $group_b] < $gate_copy_least} continue
+    set apart [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    if {$apart <= $gate_copy_distance} continue
+
+    set copy [odb::dbInst_create $block $gate_master [$inst getName]_copy]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "GCLK"} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set copy_net [odb::dbNet_create $block [$output getName]_copy]
+    $copy_net setSigType [$output getSigType]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach point $group_b {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    foreach {gate spot} [list $inst $a $copy $b] {
+        $gate setLocation [expr {round([lindex $spot 0] * $dbu)}] [expr {round([lindex $spot 1] * $dbu)}]
+        $gate setPlacementStatus PLACED
+    }
+    incr copies
+    puts [format "gate copy: %s, %d registers at (%.0f, %.0f) um and %d at (%.0f, %.0f) um" \
+        [$inst getName] [llength $group_a] {*}$a [llength $group_b] {*}$b]
+}
+puts "gate copies: $copies"
+
 set muxes {}
 foreach port {core_clk mac_clk dma_clk} {
     foreach iterm [[$block findNet $port] getITerms] {
@@ -227,11 +304,30 @@ proc tap_lead {tap} {
     list $local_mean [lindex [late_arrival [$inst getName]/$pin] 1]
 }
 
+# A driver stands a step from its node toward its SRAM's clock pin, or
+# half way where the pin is nearer. Standing on the node itself, the six
+# drivers of clkbuf_leaf_7__036395_ in run 19 shared a few rows at the end
+# of a row segment, and the static drop there reached 3.40% on VDD and
+# 3.53% on VSS against under 1.7% anywhere else.
+proc driver_spot {driver tree_inst} {
+    lassign [$tree_inst getLocation] node_x node_y
+    set buffer ""
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $driver} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} { return [list $node_x $node_y] }
+    lassign [$buffer getLocation] pin_x pin_y
+    set gap [expr {hypot($pin_x - $node_x, $pin_y - $node_y)}]
+    if {$gap == 0} { return [list $node_x $node_y] }
+    set step [expr {min($::tap_driver_step * $::dbu, $gap / 2.0) / $gap}]
+    list [expr {round($node_x + $step * ($pin_x - $node_x))}] [expr {round($node_y + $step * ($pin_y - $node_y))}]
+}
+
 proc connect_tap {driver tree_inst} {
     set input [$driver findITerm A]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect [[$tree_inst findITerm A] getNet]
-    $driver setLocation {*}[$tree_inst getLocation]
+    $driver setLocation {*}[driver_spot $driver $tree_inst]
     $driver setPlacementStatus PLACED
 }
 

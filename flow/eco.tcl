@@ -320,21 +320,32 @@ if {[worst_slack -max -scene func_slow] < 0} {
 
         # A buffer with its new wire delays its registers by up to three
         # times the step (48 ps in a trial on run 18's placement), so the
-        # later rounds take the largest step measured. A round that puts a
-        # register past the cap is taken back and tried again without the
-        # nets of such registers.
+        # later rounds take the largest step measured on the nets that stay
+        # under the cap. A round that puts a register past the cap is taken
+        # back and tried again without the nets of such registers. In run
+        # 19 the late nets' own 52 ps became the step, and every other end
+        # was then refused at the cap.
         set measured 0
+        set measured_kept 0
         set late {}
         dict for {net pins} $nets {
+            set net_step 0
+            set net_late 0
             foreach pin $pins {
                 set arrival [get_property $pin arrival_max_rise]
-                set measured [expr {max($measured, $arrival - [dict get $before $pin])}]
-                if {$arrival > $skew_ceiling && $net ni $late} { lappend late $net }
+                set net_step [expr {max($net_step, $arrival - [dict get $before $pin])}]
+                if {$arrival > $skew_ceiling} { set net_late 1 }
+            }
+            set measured [expr {max($measured, $net_step)}]
+            if {$net_late} {
+                lappend late $net
+            } else {
+                set measured_kept [expr {max($measured_kept, $net_step)}]
             }
         }
-        if {$measured > $skew_step_slow} {
-            set skew_step_fast [expr {$skew_step_fast * $measured / $skew_step_slow}]
-            set skew_step_slow $measured
+        if {$measured_kept > $skew_step_slow} {
+            set skew_step_fast [expr {$skew_step_fast * $measured_kept / $skew_step_slow}]
+            set skew_step_slow $measured_kept
         }
         if {[llength $late]} {
             end_trial -undo

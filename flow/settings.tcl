@@ -158,6 +158,14 @@ set clock_port_buffer     BUFx12f_ASAP7_75t_SL
 set clock_root_buffer     BUFx24_ASAP7_75t_SL
 set clock_buffers         {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_gate_cell       ICGx4_ASAP7_75t_SL
+
+# A clock gate whose registers form two groups further apart than this, each
+# of at least the second number, takes a copy for one group (um, registers).
+# On run 19's placement 120 um copied 8 gates and 80 um 17; at 80 the tree
+# grew two levels, and its latest register at global route was 25.7 ps later
+# than at 120 (493.7 against 468.0 ps, 487.9 ps without copies).
+set gate_copy_distance    120
+set gate_copy_least       16
 set clock_cluster_size    24
 set clock_buffer_distance 80
 
@@ -169,8 +177,8 @@ set clock_max_skew        40
 # SRAM taps: first estimate of each lead at SS, the two buffers of a tap,
 # its delay from a node beside the pin and per um of distance, how far from
 # the pin a tree node may serve, the rounds of measuring, the least gain
-# that moves a tap, the most taps on one net, and how far a flop counts as
-# local
+# that moves a tap, the most taps on one net, how far a driver stands from
+# its node toward the pin, and how far a flop counts as local
 set sram_clock_lead    50
 set tap_driver         BUFx24_ASAP7_75t_SL
 set tap_buffer         BUFx12f_ASAP7_75t_SL
@@ -180,6 +188,7 @@ set tap_node_reach     250
 set tap_rounds         6
 set tap_move_gain      3
 set tap_net_limit      2
+set tap_driver_step    15
 set sram_local_reach   30
 
 set hold_margin        10
