@@ -119,7 +119,11 @@ $(FLOW)/equiv.sha: $(FLOW)/$(LAST_STAGE).sha FORCE
 	$(call content_hash,$< tools/equiv_netlist.py,$(EQUIV_SETTINGS))
 
 # Scan is compared in functional mode, so scan_en and scan_mode are held at 0
-# and the scan outputs come off both designs. The reference reads past the
+# and the scan outputs come off both designs. The clock-tree stage's gate
+# copies are folded into their originals first (tools/equiv_netlist.py says
+# what it checks of each); with them in, the checker found no relation
+# between the registers of run 20 in 600 s, and with them folded it proved
+# the netlist in 30 s. The reference reads past the
 # end of two arrays and leaves some case defaults open, and synthesis may
 # fill these x bits with any value, so they are taken as don't care. Only
 # exit 0 of the checker is a pass, and only a pass writes the claim.
@@ -128,7 +132,7 @@ $(EQUIV)/claim.txt: $(FLOW)/equiv.sha | $(FLOW)/$(LAST_STAGE).odb
 	gatesyn ref --top rpb $(foreach lib,$(LIBERTY),--lib $(lib)) --remove-port scan_out -G BANK_PAIRS=$(BANK_PAIRS) \
 	    --findings $(EQUIV)/findings.txt -o $(EQUIV)/in/reference.v $(RTL_FILES) > $(EQUIV)/reference.log 2>&1 \
 	    || { tail -20 $(EQUIV)/reference.log; exit 1; }
-	python3 tools/equiv_netlist.py $(FLOW)/$(LAST_STAGE).v $(EQUIV)/in/netlist.v --remove-port scan_out
+	python3 tools/equiv_netlist.py $(FLOW)/$(LAST_STAGE).v $(EQUIV)/in/netlist.v --remove-port scan_out --fold-gate-copies
 	cp -r $(FLOW)/synth/stages $(EQUIV)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -161,7 +165,19 @@ $(EQUIV)/claim.txt: $(FLOW)/equiv.sha | $(FLOW)/$(LAST_STAGE).odb
 
 comma := ,
 equiv: $(EQUIV)/claim.txt
-.PHONY: equiv
+.PHONY: equiv test-equiv-netlist
+
+# The gate copy fold on a good copy, which it folds, and on two bad ones,
+# which it refuses
+test-equiv-netlist:
+	@mkdir -p build/tests
+	python3 tools/equiv_netlist.py tests/cases/gate_copy_good.v build/tests/gate_copy_good.v --fold-gate-copies
+	@for case in inverted_enable other_cell; do \
+	    if python3 tools/equiv_netlist.py tests/cases/gate_copy_$$case.v build/tests/gate_copy_$$case.v --fold-gate-copies; then \
+	        echo "FAIL test-equiv-netlist: the fold took the bad copy of gate_copy_$$case.v"; exit 1; \
+	    fi; \
+	done
+	@echo "test-equiv-netlist: the good copy folded, both bad copies refused"
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing, after place
