@@ -14,9 +14,11 @@ check-sources:
 # Flow at full size through detailed routing and its timing repair, the
 # floorplan check and its bad cases, early sign-off of the placed design
 # beside the layout after placement, the routed check and its bad cases,
-# and the equivalence proof of the routed netlist. The proof and the routed
-# summary both start from the repaired database, so they run side by side.
+# and the equivalence proof of the routed netlist, with the bad cases of its
+# gate copy fold. The proof and the routed summary both start from the
+# repaired database, so they run side by side.
 check-flow:
+	$(MAKE) test-equiv-netlist
 	$(MAKE) place
 	$(MAKE) test-check-floorplan
 	$(MAKE) check-floorplan
