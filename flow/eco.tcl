@@ -41,6 +41,7 @@ proc is_buffer_pin {iterm} {
 }
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set unbuffered {}
 foreach net [pin_nets] {
     set db_net [$block findNet [get_full_name $net]]
@@ -289,7 +290,18 @@ if {[worst_slack -max -scene func_slow] < 0} {
         set touched {}
         dict for {net pins} $nets {
             lappend touched [$block findNet $net]
-            set result [insert_buffer -buffer_cell $skew_buffer -load_pins $pins \
+            # The buffer stands at the centre of its clock pins. Placed by
+            # the tool, the buffers of run 20 delayed their registers by
+            # 37 to 53 ps, against the 15 ps of a buffer beside them.
+            set sum_x 0
+            set sum_y 0
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set spot [list [expr {$sum_x / double([llength $pins]) / $dbu}] [expr {$sum_y / double([llength $pins]) / $dbu}]]
+            set result [insert_buffer -buffer_cell $skew_buffer -load_pins $pins -location $spot \
                 -buffer_name skew_$skew_count -net_name skew_clock_$skew_count]
             incr skew_count
             if {[catch {set inst [$block findInst [get_full_name $result]]}]} { set inst $result }
@@ -452,6 +464,97 @@ for {set round 1} {$round <= $vt_rounds} {incr round} {
     puts [format "vt swap round %d: %d ends under %.1f ps, %d cells swapped, %d back for hold; setup %.1f ps, hold %.1f ps" \
         $round [llength $ends] $vt_margin [dict size $swaps] $back \
         [scene_worst -max $late_scenes] [scene_worst -min $all_scenes]]
+}
+
+# ----------------------------------------------------------------------------
+# Slower clock leaves for capture registers that still miss
+# ----------------------------------------------------------------------------
+
+# A register that captures an end that still misses takes a later clock from
+# its leaf buffer's slower flavour, which has the same footprint and pins, so
+# no wire changes: SLVT to RVT, then RVT to LVT. That moves the leaf's every
+# register, so a swap stays only if the end gains, the worst setup slack of
+# the late scenes falls by no more than the tolerance (the new cell's input
+# moves its neighbours on the parent net by a tenth of a ps or so), the
+# worst hold slack stays above the hold margin's half below zero, and no
+# register of the leaf ends past the tree's latest flop. Hold repair of the
+# ends that miss then follows, routed. In run 20 the useful-skew step's
+# buffers delayed their registers by 37 to 54 ps, which the cap and the hold
+# room refused for the ACK/NAK walk's ends, and these missed by 0.4 to
+# 1.3 ps in the sign-off command's timing (8 ps in the flow's); an RVT leaf
+# gained them 16 ps and took the hold into some of the leaf's registers
+# down to -0.8 ps.
+set leaf_rounds    2
+set leaf_tolerance 0.5
+
+proc leaf_twin {master} {
+    if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_R }
+    if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} { return ${base}_ASAP7_75t_L }
+    return ""
+}
+
+proc leaf_sinks_latest {inst} {
+    set latest -1e9
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} { set latest [expr {max($latest, $arrival)}] }
+    }
+    return $latest
+}
+
+set_mode func
+lassign [tree_span] leaf_earliest leaf_latest
+set leaf_kept 0
+for {set round 1} {$round <= $leaf_rounds} {incr round} {
+    set leaves [dict create]
+    foreach end [find_timing_paths -path_delay max -scenes $late_scenes -group_path_count 5000 \
+            -endpoint_path_count 1 -slack_max 0] {
+        set name [get_full_name [get_property $end endpoint]]
+        if {![regexp {^(.*)/(D|SI)$} $name -> register]} continue
+        set clock_pin [get_pins -quiet $register/CLK]
+        if {$clock_pin eq ""} continue
+        set driver ""
+        foreach iterm [[[sta::sta_to_db_pin $clock_pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
+        if {[leaf_twin [[$driver getMaster] getName]] eq ""} continue
+        dict lappend leaves [$driver getName] $name
+    }
+    set tried 0
+    set kept 0
+    dict for {name ends} $leaves {
+        set inst [$block findInst $name]
+        set from [$inst getMaster]
+        set twin [$db findMaster [leaf_twin [$from getName]]]
+        if {$twin eq "NULL"} continue
+        set end_before [worst_slack_of [find_timing_paths -to [get_pins [lindex $ends 0]] -path_delay max -scenes $late_scenes]]
+        set setup_before [scene_worst -max $late_scenes]
+        $inst swapMaster $twin
+        incr tried
+        set end_after [worst_slack_of [find_timing_paths -to [get_pins [lindex $ends 0]] -path_delay max -scenes $late_scenes]]
+        if {$end_after > $end_before && [scene_worst -max $late_scenes] >= $setup_before - $leaf_tolerance
+                && [scene_worst -min $all_scenes] >= -$hold_margin / 2.0 && [leaf_sinks_latest $inst] <= $leaf_latest} {
+            incr kept
+        } else {
+            $inst swapMaster $from
+        }
+    }
+    incr leaf_kept $kept
+    puts [format "leaf flavour round %d: %d leaves tried, %d kept; setup %.1f ps, hold %.1f ps" \
+        $round $tried $kept [scene_worst -max $late_scenes] [scene_worst -min $all_scenes]]
+    if {!$kept} break
+}
+if {$leaf_kept && [scene_worst -min $all_scenes] < $vt_floor} {
+    set repair_routed_args {-all_gains -setup_margin 2 -design_args {-case_ports} -hold_args {-hold_missed_only}}
+    set_dont_touch [pin_nets]
+    source_hook routed_repair
+    unset_dont_touch [pin_nets]
+    puts [format "leaf flavour: hold repair after %d leaves; setup %.1f ps, hold %.1f ps" \
+        $leaf_kept [scene_worst -max $late_scenes] [scene_worst -min $all_scenes]]
 }
 
 filler_placement $eco_filler_cells
