@@ -66,7 +66,7 @@ Every pin is 0.084 um deep from the die's edge.
 
 .. generated: pins
 
-The table gives each signal port's side, layer and pin centres in run 19. A centre on the
+The table gives each signal port's side, layer and pin centres in run 20. A centre on the
 south or north edge is its x, and one on the west or east edge its y, in um from the
 southwest corner of the 354.780 x 222.480 um die.
 
@@ -109,7 +109,7 @@ Scan      scan_mode       input  south M5    30.636
 Scan      scan_out[15:0]  output south M5    37.116 to 38.124
 ========= =============== ====== ===== ===== ==================
 
-The supply pins of run 19 are upright straps over the die's height, as the table gives.
+The supply pins of run 20 are upright straps over the die's height, as the table gives.
 
 === ====== ===== ====== ========== ========== ===============
 Net Use    Layer Straps Width (um) Pitch (um) First at x (um)
@@ -138,19 +138,19 @@ exceeds it, signoff/pending lists the miss.
 .. generated: insertion
 
 The table gives the insertion delay of each clock from its port to the clock pins of
-run 19, on the views' own parasitics and without derates.
+run 20, on the views' own parasitics and without derates.
 
 ======== ===== ====== ===== ============= ========= =========== ====================
 Clock    Mode  Corner Flops Earliest (ps) Mean (ps) Latest (ps) SRAM clock pins (ps)
 ======== ===== ====== ===== ============= ========= =========== ====================
-core_clk func  SS     31432 341.2         367.3     440.0       289.5 to 342.4
-core_clk func  FF     31432 231.9         253.9     332.2       213.3 to 249.2
-mac_clk  func  SS     327   299.0         312.9     317.7       263.8 to 300.8
-mac_clk  func  FF     327   210.9         218.1     222.8       183.2 to 208.1
-dma_clk  func  SS     162   229.1         239.5     251.0       none
-dma_clk  func  FF     162   154.1         162.5     171.6       none
-scan_clk shift SS     31921 328.4         354.4     427.1       276.6 to 339.9
-scan_clk shift FF     31921 205.4         244.5     323.0       199.9 to 240.0
+core_clk func  SS     31432 356.4         386.7     408.8       312.8 to 353.9
+core_clk func  FF     31432 244.6         263.6     286.4       220.9 to 248.7
+mac_clk  func  SS     327   305.0         316.3     321.0       272.6 to 303.1
+mac_clk  func  FF     327   215.8         220.5     227.6       186.8 to 210.3
+dma_clk  func  SS     162   242.4         248.0     250.3       none
+dma_clk  func  FF     162   162.9         165.9     167.6       none
+scan_clk shift SS     31921 344.5         374.9     396.9       300.9 to 367.2
+scan_clk shift FF     31921 226.5         254.7     277.7       212.1 to 239.9
 ======== ===== ====== ===== ============= ========= =========== ====================
 
 .. end generated: insertion
@@ -173,7 +173,7 @@ no hold check.
 
 .. generated: resets
 
-The table gives each reset pin of run 19 with the func mode's bound from the pin to
+The table gives each reset pin of run 20 with the func mode's bound from the pin to
 its synchronizer.
 
 ========== ======== ===== ===== =========== ====================
@@ -202,7 +202,7 @@ neighbour that changes its data at the edge.
 .. generated: budgets-func
 
 The table gives the port budgets of the func mode in the hand-off constraints of
-run 19. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+run 20. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
 
 =============== ====== ======== ======== ========
 Port            Delay  Clock    Max (ps) Min (ps)
@@ -239,15 +239,15 @@ scan_out[15]    output dma_clk  400      0
 =============== ====== ======== ======== ========
 
 Each budget counts from the clock's arrival at one register, near the clock's mean
-arrival at SS and FF alike, which the table names for run 19.
+arrival at SS and FF alike, which the table names for run 20.
 
-======== =======================================================
+======== =============================================
 Clock    Reference pin
-======== =======================================================
-core_clk ``u_store.g_pair[5].slot_data_inverted[0]$_DFF_P_/CLK``
+======== =============================================
+core_clk ``u_ingress.sent_group_q[10][0]$_DFF_P_/CLK``
 mac_clk  ``u_egress_fifo.eg_tdata[104]$_DFFE_PP_/CLK``
-dma_clk  ``u_refetch_fifo.rf_data[103]$_DFF_P_/CLK``
-======== =======================================================
+dma_clk  ``u_dma_reset_sync.stage1$_DFF_P_/CLK``
+======== =============================================
 
 .. end generated: budgets-func
 
@@ -262,7 +262,7 @@ period.
 .. generated: budgets-shift
 
 The table gives the port budgets of the shift mode in the hand-off constraints of
-run 19. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+run 20. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
 
 =============== ====== ======== ======== ========
 Port            Delay  Clock    Max (ps) Min (ps)
@@ -295,13 +295,13 @@ scan_out[15:0]  output scan_clk 2000     0
 =============== ====== ======== ======== ========
 
 Each budget counts from the clock's arrival at one register, near the clock's mean
-arrival at SS and FF alike, which the table names for run 19.
+arrival at SS and FF alike, which the table names for run 20.
 
-======== =============================================
+======== =======================================
 Clock    Reference pin
-======== =============================================
-scan_clk ``u_ingress.sent_group_q[11][0]$_DFF_P_/CLK``
-======== =============================================
+======== =======================================
+scan_clk ``u_ingress.entry_copy[5]$_DFF_P_/CLK``
+======== =======================================
 
 .. end generated: budgets-shift
 
