@@ -746,8 +746,11 @@ below M8, where the store macros draw the densest current.
 Each functional clock port drives its clock mux (``rpb_clock_mux``) through
 one buffer beside the pin, and the tree of each clock is built from the
 mux's output. The core_clk tree starts at the southwest corner and reaches
-its 31,500 flops and 1,300 clock gates in at most 12 levels, with up to 24
-sinks on a leaf buffer. The upper half of its levels take the tree builder's
+its 31,500 flops and 1,300 clock gates in at most 13 levels, with up to 24
+sinks on a leaf buffer. Before the tree is built, a clock gate whose
+registers lie in two groups more than 120 um apart, each of 16 or more,
+takes a copy of its cell for one group, and each gate stands at its
+group's centre. The upper half of its levels take the tree builder's
 rule of double spacing. Clock nets other than the leaves route on M4 to M7,
 and the leaves on the signal layers. The insertion delay must be 380 ps or
 less to every sink, SRAM clock pins included, and the flow targets 330 ps at
@@ -757,8 +760,9 @@ same corner along the south edge to their own regions.
 SRAM clock pins are taken off the macro tree before clock tree synthesis and
 hung on the register tree afterwards. An offset is made by tapping the
 SRAM's clock upstream of its local leaves, at a node that arrives earlier by
-the offset plus the tap's delay. A tap is a driver beside its node and a
-buffer at the clock pin, and its node is chosen from measured arrivals
+the offset plus the tap's delay. A tap is a driver that shares its node's
+input and stands 15 um from the node toward the pin, and a buffer at the
+clock pin, and its node is chosen from measured arrivals
 and checked again on the routed wires (doc/useful_skew.rst, section 1). No
 flop is delayed to make an SRAM offset. The planned groups are these:
 
@@ -792,7 +796,12 @@ ACK/NAK retire walk needs the step, because the registers that the cursor
 feeds lie in a subtree 41 ps earlier than the cursor's
 (runs/13_port_hold.rst). On the paths that still miss setup after that
 repair, registers and cells take their SLVT twins, which have the same
-footprint, unless a hold path then keeps less than half its margin.
+footprint, unless a hold path then keeps less than half its margin. A
+register that then still captures a failing end takes a later clock from
+its leaf buffer's slower flavour, which moves every register of that leaf
+and stays only if the worst setup slack falls by 0.5 ps at most and no
+register passes the tree's latest flop; hold repair of the ends that then
+miss follows.
 
 In shift, scan_clk reaches the three trees through their muxes, and the
 core_clk tree is about 100 ps longer than the mac_clk and dma_clk trees. The

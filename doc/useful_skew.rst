@@ -6,20 +6,22 @@ Lindenwood-RPB Useful-Skew Schedule
 ================
 
 Every SRAM clock pin is driven by a tap of two buffers hung on the register
-tree: a driver beside a tree node, which shares the node's input net, and a
-buffer at the clock pin. Every clock pin loads 25 fF, and the staging
-macros' pins sit at their north corners, 84 um above the logic. A single
-buffer at either end of that wire left edges over 120 ps at the pin. No flop is delayed to
-make an SRAM offset. The flops within 30 um of a macro's outline are its local
-flops, and the lead is their mean arrival less the arrival at the SRAM's
-clock pin.
+tree: a driver that shares a tree node's input net and stands 15 um from the
+node toward the pin (half way where the pin is nearer), and a buffer at the
+clock pin. Standing on the node itself, six drivers shared a few rows beside
+one node in run 19, and the static drop there reached 3.5%. Every clock pin
+loads 25 fF, and the staging macros' pins sit at their north corners, 84 um
+above the logic. A single buffer at either end of that wire left edges over
+120 ps at the pin. No flop is delayed to make an SRAM offset. The flops
+within 30 um of a macro's outline are its local flops, and the lead is their
+mean arrival less the arrival at the SRAM's clock pin.
 
 The node of each tap is chosen from measured arrivals. Once every tap
 stands, the flow measures each tap's delay from the driver's input to the
 pin, keeps the node with the smallest lead error so far, and tries the node
 predicted best from that delay and the new node's distance from the pin.
-No net carries more than two taps, because the drivers' load on one net
-slowed every sink behind it. The taps are timed on the late arrival with the
+A net of mac_clk or dma_clk carries two taps at most, because five drivers
+on one mac_clk net slowed every sink behind it, and a core_clk net six. The taps are timed on the late arrival with the
 derates off, as the clock check reads them.
 
 A lead stage on the routed design (``flow/sram_leads.tcl``, ``make
@@ -37,13 +39,22 @@ path takes a delay buffer on its clock pin, if the paths that it launches
 and the hold into it leave room for the buffer at SS and FF (doc/spec.rst,
 section 7). No register is delayed past the latest core_clk flop that the
 tree gave, and no port register is delayed, since the port budgets count
-from the clock's mean. Each buffer adds 35 to 53 ps at SS with its wire,
+from the clock's mean. Each buffer adds 35 to 54 ps at SS with its wire,
 so each round is a trial: a round that puts a register past the cap is
 taken back, its registers' nets are left out of later rounds, and those
-rounds assume the largest delay measured. In run 18, before that rule,
-48 buffers delayed 124 clock pins, and the latest register,
-``u_ack_nak.una_walked[21]``, arrived behind one at 438.8 ps at SS. In
-run 19 the only round was taken back and no buffer is kept.
+rounds assume the largest delay measured on the nets that stayed under
+the cap. In run 18, before that rule, 48 buffers delayed 124 clock pins,
+and the latest register, ``u_ack_nak.una_walked[21]``, arrived behind one
+at 438.8 ps at SS. In run 20 the first round was taken back and two
+buffers are kept.
+
+After the Vt swap, a register that captures an end that still misses
+takes a later clock from its leaf buffer's slower flavour, of the same
+footprint, so no wire changes; every register of that leaf moves with it,
+by about 16 ps at SS from SLVT to RVT, and no register may pass the tree's
+latest flop. In run 20 eight leaves behind the ACK/NAK walk's capture
+registers (``una_walked``, ``remaining``, ``current``) took their RVT
+flavour, and hold repair of the ends that then missed followed.
 
 The groups and their planned leads are listed below. The schedule that the
 flow and the clock check read is flow/sram_schedule.tsv, where the first
@@ -74,7 +85,7 @@ QP-table-to-descriptor hop gains nothing from skew.
 2. Arrivals
 ===========
 
-The arrivals are those of run 19 (runs/19_ring_mends.rst). They are
+The arrivals are those of run 20 (runs/20_gate_copies.rst). They are
 nominal (derates off), from the parasitics that the sign-off command
 extracted from the layout after the repair on extracted wires, which are
 the same at both corners on this kit. They were measured by
@@ -87,57 +98,57 @@ corner.
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
 SRAM clock pin                                  SS SRAM SS flop SS lead FF SRAM FF flop FF lead Planned Within
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
-``u_desc_table.g_bank[0].u_ram.u_macro/clk``      341.5   377.3    35.8   240.3   267.4    27.1   50/35 yes/yes
-``u_desc_table.g_bank[1].u_ram.u_macro/clk``      340.2   379.0    38.7   243.4   268.6    25.2   50/35 yes/yes
-``u_desc_table.g_bank[2].u_ram.u_macro/clk``      342.1   377.6    35.5   246.2   266.9    20.7   50/35 yes/yes
-``u_desc_table.g_bank[3].u_ram.u_macro/clk``      343.5   370.1    26.6   247.3   258.6    11.3   50/35   no/no
-``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   303.9   315.9    12.0   211.8   221.1     9.3   30/20  no/yes
-``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   344.0   375.2    31.2   242.9   259.7    16.8   50/35   no/no
-``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   286.2   315.1    28.9   204.2   221.1    16.9   30/20 yes/yes
-``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   336.4   373.8    37.5   249.9   257.9     8.0   50/35  yes/no
-``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   273.2   314.4    41.2   189.0   220.6    31.7   30/20 yes/yes
-``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   332.8   374.7    41.9   231.5   259.4    27.9   50/35 yes/yes
-``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   266.7   316.4    49.8   186.6   221.8    35.2   30/20   no/no
-``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   345.6   375.5    30.0   244.3   260.2    15.9   50/35   no/no
-``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   277.0   314.5    37.5   192.5   220.6    28.1   30/20 yes/yes
-``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   337.7   373.7    36.0   251.0   258.1     7.1   50/35  yes/no
-``u_page_link.u_ram.u_macro/clk``                 337.5   375.0    37.5   241.6   265.3    23.7   50/35 yes/yes
-``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       319.1   369.4    50.3   230.4   259.1    28.7   50/35 yes/yes
-``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       321.3   369.4    48.1   232.2   259.1    26.9   50/35 yes/yes
-``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       335.8   370.8    35.0   239.7   261.2    21.5   50/35 yes/yes
-``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       336.1   370.8    34.8   240.0   261.2    21.2   50/35  no/yes
-``u_store.g_pair[0].u_bank_hi.u_macro/clk``       312.4   362.6    50.1   224.6   250.4    25.9   50/35 yes/yes
-``u_store.g_pair[0].u_bank_lo.u_macro/clk``       315.9   361.8    46.0   227.5   249.9    22.4   50/35 yes/yes
-``u_store.g_pair[1].u_bank_hi.u_macro/clk``       319.5   367.2    47.6   230.7   256.6    25.9   50/35 yes/yes
-``u_store.g_pair[1].u_bank_lo.u_macro/clk``       312.9   363.8    50.9   224.8   251.9    27.1   50/35 yes/yes
-``u_store.g_pair[2].u_bank_hi.u_macro/clk``       315.8   372.9    57.1   226.3   261.8    35.5   50/35 yes/yes
-``u_store.g_pair[2].u_bank_lo.u_macro/clk``       310.6   371.3    60.6   221.6   260.4    38.8   50/35 yes/yes
-``u_store.g_pair[3].u_bank_hi.u_macro/clk``       311.3   378.3    67.0   226.9   267.4    40.5   50/35  no/yes
-``u_store.g_pair[3].u_bank_lo.u_macro/clk``       299.3   377.0    77.7   215.8   266.0    50.3   50/35   no/no
-``u_store.g_pair[4].u_bank_hi.u_macro/clk``       338.2   382.1    43.9   251.5   271.5    20.0   50/35 yes/yes
-``u_store.g_pair[4].u_bank_lo.u_macro/clk``       314.8   381.9    67.1   230.0   271.2    41.2   50/35  no/yes
-``u_store.g_pair[5].u_bank_hi.u_macro/clk``       323.2   378.1    54.9   236.4   267.3    30.9   50/35 yes/yes
-``u_store.g_pair[5].u_bank_lo.u_macro/clk``       331.0   380.5    49.5   243.2   270.0    26.8   50/35 yes/yes
-``u_store.g_pair[6].u_bank_hi.u_macro/clk``       330.6   375.2    44.5   243.0   261.9    18.9   50/35  yes/no
-``u_store.g_pair[6].u_bank_lo.u_macro/clk``       323.5   375.0    51.5   236.7   262.9    26.2   50/35 yes/yes
-``u_store.g_pair[7].u_bank_hi.u_macro/clk``       303.0   378.0    75.0   226.3   265.4    39.1   50/35  no/yes
-``u_store.g_pair[7].u_bank_lo.u_macro/clk``       297.8   376.5    78.7   221.4   262.8    41.3   50/35  no/yes
+``u_desc_table.g_bank[0].u_ram.u_macro/clk``      337.3   383.8    46.5   242.1   260.7    18.7   50/35  yes/no
+``u_desc_table.g_bank[1].u_ram.u_macro/clk``      342.8   389.4    46.6   235.6   266.0    30.4   50/35 yes/yes
+``u_desc_table.g_bank[2].u_ram.u_macro/clk``      352.5   398.3    45.8   244.3   275.9    31.5   50/35 yes/yes
+``u_desc_table.g_bank[3].u_ram.u_macro/clk``      356.6   396.5    39.9   248.3   274.8    26.5   50/35 yes/yes
+``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   303.0   316.3    13.3   210.1   220.8    10.6   30/20  no/yes
+``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   352.9   398.0    45.1   246.7   270.7    23.9   50/35 yes/yes
+``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   280.2   315.6    35.4   198.9   220.8    21.9   30/20 yes/yes
+``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   348.6   400.0    51.4   243.1   273.6    30.6   50/35 yes/yes
+``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   272.3   315.1    42.8   187.4   220.5    33.1   30/20 yes/yes
+``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   344.5   398.4    53.8   239.4   272.4    33.0   50/35 yes/yes
+``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   292.8   316.9    24.0   210.6   221.5    10.9   30/20 yes/yes
+``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   353.9   398.0    44.1   247.6   270.8    23.1   50/35 yes/yes
+``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   275.4   315.2    39.8   190.5   220.4    29.9   30/20 yes/yes
+``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   351.6   399.8    48.2   245.2   273.5    28.3   50/35 yes/yes
+``u_page_link.u_ram.u_macro/clk``                 330.3   382.5    52.1   225.0   258.6    33.6   50/35 yes/yes
+``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       329.0   381.2    52.2   223.2   257.9    34.7   50/35 yes/yes
+``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       320.5   381.2    60.7   231.9   257.9    26.0   50/35 yes/yes
+``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       325.2   381.6    56.5   236.3   257.9    21.6   50/35 yes/yes
+``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       324.8   381.6    56.8   235.8   257.9    22.1   50/35 yes/yes
+``u_store.g_pair[0].u_bank_hi.u_macro/clk``       324.7   381.4    56.7   227.0   259.7    32.7   50/35 yes/yes
+``u_store.g_pair[0].u_bank_lo.u_macro/clk``       328.4   381.4    53.0   230.5   260.1    29.6   50/35 yes/yes
+``u_store.g_pair[1].u_bank_hi.u_macro/clk``       323.0   382.5    59.5   224.3   260.7    36.5   50/35 yes/yes
+``u_store.g_pair[1].u_bank_lo.u_macro/clk``       325.4   381.9    56.5   227.7   259.9    32.2   50/35 yes/yes
+``u_store.g_pair[2].u_bank_hi.u_macro/clk``       332.2   383.3    51.1   232.7   261.5    28.8   50/35 yes/yes
+``u_store.g_pair[2].u_bank_lo.u_macro/clk``       338.6   382.3    43.7   247.7   260.1    12.4   50/35  yes/no
+``u_store.g_pair[3].u_bank_hi.u_macro/clk``       315.1   396.1    80.9   227.4   273.0    45.6   50/35  no/yes
+``u_store.g_pair[3].u_bank_lo.u_macro/clk``       353.0   390.2    37.2   252.3   268.2    15.9   50/35  yes/no
+``u_store.g_pair[4].u_bank_hi.u_macro/clk``       325.6   399.5    73.8   237.0   274.8    37.7   50/35  no/yes
+``u_store.g_pair[4].u_bank_lo.u_macro/clk``       340.4   399.6    59.2   240.7   275.1    34.4   50/35 yes/yes
+``u_store.g_pair[5].u_bank_hi.u_macro/clk``       337.8   397.1    59.3   237.8   271.9    34.1   50/35 yes/yes
+``u_store.g_pair[5].u_bank_lo.u_macro/clk``       335.8   397.9    62.1   236.3   272.6    36.2   50/35 yes/yes
+``u_store.g_pair[6].u_bank_hi.u_macro/clk``       332.8   394.6    61.8   233.5   267.5    33.9   50/35 yes/yes
+``u_store.g_pair[6].u_bank_lo.u_macro/clk``       333.0   395.1    62.1   233.6   268.6    35.0   50/35 yes/yes
+``u_store.g_pair[7].u_bank_hi.u_macro/clk``       334.8   395.5    60.6   245.5   268.8    23.4   50/35 yes/yes
+``u_store.g_pair[7].u_bank_lo.u_macro/clk``       333.2   395.9    62.7   233.9   268.8    34.9   50/35 yes/yes
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
 
 3. Status
 =========
 
-The schedule is not met. In run 19, 11 of 35 pins miss the 15 ps tolerance
-at SS and 9 at FF (29 and 27 in run 18, 30 and 25 in run 17, 13 and 14 in
-run 15, 13 and 13 in run 14, 14 and 11 in run 11, 19 and 14 in run 9).
-The misses are made where the taps are placed. Only a few tree nets
-arrive early enough for a 50 ps lead within reach of the banks. Up to run
-18 each net carried two taps, taken by the pins that chose first, and
-the stage's own estimate missed 28 pins at SS. From run 19 a core_clk net
-takes six, and mac_clk and dma_clk nets two, since five tap drivers on one
-mac_clk net slowed its edge to 490 ps. The worst pin of run 19, store
-pair 7's low bank, takes its tap from a level-4 net and leads by 78.7 ps
-at SS.
+The schedule is not met. In run 20, 3 of 35 pins miss the 15 ps tolerance
+at SS and 3 at FF (11 and 9 in run 19, 29 and 27 in run 18, 30 and 25 in
+run 17, 13 and 14 in run 15, 13 and 13 in run 14, 14 and 11 in run 11, 19
+and 14 in run 9). The misses are made where the taps are placed. Only a
+few tree nets arrive early enough for a 50 ps lead within reach of the
+banks. Up to run 18 each net carried two taps, taken by the pins that
+chose first, and the stage's own estimate missed 28 pins at SS. From run
+19 a core_clk net takes six, and mac_clk and dma_clk nets two. The worst
+pin of run 20, store pair 3's high bank, leads by 80.9 ps at SS from its
+tap on ``clkbuf_leaf_1__036395_``, where the tap stage's placement
+estimate gave 65.2 ps.
 
 The routed lead stage (``make leads``) brought the misses from 17 to 12
 in run 13, but it stands outside the chain, because its tap moves cost
