@@ -76,10 +76,9 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=search_head",
       "+test=throughput",
-      "+test=config",
-      "+test=ack_edges",
+      "+test=config +then=ack_edges",
       "+test=refetch +then=rewind_race",
       "+test=pinned",
       "+test=flush +then=ring_retire",
@@ -87,7 +86,8 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=notify",
       "+test=rewind +then=pending_ring",
-      "+test=restart"
+      "+test=restart",
+      "+test=waiting_ring +then=waiting_backlog"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1171,6 +1171,8 @@ module rpb_tb;
   `include "rpb_tb_race.svh"
   `include "rpb_tb_held.svh"
   `include "rpb_tb_ring.svh"
+  `include "rpb_tb_waiting.svh"
+  `include "rpb_tb_search.svh"
 
   // --------------------------------------------------------------------------
   // Scenarios and the restart between two of them
@@ -1202,6 +1204,9 @@ module rpb_tb;
       "rewind_race":  run_rewind_race();
       "pending_ring": run_pending_ring();
       "ring_retire":  run_ring_retire();
+      "waiting_ring":    run_waiting_ring();
+      "waiting_backlog": run_waiting_backlog();
+      "search_head":     run_search_head();
       default:      finish($sformatf("unknown test %s", name));
     endcase
   endtask
