@@ -214,9 +214,15 @@ DMA side alone does not lose it: after that reset, every request not yet
 delivered is offered again, so a request whose handshake meets the reset
 (up to the second dma_clk edge after ``dma_rst_n`` falls) may be delivered
 twice. At most eight QPs can be in rewind at once. A
-ninth waits with its request pending while other QPs go on. An ACK that
-retires packets of a QP whose request is pending turns it into a replay
-from the new ``una``.
+ninth waits with its request pending while other QPs go on, and is
+handled as in a rewind from then on: every stored packet of the QP except
+the one with the rewind PSN is retired, its packets on ingress are
+discarded and counted, and its ACKs, NAKs and timeouts are ignored. Its
+request is issued once an entry frees, with the PSN, length and host
+address that it had when it began to wait. A request can also wait for
+the previous one to enter the refetch path or for a reset of the DMA side
+to end. An ACK that retires packets of a QP whose request waits only for
+these turns it into a replay from the new ``una``.
 
 5. Timeouts and Flush
 =====================
@@ -283,7 +289,8 @@ Address Name               Access Reset       Meaning
                                               7 (3 bits; 0 reads back as 1)
 0x04    RETRY_LIMIT        RW     3           Timeouts before a flush, 0 to 7
 0x05    DROPPED_ACKS       RO     0           ACK records dropped
-0x06    DISCARDED_PACKETS  RO     0           Packets discarded during rewinds
+0x06    DISCARDED_PACKETS  RO     0           Packets discarded during rewinds,
+                                              waits for a rewind entry included
 0x07    EVICTIONS          RO     0           Descriptors evicted
 0x08    REFETCHES          RO     0           Refetch requests issued
 0x09    FLUSHES            RO     0           QPs flushed

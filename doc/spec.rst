@@ -203,8 +203,8 @@ The ring is allocated at its tail at the first beat of each data packet.
 The head advances past a descriptor when its ``pages`` flag is clear and no
 walk holds it, so no index is reused while a walk may still free pages in
 its name. An evicted descriptor is passed while it is still live, because
-its QP may keep it for long (a pending refetch keeps every evicted
-descriptor of its QP until the rewind). When the tail meets a live
+its QP may keep it for long (a QP whose refetch waits for a rewind entry
+keeps its head until the rewind). When the tail meets a live
 descriptor and a free place lies ahead before the head's lap, it steps over
 it in one cycle without an allocation and holds ingress for that cycle, so
 a live descriptor is never reused and comes round to the head again.
@@ -331,7 +331,10 @@ beat therefore start from flops rather than from a selection among 256 QPs.
 At the first beat of a data packet, ingress checks the rewind table. A QP in
 the table accepts only the packet whose PSN is the rewind PSN. That packet
 ends the rewind and is handled as below. Any other packet of that QP is
-discarded whole and counted. A rewind can be entered while a first beat of
+discarded whole and counted. A QP whose refetch waits for an entry (4.5)
+has a waiting flag beside its tail, and every packet of it is discarded
+and counted until its entry is written. The flag is set at a packet
+boundary of the QP, as an entry is, and cleared as the entry is written. A rewind can be entered while a first beat of
 its QP waits in the beat register, because that beat may wait for the
 backlog or a descriptor that only the rewind frees. The beat is compared
 with the new entry as the entry is written. A rewind is not entered while
@@ -387,7 +390,11 @@ entries), reads its record for the first page and length, and frees its
 pages. An eviction walk takes the oldest descriptor that is live and still
 holds pages, skipping the two pinned descriptors, frees its pages and
 clears its ``pages`` flag. It starts when the page allocator or the
-descriptor table (3.3) asks for it.
+descriptor table (3.3) asks for it. The search for the oldest such
+descriptor moves from the ring's head toward the tail. Once it has stepped
+over a pinned descriptor that holds pages, it starts again from the head
+when it reaches the tail, so that descriptor is offered after its release,
+also when it has become the ring's head in a full ring.
 
 Two descriptors are pinned: the one that ingress is writing and the one
 that the replay engine is streaming. A reclaim walk of a pinned descriptor
@@ -422,6 +429,11 @@ it writes ``HEAD``, ``UNA`` and ``RETRY`` (zero after progress). A walk of
 the whole QP (a flush or a rewind) waits while ingress holds a descriptor
 of that QP, so a packet that is still coming in is linked and retired with
 the others rather than left as a new head behind the flush.
+
+A trim (4.5) walks the whole QP in the same way but steps past its head
+without retiring it, and writes ``HEAD`` back unchanged with ``STATE`` set
+to rewind. The head's ``next`` flag then names a retired descriptor, so the
+later rewind of a trimmed QP retires the head alone.
 
 The walk reads ``next`` from the flag arrays alone, and matches the link
 and ``pages`` clear that are still on their way to the arrays against its
@@ -513,6 +525,21 @@ request load and the clearing of the QP's bits in every work bitmap, take
 place a cycle after it, while the QP is still being served, because the
 commit waits on the ingress rewind handshake. A replay request that arrives
 in the commit cycle keeps its bit.
+
+A QP that finds the rewind table full is trimmed in the same service,
+under the same conditions as a commit except the request register and
+the DMA reset. Ingress sets its waiting flag at a packet boundary of the
+QP, and the ACK/NAK unit retires every descriptor of the QP except the
+head, whose record holds the request's fields, and sets ``STATE`` to
+rewind. The QP's packets on ingress, ACKs, NAKs and timeouts are then
+handled as in a rewind, so its stored packets no longer hold the ring
+places, pages and backlog that the resends ending the other rewinds need.
+Otherwise the entries, which free only with packets from ingress, could
+wait for good behind the waiting QPs' packets. The engine knows a trimmed
+QP by its ``STATE``, and the record write of the trim itself does not turn
+the refetch into a replay. Its commit retires the kept head and clears the
+waiting flag as the entry is written. The waiting flags change only at a
+trim or a commit, so they sit behind a clock gate of their own.
 
 After 32 packets of one QP the engine moves on if another QP is waiting, so
 one busy QP cannot starve the others. A yield whose next record is still

@@ -291,6 +291,7 @@ module rpb
   logic                  qp_replay_read_urgent;
   qp_record_t            qp_replay_read_data;
   logic                  qp_ack_write_valid;
+  logic                  qp_ack_write_trim;
   qp_t                   qp_ack_write_qp;
   qp_record_t            qp_ack_write_data;
   logic                  qp_replay_write_valid;
@@ -337,6 +338,7 @@ module rpb
   psn_t                  rewind_psn;
   logic                  rewind_accept;
   logic                  rewind_full;
+  logic                  wait_accept;
   logic                  sent_pages_valid;
   logic [4:0]            sent_pages;
   logic                  probe_valid;
@@ -348,6 +350,7 @@ module rpb
   logic                  request_fast;
   logic                  flush_request_valid;
   qp_t                   flush_request_qp;
+  logic                  flush_request_trim;
   logic                  flush_request_ready;
   logic                  flush_done;
 
@@ -435,6 +438,7 @@ module rpb
     .rewind_psn          (rewind_psn),
     .rewind_accept       (rewind_accept),
     .rewind_full         (rewind_full),
+    .wait_accept         (wait_accept),
     .pass_write_valid    (qp_pass_write_valid),
     .pass_write_qp       (qp_pass_write_qp),
     .pass_write_next_low (qp_pass_write_next_low),
@@ -650,6 +654,7 @@ module rpb
     .scan_read_una       (qp_scan_read_data.una[10:0]),
     .scan_read_state     (qp_scan_read_data.state),
     .qp_write_valid      (qp_ack_write_valid),
+    .qp_write_trim       (qp_ack_write_trim),
     .qp_write_qp         (qp_ack_write_qp),
     .qp_write_data       (qp_ack_write_data),
     .replay_write_valid    (qp_replay_write_valid && qp_replay_write_ready && qp_replay_write_fields[1]),
@@ -698,6 +703,7 @@ module rpb
     .request_fast        (request_fast),
     .flush_request_valid (flush_request_valid),
     .flush_request_qp    (flush_request_qp),
+    .flush_request_trim  (flush_request_trim),
     .flush_request_ready (flush_request_ready),
     .flush_done          (flush_done),
     .quiet_qp            (quiet_qp),
@@ -719,12 +725,14 @@ module rpb
     .request_fast        (request_fast),
     .flush_request_valid (flush_request_valid),
     .flush_request_qp    (flush_request_qp),
+    .flush_request_trim  (flush_request_trim),
     .flush_request_ready (flush_request_ready),
     .flush_done          (flush_done),
     .quiet_qp            (quiet_qp),
     .quiet               (quiet),
     .ack_write_valid     (qp_ack_write_valid),
     .ack_write_qp        (qp_ack_write_qp),
+    .ack_write_trim      (qp_ack_write_trim),
     .pass_write_valid    (qp_pass_write_valid && qp_pass_write_ready),
     .pass_write_qp       (qp_pass_write_qp),
     .pass_write_next_low (qp_pass_write_next_low),
@@ -747,6 +755,8 @@ module rpb
     .rewind_qp           (rewind_qp),
     .rewind_psn          (rewind_psn),
     .rewind_accept       (rewind_accept),
+    .rewind_full         (rewind_full),
+    .wait_accept         (wait_accept),
     .sent_pages_valid    (sent_pages_valid),
     .sent_pages          (sent_pages),
     .qp_read_valid       (qp_replay_read_valid),

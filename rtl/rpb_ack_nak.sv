@@ -38,6 +38,7 @@ module rpb_ack_nak
   input  logic [10:0] scan_read_una,
   input  logic [1:0]  scan_read_state,
   output logic        qp_write_valid,
+  output logic        qp_write_trim,
   output qp_t         qp_write_qp,
   output qp_record_t  qp_write_data,
 
@@ -94,6 +95,7 @@ module rpb_ack_nak
   output logic        request_fast,
   input  logic        flush_request_valid,
   input  qp_t         flush_request_qp,
+  input  logic        flush_request_trim,
   output logic        flush_request_ready,
   output logic        flush_done,
   input  qp_t         quiet_qp,
@@ -131,6 +133,7 @@ module rpb_ack_nak
     logic        write;
     logic        replay;
     logic        flush_event;
+    logic        trim;
   } job_t;
 
   localparam int JOBS = 6;
@@ -207,6 +210,7 @@ module rpb_ack_nak
 
   logic flush_held;
   qp_t  flush_qp;
+  logic flush_trim;
   logic flush_pop;
 
   assign flush_request_ready = !flush_held;
@@ -223,7 +227,8 @@ module rpb_ack_nak
 
   always_ff @(posedge clock) begin
     if (flush_request_valid && !flush_held) begin
-      flush_qp <= flush_request_qp;
+      flush_qp   <= flush_request_qp;
+      flush_trim <= flush_request_trim;
     end
   end
 
@@ -415,6 +420,7 @@ module rpb_ack_nak
   logic [10:0] f_next_low;
   logic [10:0] f_psn_next;
   logic       f_fast;
+  logic       f_trim;
   logic       walker_request;
   desc_t      end_head;
   logic       end_head_valid;
@@ -431,6 +437,7 @@ module rpb_ack_nak
     if (issue) begin
       f_op       <= select_op;
       f_psn_next <= select_op.psn[10:0] + 11'd1;
+      f_trim     <= flush_held && flush_trim;
     end
   end
 
@@ -468,11 +475,14 @@ module rpb_ack_nak
   // A rewind is queued from here. No operation of its QP is in flight when
   // it is requested, and any that follows is dropped, so it may pass the
   // operations of other QPs in D1 and D2.
+  // A trim retires every descriptor of the QP but its head, which keeps the
+  // request's fields, and the later rewind of a trimmed QP retires that head
+  // alone. Its head's next flag is stale, so it must not be followed.
   assign rewind_push = f_valid && f_op.kind == OP_REWIND;
-  assign rewind_job  = '{qp: f_op.qp, walk_all: 1'b1, count: '0, head: f_record.head,
-                         head_valid: f_record.head_valid, head_given: 1'b0, una: f_record.una,
-                         retry: 3'd0, state: QP_STATE_REWIND, write: 1'b1, replay: 1'b0,
-                         flush_event: 1'b0};
+  assign rewind_job  = '{qp: f_op.qp, walk_all: f_record.state != QP_STATE_REWIND, count: 11'd1,
+                         head: f_record.head, head_valid: f_record.head_valid, head_given: 1'b0,
+                         una: f_record.una, retry: 3'd0, state: QP_STATE_REWIND, write: 1'b1,
+                         replay: 1'b0, flush_event: 1'b0, trim: f_trim};
 
   // The head descriptor is read for every NAK while the engine is idle
   assign probe_valid = f_valid && f_op.kind == OP_NAK && engine_idle;
@@ -625,7 +635,7 @@ module rpb_ack_nak
   always_comb begin
     job_new = '{qp: d2_op.qp, walk_all: 1'b0, count: '0, head: d2_head,
                 head_valid: d2_head_valid, head_given: 1'b0, una: d2_una, retry: d2_retry,
-                state: state, write: 1'b0, replay: 1'b0, flush_event: 1'b0};
+                state: state, write: 1'b0, replay: 1'b0, flush_event: 1'b0, trim: 1'b0};
     d2_done = 1'b0;
     d2_drop = 1'b0;
     case (d2_op.kind)
@@ -712,6 +722,8 @@ module rpb_ack_nak
   logic        active;
   logic        loaded;
   logic        retire_now;
+  logic        skip_first;
+  desc_t       kept_head;
   logic        walk_stall;
   logic        walk_end;
 
@@ -797,7 +809,7 @@ module rpb_ack_nak
   assign end_head       = retire_now ? next_desc : cursor;
   assign end_head_valid = retire_now ? next_valid : cursor_valid;
 
-  assign retire_valid     = retire_now;
+  assign retire_valid     = retire_now && !skip_first;
   assign retire_desc      = cursor;
   assign retire_qp        = current.qp;
   assign retire_last      = !next_valid;
@@ -882,6 +894,23 @@ module rpb_ack_nak
     end
   end
 
+  // A trim steps past the head without retiring it
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      skip_first <= 1'b0;
+    end else if (start_load) begin
+      skip_first <= start_job.trim;
+    end else if (retire_now) begin
+      skip_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (skip_first && retire_now) begin
+      kept_head <= cursor;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (start_load) begin
       current <= start_job;
@@ -961,10 +990,12 @@ module rpb_ack_nak
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       qp_write_valid <= 1'b0;
+      qp_write_trim  <= 1'b0;
       flush_done     <= 1'b0;
     end else begin
       qp_write_valid <= job_pop && current.write;
-      flush_done     <= job_pop && current.walk_all && current.state == QP_STATE_REWIND;
+      qp_write_trim  <= job_pop && current.trim;
+      flush_done     <= job_pop && current.state == QP_STATE_REWIND && !current.trim;
     end
   end
 
@@ -973,8 +1004,9 @@ module rpb_ack_nak
   always_ff @(posedge clock) begin
     qp_write_qp                <= current.qp;
     qp_write_data              <= '0;
-    qp_write_data.head         <= end_head;
-    qp_write_data.head_valid   <= end_head_valid;
+    qp_write_data.head         <= current.trim ? (skip_first ? cursor : kept_head) : end_head;
+    qp_write_data.head_valid   <= current.trim
+                               || (end_head_valid && (current.walk_all || current.state != QP_STATE_REWIND));
     qp_write_data.una          <= current.walk_all && current.state == QP_STATE_NORMAL
                                 ? una_walked + 24'(retire_now)
                                 : current.una;

@@ -760,6 +760,8 @@ module rpb_desc_table
   logic             search_in_ring;
   logic             search_lost;
   logic             search_pinned;
+  logic             search_passed;
+  logic             search_again;
   logic             search_step;
   logic             offer_valid;
   desc_t            offer_desc;
@@ -790,6 +792,21 @@ module rpb_desc_table
                           && ((search_flag_valid && (!search_flag || (evict_wanted && search_pinned)))
                            || (evict_take && offer_desc == search[9:0]));
 
+  // A pinned descriptor that still holds pages stays behind the search. A
+  // search that passed one starts again from the head once it reaches the
+  // tail, so that descriptor is offered when it becomes the oldest.
+  assign search_again = search_passed && !search_in_ring;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      search_passed <= 1'b0;
+    end else if (search_lost || search_again) begin
+      search_passed <= 1'b0;
+    end else if (search_in_ring && search_flag_valid && search_flag && evict_wanted && search_pinned) begin
+      search_passed <= 1'b1;
+    end
+  end
+
   // Registered a cycle late: the search only falls behind the head over
   // descriptors that are free, and then no offer is made from them. The
   // search never passes the tail, so an offset above 1,024 means lost.
@@ -819,7 +836,7 @@ module rpb_desc_table
       offer_valid       <= 1'b0;
       offer_desc        <= search[9:0];
       search_word_valid <= 1'b1;
-      if (search_lost) begin
+      if (search_lost || search_again) begin
         search            <= head;
         search_word_valid <= 1'b0;
       end else if (search_step) begin

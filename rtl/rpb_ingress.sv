@@ -100,6 +100,7 @@ module rpb_ingress
   input  psn_t                  rewind_psn,
   output logic                  rewind_accept,
   output logic                  rewind_full,
+  output logic                  wait_accept,
 
   // NEXT_LOW of passed packets and new heads
   output logic                  pass_write_valid,
@@ -206,6 +207,7 @@ module rpb_ingress
   desc_t          lookup_tail;
   logic           lookup_tail_valid;
   logic           lookup_unsent;
+  logic           lookup_waiting;
 
   // Every update reaches the arrays a cycle later, from flops, and the
   // lookup applies the pending ones in the same order.
@@ -219,6 +221,8 @@ module rpb_ingress
   qp_t            sent_clear_qp;
   logic           rewind_unsent_clear;
   qp_t            rewind_unsent_qp;
+  logic           wait_set;
+  qp_t            wait_set_qp;
   logic           update_hit;
   logic           retire_hit;
   logic           unsent_clear_hit;
@@ -237,6 +241,7 @@ module rpb_ingress
     desc_t tail;
     logic  tail_valid;
     logic  unsent;
+    logic  waiting;
   } entry_t;
 
   entry_t                   group_copy [GROUP_ENTRIES];
@@ -268,6 +273,8 @@ module rpb_ingress
   assign lookup_tail       = update_hit ? update_desc : lookup_entry.tail;
   assign lookup_tail_valid = (lookup_entry.tail_valid && !retire_hit) || update_hit;
   assign lookup_unsent     = (lookup_entry.unsent && !unsent_clear_hit) || (update_hit && update_unsent);
+  assign lookup_waiting    = (lookup_entry.waiting && !(rewind_unsent_clear && rewind_unsent_qp == lookup_qp))
+                          || (wait_set && wait_set_qp == lookup_qp);
 
   // --------------------------------------------------------------------------
   // Rewind table
@@ -357,6 +364,10 @@ module rpb_ingress
   assign rewind_accept  = rewind_valid && !(&rewind_entry_valid) && !rewind_busy_qp;
   assign rewind_full    = &rewind_entry_valid;
 
+  // With every entry in use the QP waits instead: its packets are discarded
+  // from the same boundary on, until its entry is written
+  assign wait_accept    = rewind_valid && (&rewind_entry_valid) && !rewind_busy_qp;
+
   // --------------------------------------------------------------------------
   // Packet state
   // --------------------------------------------------------------------------
@@ -421,7 +432,7 @@ module rpb_ingress
 
   assign first         = !in_packet;
   assign first_cfg     = first && beat.cfg;
-  assign first_discard = first && !beat.cfg && rewind_blocked && !rewind_ends;
+  assign first_discard = first && !beat.cfg && ((rewind_blocked && !rewind_ends) || lookup_waiting);
   assign first_store   = first && !beat.cfg && !first_discard;
   assign storing       = first ? first_store : !packet_discard;
   assign last          = beat.last;
@@ -694,6 +705,9 @@ module rpb_ingress
   logic [QPS-1:0] tail_clear_select;
   logic [QPS-1:0] unsent_set_select;
   logic [QPS-1:0] unsent_clear_select;
+  logic [QPS-1:0] waiting;
+  logic [QPS-1:0] waiting_set_select;
+  logic [QPS-1:0] waiting_clear_select;
   logic           sent_linking;
   logic           sent_cleared;
 
@@ -758,11 +772,13 @@ module rpb_ingress
       retire_clear        <= 1'b0;
       sent_clear          <= 1'b0;
       rewind_unsent_clear <= 1'b0;
+      wait_set            <= 1'b0;
     end else begin
       update_valid        <= consume && storing && last;
       retire_clear        <= retire_valid && retire_last;
       sent_clear          <= sent_cleared;
       rewind_unsent_clear <= rewind_accept;
+      wait_set            <= wait_accept;
     end
   end
 
@@ -773,6 +789,7 @@ module rpb_ingress
     retire_clear_qp  <= retire_qp;
     sent_clear_qp    <= sent_qp_q;
     rewind_unsent_qp <= rewind_qp;
+    wait_set_qp      <= rewind_qp;
   end
 
   always_comb begin
@@ -790,6 +807,31 @@ module rpb_ingress
     end
     if (rewind_unsent_clear) begin
       unsent_clear_select[rewind_unsent_qp] = 1'b1;
+    end
+  end
+
+  // QPs whose refetch waits for a rewind entry
+  always_comb begin
+    waiting_set_select   = '0;
+    waiting_clear_select = '0;
+    waiting_set_select[wait_set_qp]        = wait_set;
+    waiting_clear_select[rewind_unsent_qp] = rewind_unsent_clear;
+  end
+
+  logic waiting_clock;
+
+  rpb_clock_gate u_waiting_gate (
+    .clock       (clock),
+    .enable      (wait_set || rewind_unsent_clear || !reset_n),
+    .test_enable (scan_en),
+    .gated_clock (waiting_clock)
+  );
+
+  always_ff @(posedge waiting_clock) begin
+    if (!reset_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= (waiting & ~waiting_clear_select) | waiting_set_select;
     end
   end
 
@@ -839,6 +881,7 @@ module rpb_ingress
       entry_next[q].tail       = tail[q];
       entry_next[q].tail_valid = (tail_valid[q] && !tail_clear_select[q]) || tail_select[q];
       entry_next[q].unsent     = (unsent[q] && !unsent_clear_select[q]) || unsent_set_select[q];
+      entry_next[q].waiting    = (waiting[q] && !waiting_clear_select[q]) || waiting_set_select[q];
     end
   end
 
@@ -879,7 +922,8 @@ module rpb_ingress
   end
 
   always_ff @(posedge clock) begin
-    entry_copy <= '{tail: lookup_tail, tail_valid: lookup_tail_valid, unsent: lookup_unsent};
+    entry_copy <= '{tail: lookup_tail, tail_valid: lookup_tail_valid, unsent: lookup_unsent,
+                    waiting: lookup_waiting};
   end
 
   // Backlog of unsent pages
@@ -913,7 +957,8 @@ module rpb_ingress
     check_entry = '0;
     for (int q = 0; q < QPS; q++) begin
       if (lookup_qp == qp_t'(q)) begin
-        check_entry = '{tail: tail[q], tail_valid: tail_valid[q], unsent: unsent[q]};
+        check_entry = '{tail: tail[q], tail_valid: tail_valid[q], unsent: unsent[q],
+                        waiting: waiting[q]};
       end
     end
     for (int r = 0; r < REWINDS; r++) begin
@@ -927,7 +972,8 @@ module rpb_ingress
       reset_seen <= 1'b1;
     end
     if (reset_seen && reset_n === 1'b1 && beat_valid === 1'b1) begin
-      assert (lookup_entry.tail_valid == check_entry.tail_valid && lookup_entry.unsent == check_entry.unsent)
+      assert (lookup_entry.tail_valid == check_entry.tail_valid && lookup_entry.unsent == check_entry.unsent
+              && lookup_entry.waiting == check_entry.waiting)
         else $error("rpb_ingress: flags of QP %0d looked up wrong", lookup_qp);
       if (check_entry.tail_valid) begin
         assert (lookup_entry.tail == check_entry.tail)

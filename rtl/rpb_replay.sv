@@ -24,12 +24,14 @@ module rpb_replay
   input  logic                  request_fast,
   output logic                  flush_request_valid,
   output qp_t                   flush_request_qp,
+  output logic                  flush_request_trim,
   input  logic                  flush_request_ready,
   input  logic                  flush_done,
   output qp_t                   quiet_qp,
   input  logic                  quiet,
   input  logic                  ack_write_valid,
   input  qp_t                   ack_write_qp,
+  input  logic                  ack_write_trim,
   input  logic                  pass_write_valid,
   input  qp_t                   pass_write_qp,
   input  logic [10:0]           pass_write_next_low,
@@ -54,6 +56,8 @@ module rpb_replay
   output qp_t                   rewind_qp,
   output psn_t                  rewind_psn,
   input  logic                  rewind_accept,
+  input  logic                  rewind_full,
+  input  logic                  wait_accept,
   output logic                  sent_pages_valid,
   output logic [4:0]            sent_pages,
 
@@ -1054,15 +1058,21 @@ module rpb_replay
   desc_t      notify_desc_q;
   logic       notify_write;
   logic       writeback;
+  logic       base_try;
   logic       commit_try;
   logic       commit;
   logic       commit_q;
+  logic       trim_try;
+  logic       trim;
+  logic       trim_q;
+  logic       serving_trimmed;
   logic       request_at_commit;
   /* verilator lint_off UNUSEDSIGNAL */
   record_t    head_record;
   /* verilator lint_on UNUSEDSIGNAL */
   logic       head_match;
   logic       ack_write_seen;
+  logic       ack_write_trim_q;
   qp_t        ack_write_qp_q;
   logic       ack_write_here;
 
@@ -1180,13 +1190,20 @@ module rpb_replay
 
   // Refetch: head record, then the rewind, the request and the flush at once
   assign quiet_qp   = quiet_port;
-  assign commit_try = ctl == CTL_COMMIT && !request_held && !dirty && !ack_write_here && quiet
-                   && !dma_in_reset
+  assign base_try   = ctl == CTL_COMMIT && !dirty && !ack_write_here && quiet
                    && flush_request_ready && head_match;
-  assign rewind_valid = commit_try;
+  assign commit_try = base_try && !request_held && !dma_in_reset;
+  assign rewind_valid = commit_try || trim_try;
   assign rewind_qp    = serving_qp_q;
   assign rewind_psn   = head_record.psn;
   assign commit       = commit_try && rewind_accept;
+
+  // With every rewind entry in use, the QP is trimmed while it waits: the
+  // ACK/NAK unit retires all of its packets but the head, and ingress
+  // discards its new ones. Otherwise they would hold the ring places, pages
+  // and backlog that the resends ending the other rewinds need.
+  assign trim_try = base_try && !serving_trimmed && rewind_full;
+  assign trim     = trim_try && wait_accept;
 
   // The request waits beside the engine until the flush walk's last write,
   // so a resent packet never meets the old descriptors of its QP. The
@@ -1201,8 +1218,10 @@ module rpb_replay
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       commit_q <= 1'b0;
+      trim_q   <= 1'b0;
     end else begin
       commit_q <= commit;
+      trim_q   <= trim;
     end
     request_at_commit <= request_here;
   end
@@ -1234,8 +1253,9 @@ module rpb_replay
   assign refetch_valid           = request_held && flushed;
   assign refetch_request         = request_saved;
   assign refetch_issued          = refetch_valid && refetch_ready;
-  assign flush_request_valid     = commit;
+  assign flush_request_valid     = commit || trim;
   assign flush_request_qp        = serving_qp_q;
+  assign flush_request_trim      = trim;
 
   // The head record is registered with its check a cycle before the commit,
   // because the commit clears bits in every QP bitmap and loads the request.
@@ -1256,16 +1276,18 @@ module rpb_replay
     end else begin
       ack_write_seen <= ack_write_valid;
     end
-    ack_write_qp_q <= ack_write_qp;
+    ack_write_qp_q    <= ack_write_qp;
+    ack_write_trim_q  <= ack_write_trim;
   end
 
   assign ack_write_here = ack_write_seen && ack_write_qp_q == serving_qp_q;
 
+  // The write of a trim leaves the QP's refetch pending
   logic [QPS-1:0] ack_written;
 
   always_comb begin
     ack_written = '0;
-    ack_written[ack_write_qp_q] = ack_write_seen;
+    ack_written[ack_write_qp_q] = ack_write_seen && !ack_write_trim_q;
   end
 
   // Work bits
@@ -1313,6 +1335,10 @@ module rpb_replay
       if (!request_at_commit) begin
         replay_clear[serving_qp_q] = 1'b1;
       end
+    end
+    if (trim_q) begin
+      work_clear[serving_qp_q]   = 1'b1;
+      replay_clear[serving_qp_q] = 1'b1;
     end
     if (stop_refetch || (verify && verify_bad && verify_evicted)) begin
       refetch_set[serving_qp_q] = 1'b1;
@@ -1471,7 +1497,8 @@ module rpb_replay
       restart_head_valid <= request_head_valid;
     end
     if (ctl == CTL_DECIDE) begin
-      record_una <= qp_read_data.una;
+      record_una      <= qp_read_data.una;
+      serving_trimmed <= qp_read_data.state == QP_STATE_REWIND;
     end
   end
 
@@ -1526,7 +1553,7 @@ module rpb_replay
       // At the end of a chain whose last packet is retired, or at a reload
       // past a retired packet other than the cursor's own, CURSOR can name a
       // new head announced during the service, so it is kept.
-      if (commit || (chain_done && flag_live && !notify_held && !notify_now_local)
+      if (commit || trim || (chain_done && flag_live && !notify_held && !notify_now_local)
           || (stop_reload && cursor == p_desc)
           || (verify && verify_bad && !verify_evicted) || (restart_now && !restart_head_valid)) begin
         cursor_valid <= 1'b0;

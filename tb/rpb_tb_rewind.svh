@@ -13,18 +13,20 @@
   endtask
 
   // Ten QPs with two one-page packets each, sent, the ten first packets then
-  // evicted by a filler. A NAK of each head gives eight rewinds and two
-  // pending refetches. ACKs of the two pending QPs' heads leave their new
-  // heads intact, so neither may be refetched, and each is sent again from
-  // its new head once the engine comes back to it.
+  // evicted by a filler. A NAK of each head gives eight rewinds, and the two
+  // QPs left wait for an entry, as in a rewind. ACKs of their heads are
+  // dropped and counted, and once the resends free the table each is
+  // refetched from its first packet.
   task automatic pending_head_acked();
-    rpb_packet second[10];
-    int        pending[$];
-    int        requests;
+    rpb_packet   first[10];
+    rpb_packet   second[10];
+    int          pending[$];
+    int          requests;
+    logic [31:0] dropped;
     peer_silent[203] = 1'b1;
     for (int q = 160; q < 170; q++) begin
       peer_silent[q] = 1'b1;
-      void'(queue_packet(8'(q), 128));
+      first[q - 160] = queue_packet(8'(q), 128);
     end
     for (int q = 160; q < 170; q++)
       second[q - 160] = queue_packet(8'(q), 128);
@@ -49,9 +51,15 @@
                       model.rewinds_seen - requests));
 
     // ACKs of the pending heads, then the resends that free the table
+    config_read(REG_DROPPED_ACKS, 1'b1);
+    dropped = model.last_value(REG_DROPPED_ACKS);
     foreach (pending[i])
       push_raw({30'd0, ACK_TYPE, 8'(pending[i]), psn_add(second[pending[i] - 160].psn, -1)});
     cycles(300);
+    config_read(REG_DROPPED_ACKS, 1'b1);
+    require(model.last_value(REG_DROPPED_ACKS) == dropped + 32'(pending.size()),
+            $sformatf("ACKs of the %0d waiting QPs' heads dropped and counted, DROPPED_ACKS %0d to %0d",
+                      pending.size(), dropped, model.last_value(REG_DROPPED_ACKS)));
     host_auto = 1'b1;
     for (int i = 0; i < 4000 && model.rewinds_active > 0; i++)
       cycles(1);
@@ -59,12 +67,10 @@
     foreach (pending[i]) begin
       int q;
       q = pending[i];
-      require(!model.qps[q].have_request,
-              $sformatf("no refetch of QP %0d once an ACK made its head PSN %h intact, saw one for %h",
-                        q, second[q - 160].psn, model.qps[q].last_request[31:8]));
-      require(second[q - 160].sends == 2,
-              $sformatf("QP %0d sent again from its new head PSN %h, sent %0d times", q,
-                        second[q - 160].psn, second[q - 160].sends));
+      require(model.qps[q].have_request && model.qps[q].last_request[31:8] == first[q - 160].psn,
+              $sformatf("QP %0d refetched from its first packet PSN %h once the table frees, saw %s %h",
+                        q, first[q - 160].psn, model.qps[q].have_request ? "a request for" : "none,",
+                        model.qps[q].last_request[31:8]));
     end
     for (int q = 160; q < 170; q++) begin
       peer_silent[q] = 1'b0;
