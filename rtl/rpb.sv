@@ -351,6 +351,7 @@ module rpb
   logic                  flush_request_valid;
   qp_t                   flush_request_qp;
   logic                  flush_request_trim;
+  logic                  flush_request_single;
   logic                  flush_request_ready;
   logic                  flush_done;
 
@@ -704,6 +705,7 @@ module rpb
     .flush_request_valid (flush_request_valid),
     .flush_request_qp    (flush_request_qp),
     .flush_request_trim  (flush_request_trim),
+    .flush_request_single (flush_request_single),
     .flush_request_ready (flush_request_ready),
     .flush_done          (flush_done),
     .quiet_qp            (quiet_qp),
@@ -726,6 +728,7 @@ module rpb
     .flush_request_valid (flush_request_valid),
     .flush_request_qp    (flush_request_qp),
     .flush_request_trim  (flush_request_trim),
+    .flush_request_single (flush_request_single),
     .flush_request_ready (flush_request_ready),
     .flush_done          (flush_done),
     .quiet_qp            (quiet_qp),

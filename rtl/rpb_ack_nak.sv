@@ -96,6 +96,7 @@ module rpb_ack_nak
   input  logic        flush_request_valid,
   input  qp_t         flush_request_qp,
   input  logic        flush_request_trim,
+  input  logic        flush_request_single,
   output logic        flush_request_ready,
   output logic        flush_done,
   input  qp_t         quiet_qp,
@@ -211,6 +212,7 @@ module rpb_ack_nak
   logic flush_held;
   qp_t  flush_qp;
   logic flush_trim;
+  logic flush_single;
   logic flush_pop;
 
   assign flush_request_ready = !flush_held;
@@ -228,7 +230,8 @@ module rpb_ack_nak
   always_ff @(posedge clock) begin
     if (flush_request_valid && !flush_held) begin
       flush_qp   <= flush_request_qp;
-      flush_trim <= flush_request_trim;
+      flush_trim   <= flush_request_trim;
+      flush_single <= flush_request_single;
     end
   end
 
@@ -421,6 +424,7 @@ module rpb_ack_nak
   logic [10:0] f_psn_next;
   logic       f_fast;
   logic       f_trim;
+  logic       f_single;
   logic       walker_request;
   desc_t      end_head;
   logic       end_head_valid;
@@ -438,6 +442,7 @@ module rpb_ack_nak
       f_op       <= select_op;
       f_psn_next <= select_op.psn[10:0] + 11'd1;
       f_trim     <= flush_held && flush_trim;
+      f_single   <= flush_held && flush_single;
     end
   end
 
@@ -479,7 +484,7 @@ module rpb_ack_nak
   // request's fields, and the later rewind of a trimmed QP retires that head
   // alone. Its head's next flag is stale, so it must not be followed.
   assign rewind_push = f_valid && f_op.kind == OP_REWIND;
-  assign rewind_job  = '{qp: f_op.qp, walk_all: f_record.state != QP_STATE_REWIND, count: 11'd1,
+  assign rewind_job  = '{qp: f_op.qp, walk_all: !f_single, count: 11'd1,
                          head: f_record.head, head_valid: f_record.head_valid, head_given: 1'b0,
                          una: f_record.una, retry: 3'd0, state: QP_STATE_REWIND, write: 1'b1,
                          replay: 1'b0, flush_event: 1'b0, trim: f_trim};

@@ -413,6 +413,10 @@ module rpb_ingress
   logic                 first_cfg;
   logic                 first_discard;
   logic                 first_store;
+  logic                 first_waiting;
+  logic                 storing_before_wait;
+  logic                 store_beat_before_wait;
+  logic                 new_page_before_wait;
   logic                 storing;
   logic                 passing;
   logic [7:0]           index;
@@ -432,9 +436,15 @@ module rpb_ingress
 
   assign first         = !in_packet;
   assign first_cfg     = first && beat.cfg;
+  assign first_waiting = first && !beat.cfg && !(rewind_blocked && !rewind_ends) && lookup_waiting;
   assign first_discard = first && !beat.cfg && ((rewind_blocked && !rewind_ends) || lookup_waiting);
   assign first_store   = first && !beat.cfg && !first_discard;
   assign storing       = first ? first_store : !packet_discard;
+
+  // Storing as decided before the waiting flag, which is looked up late. A
+  // beat of a waiting QP needs no resource, so the flag joins the handshake
+  // at its end.
+  assign storing_before_wait = first ? !beat.cfg && !(rewind_blocked && !rewind_ends) : !packet_discard;
   assign last          = beat.last;
   assign index         = first ? 8'd0 : beat_index;
 
@@ -442,6 +452,9 @@ module rpb_ingress
   // always within the length, which keeps the length decode off this path.
   assign store_beat = storing && (first || beat_index < packet_beats);
   assign new_page   = store_beat && index[2:0] == 3'd0;
+
+  assign store_beat_before_wait = storing_before_wait && (first || beat_index < packet_beats);
+  assign new_page_before_wait   = store_beat_before_wait && index[2:0] == 3'd0;
 
   // A QP that the replay engine has work for or is serving does not pass
   assign pending_qp    = beat.qp;
@@ -461,21 +474,23 @@ module rpb_ingress
                        && notify_ready
                        && pass_write_ready;
 
-  assign resources = (!new_page || page_ready)
-                  && (!new_page || index == 8'd0 || link_write_ready)
-                  && (!first_store || (!ring_full && !backlog_over))
-                  && (!(storing && last) || last_resources);
+  assign resources = (!new_page_before_wait || page_ready)
+                  && (!new_page_before_wait || index == 8'd0 || link_write_ready)
+                  && (!(first && storing_before_wait) || (!ring_full && !backlog_over))
+                  && (!(storing_before_wait && last) || last_resources);
 
   // A new head also needs room in the ACK/NAK unit. The looked-up tail valid
   // bit is the latest term, so it joins the handshakes last.
   logic head_block;
+  logic beat_ok_stored;
 
-  assign head_block = storing && last && !head_ready && head_new;
+  assign head_block = storing_before_wait && last && !head_ready && head_new;
 
-  assign beat_ok = beat_valid && !clearing
-                && (first_cfg ? config_ready : 1'b1)
-                && (storing ? resources : 1'b1)
-                && !head_block;
+  assign beat_ok_stored = beat_valid && !clearing
+                       && (first_cfg ? config_ready : 1'b1)
+                       && (storing_before_wait ? resources : 1'b1)
+                       && !head_block;
+  assign beat_ok = beat_ok_stored || (beat_valid && !clearing && first_waiting);
 
   // Pass-through is offered only for a first beat that can go now. The
   // arbiter grants it exactly when its port is free for pass-through.
@@ -584,7 +599,10 @@ module rpb_ingress
   // The retire walk waits in the cycle that a last beat of the same QP links.
   // A last beat that waits for a descriptor or a page must not hold it, or
   // a full ring would never drain.
-  assign linking_valid = consume && storing && last;
+  // A waiting QP's last beat that would have been stored also holds the
+  // walk for its cycle, which keeps the late flag off this path.
+  assign linking_valid = beat_ok_stored && (!store_beat_before_wait || store_write_ready) && !pass_wait
+                      && storing_before_wait && last;
   assign linking_qp    = lookup_qp;
 
   assign pin_valid = in_packet && !packet_discard;

@@ -25,6 +25,7 @@ module rpb_replay
   output logic                  flush_request_valid,
   output qp_t                   flush_request_qp,
   output logic                  flush_request_trim,
+  output logic                  flush_request_single,
   input  logic                  flush_request_ready,
   input  logic                  flush_done,
   output qp_t                   quiet_qp,
@@ -1256,6 +1257,7 @@ module rpb_replay
   assign flush_request_valid     = commit || trim;
   assign flush_request_qp        = serving_qp_q;
   assign flush_request_trim      = trim;
+  assign flush_request_single    = serving_trimmed;
 
   // The head record is registered with its check a cycle before the commit,
   // because the commit clears bits in every QP bitmap and loads the request.
