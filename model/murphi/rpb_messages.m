@@ -247,15 +247,67 @@ begin
   end;
 end;
 
--- The ring head moves past every descriptor with live and pages clear.
+-- Ring places
+function ring_tail() : desc_t;
+begin
+  return (ring_head + ring_count) % DESCS;
+end;
+
+function in_ring(d : desc_t) : boolean;
+begin
+  return (d + DESCS - ring_head) % DESCS < ring_count;
+end;
+
+-- A free place lies between the tail and the head's lap.
+function free_ahead() : boolean;
+begin
+  for i : 0..DESCS-1 do
+    if i >= ring_count & !desc[(ring_head + i) % DESCS].live then return true; end;
+  end;
+  return false;
+end;
+
+function ring_holes() : boolean;
+begin
+  for i : 0..DESCS-1 do
+    if i < ring_count & !desc[(ring_head + i) % DESCS].live then return true; end;
+  end;
+  return false;
+end;
+
+function ring_blocked() : boolean;
+begin
+  return ring_count = DESCS | (desc[ring_tail()].live & !free_ahead());
+end;
+
+-- A blocked ring with free places behind a head that holds pages asks for
+-- an eviction while every rewind entry is in use.
+function ring_evict() : boolean;
+begin
+  return rewinds = REWIND_SLOTS & ring_count > 0 & desc[ring_head].pages
+         & ring_blocked() & ring_holes();
+end;
+
+-- The ring head moves past every descriptor whose pages are gone, so an
+-- evicted descriptor leaves the ring while it is still live.
 procedure ring_advance();
 begin
   for i : 1..DESCS do
-    if ring_count > 0 & !desc[ring_head].live & !desc[ring_head].pages then
-      clear_desc(ring_head);
+    if ring_count > 0 & !desc[ring_head].pages then
+      if !desc[ring_head].live then
+        clear_desc(ring_head);
+      end;
       ring_head := (ring_head + 1) % DESCS;
       ring_count := ring_count - 1;
     end;
+  end;
+end;
+
+-- A retired descriptor outside the ring is a free place.
+procedure release(d : desc_t);
+begin
+  if !desc[d].live & !desc[d].pages & !in_ring(d) then
+    clear_desc(d);
   end;
 end;
 
@@ -286,6 +338,7 @@ begin
     undefine qp[q].head;
   end;
   qp[q].una := plus(qp[q].una, 1);
+  release(d);
 end;
 
 procedure set_newest(q : qp_t; p : psn_t);
@@ -430,13 +483,18 @@ end;
 -- Ingress
 -- ----------------------------------------------------------------------------
 
+function packets_of(q : qp_t) : 0..PSN_MOD;
+begin
+  return (q = 0 ? PACKETS : OTHER_PACKETS);
+end;
+
 -- The transport engine offers the next PSN of a QP within its window.
 ruleset q : qp_t; n : npages_t do
   rule "ingress first beat"
     !in_busy
     & (minus(qp[q].host_next, qp[q].receive_next) < HOST_WINDOW
-       | minus(qp[q].receive_next, qp[q].host_next) <= PACKETS)
-    & minus(qp[q].host_next, FIRST_PSN) < (q = 0 ? PACKETS : OTHER_PACKETS)
+       | minus(qp[q].receive_next, qp[q].host_next) <= packets_of(q))
+    & minus(qp[q].host_next, FIRST_PSN) < packets_of(q)
   ==>
   var p : psn_t;
       d : desc_t;
@@ -450,7 +508,8 @@ ruleset q : qp_t; n : npages_t do
     end;
 
     -- Descriptor and first page
-    if ring_count = DESCS | free_page_count() = 0 then
+    d := ring_tail();
+    if ring_count = DESCS | desc[d].live | free_page_count() = 0 then
       return;
     end;
     in_ends := qp[q].filter;
@@ -464,7 +523,6 @@ ruleset q : qp_t; n : npages_t do
     qp[q].expect := plus(p, 1);
     qp[q].host_next := plus(p, 1);
 
-    d := (ring_head + ring_count) % DESCS;
     assert !(rp_state != RP_IDLE & rp_desc = d) "descriptor reused while the replay engine holds it";
     assert !desc[d].live & !desc[d].pages "descriptor reused while live or holding pages";
     for x : page_t do
@@ -577,6 +635,13 @@ end;
 -- Ring head, reclaim and eviction walks
 -- ----------------------------------------------------------------------------
 
+-- A live descriptor that the head has passed comes round to the head again.
+rule "ring tail steps over a live descriptor"
+  ring_count < DESCS & desc[ring_tail()].live & free_ahead()
+==>
+begin
+  ring_count := ring_count + 1;
+end;
 
 rule "reclaim walk start"
   walk = IDLE & reclaim_count > 0 & !pinned(reclaim[0])
@@ -598,10 +663,10 @@ begin
   ring_advance();
 end;
 
--- No page is free and ingress needs one: evict the oldest unpinned
+-- No page is free, or the ring is blocked: evict the oldest unpinned
 -- descriptor that is live and holds pages.
 rule "eviction walk start"
-  walk = IDLE & free_page_count() = 0 & in_busy
+  walk = IDLE & (free_page_count() = 0 | ring_evict())
 ==>
 var d : desc_t;
 begin
