@@ -15,10 +15,28 @@ and fails unless each gives its counterexample.
 The message model (``model/murphi/rpb_messages.m``) holds the units as
 separate actors that move one step at a time: ingress with its tail,
 unsent flag and rewind filter, the ACK/NAK unit, the replay engine, the
-reclaim and eviction walks of the page-link unit, the egress arbiter, the
-refetch FIFO with its DMA side and reset, the transport engine and the
-receiver. Any interleaving of their steps is explored. A step that finds a
-unit in a state where it does not expect that step fails an assertion.
+reclaim and eviction walks of the page-link unit, the age ring, the egress
+arbiter, the refetch FIFO with its DMA side and reset, the transport engine
+and the receiver. Any interleaving of their steps is explored. A step that
+finds a unit in a state where it does not expect that step fails an
+assertion.
+
+The age ring follows the descriptor table of the specification. The head
+passes every descriptor whose pages are gone, evicted ones included, and
+the tail steps over a live descriptor only while a free place lies ahead
+before the head's lap. An eviction starts whenever no page is free, and
+also while the ring is blocked, free places lie behind a head that holds
+pages and the rewind entry is in use.
+
+A QP whose refetch finds the rewind entry in use is trimmed. The replay
+engine sets ``STATE`` to rewind and ingress discards every packet of the
+QP from then on. At the QP's next packet boundary on ingress, the ACK/NAK
+unit retires every descriptor of the QP except its head, whose record holds
+the request's fields. The refetch stays pending, and when the entry frees,
+the QP is entered with the head's PSN and the head is retired by the
+rewind as usual. A QP whose refetch waits only for the refetch FIFO or a
+DMA reset is not trimmed, and there an ACK that retires packets turns the
+pending refetch into a replay from the new ``una``.
 
 The pipeline model (``model/murphi/rpb_pipeline.m``) advances the ACK/NAK
 unit, the replay engine, ingress and the reclaim queue together, one core
@@ -40,13 +58,14 @@ Run                 QPs   Descr. Pages Packets  PSN              DMA reset
 =================== ===== ====== ===== ======== ================ ===========
 messages_two_qp     2     3      4     1 + 1    modulo 8, from 6 yes
 messages_one_qp     1     3      4     2        modulo 8, from 6 no
+messages_waiting    2     2      1     2 + 2    modulo 8, from 6 yes
 pipeline            1     3      none  3        modulo 8, from 6 no
 =================== ===== ====== ===== ======== ================ ===========
 
-Packets are one or two pages in the message model and one or two beats in
-the pipeline model. The packet count is the number of PSNs that the
-transport engine sends on each QP, although a rewind makes it send some of
-them again. Starting at PSN 6 makes every run cross the wrap from 7 to 0,
+Packets are one or two pages in the message model (one page in the
+waiting run) and one or two beats in the pipeline model. The packet count
+is the number of PSNs that the transport engine sends on each QP, although
+a rewind makes it send some of them again. Starting at PSN 6 makes every run cross the wrap from 7 to 0,
 so all comparisons use serial arithmetic modulo 8. The transport engine
 keeps at most two PSNs beyond the receiver. The rewind table has one entry
 and the refetch FIFO one request, so both fill with two QPs.
@@ -56,6 +75,15 @@ and two-page packets, a passed packet that holds the egress port and waits
 for its second page can meet a replay that has pinned a two-page packet and
 waits for the port, with no page left to evict. The block cannot reach
 this, because the pinned descriptors hold at most 32 of its 256 pages.
+
+The waiting run is the smallest in which the packets of a QP whose refetch
+waits for the rewind entry can hold every ring place while the other QP is
+in rewind. The waiting QP must keep an evicted packet and a later one in
+the two ring places, so the run has two places and two packets on each
+QP. With a single page, every stored packet that is not pinned is evicted
+as soon as it is stored, so refetches are frequent and no packet holds the
+ring's head for long (section 5). One-page packets cannot meet the false
+deadlock of the three-page store.
 
 1.2 Properties
 --------------
@@ -78,8 +106,10 @@ Data              Every page that a replay reads holds the QP and PSN of the
 Order             Each frame of a QP is the PSN after the previous frame or
                   a restart at ``una``. Ingress sees each QP's PSNs in
                   sequence except at the end of a rewind.
-Window            ``newest`` never lies more than three PSNs beyond
-                  ``una``, and ``una`` never passes the receiver.
+Window            ``newest`` never lies more PSNs beyond ``una`` than there
+                  are descriptors, and ``una`` never passes the receiver.
+Trim              A trimmed QP keeps exactly its head, linked to nothing,
+                  with ``STATE`` at rewind and its refetch pending.
 Progress          From every state, a state is reachable in which every
                   descriptor is retired, every page free and every rewind
                   ended (liveness, so under fair ACKs and host resends).
@@ -93,13 +123,23 @@ The table gives the runs of ``make model`` on this machine.
 =================== ============ ========= ==========
 Run                 States       Time      Result
 =================== ============ ========= ==========
-messages_two_qp     319,746      14 s      no error
-messages_one_qp     1,974,044    127 s     no error
-pipeline            45,674       7 s       no error
+messages_two_qp     1,744,910    57 s      no error
+messages_one_qp     4,303,204    166 s     no error
+messages_waiting    979,950      24 s      no error
+pipeline            45,674       4 s       no error
 =================== ============ ========= ==========
 
+The two earlier message runs gave 319,746 and 1,974,044 states before the
+age ring and the eviction start took the rules of the specification. The
+growth comes almost entirely from evictions that now start while ingress
+is idle. The waiting run with three
+ring places and otherwise the same sizes gives 6,078,766 states in 162 s
+and no error, but it cannot reach C15, because each QP would then need
+three packets. It is not part of ``make model``.
+
 ``make model-variants`` gives a counterexample for every rule in its list,
-each in under two seconds except the liveness case (about 30 s).
+each in under two seconds except the two liveness cases (about 140 s for
+``RULE_REWIND_CLEARS`` and 20 s for ``RULE_WAITING_TRIMS``).
 
 3. Counterexamples
 ==================
@@ -121,11 +161,11 @@ C1. Replay of a packet under eviction (``RULE_EVICT_MARKS_FIRST``).
   descriptor that an ACK retires while the walk still frees its pages.
 
 C2. Reclaim of a reused index (``RULE_RETIRE_SKIPS_EVICTED``).
-  QP 0 PSN 6 is evicted. An ACK retires it and queues it for reclaim. The
-  ring head passes it at once (``live`` and ``pages`` clear), a new packet
-  takes the index, and an ACK of that packet queues the index again. The
-  reclaim walk of the first entry would free the new packet's pages. Fix:
-  the retire walk does not queue a descriptor that is evicted or under an
+  QP 0 PSN 6 is evicted, and the ring head passes it. An ACK retires it and
+  queues it for reclaim, a new packet takes the index, and an ACK of that
+  packet queues the index again. The reclaim walk of the first entry would
+  free the new packet's pages, and the reclaim queue overflows. Fix: the
+  retire walk does not queue a descriptor that is evicted or under an
   eviction walk.
 
 C3. Packet lost after a rewind (``RULE_REWIND_CLEARS``).
@@ -185,6 +225,18 @@ C9. End of chain against a new tail (``RULE_END_BY_TAIL_CHECK``).
   same fault: ingress announces every stored packet, so e writes ``CURSOR``
   and the work bit after the chain has ended at d. The testbench's pinned
   run offers e at 16 offsets around that end.
+
+The waiting run gives the counterexample below.
+
+C15. Stored packets of a waiting QP hold the ring (``RULE_WAITING_TRIMS``).
+  QP 0 is rewound to PSN 6 once, and its resend is lost and evicted. QP 1
+  sends 6, which is lost and evicted as well. NAKs of 6 on both QPs make
+  the replay engine find both packets evicted. QP 1 takes the rewind entry,
+  and QP 0 keeps its refetch pending. QP 0 then stores 7, which is evicted
+  in turn. Both ring places hold a live descriptor of QP 0, so the resend of
+  QP 1 PSN 6 is never taken, the entry never frees and no ACK of QP 0 can
+  arrive. Fix: the QP is trimmed to its head when its refetch finds every
+  rewind entry in use.
 
 3.2 Pipeline model
 ------------------
@@ -248,8 +300,46 @@ The models had to fix these points, which the specification leaves open.
   clears a pending refetch, since the replay finds the eviction again.
 * A timeout is a replay request from the head. Its retry count is not
   modeled.
+* The trim is decided by the replay engine in the step in which it finds
+  the rewind entry in use. ``STATE`` and the discard of ingress take effect
+  in that step, as for a rewind, so no ACK can retire packets or turn the
+  refetch into a replay between the decision and the retire walk. The walk
+  then waits for the QP's packet boundary on ingress, so a packet that was
+  coming in is linked and retired with the others.
+* A trimmed QP is not trimmed again, and only a free rewind entry, room in
+  the refetch FIFO and a DMA side out of reset let it enter the table. The
+  trim clears the QP's unsent flag, cursor and work bit, because nothing
+  of the QP is sent until its rewind ends.
+* Only an ACK that retires packets turns a pending refetch into a replay.
+  A NAK does so through its own replay request. A refetch is set only on a
+  QP with a valid head, and the ACK that retires the head clears it, so the
+  new head of a QP with a pending refetch does not occur in the model.
+* The transport engine resends up to as many PSNs behind the receiver as
+  its QP has packets. The model first used the packet count of QP 0 for
+  both QPs, which stopped QP 1's resends once it had more packets.
 
-5. Limits
+5. Open Points
+==============
+
+The waiting run with two pages instead of one, and one packet on QP 0,
+fails the liveness check with ``RULE_WAITING_TRIMS`` set, in about 50 s.
+The trace involves no waiting QP. QP 1 sends 6 and 7, and both are
+received. Packet 6 is evicted, a timeout finds it evicted, and QP 1 is
+rewound to 6. The resend of 6 ends the rewind and is stored at the ring's
+head. QP 0 then stores 6 behind it, and an ACK retires that packet. The
+ring is now full with a retired place behind the resent packet, which
+holds its page. The receiver acknowledges 7, which lies beyond ``newest``
+(6) and is dropped, and the resend of 7 needs a ring place. No rewind
+entry is in use, so the blocked ring asks for no eviction.
+
+In the block this is a hold of the whole port, not a loss. It lasts until
+QP 1 reaches its retry limit and is flushed, and the flush is left out of
+the models. With the ring's eviction not tied to the rewind entries, the
+same run gives no error (1,810,528 states). The block reaches this case
+only if the ring fills behind a resent packet before the next resend of
+its QP is taken.
+
+6. Limits
 =========
 
 The models leave out the points below, which the testbench covers.
@@ -262,9 +352,16 @@ The models leave out the points below, which the testbench covers.
   queues and the page allocator's ready queue. Pages are taken lowest first.
 * The 32-packet limit per QP, which is a free choice to move on whenever
   another QP waits.
-* The full rewind table and FIFO depth, which are one entry each.
+* The full rewind table and FIFO depth, which are one entry each. The
+  refetch request register beside the replay engine is not modeled, so a
+  refetch that waits for the FIFO waits at the engine.
+* The unsent page backlog and ``BACKLOG_LIMIT``. The waiting run reaches
+  C15 through the ring alone.
+* The count of discarded packets and of dropped ACKs.
 * In the pipeline model: a second QP, pass-through, pages (only the
   ``pages`` flag), and the eviction walk, which is one step that clears the
   flag of the oldest unpinned packet. The cursor is kept in engine flops.
+  Its ring head passes only retired descriptors that hold no pages, which
+  is stricter than the specification.
 * The larger sizes at which C7 to C9 were found, because they run past the
   300 s limit.

@@ -12,8 +12,10 @@ MODEL_LIMIT   := 300
 
 # Each run is a model file with its sizes. The one-QP run of the message
 # model takes two packets on one QP and leaves the DMA resets to the
-# two-QP run, to stay within the time limit.
-MODEL_RUNS := messages_two_qp messages_one_qp pipeline
+# two-QP run, to stay within the time limit. The waiting run has two ring
+# places and one page, so that the packets of a QP whose refetch waits for
+# the rewind entry can fill the ring.
+MODEL_RUNS := messages_two_qp messages_one_qp messages_waiting pipeline
 
 messages_two_qp_SRC := rpb_messages.m
 messages_two_qp_SED :=
@@ -21,6 +23,12 @@ messages_one_qp_SRC := rpb_messages.m
 messages_one_qp_SED := -e 's/^  PACKETS *: 1;/  PACKETS      : 2;/' \
                        -e 's/^  OTHER_PACKETS *: 1;/  OTHER_PACKETS : 0;/' \
                        -e 's/^  DMA_RESETS *: true;/  DMA_RESETS   : false;/'
+messages_waiting_SRC := rpb_messages.m
+messages_waiting_SED := -e 's/^  DESCS *: 3;/  DESCS        : 2;/' \
+                        -e 's/^  PAGES *: 4;/  PAGES        : 1;/' \
+                        -e 's/^  MAX_PAGES *: 2;/  MAX_PAGES    : 1;/' \
+                        -e 's/^  PACKETS *: 1;/  PACKETS      : 2;/' \
+                        -e 's/^  OTHER_PACKETS *: 1;/  OTHER_PACKETS : 2;/'
 pipeline_SRC        := rpb_pipeline.m
 pipeline_SED        :=
 
@@ -33,6 +41,7 @@ MODEL_VARIANTS := \
     messages_two_qp-RULE_REWIND_STATE_FIRST \
     messages_two_qp-RULE_RETIRE_SKIPS_EVICTED \
     messages_one_qp-RULE_REFETCH_FROM_HEAD \
+    messages_waiting-RULE_WAITING_TRIMS \
     pipeline-RULE_QP_FORWARDING \
     pipeline-RULE_LINK_INTERLOCK \
     pipeline-RULE_PUSH_AFTER_FLUSH \

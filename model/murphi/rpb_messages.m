@@ -29,6 +29,7 @@ const
   RULE_END_BY_TAIL_CHECK : true;
   RULE_RETIRE_SKIPS_EVICTED : true;
   RULE_YIELD_REPLAYS     : true;
+  RULE_WAITING_TRIMS     : true;
 
 type
   qp_t     : 0..QPS-1;
@@ -42,7 +43,7 @@ type
 
   source_t : enum { NONE, INGRESS, REPLAY };
   walk_t   : enum { IDLE, RECLAIM, EVICT };
-  replay_t : enum { RP_IDLE, RP_GRANT, RP_STREAM, RP_REWIND };
+  replay_t : enum { RP_IDLE, RP_GRANT, RP_STREAM, RP_REWIND, RP_TRIM };
   ack_t    : enum { ACK, NAK };
 
   desc_r : record
@@ -78,6 +79,7 @@ type
     unsent       : boolean;
     filter       : boolean;
     filter_psn   : psn_t;
+    trimmed      : boolean;
     work         : boolean;
     replay       : boolean;
     refetch      : boolean;
@@ -440,6 +442,7 @@ begin
     qp[q].unsent := false;
     qp[q].filter := false;
     undefine qp[q].filter_psn;
+    qp[q].trimmed := false;
     qp[q].work := false;
     qp[q].replay := false;
     qp[q].refetch := false;
@@ -502,7 +505,7 @@ ruleset q : qp_t; n : npages_t do
     p := qp[q].host_next;
 
     -- Rewind filter
-    if qp[q].filter & p != qp[q].filter_psn then
+    if qp[q].trimmed | (qp[q].filter & p != qp[q].filter_psn) then
       qp[q].host_next := plus(p, 1);
       return;
     end;
@@ -736,6 +739,12 @@ ruleset q : qp_t; t : ack_t; age : 0..ACK_AGES-1 do
           for i : 1..DESCS do
             if i <= count then retire_head(q); end;
           end;
+
+          -- A pending refetch becomes a replay from the new una
+          if count > 0 & qp[q].refetch then
+            qp[q].refetch := false;
+            qp[q].replay := true;
+          end;
         end;
       else
         count := minus(p, qp[q].una);
@@ -784,6 +793,7 @@ ruleset q : qp_t do
     elsif qp[q].refetch then
       -- Refetch from the head descriptor, never from the evicted one
       if rf_count < RF_DEPTH & !dma_reset & rewinds < REWIND_SLOTS & qp[q].head_valid then
+        qp[q].trimmed := false;
         rp_state := RP_REWIND;
         rp_desc := qp[q].head;
         if !RULE_REFETCH_FROM_HEAD & qp[q].cursor_valid then
@@ -799,6 +809,12 @@ ruleset q : qp_t do
       elsif !qp[q].head_valid then
         qp[q].refetch := false;
         replay_stop(q);
+      elsif RULE_WAITING_TRIMS & rewinds = REWIND_SLOTS & !qp[q].trimmed then
+        -- Every rewind entry is in use: keep only the head until one frees
+        rp_state := RP_TRIM;
+        rp_desc := qp[q].head;
+        qp[q].rewind := true;
+        qp[q].trimmed := true;
       else
         replay_stop(q);
       end;
@@ -839,6 +855,46 @@ begin
   rf[rf_count].seq := rf_seq;
   rf_seq := (rf_seq + 1) % SEQ_MOD;
   rf_count := rf_count + 1;
+  replay_stop(q);
+  ring_advance();
+end;
+
+-- The ACK/NAK unit retires every descriptor of the QP but its head once
+-- ingress is not inside a packet of it. The refetch stays pending.
+rule "trim registered"
+  rp_state = RP_TRIM & !(in_busy & in_qp = rp_qp)
+==>
+var q : qp_t;
+    h : desc_t;
+    d : desc_t;
+    e : desc_t;
+begin
+  q := rp_qp;
+  h := qp[q].head;
+  assert rp_desc = h & desc[h].live & desc[h].psn = qp[q].una "trim without its head";
+  d := h;
+  for i : 1..DESCS do
+    if desc[d].next_valid then
+      e := desc[d].next;
+      assert desc[e].live & desc[e].qp = q "trim reaches a descriptor of another QP";
+      desc[e].live := false;
+      if !(RULE_RETIRE_SKIPS_EVICTED & evicted(e)) then
+        reclaim[reclaim_count] := e;
+        reclaim_count := reclaim_count + 1;
+      end;
+      if d != h then release(d); end;
+      d := e;
+    end;
+  end;
+  if d != h then release(d); end;
+  desc[h].next_valid := false;
+  undefine desc[h].next;
+  qp[q].tail := h;
+  qp[q].tail_valid := true;
+  qp[q].unsent := false;
+  qp[q].work := false;
+  qp[q].cursor_valid := false;
+  undefine qp[q].cursor;
   replay_stop(q);
   ring_advance();
 end;
@@ -1019,6 +1075,14 @@ invariant "every stored page belongs to a ring descriptor"
     !page[p].free -> exists i : 0..DESCS-1 do
       i < ring_count & (ring_head + i) % DESCS = page[p].owner
     end
+  end;
+
+invariant "trimmed QP keeps only its head"
+  forall q : qp_t do
+    qp[q].trimmed & !(rp_state = RP_TRIM & rp_qp = q)
+    -> qp[q].rewind & qp[q].refetch & !qp[q].filter & qp[q].head_valid
+       & qp[q].tail_valid & qp[q].tail = qp[q].head
+       & !desc[qp[q].head].next_valid
   end;
 
 -- Under fair ACKs every stored packet is retired or handed back, every page
