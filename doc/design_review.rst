@@ -201,6 +201,26 @@ The table lists every finding with its status in the design as it stands.
        before the flush walk, and not in the cycle in which a first beat of
        the QP leaves the beat register.
      - Pipeline model; bench run ``test=rewind_race``
+   * - D5
+     - Eight QPs are in rewind and others wait for an entry. The waiting
+       QPs keep their stored packets and store new ones, which fill the
+       ring or pass ``BACKLOG_LIMIT`` with pages free, so ingress cannot
+       take the resends that would end a rewind and free an entry.
+     - Serious
+     - A QP that finds every entry in use is trimmed: its packets but the
+       head are retired, and its packets on ingress, ACKs, NAKs and
+       timeouts are handled as in a rewind until its entry is written.
+     - Bench runs ``test=waiting_ring``, ``test=waiting_backlog`` and
+       ``test=rewind`` (ACKs of waiting QPs)
+   * - D6
+     - The eviction search steps over a pinned descriptor that holds pages.
+       That descriptor later heads a full ring with eight QPs in rewind, and
+       the ring's eviction request finds the search at the tail with
+       nothing to offer.
+     - Serious
+     - A search that passed a pinned descriptor with pages starts again
+       from the ring's head when it reaches the tail.
+     - Bench run ``test=search_head``
    * - R4
      - A QP is flushed at its retry limit while ingress is still taking a
        4 KB packet of it. The packet's descriptor is not linked yet, so the

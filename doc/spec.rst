@@ -986,14 +986,16 @@ they differ, and each is checked in the models.
   the QP, and pushes the refetch request into the FIFO only after the flush
   walk's last write. A pending refetch waits while other QPs are served,
   and a replay request or a record write of the ACK/NAK unit for its QP
-  clears it.
+  clears it. A refetch that finds every rewind entry in use trims its QP
+  to the head, from which point the QP is handled as in a rewind, and only
+  an entry's release lets it go on.
 * Each refetch request carries a request number in ``rf_data[127:112]``,
   counted from 0 after a core reset as requests enter the refetch FIFO. A
   request offered again after a DMA reset keeps its number, so the host can
   drop a request whose number it has already taken.
 
-The models hold only one to two QPs, three to four descriptors and four
-pages. They leave out the flush at the retry limit and the timeout scan,
+The models hold only one to two QPs, two to four descriptors and one to
+four pages. They leave out the flush at the retry limit and the timeout scan,
 the core reset, configuration and management frames, the staging banks and
 the page allocator, and they keep one entry each in the rewind table and the
 refetch FIFO.
