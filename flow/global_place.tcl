@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
     set name [$inst getName]
     foreach {unit x y} $unit_plan {
-        if {[string match $unit.* $name]} {
+        if {[string match $unit* $name]} {
             $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
             $inst setPlacementStatus FIRM
             lappend seeded $inst

@@ -129,17 +129,33 @@ set skid_band         4.32
 # and the egress FIFO's registers by the egress pins. The points are these
 # units' centres in the placement of run 17. The store's write-hold queues
 # and the refetch FIFO spread along the bank row and the south edge, and
-# start where the placer puts them.
+# start where the placer puts them. An entry names a prefix, and the first
+# that matches a register is taken.
+#
+# The retire walk's registers start beside the descriptor table's next
+# flags, whose 1,024-way selection lies in the walk's one-cycle loop. From
+# the ACK/NAK unit's point, trial 21c's placement left the loop's decision
+# cells 100 um west of the selection, and the walk missed by 23.7 ps after
+# the routed repair; from here trial 21d met it with 5.2 ps to spare.
 set unit_plan {
-    u_ingress      37  96
-    u_ack_nak      57  50
-    u_qp_table     98  43
-    u_page_alloc   53  20
-    u_page_link   122  86
-    u_replay       99  84
-    u_config      108 116
-    u_desc_table  271  67
-    u_egress_fifo 339  99
+    u_ingress              37  96
+    u_ack_nak.cursor      238  76
+    u_ack_nak.current     238  76
+    u_ack_nak.remaining   238  76
+    u_ack_nak.una_walked  238  76
+    u_ack_nak.loaded      238  76
+    u_ack_nak.skip_first  238  76
+    u_ack_nak.kept_head   238  76
+    u_ack_nak.link_seen   238  76
+    u_ack_nak.clear_seen  238  76
+    u_ack_nak              57  50
+    u_qp_table             98  43
+    u_page_alloc           53  20
+    u_page_link           122  86
+    u_replay               99  84
+    u_config              108 116
+    u_desc_table          271  67
+    u_egress_fifo         339  99
 }
 
 # Area that setup repair may give for 1% of the period, in percent. At the
