@@ -66,7 +66,7 @@ Every pin is 0.084 um deep from the die's edge.
 
 .. generated: pins
 
-The table gives each signal port's side, layer and pin centres in run 20. A centre on the
+The table gives each signal port's side, layer and pin centres in run 21. A centre on the
 south or north edge is its x, and one on the west or east edge its y, in um from the
 southwest corner of the 354.780 x 222.480 um die.
 
@@ -80,36 +80,36 @@ Clocks    scan_clk        input  south M5    13.836
 Resets    core_rst_n      input  south M5    14.076
 Resets    dma_rst_n       input  south M5    13.980
 Resets    mac_rst_n       input  south M5    13.884
-Ingress   in_cfg          input  west  M4    72.732
-Ingress   in_haddr[63:0]  input  west  M4    29.964 to 66.204
-Ingress   in_len[15:0]    input  west  M4    66.684 to 72.828
-Ingress   in_psn[23:0]    input  west  M4    24.636 to 29.292
-Ingress   in_qp[7:0]      input  west  M4    72.348 to 85.596
-Ingress   in_tdata[255:0] input  west  M4    114.348 to 135.756
-Ingress   in_tkeep[31:0]  input  west  M4    94.140 to 103.788
-Ingress   in_tlast        input  west  M4    72.924
-Ingress   in_tready       output west  M4    51.276
-Ingress   in_tvalid       input  west  M4    68.652
+Ingress   in_cfg          input  west  M4    76.572
+Ingress   in_haddr[63:0]  input  west  M4    46.140 to 66.156
+Ingress   in_len[15:0]    input  west  M4    53.868 to 68.700
+Ingress   in_psn[23:0]    input  west  M4    22.476 to 40.140
+Ingress   in_qp[7:0]      input  west  M4    81.756 to 83.724
+Ingress   in_tdata[255:0] input  west  M4    115.164 to 135.756
+Ingress   in_tkeep[31:0]  input  west  M4    92.076 to 102.252
+Ingress   in_tlast        input  west  M4    71.580
+Ingress   in_tready       output west  M4    39.036
+Ingress   in_tvalid       input  west  M4    70.572
 ACK       ack_data[63:0]  input  south M5    38.172 to 110.988
-ACK       ack_ready       output south M5    79.692
-ACK       ack_valid       input  south M5    82.428
-Refetch   rf_data[127:0]  output south M5    219.516 to 234.156
-Refetch   rf_ready        input  south M5    221.964
-Refetch   rf_valid        output south M5    222.012
-Egress    eg_abort        output east  M4    70.428
-Egress    eg_mgmt         output east  M4    71.052
-Egress    eg_tdata[255:0] output east  M4    48.108 to 123.132
-Egress    eg_tkeep[31:0]  output east  M4    71.196 to 77.004
-Egress    eg_tlast        output east  M4    70.188
-Egress    eg_tready       input  east  M4    70.140
-Egress    eg_tvalid       output east  M4    70.092
-Scan      scan_en         input  south M5    24.492
-Scan      scan_in[15:0]   input  south M5    14.172 to 37.980
-Scan      scan_mode       input  south M5    30.636
-Scan      scan_out[15:0]  output south M5    37.116 to 38.124
+ACK       ack_ready       output south M5    66.684
+ACK       ack_valid       input  south M5    80.988
+Refetch   rf_data[127:0]  output south M5    219.516 to 235.548
+Refetch   rf_ready        input  south M5    221.820
+Refetch   rf_valid        output south M5    221.868
+Egress    eg_abort        output east  M4    70.236
+Egress    eg_mgmt         output east  M4    70.956
+Egress    eg_tdata[255:0] output east  M4    48.156 to 122.220
+Egress    eg_tkeep[31:0]  output east  M4    71.292 to 76.044
+Egress    eg_tlast        output east  M4    69.660
+Egress    eg_tready       input  east  M4    69.132
+Egress    eg_tvalid       output east  M4    69.180
+Scan      scan_en         input  south M5    33.708
+Scan      scan_in[15:0]   input  south M5    14.172 to 38.076
+Scan      scan_mode       input  south M5    19.884
+Scan      scan_out[15:0]  output south M5    36.588 to 38.124
 ========= =============== ====== ===== ===== ==================
 
-The supply pins of run 20 are upright straps over the die's height, as the table gives.
+The supply pins of run 21 are upright straps over the die's height, as the table gives.
 
 === ====== ===== ====== ========== ========== ===============
 Net Use    Layer Straps Width (um) Pitch (um) First at x (um)
@@ -138,19 +138,19 @@ exceeds it, signoff/pending lists the miss.
 .. generated: insertion
 
 The table gives the insertion delay of each clock from its port to the clock pins of
-run 20, on the views' own parasitics and without derates.
+run 21, on the views' own parasitics and without derates.
 
 ======== ===== ====== ===== ============= ========= =========== ====================
 Clock    Mode  Corner Flops Earliest (ps) Mean (ps) Latest (ps) SRAM clock pins (ps)
 ======== ===== ====== ===== ============= ========= =========== ====================
-core_clk func  SS     31432 356.4         386.7     408.8       312.8 to 353.9
-core_clk func  FF     31432 244.6         263.6     286.4       220.9 to 248.7
-mac_clk  func  SS     327   305.0         316.3     321.0       272.6 to 303.1
-mac_clk  func  FF     327   215.8         220.5     227.6       186.8 to 210.3
-dma_clk  func  SS     162   242.4         248.0     250.3       none
-dma_clk  func  FF     162   162.9         165.9     167.6       none
-scan_clk shift SS     31921 344.5         374.9     396.9       300.9 to 367.2
-scan_clk shift FF     31921 226.5         254.7     277.7       212.1 to 239.9
+core_clk func  SS     31733 404.6         416.4     430.5       348.4 to 375.7
+core_clk func  FF     31733 266.6         279.6     295.3       242.3 to 262.1
+mac_clk  func  SS     327   365.0         370.2     374.0       333.1 to 351.4
+mac_clk  func  FF     327   253.0         255.9     260.8       234.2 to 249.0
+dma_clk  func  SS     162   212.7         218.0     224.3       none
+dma_clk  func  FF     162   136.7         141.5     143.3       none
+scan_clk shift SS     32222 392.4         405.0     419.0       337.0 to 392.2
+scan_clk shift FF     32222 223.7         271.1     286.9       234.0 to 266.6
 ======== ===== ====== ===== ============= ========= =========== ====================
 
 .. end generated: insertion
@@ -173,7 +173,7 @@ no hold check.
 
 .. generated: resets
 
-The table gives each reset pin of run 20 with the func mode's bound from the pin to
+The table gives each reset pin of run 21 with the func mode's bound from the pin to
 its synchronizer.
 
 ========== ======== ===== ===== =========== ====================
@@ -202,7 +202,7 @@ neighbour that changes its data at the edge.
 .. generated: budgets-func
 
 The table gives the port budgets of the func mode in the hand-off constraints of
-run 20. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+run 21. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
 
 =============== ====== ======== ======== ========
 Port            Delay  Clock    Max (ps) Min (ps)
@@ -239,15 +239,15 @@ scan_out[15]    output dma_clk  400      0
 =============== ====== ======== ======== ========
 
 Each budget counts from the clock's arrival at one register, near the clock's mean
-arrival at SS and FF alike, which the table names for run 20.
+arrival at SS and FF alike, which the table names for run 21.
 
-======== =============================================
+======== =========================================================
 Clock    Reference pin
-======== =============================================
-core_clk ``u_ingress.sent_group_q[10][0]$_DFF_P_/CLK``
-mac_clk  ``u_egress_fifo.eg_tdata[104]$_DFFE_PP_/CLK``
-dma_clk  ``u_dma_reset_sync.stage1$_DFF_P_/CLK``
-======== =============================================
+======== =========================================================
+core_clk ``u_store.g_pair[7].slot_data_inverted[108]$_DFF_P_/CLK``
+mac_clk  ``u_egress_fifo.eg_tdata[10]$_DFFE_PP_/CLK``
+dma_clk  ``u_refetch_fifo.offer_valid$_DFF_P_/CLK``
+======== =========================================================
 
 .. end generated: budgets-func
 
@@ -262,7 +262,7 @@ period.
 .. generated: budgets-shift
 
 The table gives the port budgets of the shift mode in the hand-off constraints of
-run 20. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+run 21. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
 
 =============== ====== ======== ======== ========
 Port            Delay  Clock    Max (ps) Min (ps)
@@ -295,12 +295,12 @@ scan_out[15:0]  output scan_clk 2000     0
 =============== ====== ======== ======== ========
 
 Each budget counts from the clock's arrival at one register, near the clock's mean
-arrival at SS and FF alike, which the table names for run 20.
+arrival at SS and FF alike, which the table names for run 21.
 
 ======== =======================================
 Clock    Reference pin
 ======== =======================================
-scan_clk ``u_ingress.entry_copy[5]$_DFF_P_/CLK``
+scan_clk ``u_ack_nak.idle[10][0]$_DFFE_PP_/CLK``
 ======== =======================================
 
 .. end generated: budgets-shift
