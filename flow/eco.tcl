@@ -61,8 +61,12 @@ if {[llength $unbuffered]} {
     foreach db_net $unbuffered {
         set port [lindex [$db_net getBTerms] 0]
         set name [$port getName]
+
+        # A bus port's brackets would stay in the buffer's name, which the
+        # sign-off command's extraction then cannot match to the layout
+        regsub -all {[][]} $name _ stem
         set result [insert_buffer -net [get_nets [$db_net getName]] -buffer_cell $port_buffer \
-            -buffer_name ${name}_buffer -net_name ${name}_buffered]
+            -buffer_name ${stem}_buffer -net_name ${stem}_buffered]
         if {[catch {set inst [$block findInst [get_full_name $result]]}]} { set inst $result }
         lappend added $inst
         lappend touched [[$inst findITerm Y] getNet]
