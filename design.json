@@ -78,9 +78,9 @@
     "plusargs": [
       "+test=workload +then=search_head",
       "+test=throughput",
-      "+test=config +then=ack_edges",
+      "+test=ack_edges",
       "+test=refetch +then=rewind_race",
-      "+test=pinned",
+      "+test=pinned +then=config",
       "+test=flush +then=ring_retire",
       "+test=reset_each",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
