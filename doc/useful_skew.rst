@@ -46,7 +46,8 @@ rounds assume the largest delay measured on the nets that stayed under
 the cap. In run 18, before that rule, 48 buffers delayed 124 clock pins,
 and the latest register, ``u_ack_nak.una_walked[21]``, arrived behind one
 at 438.8 ps at SS. In run 20 the first round was taken back and two
-buffers are kept.
+buffers were kept; run 21's routed design met setup before the step, which
+found no end to take.
 
 After the Vt swap, a register that captures an end that still misses
 takes a later clock from its leaf buffer's slower flavour, of the same
@@ -54,7 +55,8 @@ footprint, so no wire changes; every register of that leaf moves with it,
 by about 16 ps at SS from SLVT to RVT, and no register may pass the tree's
 latest flop. In run 20 eight leaves behind the ACK/NAK walk's capture
 registers (``una_walked``, ``remaining``, ``current``) took their RVT
-flavour, and hold repair of the ends that then missed followed.
+flavour, and hold repair of the ends that then missed followed. Run 21
+needed none.
 
 The groups and their planned leads are listed below. The schedule that the
 flow and the clock check read is flow/sram_schedule.tsv, where the first
@@ -85,7 +87,7 @@ QP-table-to-descriptor hop gains nothing from skew.
 2. Arrivals
 ===========
 
-The arrivals are those of run 20 (runs/20_gate_copies.rst). They are
+The arrivals are those of run 21 (runs/21_waiting_trim.rst). They are
 nominal (derates off), from the parasitics that the sign-off command
 extracted from the layout after the repair on extracted wires, which are
 the same at both corners on this kit. They were measured by
@@ -98,57 +100,56 @@ corner.
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
 SRAM clock pin                                  SS SRAM SS flop SS lead FF SRAM FF flop FF lead Planned Within
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
-``u_desc_table.g_bank[0].u_ram.u_macro/clk``      337.3   383.8    46.5   242.1   260.7    18.7   50/35  yes/no
-``u_desc_table.g_bank[1].u_ram.u_macro/clk``      342.8   389.4    46.6   235.6   266.0    30.4   50/35 yes/yes
-``u_desc_table.g_bank[2].u_ram.u_macro/clk``      352.5   398.3    45.8   244.3   275.9    31.5   50/35 yes/yes
-``u_desc_table.g_bank[3].u_ram.u_macro/clk``      356.6   396.5    39.9   248.3   274.8    26.5   50/35 yes/yes
-``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   303.0   316.3    13.3   210.1   220.8    10.6   30/20  no/yes
-``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   352.9   398.0    45.1   246.7   270.7    23.9   50/35 yes/yes
-``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   280.2   315.6    35.4   198.9   220.8    21.9   30/20 yes/yes
-``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   348.6   400.0    51.4   243.1   273.6    30.6   50/35 yes/yes
-``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   272.3   315.1    42.8   187.4   220.5    33.1   30/20 yes/yes
-``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   344.5   398.4    53.8   239.4   272.4    33.0   50/35 yes/yes
-``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   292.8   316.9    24.0   210.6   221.5    10.9   30/20 yes/yes
-``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   353.9   398.0    44.1   247.6   270.8    23.1   50/35 yes/yes
-``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   275.4   315.2    39.8   190.5   220.4    29.9   30/20 yes/yes
-``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   351.6   399.8    48.2   245.2   273.5    28.3   50/35 yes/yes
-``u_page_link.u_ram.u_macro/clk``                 330.3   382.5    52.1   225.0   258.6    33.6   50/35 yes/yes
-``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       329.0   381.2    52.2   223.2   257.9    34.7   50/35 yes/yes
-``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       320.5   381.2    60.7   231.9   257.9    26.0   50/35 yes/yes
-``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       325.2   381.6    56.5   236.3   257.9    21.6   50/35 yes/yes
-``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       324.8   381.6    56.8   235.8   257.9    22.1   50/35 yes/yes
-``u_store.g_pair[0].u_bank_hi.u_macro/clk``       324.7   381.4    56.7   227.0   259.7    32.7   50/35 yes/yes
-``u_store.g_pair[0].u_bank_lo.u_macro/clk``       328.4   381.4    53.0   230.5   260.1    29.6   50/35 yes/yes
-``u_store.g_pair[1].u_bank_hi.u_macro/clk``       323.0   382.5    59.5   224.3   260.7    36.5   50/35 yes/yes
-``u_store.g_pair[1].u_bank_lo.u_macro/clk``       325.4   381.9    56.5   227.7   259.9    32.2   50/35 yes/yes
-``u_store.g_pair[2].u_bank_hi.u_macro/clk``       332.2   383.3    51.1   232.7   261.5    28.8   50/35 yes/yes
-``u_store.g_pair[2].u_bank_lo.u_macro/clk``       338.6   382.3    43.7   247.7   260.1    12.4   50/35  yes/no
-``u_store.g_pair[3].u_bank_hi.u_macro/clk``       315.1   396.1    80.9   227.4   273.0    45.6   50/35  no/yes
-``u_store.g_pair[3].u_bank_lo.u_macro/clk``       353.0   390.2    37.2   252.3   268.2    15.9   50/35  yes/no
-``u_store.g_pair[4].u_bank_hi.u_macro/clk``       325.6   399.5    73.8   237.0   274.8    37.7   50/35  no/yes
-``u_store.g_pair[4].u_bank_lo.u_macro/clk``       340.4   399.6    59.2   240.7   275.1    34.4   50/35 yes/yes
-``u_store.g_pair[5].u_bank_hi.u_macro/clk``       337.8   397.1    59.3   237.8   271.9    34.1   50/35 yes/yes
-``u_store.g_pair[5].u_bank_lo.u_macro/clk``       335.8   397.9    62.1   236.3   272.6    36.2   50/35 yes/yes
-``u_store.g_pair[6].u_bank_hi.u_macro/clk``       332.8   394.6    61.8   233.5   267.5    33.9   50/35 yes/yes
-``u_store.g_pair[6].u_bank_lo.u_macro/clk``       333.0   395.1    62.1   233.6   268.6    35.0   50/35 yes/yes
-``u_store.g_pair[7].u_bank_hi.u_macro/clk``       334.8   395.5    60.6   245.5   268.8    23.4   50/35 yes/yes
-``u_store.g_pair[7].u_bank_lo.u_macro/clk``       333.2   395.9    62.7   233.9   268.8    34.9   50/35 yes/yes
+``u_desc_table.g_bank[0].u_ram.u_macro/clk``      372.1   415.3    43.2   254.0   278.7    24.8   50/35 yes/yes
+``u_desc_table.g_bank[1].u_ram.u_macro/clk``      370.1   413.9    43.7   256.7   277.3    20.6   50/35 yes/yes
+``u_desc_table.g_bank[2].u_ram.u_macro/clk``      375.5   413.5    38.0   261.5   278.2    16.7   50/35  yes/no
+``u_desc_table.g_bank[3].u_ram.u_macro/clk``      374.9   413.7    38.8   260.9   279.6    18.7   50/35  yes/no
+``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   341.8   368.5    26.6   237.2   256.1    18.9   30/20 yes/yes
+``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   372.8   421.5    48.7   259.2   284.4    25.2   50/35 yes/yes
+``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   355.4   373.6    18.2   253.3   258.5     5.2   30/20 yes/yes
+``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   377.0   420.2    43.2   258.4   282.5    24.1   50/35 yes/yes
+``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   349.3   374.1    24.8   244.0   258.8    14.8   30/20 yes/yes
+``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   364.4   419.9    55.5   251.0   282.8    31.9   50/35 yes/yes
+``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   344.5   369.0    24.5   239.8   256.6    16.8   30/20 yes/yes
+``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   367.0   422.3    55.2   254.9   285.7    30.9   50/35 yes/yes
+``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   335.6   373.6    38.0   236.6   258.5    21.9   30/20 yes/yes
+``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   371.6   421.2    49.7   259.1   283.9    24.8   50/35 yes/yes
+``u_page_link.u_ram.u_macro/clk``                 370.1   418.0    47.9   256.9   282.2    25.3   50/35 yes/yes
+``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       373.4   418.1    44.7   259.8   282.1    22.2   50/35 yes/yes
+``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       373.5   418.1    44.6   260.0   282.1    22.1   50/35 yes/yes
+``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       362.5   417.0    54.5   250.6   280.9    30.3   50/35 yes/yes
+``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       363.0   417.0    54.0   251.0   280.9    29.8   50/35 yes/yes
+``u_store.g_pair[0].u_bank_hi.u_macro/clk``       367.2   422.4    55.2   255.3   287.8    32.5   50/35 yes/yes
+``u_store.g_pair[0].u_bank_lo.u_macro/clk``       371.2   422.3    51.1   259.0   287.7    28.7   50/35 yes/yes
+``u_store.g_pair[1].u_bank_hi.u_macro/clk``       370.6   422.1    51.5   258.4   287.8    29.4   50/35 yes/yes
+``u_store.g_pair[1].u_bank_lo.u_macro/clk``       378.0   422.7    44.6   264.7   288.4    23.7   50/35 yes/yes
+``u_store.g_pair[2].u_bank_hi.u_macro/clk``       351.7   417.8    66.1   250.2   282.0    31.8   50/35  no/yes
+``u_store.g_pair[2].u_bank_lo.u_macro/clk``       365.9   419.3    53.3   253.3   284.2    30.9   50/35 yes/yes
+``u_store.g_pair[3].u_bank_hi.u_macro/clk``       369.6   417.4    47.8   266.8   280.7    13.9   50/35  yes/no
+``u_store.g_pair[3].u_bank_lo.u_macro/clk``       354.4   417.7    63.3   252.8   281.3    28.5   50/35 yes/yes
+``u_store.g_pair[4].u_bank_hi.u_macro/clk``       363.3   415.9    52.6   251.7   279.3    27.6   50/35 yes/yes
+``u_store.g_pair[4].u_bank_lo.u_macro/clk``       376.8   415.5    38.6   263.8   278.6    14.7   50/35  yes/no
+``u_store.g_pair[5].u_bank_hi.u_macro/clk``       354.7   416.6    61.9   244.7   281.4    36.7   50/35 yes/yes
+``u_store.g_pair[5].u_bank_lo.u_macro/clk``       361.6   415.8    54.2   250.1   280.1    29.9   50/35 yes/yes
+``u_store.g_pair[6].u_bank_hi.u_macro/clk``       360.1   421.9    61.7   249.1   286.0    36.9   50/35 yes/yes
+``u_store.g_pair[6].u_bank_lo.u_macro/clk``       355.9   420.5    64.6   245.5   285.0    39.5   50/35 yes/yes
+``u_store.g_pair[7].u_bank_hi.u_macro/clk``       368.4   421.2    52.8   256.6   286.1    29.6   50/35 yes/yes
+``u_store.g_pair[7].u_bank_lo.u_macro/clk``       375.5   422.3    46.8   262.0   286.5    24.4   50/35 yes/yes
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
 
 3. Status
 =========
 
-The schedule is not met. In run 20, 3 of 35 pins miss the 15 ps tolerance
-at SS and 3 at FF (11 and 9 in run 19, 29 and 27 in run 18, 30 and 25 in
+The schedule is not met. In run 21, 1 of 35 pins misses the 15 ps
+tolerance at SS and 4 at FF (3 and 3 in run 20, 11 and 9 in run 19, 29 and 27 in run 18, 30 and 25 in
 run 17, 13 and 14 in run 15, 13 and 13 in run 14, 14 and 11 in run 11, 19
 and 14 in run 9). The misses are made where the taps are placed. Only a
 few tree nets arrive early enough for a 50 ps lead within reach of the
 banks. Up to run 18 each net carried two taps, taken by the pins that
 chose first, and the stage's own estimate missed 28 pins at SS. From run
 19 a core_clk net takes six, and mac_clk and dma_clk nets two. The worst
-pin of run 20, store pair 3's high bank, leads by 80.9 ps at SS from its
-tap on ``clkbuf_leaf_1__036395_``, where the tap stage's placement
-estimate gave 65.2 ps.
+pin of run 21 at SS, store pair 2's high bank, leads by 66.1 ps against
+50 ps, and at FF store pair 3's high bank by 13.9 ps against 35 ps.
 
 The routed lead stage (``make leads``) brought the misses from 17 to 12
 in run 13, but it stands outside the chain, because its tap moves cost
