@@ -197,8 +197,14 @@ The planted fault did fail the bench, but the item that signoff/rpb.toml
 names for it, ``test=ack_edges``, had become ``test=config,then=ack_edges``
 in the new pairing of the bench entries. Commit 295a0d5 makes
 ``test=ack_edges`` an entry of its own again, and the faults check alone
-(``--only faults``) then passes 3 of 3. A third full run, on 295a0d5, is
-recorded in the README once it ends.
+(``--only faults``) then passes 3 of 3. The third full run, on 295a0d5
+(104 minutes), gives::
+
+    PASS  faults       3 of 3 items passed, 225 s
+    SIGNOFF PASS rpb: 30 passed; not applicable: frozen, antenna, levels, record
+
+with the same slack, IR and mutant figures as the second and the
+core_clk port registers' skew at 10.0 ps at SS against 35.5 ps.
 
 The table gives the worst slack of each mode and corner from the second
 run's timing reports.
@@ -239,8 +245,6 @@ against its bar of 20, the process-order dependence that the README lists.
 9. Not Run or Not Shown
 -----------------------
 
-* The third full sign-off run, on commit 295a0d5, had not ended when this
-  record was written.
 * The trials ran at eight threads each, two side by side. Trial 21e's and
   the skew-limit trial's databases were not kept.
 * ``make check`` (the test command) was not run on this machine on the
