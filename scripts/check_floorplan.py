@@ -213,7 +213,8 @@ def check_utilization(result, floorplan, cells, settings):
         area += cell["size"][0] * cell["size"][1]
     target = float(settings.get("core_utilization", 0.63))
     result.check(abs(area / core_area - target) <= 0.01, "starting utilization",
-                 f"{100 * area / core_area:.1f}% against {100 * target:.0f}%")
+                 f"{100 * area / core_area:.3f}% against {100 * target:.0f}% within one point",
+                 key="utilization")
 
 
 def check_macros(result, design, cells, settings):
