@@ -77,7 +77,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +then=search_head",
-      "+test=throughput",
+      "+test=throughput +then=evict_order",
       "+test=ack_edges",
       "+test=refetch +then=rewind_race",
       "+test=pinned +then=config",

@@ -9,7 +9,8 @@ SIM_JOBS    := 3
 SIM_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_BENCH   := model/rpb_model_pkg.sv tb/rpb_tb.sv
 SIM_INCLUDE := tb/rpb_tb_runs.svh tb/rpb_tb_notify.svh tb/rpb_tb_ingress.svh tb/rpb_tb_rewind.svh tb/rpb_tb_restart.svh \
-               tb/rpb_tb_race.svh tb/rpb_tb_held.svh tb/rpb_tb_ring.svh tb/rpb_tb_waiting.svh tb/rpb_tb_search.svh
+               tb/rpb_tb_race.svh tb/rpb_tb_held.svh tb/rpb_tb_ring.svh tb/rpb_tb_waiting.svh tb/rpb_tb_search.svh \
+               tb/rpb_tb_evict.svh
 
 # Design files in the order that design.json gives, or without it the
 # package first and then every other RTL file, and the macro models
@@ -35,7 +36,7 @@ endif
 
 # Runs, named by their plusargs as the sign-off bench check names them
 SIM_TESTS := workload throughput config ack_edges refetch pinned flush reset_each reset_min notify rewind restart \
-             rewind_race pending_ring ring_retire waiting_ring waiting_backlog search_head
+             rewind_race pending_ring ring_retire waiting_ring waiting_backlog search_head evict_order
 SIM_ARGS_reset_min := +verilator+rand+reset+2 +verilator+seed+7
 TEST ?= $(SIM_TESTS)
 

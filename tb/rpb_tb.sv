@@ -1173,6 +1173,7 @@ module rpb_tb;
   `include "rpb_tb_ring.svh"
   `include "rpb_tb_waiting.svh"
   `include "rpb_tb_search.svh"
+  `include "rpb_tb_evict.svh"
 
   // --------------------------------------------------------------------------
   // Scenarios and the restart between two of them
@@ -1181,7 +1182,7 @@ module rpb_tb;
   // Runs whose mac_clk and dma_clk follow core_clk
   function automatic bit at_core_clock(string name);
     return name == "throughput" || name == "ack_edges" || name == "pinned"
-        || name == "config" || name == "notify" || name == "restart";
+        || name == "config" || name == "notify" || name == "restart" || name == "evict_order";
   endfunction
 
   task automatic run_scenario(string name);
@@ -1207,6 +1208,7 @@ module rpb_tb;
       "waiting_ring":    run_waiting_ring();
       "waiting_backlog": run_waiting_backlog();
       "search_head":     run_search_head();
+      "evict_order":     run_evict_order();
       default:      finish($sformatf("unknown test %s", name));
     endcase
   endtask
