@@ -219,8 +219,18 @@ The table lists every finding with its status in the design as it stands.
        nothing to offer.
      - Serious
      - A search that passed a pinned descriptor with pages starts again
-       from the ring's head when it reaches the tail.
+       from the ring's head once a pin is released (D7).
      - Bench run ``test=search_head``
+   * - D7
+     - The eviction search steps over the pinned head of the store, a 4 KB
+       packet whose replay waits at the MAC. The replay ends, and the next
+       eviction takes a younger one-page packet beyond it, so the oldest
+       packet keeps its pages while a newer one is refetched.
+     - Moderate
+     - A search that passed a pinned descriptor with pages starts again
+       from the ring's head in the cycle after any pin is released, and
+       the offer in hand waits for it.
+     - Bench run ``test=evict_order``
    * - R4
      - A QP is flushed at its retry limit while ingress is still taking a
        4 KB packet of it. The packet's descriptor is not linked yet, so the

@@ -392,9 +392,10 @@ holds pages, skipping the two pinned descriptors, frees its pages and
 clears its ``pages`` flag. It starts when the page allocator or the
 descriptor table (3.3) asks for it. The search for the oldest such
 descriptor moves from the ring's head toward the tail. Once it has stepped
-over a pinned descriptor that holds pages, it starts again from the head
-when it reaches the tail, so that descriptor is offered after its release,
-also when it has become the ring's head in a full ring.
+over a pinned descriptor that holds pages, it starts again from the head in
+the cycle after any pin is released, and the offer in hand waits for the new
+search. Each eviction therefore takes the oldest descriptor that holds pages
+and is pinned by nothing at that time.
 
 Two descriptors are pinned: the one that ingress is writing and the one
 that the replay engine is streaming. A reclaim walk of a pinned descriptor

@@ -761,7 +761,8 @@ module rpb_desc_table
   logic             search_lost;
   logic             search_pinned;
   logic             search_passed;
-  logic             search_again;
+  logic             pin_released;
+  logic             search_restart;
   logic             search_step;
   logic             offer_valid;
   desc_t            offer_desc;
@@ -793,14 +794,49 @@ module rpb_desc_table
                            || (evict_take && offer_desc == search[9:0]));
 
   // A pinned descriptor that still holds pages stays behind the search. A
-  // search that passed one starts again from the head once it reaches the
-  // tail, so that descriptor is offered when it becomes the oldest.
-  assign search_again = search_passed && !search_in_ring;
+  // search that passed one starts again from the head as soon as a pin of
+  // the previous cycle is gone, so that each offer is the oldest descriptor
+  // that holds pages and is pinned by nothing. The head has passed every
+  // descriptor before the oldest that holds pages, so the new search is
+  // short. A pin that only moves to another of the four places also starts
+  // it again, which costs those few cycles and nothing else. The offer in
+  // hand is not taken in that cycle.
+  logic       pin_ingress_valid_q;
+  desc_t      pin_ingress_desc_q;
+  logic [2:0] pin_replay_valid_q;
+  desc_t      pin_replay_desc_q [3];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pin_ingress_valid_q <= 1'b0;
+      pin_replay_valid_q  <= '0;
+    end else begin
+      pin_ingress_valid_q <= pin_ingress_valid;
+      pin_replay_valid_q  <= pin_replay_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    pin_ingress_desc_q <= pin_ingress_desc;
+    pin_replay_desc_q  <= pin_replay_desc;
+  end
+
+  always_comb begin
+    pin_released = pin_ingress_valid_q
+                && (!pin_ingress_valid || pin_ingress_desc != pin_ingress_desc_q);
+    for (int p = 0; p < 3; p++) begin
+      if (pin_replay_valid_q[p] && (!pin_replay_valid[p] || pin_replay_desc[p] != pin_replay_desc_q[p])) begin
+        pin_released = 1'b1;
+      end
+    end
+  end
+
+  assign search_restart = search_passed && pin_released;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       search_passed <= 1'b0;
-    end else if (search_lost || search_again) begin
+    end else if (search_lost || search_restart) begin
       search_passed <= 1'b0;
     end else if (search_in_ring && search_flag_valid && search_flag && evict_wanted && search_pinned) begin
       search_passed <= 1'b1;
@@ -836,7 +872,7 @@ module rpb_desc_table
       offer_valid       <= 1'b0;
       offer_desc        <= search[9:0];
       search_word_valid <= 1'b1;
-      if (search_lost || search_again) begin
+      if (search_lost || search_restart) begin
         search            <= head;
         search_word_valid <= 1'b0;
       end else if (search_step) begin
@@ -849,12 +885,14 @@ module rpb_desc_table
     end
   end
 
-  // The offer is a cycle old, so the pins are checked again as it is taken.
-  // A descriptor retired in this cycle goes to the reclaim queue with its
-  // pages, so it is not also evicted.
+  // The offer is a cycle old, so the pins are checked again as it is taken,
+  // and it waits while a released pin starts the search again. A descriptor
+  // retired in this cycle goes to the reclaim queue with its pages, so it is
+  // not also evicted.
   assign evict_desc  = offer_desc;
   assign evict_valid = offer_valid && !pinned(pin_ingress_valid, pin_ingress_desc, pin_replay_valid,
                                               pin_replay_desc, offer_desc)
+                    && !search_restart
                     && !(retire_valid && retire_desc == offer_desc);
 
   // --------------------------------------------------------------------------
