@@ -194,7 +194,89 @@ detailed_placement
 # mac_clk with 490 ps edges.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance \
-    -max_skew $clock_max_skew -apply_ndr half
+    -max_skew $clock_max_skew -apply_ndr half -sink_clustering_max_diameter $clock_cluster_diameter
+
+# ----------------------------------------------------------------------------
+# Clock trunks
+# ----------------------------------------------------------------------------
+
+# The builder reaches each tree's first branch from its root, by the clock
+# pin, through buffers of one load each, and splits that trunk more finely
+# than its distance setting asks. Run 21's core_clk trunk of 258 um took
+# three buffers about 65 um apart and reached the branch at 198 ps, run 20's
+# one. Each buffer beyond one per trunk step costs more than the wire it
+# splits: on run 21's tree a single BUFx12f at the middle reached the
+# branch 17.6 ps sooner, three BUFx24 19 ps later. The trunk keeps one
+# buffer per step, evenly spaced, and runs on the top clock layers.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+proc single_buffer_load {net} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1} { return NULL }
+    set inst [[lindex $loads 0] getInst]
+    expr {[regexp {^BUF} [[$inst getMaster] getName]] ? $inst : "NULL"}
+}
+
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+foreach {port net} $port_nets {
+    set mux [[lindex [net_loads [$block findNet $net]] 0] getInst]
+    set root [single_buffer_load [output_net $mux]]
+    if {$root eq "NULL"} {
+        puts "trunk of $port: no single root buffer behind [$mux getName]"
+        continue
+    }
+    set chain {}
+    set branch $root
+    while {[set next [single_buffer_load [output_net $branch]]] ne "NULL"} {
+        lappend chain $branch
+        set branch $next
+    }
+    set chain [lrange $chain 1 end]
+    lassign [$root getLocation] root_x root_y
+    lassign [$branch getLocation] branch_x branch_y
+    set length [expr {(abs($branch_x - $root_x) + abs($branch_y - $root_y)) / double($dbu)}]
+    set keep [expr {max(0, int(ceil($length / $clock_trunk_step)) - 1)}]
+    set removed 0
+    while {[llength $chain] > $keep} {
+        set buffer [lindex $chain end]
+        set chain [lrange $chain 0 end-1]
+        set input [[$buffer findITerm A] getNet]
+        set output [output_net $buffer]
+        foreach load [net_loads $output] {
+            $load disconnect
+            $load connect $input
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    set nets [list [[output_net $root] getName]]
+    set step 0
+    foreach buffer $chain {
+        incr step
+        set part [expr {$step / double([llength $chain] + 1)}]
+        $buffer swapMaster $trunk_master
+        $buffer setLocation [expr {round($root_x + $part * ($branch_x - $root_x))}] \
+                            [expr {round($root_y + $part * ($branch_y - $root_y))}]
+        $buffer setPlacementStatus PLACED
+        lappend nets [[output_net $buffer] getName]
+    }
+    set_net_routing -layers $clock_trunk_layers $nets
+    puts [format "trunk of %s: %.0f um from %s to %s, %d buffers kept, %d removed" $port $length \
+        [$root getName] [$branch getName] [llength $chain] $removed]
+}
+detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -421,19 +503,93 @@ proc choose_nodes_back {} {
     return $moved
 }
 
-for {set round 1} {$round <= $tap_rounds} {incr round} {
-    set moved [choose_nodes]
-    detailed_placement
-    estimate_parasitics -placement
-    puts "tap round $round: $moved taps moved"
-    if {$moved == 0} break
+# Rounds of tap moves, then each tap back to its best node, since the last
+# round may leave one on a trial node that missed
+proc place_taps {} {
+    for {set round 1} {$round <= $::tap_rounds} {incr round} {
+        set moved [choose_nodes]
+        detailed_placement
+        estimate_parasitics -placement
+        puts "tap round $round: $moved taps moved"
+        if {$moved == 0} break
+    }
+    if {[choose_nodes_back]} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+place_taps
+
+# A gate's registers can end far later than the rest of the tree once the
+# taps load its node, because the builder balanced the gate as one sink.
+# On run 22's placement the copies of two store pair gates then ended 9 ps
+# after any other register. Such a gate takes its clock from one level
+# higher, which moved those registers some 38 ps earlier, and the taps are
+# placed again for the local registers' new arrivals.
+proc gate_registers {gate} {
+    set registers {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach load [net_loads $net] {
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^BUF} $master]} {
+                lappend queue [output_net $inst]
+            } elseif {[regexp {^(SDFH|DFFHQN)} $master]} {
+                lappend registers [$inst getName]/CLK
+            }
+        }
+    }
+    return $registers
+}
+proc gate_latest {gate} {
+    set latest 0
+    foreach pin [gate_registers $gate] {
+        set latest [expr {max($latest, [lindex [late_arrival $pin] 1])}]
+    }
+    return $latest
 }
 
-# The last round may leave a tap on a trial node that missed: back to its best
-if {[choose_nodes_back]} {
-    detailed_placement
-    estimate_parasitics -placement
+set gate_times {}
+set lifted_gates 0
+set times {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $gate_master} continue
+    set latest 0
+    foreach pin [gate_registers $inst] {
+        lassign [late_arrival $pin] clock time
+        if {$clock ne "core_clk"} continue
+        lappend times $time
+        set latest [expr {max($latest, $time)}]
+    }
+    lappend gate_times [list $inst $latest]
 }
+set times [lsort -real $times]
+set lift_above [expr {[lindex $times [expr {int(0.99 * [llength $times])}]] + $gate_lift_margin}]
+foreach entry [lsort -real -decreasing -index 1 $gate_times] {
+    lassign $entry gate latest
+    if {$latest <= $lift_above} break
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [[lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    set lifted [gate_latest $gate]
+    if {$lifted >= $latest} {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set lifted $latest
+    } else {
+        incr lifted_gates
+    }
+    puts [format "gate lift: %s, latest register %.1f ps to %.1f ps against %.1f ps" [$gate getName] $latest $lifted $lift_above]
+}
+if {$lifted_gates} { place_taps }
+
 
 set report [open $build_dir/sram_taps.txt w]
 puts $report "sram\tpin\tlocal_ps\ttarget_ps\ttap_ps\tnode\troot\tsram_ps\tlead_ps\ttap_delay_ps"

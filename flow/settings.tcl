@@ -183,7 +183,24 @@ set clock_gate_cell       ICGx4_ASAP7_75t_SL
 set gate_copy_distance    120
 set gate_copy_least       16
 set clock_cluster_size    24
+
+# Sink clusters at most this wide (um). Without a bound the builder's leaf
+# stages drove 25 registers over some 60 um at 50 to 64 ps each. At 60 um
+# the latest register came 14 ps sooner on run 21's placement (426.3
+# against 412.3 ps) and 4 ps sooner on run 22's (435.2 against 430.8 ps),
+# by the placement estimate with the trunks below.
+set clock_cluster_diameter 60
 set clock_buffer_distance 80
+
+# A gate whose latest register is this much after the 99th percentile of the
+# gated registers takes its clock from one level higher (ps)
+set gate_lift_margin      8
+
+# Trunk from each root to its tree's first branch: one buffer per step, its
+# master and its layers
+set clock_trunk_step      130
+set clock_trunk_buffer    BUFx12f_ASAP7_75t_SL
+set clock_trunk_layers    M6-M7
 
 # At 30 ps the builder padded the early branches to keep back room for
 # routing and took two levels more; 40 ps builds the same tree as any
