@@ -66,7 +66,7 @@ Every pin is 0.084 um deep from the die's edge.
 
 .. generated: pins
 
-The table gives each signal port's side, layer and pin centres in run 21. A centre on the
+The table gives each signal port's side, layer and pin centres in run 22. A centre on the
 south or north edge is its x, and one on the west or east edge its y, in um from the
 southwest corner of the 354.780 x 222.480 um die.
 
@@ -74,42 +74,42 @@ southwest corner of the 354.780 x 222.480 um die.
 Interface Port            Dir    Side  Layer Centre (um)
 ========= =============== ====== ===== ===== ==================
 Clocks    core_clk        input  south M5    14.124
-Clocks    dma_clk         input  south M5    14.028
-Clocks    mac_clk         input  south M5    13.932
+Clocks    dma_clk         input  south M5    13.932
+Clocks    mac_clk         input  south M5    14.028
 Clocks    scan_clk        input  south M5    13.836
 Resets    core_rst_n      input  south M5    14.076
 Resets    dma_rst_n       input  south M5    13.980
 Resets    mac_rst_n       input  south M5    13.884
-Ingress   in_cfg          input  west  M4    76.572
-Ingress   in_haddr[63:0]  input  west  M4    46.140 to 66.156
-Ingress   in_len[15:0]    input  west  M4    53.868 to 68.700
-Ingress   in_psn[23:0]    input  west  M4    22.476 to 40.140
-Ingress   in_qp[7:0]      input  west  M4    81.756 to 83.724
-Ingress   in_tdata[255:0] input  west  M4    115.164 to 135.756
-Ingress   in_tkeep[31:0]  input  west  M4    92.076 to 102.252
-Ingress   in_tlast        input  west  M4    71.580
-Ingress   in_tready       output west  M4    39.036
-Ingress   in_tvalid       input  west  M4    70.572
+Ingress   in_cfg          input  west  M4    75.996
+Ingress   in_haddr[63:0]  input  west  M4    25.020 to 67.596
+Ingress   in_len[15:0]    input  west  M4    64.284 to 68.844
+Ingress   in_psn[23:0]    input  west  M4    19.548 to 29.148
+Ingress   in_qp[7:0]      input  west  M4    78.780 to 79.788
+Ingress   in_tdata[255:0] input  west  M4    115.356 to 135.756
+Ingress   in_tkeep[31:0]  input  west  M4    95.868 to 115.500
+Ingress   in_tlast        input  west  M4    72.060
+Ingress   in_tready       output west  M4    29.964
+Ingress   in_tvalid       input  west  M4    60.972
 ACK       ack_data[63:0]  input  south M5    38.172 to 110.988
-ACK       ack_ready       output south M5    66.684
-ACK       ack_valid       input  south M5    80.988
-Refetch   rf_data[127:0]  output south M5    219.516 to 235.548
-Refetch   rf_ready        input  south M5    221.820
-Refetch   rf_valid        output south M5    221.868
+ACK       ack_ready       output south M5    77.100
+ACK       ack_valid       input  south M5    93.468
+Refetch   rf_data[127:0]  output south M5    219.516 to 236.748
+Refetch   rf_ready        input  south M5    221.628
+Refetch   rf_valid        output south M5    221.676
 Egress    eg_abort        output east  M4    70.236
-Egress    eg_mgmt         output east  M4    70.956
-Egress    eg_tdata[255:0] output east  M4    48.156 to 122.220
-Egress    eg_tkeep[31:0]  output east  M4    71.292 to 76.044
-Egress    eg_tlast        output east  M4    69.660
-Egress    eg_tready       input  east  M4    69.132
-Egress    eg_tvalid       output east  M4    69.180
-Scan      scan_en         input  south M5    33.708
-Scan      scan_in[15:0]   input  south M5    14.172 to 38.076
-Scan      scan_mode       input  south M5    19.884
-Scan      scan_out[15:0]  output south M5    36.588 to 38.124
+Egress    eg_mgmt         output east  M4    70.764
+Egress    eg_tdata[255:0] output east  M4    48.108 to 121.884
+Egress    eg_tkeep[31:0]  output east  M4    71.340 to 77.484
+Egress    eg_tlast        output east  M4    70.476
+Egress    eg_tready       input  east  M4    70.140
+Egress    eg_tvalid       output east  M4    70.188
+Scan      scan_en         input  south M5    37.932
+Scan      scan_in[15:0]   input  south M5    14.172 to 36.876
+Scan      scan_mode       input  south M5    21.420
+Scan      scan_out[15:0]  output south M5    37.164 to 38.124
 ========= =============== ====== ===== ===== ==================
 
-The supply pins of run 21 are upright straps over the die's height, as the table gives.
+The supply pins of run 22 are upright straps over the die's height, as the table gives.
 
 === ====== ===== ====== ========== ========== ===============
 Net Use    Layer Straps Width (um) Pitch (um) First at x (um)
@@ -138,19 +138,19 @@ exceeds it, signoff/pending lists the miss.
 .. generated: insertion
 
 The table gives the insertion delay of each clock from its port to the clock pins of
-run 21, on the views' own parasitics and without derates.
+run 22, on the views' own parasitics and without derates.
 
 ======== ===== ====== ===== ============= ========= =========== ====================
 Clock    Mode  Corner Flops Earliest (ps) Mean (ps) Latest (ps) SRAM clock pins (ps)
 ======== ===== ====== ===== ============= ========= =========== ====================
-core_clk func  SS     31733 404.6         416.4     430.5       348.4 to 375.7
-core_clk func  FF     31733 266.6         279.6     295.3       242.3 to 262.1
-mac_clk  func  SS     327   365.0         370.2     374.0       333.1 to 351.4
-mac_clk  func  FF     327   253.0         255.9     260.8       234.2 to 249.0
-dma_clk  func  SS     162   212.7         218.0     224.3       none
-dma_clk  func  FF     162   136.7         141.5     143.3       none
-scan_clk shift SS     32222 392.4         405.0     419.0       337.0 to 392.2
-scan_clk shift FF     32222 223.7         271.1     286.9       234.0 to 266.6
+core_clk func  SS     31777 372.1         400.1     422.0       321.0 to 365.8
+core_clk func  FF     31777 249.2         270.5     286.1       222.4 to 249.0
+mac_clk  func  SS     327   328.4         336.7     340.1       299.9 to 304.4
+mac_clk  func  FF     327   227.3         228.9     231.9       204.1 to 207.9
+dma_clk  func  SS     162   225.9         235.5     238.4       none
+dma_clk  func  FF     162   146.7         151.8     156.1       none
+scan_clk shift SS     32266 359.1         387.7     409.8       308.8 to 353.6
+scan_clk shift FF     32266 210.5         261.3     277.3       213.6 to 240.2
 ======== ===== ====== ===== ============= ========= =========== ====================
 
 .. end generated: insertion
@@ -173,7 +173,7 @@ no hold check.
 
 .. generated: resets
 
-The table gives each reset pin of run 21 with the func mode's bound from the pin to
+The table gives each reset pin of run 22 with the func mode's bound from the pin to
 its synchronizer.
 
 ========== ======== ===== ===== =========== ====================
@@ -202,7 +202,7 @@ neighbour that changes its data at the edge.
 .. generated: budgets-func
 
 The table gives the port budgets of the func mode in the hand-off constraints of
-run 21. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+run 22. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
 
 =============== ====== ======== ======== ========
 Port            Delay  Clock    Max (ps) Min (ps)
@@ -239,15 +239,15 @@ scan_out[15]    output dma_clk  400      0
 =============== ====== ======== ======== ========
 
 Each budget counts from the clock's arrival at one register, near the clock's mean
-arrival at SS and FF alike, which the table names for run 21.
+arrival at SS and FF alike, which the table names for run 22.
 
-======== =========================================================
+======== ===========================================================
 Clock    Reference pin
-======== =========================================================
-core_clk ``u_store.g_pair[7].slot_data_inverted[108]$_DFF_P_/CLK``
-mac_clk  ``u_egress_fifo.eg_tdata[10]$_DFFE_PP_/CLK``
-dma_clk  ``u_refetch_fifo.offer_valid$_DFF_P_/CLK``
-======== =========================================================
+======== ===========================================================
+core_clk ``u_desc_table.g_next[1014].value_inverted[0]$_DFF_P_/CLK``
+mac_clk  ``u_egress_fifo.eg_tdata[128]$_DFFE_PP_/CLK``
+dma_clk  ``u_refetch_fifo.rf_data[0]$_DFF_P_/CLK``
+======== ===========================================================
 
 .. end generated: budgets-func
 
@@ -262,7 +262,7 @@ period.
 .. generated: budgets-shift
 
 The table gives the port budgets of the shift mode in the hand-off constraints of
-run 21. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
+run 22. Inputs are driven by BUFx4_ASAP7_75t_R, and every output carries 4 fF.
 
 =============== ====== ======== ======== ========
 Port            Delay  Clock    Max (ps) Min (ps)
@@ -295,13 +295,13 @@ scan_out[15:0]  output scan_clk 2000     0
 =============== ====== ======== ======== ========
 
 Each budget counts from the clock's arrival at one register, near the clock's mean
-arrival at SS and FF alike, which the table names for run 21.
+arrival at SS and FF alike, which the table names for run 22.
 
-======== =======================================
+======== ==========================================================
 Clock    Reference pin
-======== =======================================
-scan_clk ``u_ack_nak.idle[10][0]$_DFFE_PP_/CLK``
-======== =======================================
+======== ==========================================================
+scan_clk ``u_desc_table.g_next[109].value_inverted[0]$_DFF_P_/CLK``
+======== ==========================================================
 
 .. end generated: budgets-shift
 
