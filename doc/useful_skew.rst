@@ -87,7 +87,7 @@ QP-table-to-descriptor hop gains nothing from skew.
 2. Arrivals
 ===========
 
-The arrivals are those of run 21 (runs/21_waiting_trim.rst). They are
+The arrivals are those of run 22 (runs/22_eviction_order.rst). They are
 nominal (derates off), from the parasitics that the sign-off command
 extracted from the layout after the repair on extracted wires, which are
 the same at both corners on this kit. They were measured by
@@ -100,56 +100,57 @@ corner.
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
 SRAM clock pin                                  SS SRAM SS flop SS lead FF SRAM FF flop FF lead Planned Within
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
-``u_desc_table.g_bank[0].u_ram.u_macro/clk``      372.1   415.3    43.2   254.0   278.7    24.8   50/35 yes/yes
-``u_desc_table.g_bank[1].u_ram.u_macro/clk``      370.1   413.9    43.7   256.7   277.3    20.6   50/35 yes/yes
-``u_desc_table.g_bank[2].u_ram.u_macro/clk``      375.5   413.5    38.0   261.5   278.2    16.7   50/35  yes/no
-``u_desc_table.g_bank[3].u_ram.u_macro/clk``      374.9   413.7    38.8   260.9   279.6    18.7   50/35  yes/no
-``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   341.8   368.5    26.6   237.2   256.1    18.9   30/20 yes/yes
-``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   372.8   421.5    48.7   259.2   284.4    25.2   50/35 yes/yes
-``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   355.4   373.6    18.2   253.3   258.5     5.2   30/20 yes/yes
-``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   377.0   420.2    43.2   258.4   282.5    24.1   50/35 yes/yes
-``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   349.3   374.1    24.8   244.0   258.8    14.8   30/20 yes/yes
-``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   364.4   419.9    55.5   251.0   282.8    31.9   50/35 yes/yes
-``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   344.5   369.0    24.5   239.8   256.6    16.8   30/20 yes/yes
-``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   367.0   422.3    55.2   254.9   285.7    30.9   50/35 yes/yes
-``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   335.6   373.6    38.0   236.6   258.5    21.9   30/20 yes/yes
-``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   371.6   421.2    49.7   259.1   283.9    24.8   50/35 yes/yes
-``u_page_link.u_ram.u_macro/clk``                 370.1   418.0    47.9   256.9   282.2    25.3   50/35 yes/yes
-``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       373.4   418.1    44.7   259.8   282.1    22.2   50/35 yes/yes
-``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       373.5   418.1    44.6   260.0   282.1    22.1   50/35 yes/yes
-``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       362.5   417.0    54.5   250.6   280.9    30.3   50/35 yes/yes
-``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       363.0   417.0    54.0   251.0   280.9    29.8   50/35 yes/yes
-``u_store.g_pair[0].u_bank_hi.u_macro/clk``       367.2   422.4    55.2   255.3   287.8    32.5   50/35 yes/yes
-``u_store.g_pair[0].u_bank_lo.u_macro/clk``       371.2   422.3    51.1   259.0   287.7    28.7   50/35 yes/yes
-``u_store.g_pair[1].u_bank_hi.u_macro/clk``       370.6   422.1    51.5   258.4   287.8    29.4   50/35 yes/yes
-``u_store.g_pair[1].u_bank_lo.u_macro/clk``       378.0   422.7    44.6   264.7   288.4    23.7   50/35 yes/yes
-``u_store.g_pair[2].u_bank_hi.u_macro/clk``       351.7   417.8    66.1   250.2   282.0    31.8   50/35  no/yes
-``u_store.g_pair[2].u_bank_lo.u_macro/clk``       365.9   419.3    53.3   253.3   284.2    30.9   50/35 yes/yes
-``u_store.g_pair[3].u_bank_hi.u_macro/clk``       369.6   417.4    47.8   266.8   280.7    13.9   50/35  yes/no
-``u_store.g_pair[3].u_bank_lo.u_macro/clk``       354.4   417.7    63.3   252.8   281.3    28.5   50/35 yes/yes
-``u_store.g_pair[4].u_bank_hi.u_macro/clk``       363.3   415.9    52.6   251.7   279.3    27.6   50/35 yes/yes
-``u_store.g_pair[4].u_bank_lo.u_macro/clk``       376.8   415.5    38.6   263.8   278.6    14.7   50/35  yes/no
-``u_store.g_pair[5].u_bank_hi.u_macro/clk``       354.7   416.6    61.9   244.7   281.4    36.7   50/35 yes/yes
-``u_store.g_pair[5].u_bank_lo.u_macro/clk``       361.6   415.8    54.2   250.1   280.1    29.9   50/35 yes/yes
-``u_store.g_pair[6].u_bank_hi.u_macro/clk``       360.1   421.9    61.7   249.1   286.0    36.9   50/35 yes/yes
-``u_store.g_pair[6].u_bank_lo.u_macro/clk``       355.9   420.5    64.6   245.5   285.0    39.5   50/35 yes/yes
-``u_store.g_pair[7].u_bank_hi.u_macro/clk``       368.4   421.2    52.8   256.6   286.1    29.6   50/35 yes/yes
-``u_store.g_pair[7].u_bank_lo.u_macro/clk``       375.5   422.3    46.8   262.0   286.5    24.4   50/35 yes/yes
+``u_desc_table.g_bank[0].u_ram.u_macro/clk``      345.6   393.9    48.3   242.8   266.7    23.9   50/35 yes/yes
+``u_desc_table.g_bank[1].u_ram.u_macro/clk``      350.4   396.9    46.4   237.9   268.5    30.6   50/35 yes/yes
+``u_desc_table.g_bank[2].u_ram.u_macro/clk``      355.5   402.3    46.8   242.6   273.3    30.8   50/35 yes/yes
+``u_desc_table.g_bank[3].u_ram.u_macro/clk``      347.0   400.7    53.6   244.7   272.4    27.7   50/35 yes/yes
+``u_egress_fifo.g_slice[0].u_ram.u_macro/rclk``   300.3   335.2    35.0   205.7   229.5    23.8   30/20 yes/yes
+``u_egress_fifo.g_slice[0].u_ram.u_macro/wclk``   364.4   411.1    46.7   248.3   276.3    27.9   50/35 yes/yes
+``u_egress_fifo.g_slice[1].u_ram.u_macro/rclk``   303.9   335.6    31.7   208.4   228.9    20.5   30/20 yes/yes
+``u_egress_fifo.g_slice[1].u_ram.u_macro/wclk``   358.6   408.8    50.2   250.3   277.1    26.7   50/35 yes/yes
+``u_egress_fifo.g_slice[2].u_ram.u_macro/rclk``   299.6   335.7    36.2   204.7   228.8    24.1   30/20 yes/yes
+``u_egress_fifo.g_slice[2].u_ram.u_macro/wclk``   349.6   404.1    54.5   242.8   275.7    32.9   50/35 yes/yes
+``u_egress_fifo.g_slice[3].u_ram.u_macro/rclk``   301.8   335.1    33.3   206.8   229.3    22.4   30/20 yes/yes
+``u_egress_fifo.g_slice[3].u_ram.u_macro/wclk``   365.6   409.8    44.2   249.6   275.4    25.8   50/35 yes/yes
+``u_egress_fifo.g_slice[4].u_ram.u_macro/rclk``   300.4   335.7    35.2   205.9   228.9    23.0   30/20 yes/yes
+``u_egress_fifo.g_slice[4].u_ram.u_macro/wclk``   362.1   409.9    47.9   245.4   278.4    33.0   50/35 yes/yes
+``u_page_link.u_ram.u_macro/clk``                 330.7   387.8    57.1   236.7   263.2    26.5   50/35 yes/yes
+``u_qp_table.g_bank[0].u_ram.u_macro/rclk``       337.8   387.3    49.5   229.4   262.5    33.2   50/35 yes/yes
+``u_qp_table.g_bank[0].u_ram.u_macro/wclk``       340.2   387.3    47.1   234.0   262.5    28.5   50/35 yes/yes
+``u_qp_table.g_bank[1].u_ram.u_macro/rclk``       335.3   389.4    54.2   230.7   264.4    33.6   50/35 yes/yes
+``u_qp_table.g_bank[1].u_ram.u_macro/wclk``       334.9   389.4    54.6   230.3   264.4    34.0   50/35 yes/yes
+``u_store.g_pair[0].u_bank_hi.u_macro/clk``       340.7   400.4    59.7   239.4   273.6    34.1   50/35 yes/yes
+``u_store.g_pair[0].u_bank_lo.u_macro/clk``       345.0   399.0    54.0   243.5   272.8    29.3   50/35 yes/yes
+``u_store.g_pair[1].u_bank_hi.u_macro/clk``       346.5   399.6    53.1   244.2   273.5    29.3   50/35 yes/yes
+``u_store.g_pair[1].u_bank_lo.u_macro/clk``       347.9   401.0    53.2   245.5   273.8    28.3   50/35 yes/yes
+``u_store.g_pair[2].u_bank_hi.u_macro/clk``       322.1   396.7    74.6   231.1   269.5    38.4   50/35  no/yes
+``u_store.g_pair[2].u_bank_lo.u_macro/clk``       337.1   397.1    59.9   237.5   271.2    33.7   50/35 yes/yes
+``u_store.g_pair[3].u_bank_hi.u_macro/clk``       326.1   399.7    73.6   232.0   270.2    38.2   50/35  no/yes
+``u_store.g_pair[3].u_bank_lo.u_macro/clk``       323.8   399.4    75.6   232.7   269.8    37.1   50/35  no/yes
+``u_store.g_pair[4].u_bank_hi.u_macro/clk``       330.6   399.4    68.8   227.6   269.9    42.3   50/35  no/yes
+``u_store.g_pair[4].u_bank_lo.u_macro/clk``       327.9   399.4    71.5   225.1   270.0    44.9   50/35  no/yes
+``u_store.g_pair[5].u_bank_hi.u_macro/clk``       340.7   400.6    60.0   236.9   270.7    33.8   50/35 yes/yes
+``u_store.g_pair[5].u_bank_lo.u_macro/clk``       346.3   398.3    51.9   240.4   269.3    28.9   50/35 yes/yes
+``u_store.g_pair[6].u_bank_hi.u_macro/clk``       343.5   409.3    65.8   238.5   275.0    36.5   50/35  no/yes
+``u_store.g_pair[6].u_bank_lo.u_macro/clk``       343.2   407.4    64.2   248.0   274.4    26.4   50/35 yes/yes
+``u_store.g_pair[7].u_bank_hi.u_macro/clk``       346.8   406.3    59.5   241.9   274.4    32.5   50/35 yes/yes
+``u_store.g_pair[7].u_bank_lo.u_macro/clk``       340.9   409.3    68.4   236.4   275.0    38.6   50/35  no/yes
 =============================================== ======= ======= ======= ======= ======= ======= ======= =======
 
 3. Status
 =========
 
-The schedule is not met. In run 21, 1 of 35 pins misses the 15 ps
-tolerance at SS and 4 at FF (3 and 3 in run 20, 11 and 9 in run 19, 29 and 27 in run 18, 30 and 25 in
+The schedule is not met. In run 22, 7 of 35 pins miss the 15 ps
+tolerance at SS and none at FF (1 and 4 in run 21, 3 and 3 in run 20, 11 and 9 in run 19, 29 and 27 in run 18, 30 and 25 in
 run 17, 13 and 14 in run 15, 13 and 13 in run 14, 14 and 11 in run 11, 19
 and 14 in run 9). The misses are made where the taps are placed. Only a
 few tree nets arrive early enough for a 50 ps lead within reach of the
 banks. Up to run 18 each net carried two taps, taken by the pins that
 chose first, and the stage's own estimate missed 28 pins at SS. From run
 19 a core_clk net takes six, and mac_clk and dma_clk nets two. The worst
-pin of run 21 at SS, store pair 2's high bank, leads by 66.1 ps against
-50 ps, and at FF store pair 3's high bank by 13.9 ps against 35 ps.
+pin of run 22 at SS, store pair 3's low bank, leads by 75.6 ps against
+50 ps, and the seven pins off at SS are all staging macros that lead by
+too much.
 
 The routed lead stage (``make leads``) brought the misses from 17 to 12
 in run 13, but it stands outside the chain, because its tap moves cost

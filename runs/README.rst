@@ -36,6 +36,7 @@ Run Stage reached      WNS (ps)   TNS (ns)     Hold (ps)  Overflow DRC   Area (u
 19  GDS, full sign-off -6.4       -0.04        +7.9       0 short  0     22,450       135,639 ``19_ring_mends.rst``
 20  GDS, full sign-off -1.5       -0.002       +10.1      0 short  0     22,450       135,639 ``20_gate_copies.rst``
 21  GDS, full sign-off +5.2       0            +14.7      0 short  0     22,745       136,801 ``21_waiting_trim.rst``
+22  GDS, full sign-off +4.7       0            +10.3      0 short  0     22,398       132,504 ``22_eviction_order.rst``
 === ================== ========== ============ ========== ======== ===== ============ ======= ==========================
 
 Area and cells are the placed standard cells, taps and macros left out. WNS
@@ -76,12 +77,16 @@ routed repair their slower flavour. Run 21 took the RTL of ed50344, which
 trims a QP whose refetch finds every rewind entry in use and brings the
 eviction search back for a pinned descriptor that it passed, through the
 flow of 9f5a3f6, which starts the retire walk's registers beside the
-descriptor table's next flags. The synthesized counts are
+descriptor table's next flags. Run 22 took the RTL of c9092c3, whose
+eviction search starts again from the head once a pin is released, through
+the flow of e47a001, which shortens the clock trunks, narrows the sink
+clusters and lifts late clock gates a level; its sign-off failed only the
+coverage check. The synthesized counts are
 124,221 cells (run 1, eight pairs), 114,577 (run 1, four), 99,908 and
 103,415 (run 2), 107,299 (runs 3 and 4), 113,627 (run 5), 113,266 (run 6),
 105,980 (runs 7 to 9), 105,254 (run 10), 105,939 (runs 11 to 15),
 108,767 (run 17), 107,052 (run 18), 110,654 (runs 19 and 20) and
-110,355 (run 21). From run 4 on,
+110,355 (run 21) and 108,903 (run 22). From run 4 on,
 the figures of the last stage are the flow's own estimate after the repair
 on extracted wires, hold over SS and FF (from run 9 over both modes too),
 and DRC counts the router's markers after detailed routing.
@@ -89,7 +94,7 @@ and DRC counts the router's markers after detailed routing.
 2. Layout
 ---------
 
-``routed.png`` shows run 21 after the repair on extracted wires: the staging
+``routed.png`` shows run 22 after the repair on extracted wires: the staging
 row along the north edge, the lookup cluster on the south edge, the egress
 FIFO stacks at the east edge. ``placed.png`` shows run 3 after detailed
 placement, with the pin channels kept free of logic.
